@@ -1,0 +1,28 @@
+// ============================================================================
+// fakeram7_64x256.v  Simulation model of the 64x256 SRAM macro
+// ============================================================================
+
+module fakeram7_64x256 (
+  output reg  [255:0] rd_out,
+  input  wire [5:0]   addr_in,
+  input  wire         we_in,
+  input  wire [255:0] wd_in,
+  input  wire         clk,
+  input  wire         ce_in
+);
+
+  reg [255:0] mem [0:63];
+
+  // A write replaces the word and the read port returns the old one. The
+  // output is unknown after any edge without a chip enable.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in)
+        mem[addr_in] <= wd_in;
+    end else begin
+      rd_out <= {256{1'bx}};
+    end
+  end
+
+endmodule
