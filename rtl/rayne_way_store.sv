@@ -78,7 +78,7 @@ module rayne_way_store #(
   assign ram_wdata = bist_active ? {WORD_WIDTH{bist_pattern}}
                                  : fill_word ^ {{(WORD_WIDTH-64){1'b0}}, inject_mask};
 
-  if (KIND == 0) begin : g_small_word
+  if (KIND == 0) begin : g_macro_256x128
     rayne_sram_256x128 u_sram (
       .clk           (clk),
       .ce            (ram_ce),
@@ -91,7 +91,7 @@ module rayne_way_store #(
       .reason_fill   (fill_write),
       .reason_bist   (bist_ce)
     );
-  end else begin : g_wide_word
+  end else begin : g_macro_64x256
     rayne_sram_64x256 u_sram (
       .clk           (clk),
       .ce            (ram_ce),
