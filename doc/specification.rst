@@ -1,0 +1,764 @@
+=======================
+Rayne-TBU specification
+=======================
+
+1 Design
+========
+
+Rayne-TBU is the translation buffer unit of a system MMU. It translates the AR and AW channels of one AXI4 port
+for an I/O master from 48-bit virtual addresses to physical addresses, while R, W and B pass beside it. It caches
+stream table entries (STE), context descriptors (CD) and translations, and sends what it misses to the shared
+translation control unit (TCU) over a credit link. The TCU walks the tables, answers with fills and faults, and
+sends invalidations. The server SoC carries twelve instances and the automotive SoC six, one for each I/O master.
+
+The block is one flat hardened level, ``rayne_tbu``, in ASAP7 at 850 MHz. It contains nine SRAM macros and about
+50,000 standard cells. A flat level suits a sign-off run of this size, and it keeps the 1,536 bits of macro read
+data inside one placement. The ports, link messages and registers are specified in Interface and register map.
+Setup is closed at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF, in both modes of section 3.2.
+
+2 Interfaces
+============
+
+Each group of ports has a fixed side of the outline. The table below gives the side, clock, pin count and external
+delay of each group. The delays apply to inputs and outputs alike, in mode ``func``.
+
+==================================  ==============================  =====  ==============  ====  ==============
+Group                               Ports                           Side   Clock           Pins  External delay
+==================================  ==============================  =====  ==============  ====  ==============
+Upstream AXI4 slave, AR and AW      ``s_axi_ar*``, ``s_axi_aw*``    west   ``clk_core``    240   470 ps
+Downstream AXI4 master, AR and AW   ``m_axi_ar*``, ``m_axi_aw*``    east   ``clk_core``    182   590 ps
+TCU credit link                     ``tcu_*``                       north  ``clk_core``    230   590 ps
+AHB-Lite slave and interrupt        ``ahb_*``                       south  ``clk_fabric``  87    1,125 ps
+Scan                                ``scan_*``                      south  shift clocks    34    none
+Clocks and resets                   ``clk_*``, ``rst_*``            south  none            4     none
+==================================  ==============================  =====  ==============  ====  ==============
+
+The external delays are counted from the mean clock arrival at the block's registers, so insertion delay does not
+consume them, but skew does. The time left inside the block is the period less the external delay and the setup
+uncertainty, as follows.
+
+============================  ========  ========  ===========  ========
+Group                         Period    External  Uncertainty  Inside
+============================  ========  ========  ===========  ========
+Upstream AXI                  1,176 ps  470 ps    35 ps        671 ps
+Downstream AXI and TCU link   1,176 ps  590 ps    35 ps        551 ps
+AHB-Lite                      2,500 ps  1,125 ps  75 ps        1,300 ps
+============================  ========  ========  ===========  ========
+
+Outputs are driven from flops and inputs are registered beside their pins, so most of each budget is wiring.
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The two clocks are asynchronous to each other. In shift mode the tester drives both clock pins at 100 MHz.
+
+================  ==================  ============  ==================  =================
+Clock             ``func`` period     Shift period  Setup uncertainty   Hold uncertainty
+================  ==================  ============  ==================  =================
+``clk_core``      1.176 ns (850 MHz)  10 ns         35 ps               10 ps
+``clk_fabric``    2.5 ns (400 MHz)    10 ns         75 ps               10 ps
+================  ==================  ============  ==================  =================
+
+3.2 Modes
+---------
+
+The block has two modes, set by the test pins as below. Both are timed at every corner of section 1.
+
+==========  =============  ===========  ==============================================================
+Mode        ``scan_mode``  ``scan_en``  Use
+==========  =============  ===========  ==============================================================
+``func``    0              0            Normal operation at the functional periods
+``shift``   1              1            Scan shift at 100 MHz, with clock gates open and reset pins direct
+==========  =============  ===========  ==============================================================
+
+3.3 Resets
+----------
+
+Both resets are active low. Each is asserted asynchronously and released through a two-stage synchronizer in the
+clock domain that uses it. The synchronizer flops are the only flops with an asynchronous reset, because ASAP7 has
+no scan flop with one. Every other flop resets synchronously from a synchronizer output, or has no reset where a
+valid bit qualifies it. With ``scan_mode`` high each synchronizer passes its pin straight through, so the tester
+controls reset directly. The block has the four synchronizers listed below.
+
+================  ================  ===========================================================================
+Reset pin         Synchronized to   Use
+================  ================  ===========================================================================
+``rst_core_n``    ``clk_core``      Resets the core domain. Its output also forces the handshake outputs low.
+``rst_core_n``    ``clk_fabric``    Tells the AHB slave that the core domain is in reset
+``rst_fabric_n``  ``clk_fabric``    Resets the AHB slave and the fabric half of the register crossing
+``rst_fabric_n``  ``clk_core``      Resets the core half of the register crossing
+================  ================  ===========================================================================
+
+A flop behind a closed clock gate never sees a synchronous reset, so the synchronized reset of each domain is ORed
+into the enable of every clock gate in that domain. Each reset must be held low for at least four cycles of its
+clock. The release timing at the ports is given in Interface and register map, section 3.1.
+
+3.4 Core reset alone
+--------------------
+
+A core reset clears every ingress queue entry, the micro-TLB, every cache valid bit, the miss queue, the response
+buffer, both credit counters, the invalidation engine, the error log and the core registers. Its asynchronous
+assertion forces ``s_axi_*ready``, ``m_axi_*valid``, ``tcu_req_valid``, ``tcu_rsp_credit`` and ``tcu_link_up`` low
+without waiting for an edge, so no handshake can happen on the edge that clears the queues. While the core domain
+is in reset, AHB accesses to its registers complete with an ERROR response, and the link takes no response.
+
+Requests accepted before the reset are lost. Because W, R and B bypass the block, a lost AW would leave its write
+data unpaired downstream. ``rst_core_n`` must therefore also reset the master's port and the downstream path on all
+five channels. This is an integration rule (Integration notes, section 2), and the testbench resets its AXI models
+with ``rst_core_n``.
+
+The fall of ``tcu_link_up`` tells the TCU that the port has restarted. The TCU then discards the port's walks,
+responses and response credits, so that no answer to a miss tag issued before the reset can reach the new miss
+queue. The rules for both ends, and the order in which the two levels rise again, are given in Protocol models.
+
+3.5 Fabric reset alone
+----------------------
+
+A fabric reset resets the AHB slave and both halves of the register crossing. The core half is reset by the fabric
+reset synchronized to ``clk_core``, so both halves restart together and no half-completed handshake survives. The
+registers live in the core domain and keep their values, so translation continues unchanged. An AHB transfer in
+progress when ``rst_fabric_n`` falls is abandoned, and its register write takes effect fully or not at all. While
+the slave is in reset it takes no transfer.
+
+3.6 Clock-domain crossings
+--------------------------
+
+The domains meet at the reset synchronizers, at the register handshake between the AHB slave and the core
+registers, and at the interrupt level into ``clk_fabric``. The handshake passes a request and an acknowledge through
+two-stage synchronizers, with address and data held stable meanwhile. Every path between the domains, and from an
+asynchronous input, is limited to one core period (1.176 ns) of delay.
+
+4 Units
+=======
+
+The block is divided into the units below. The clock column gives the clock each unit runs on: the free ``clk_core``,
+the block clock behind the block-level gate (section 10.1), or ``clk_fabric``.
+
+=====================  ======  ===================================================================================
+Unit                   Clock   Function
+=====================  ======  ===================================================================================
+Ingress queues         free    Two queues of 8 entries (AR, AW). An entry holds its request from acceptance to the
+                               downstream handshake, in states free, wait, pipe, miss and done, with its result.
+Issue arbiter          block   One operation a cycle, by priority: fill write, sweep step, replay, then the oldest
+                               waiting lookup, AR and AW in turn.
+Micro-TLB              block   Fully associative in flops, ``UTLB_ENTRIES`` entries (16, accepted range 8 to 32),
+                               keyed by StreamID, SubstreamID-valid, SubstreamID and VA page.
+Way slices             block   One for each macro, holding the wrapper, ECC encoders and decoders, the RAM stage
+                               register and the tag compare, placed at the macro's pins.
+Miss queue             block   Eight entries with merge on the lookup key, each holding its final result until
+                               every waiting request has been replayed.
+Link interface         free    Request sender with its credit counter, the 4-entry response buffer, and the
+                               response credit return.
+Fill writer            block   Encodes each fill and writes one cache way at a time.
+Invalidation engine    block   Matches by VMID, ASID, VA or IPA range, StreamID or SubstreamID, runs sweeps, and
+                               tracks the drain before the acknowledgement.
+Registers, error log   block   Enables, global invalidate, error log, error injection and MBIST control.
+AHB-Lite slave         fabric  The slave and the fabric half of the register crossing.
+MBIST controller       block   March C- on every macro at ``clk_core`` through the wrapper multiplexers.
+Wake logic             free    The registered flags that open the block-level gate.
+=====================  ======  ===================================================================================
+
+SubstreamID counts as zero when SubstreamID-valid is low, in every key, tag and invalidation filter. SRAMs, clock
+gates and synchronizers are used only through their wrappers.
+
+5 Lookup pipeline
+=================
+
+The pipeline issues one operation a cycle and has a fixed length, so operations leave its stages in the order they
+entered. The stages are listed below by the clock edge that ends each one. Edge e0 is the upstream handshake and e6
+the downstream handshake with ``m_axi_*ready`` high, so a hit takes exactly 6 cycles.
+
+=====  ======  ==================================================================================================
+Edge   Stage   Work in the cycle before the edge
+=====  ======  ==================================================================================================
+e0     accept  Handshake on ``s_axi_*``. The request is written into its queue entry in state wait.
+e1     ISS     The issue arbiter selects one operation.
+e2     UTLB    Micro-TLB compare. On a miss, address and chip enable go to all nine macros, which sample them at
+               e2 (the RAM edge). A fill presents its address and word to the one macro it writes.
+e3     RAM     The macros read. Each way slice corrects its codewords and registers the corrected word and its
+               error flags at e3.
+e4     CMP     Tag compares in every slice in parallel, against the VA page, the ASIDs of both CD ways and the
+               STE's VMID, all of which are broadcast. Then the final select with the STE and CD hits. Valid bits
+               are sampled, set and cleared at e4.
+e5     OUT     Permission check and attribute merge. The result goes into the queue entry, or straight into the
+               channel's output register when the request is next to leave. Micro-TLB fill.
+e6     leave   Downstream handshake.
+=====  ======  ==================================================================================================
+
+Every lookup that misses the micro-TLB reads all nine macros, because the stream's configuration is known only at
+CMP. A micro-TLB hit takes its result from the UTLB stage and still leaves at e6. Each macro is enabled only for an
+access of its own, as listed below, and its wrapper asserts that the chip enable is never high without exactly one
+reason.
+
+==================================  ==========================================================
+Operation                           Macros enabled at e2
+==================================  ==========================================================
+Lookup that misses the micro-TLB    All nine, read
+Lookup that hits the micro-TLB      None
+Replay                              None, because the translation comes from the miss entry
+Fill write                          The one way written
+Sweep step                          Every way of the caches in the sweep's scope, read
+MBIST step                          All nine, through the wrapper multiplexers
+==================================  ==========================================================
+
+A macro's output goes to X after any edge without ``ce_in``, so the RAM stage register captures in the cycle after
+each read and the pipeline never stalls. The ingress queues, not the pipeline, absorb downstream back-pressure.
+
+A fill writes its word at the RAM edge and sets its valid bit at its own CMP edge. A lookup that read the old word
+before the write therefore still finds the way invalid when it compares. Setting the bit with the write would let
+such a lookup leave with a translation that a sweep had just cleared.
+
+A micro-TLB fill is dropped when an entry with the same key already exists or was filled in either of the two
+cycles before, because back-to-back lookups to a new page all miss the micro-TLB before the first fill lands.
+
+6 Ordering, misses and replay
+=============================
+
+6.1 Ordering
+------------
+
+Requests leave in the order of Interface and register map, section 4.5. Younger lookups go on while an older
+request waits for a walk (hit-under-miss), and their results wait in their queue entries until the order lets them
+leave. The outcome of every collision on one address or resource is listed in section 4.6 of the same document.
+
+6.2 Misses and replay
+---------------------
+
+A lookup that misses at CMP joins the miss entry with the same StreamID, SubstreamID-valid, SubstreamID and VA page,
+or allocates a free one and sends ``TRANSLATE`` tagged with that entry. A ``TRANSLATE`` is sent only while two or
+more request credits remain, because one credit is kept for ``INV_DONE``. When all eight miss entries are in use,
+the lookup returns to wait and is parked, and the arbiter skips it until an entry frees. Retrying it instead would
+read all nine macros each time and take slots from hits.
+
+The TCU answers each miss with zero or more fills and one final message, a fill marked ``last`` or a ``FAULT``, each
+carrying the miss tag. The fill writer writes fills into the caches, one way per issue slot, ahead of every other
+operation. A fill goes to the lowest-numbered invalid way of its set, otherwise to the way named by the cache's
+round-robin counter. The final result stays in the miss entry, and each request waiting on it is replayed through
+the pipeline with its translation taken from the entry. A later eviction can therefore never send a waiting request
+back to the TCU. The entry frees once its last waiting request has replayed.
+
+Responses are applied in arrival order. An ``INVALIDATE`` moves to the invalidation engine as soon as it reaches the
+head of the response buffer, so fills behind it are never blocked by a sweep.
+
+Faults are never cached. A faulted request leaves in its order with address zero and the fault flag set, and the
+SoC interconnect routes it to its error slave, which answers on R or B and sinks the W data. The causes are listed
+in Interface and register map, section 4.4.
+
+7 Invalidation
+==============
+
+7.1 Sweep
+---------
+
+An ``INVALIDATE`` names a scope, and the engine reads every set of the caches that the scope covers, one set per
+step, in the issue slots that lookups leave. While lookups are waiting, sweep steps and lookups alternate. The valid
+bits are flops, so a match clears a bit at the step's CMP edge without writing the SRAM. Errors found by a sweep
+step are handled as for a lookup (section 9.4). The sets swept by each type are listed in Interface and register
+map, section 5.2.
+
+7.2 Drain and acknowledgement
+-----------------------------
+
+The engine takes an ``INVALIDATE`` once every response that arrived before it has been applied. It first closes
+every miss entry that holds a final result. Such an entry takes no more merges, and its waiting requests that have
+not yet replayed return to wait, to be looked up again after the sweep.
+
+When the last sweep step passes OUT, three things happen together. The micro-TLB entries that match the filter are
+cleared. Every queue entry that holds a result outside an output register returns to wait. The operations still in
+the pipeline are marked, so that they neither fill the micro-TLB nor keep their results except in an output
+register. ``INV_DONE`` is sent once the marked operations have left the pipeline and every output register loaded
+before that point has made its downstream handshake. The acknowledgement therefore never waits for a table walk.
+
+7.3 Sweep time
+--------------
+
+A full sweep has 256 steps, and with lookups taking every other slot the steps occupy 512 cycles. The bound of
+1,100 cycles, from the ``INVALIDATE`` entering the block to ``INV_DONE`` on ``tcu_req_valid``, leaves 588 cycles
+for the responses applied ahead of the ``INVALIDATE``, the fills that take issue slots ahead of sweep steps, the
+pipeline and output register drain, and the request message. The bound holds while ``m_axi_*ready`` stays high and
+no MBIST run is in progress, because an MBIST run holds every sweep step for its whole length (section 10.3).
+
+7.4 Global invalidate
+---------------------
+
+A write to ``GINV`` clears every valid bit of the four caches and the micro-TLB in one cycle, and then follows the
+drain of section 7.2, with ``STATUS.GINV_BUSY`` falling in place of ``INV_DONE``. The TCU does not see a global
+invalidate, so a walk in flight may return a translation read from the tables as they were before it. To keep such
+a translation out of the caches, every outstanding miss entry is marked stale at the global invalidate. Fills and
+the final message carrying a stale entry's tag are discarded, neither written nor replayed. When the final message
+of a stale entry arrives, its mark is cleared and its ``TRANSLATE`` is sent again with the same tag, so its waiting
+requests use the tables as they are after the global invalidate.
+
+7.5 One invalidation at a time
+------------------------------
+
+The engine runs TCU invalidations and global invalidates one at a time, in the order it takes them. A global
+invalidate written while a sweep runs starts after that sweep's ``INV_DONE``. The TCU sends no second
+``INVALIDATE`` before the first is acknowledged, so at most one of each kind is ever waiting.
+
+7.6 Duplicate ways
+------------------
+
+Two ways of one set can hold different translations of one page while a sweep runs. For example, two streams that
+share a context miss on one page, the first fill arrives before an ``INVALIDATE`` of that page and the second after
+it, and both stay valid until the sweep reaches their set. The main TLB, the stage-2 TLB and the CD cache therefore
+select exactly one matching way by fixed priority, the lowest way index. An AND-OR select would merge the two
+physical addresses into one that neither entry holds. Either translation is allowed until ``INV_DONE``.
+
+8 TCU link
+==========
+
+Both directions use credits, and each end shows with a level that it is out of reset and ready. The levels,
+credits and messages are specified in Interface and register map, sections 3.3 and 5.
+
+When ``tcu_peer_up`` falls, the block clears its request credits and holds ``tcu_link_up`` low until its response
+buffer is empty and no invalidation is running or draining. An ``INVALIDATE`` already buffered or running is carried
+out in full, and its ``INV_DONE`` is not sent. The TCU treats that ``INVALIDATE`` as acknowledged only once it sees
+``tcu_link_up`` high again, so it never relies on an invalidation whose sweep is still running. Misses still
+outstanding are sent again with their own tags once both levels are high.
+
+The link is covered by the link model of section 16.4. The rules it settles for a restart of either end, beyond
+those above, are stated in Protocol models, and the rules the TCU keeps are listed in Integration notes, section 3.
+
+9 Memories and ECC
+==================
+
+9.1 Macros
+----------
+
+The nine macros are the kit's fakeram views, listed below with the cache each serves. The macro numbers are those
+of the error log and MBIST registers.
+
+===========  =====================  =============  =====  ===========  =======  ===================
+Cache        Macro                  Size (um)      Count  Sets x ways  Numbers  Codewords a word
+===========  =====================  =============  =====  ===========  =======  ===================
+Main TLB     ``fakeram_256x128``    16.72 x 84.0   4      256 x 4      0 to 3   2 (112 data bits)
+Stage-2 TLB  ``fakeram_256x128``    16.72 x 84.0   2      256 x 2      4, 5     2 (112 data bits)
+STE cache    ``fakeram7_64x256``    33.25 x 46.8   1      64 x 1       6        4 (224 data bits)
+CD cache     ``fakeram7_64x256``    33.25 x 46.8   2      64 x 2       7, 8     4 (224 data bits)
+===========  =====================  =============  =====  ===========  =======  ===================
+
+The read buses total 6 x 128 + 3 x 256 = 1,536 bits, which the way slices reduce to 1,344 corrected data bits beside
+the macros. Only compared results leave a slice. The valid bits are 4 x 256 + 2 x 256 + 64 + 2 x 64 = 1,728 flops.
+
+9.2 Word contents
+-----------------
+
+Each word holds whole (64,56) codewords. Codeword k protects data bits 56k + 55 to 56k and occupies word bits
+64k + 63 to 64k. The data fields of each cache are listed below. Unused bits are written as zero and are protected
+like the rest. The main TLB and stage-2 TLB share one layout, and the stage-2 TLB leaves the ASID field zero.
+
+===================  ============  ===========================================================================
+Cache                Data bits     Fields (bit positions)
+===================  ============  ===========================================================================
+Main and stage-2     99 of 112     VA or IPA page bits 35:8 (27:0), ASID (43:28), VMID (59:44), PA page (95:60),
+TLB                                read permitted (96), write permitted (97), device (98)
+STE cache            35 of 224     StreamID bits 15:6 (9:0), mode (11:10), VMID (27:12), fault cause (34:28)
+CD cache             53 of 224     StreamID (15:0), SubstreamID-valid (16), SubstreamID (36:17), ASID (52:37)
+===================  ============  ===========================================================================
+
+Neither macro has a write mask, so a fill writes a whole word.
+
+9.3 Code
+--------
+
+The code is the systematic Hsiao form of the SEC-DED construction in Automotive SoC reliability test techniques,
+section 8, with H = [A\ :sup:`T` | I\ :sub:`8`]. Its 56 data columns are the 8-bit vectors of weight three, so each
+check bit covers 56 x 3 / 8 = 21 data bits. The column order is given in Interface and register map, section 8. A
+lookup reads 6 x 2 + 3 x 4 = 24 codewords, each with its own decoder, and these decoders are the largest part of
+the way-slice estimate in section 11.
+
+Because each check bit covers an odd number of data bits, the all-ones word is a codeword, as is the all-zeros word.
+ECC therefore accepts both kinds of word that MBIST leaves behind, and only the valid bits keep them from being used
+(section 10.3).
+
+9.4 Errors
+----------
+
+A single-bit error is corrected, the corrected data is used, and the event is logged. A double-bit error clears that
+entry's valid bit at the CMP edge, the lookup continues as a miss for that entry, and the event is logged. The log
+and the injection registers are specified in Interface and register map, sections 6.1 and 6.2.
+
+9.5 Simulation models
+---------------------
+
+``fakeram7_64x256`` has no model in the kit, and the kit's ``fakeram_256x128`` model ORs each write into an array that
+starts at X. The project therefore has its own model of both macros, with the kit's module and port names, and uses
+it in every simulation. A write replaces the word, the array starts at X, a read returns the word, and the output
+goes to X after an edge without ``ce_in``.
+
+10 Clock gating, scan and MBIST
+===============================
+
+10.1 Clock gating
+-----------------
+
+Gating has three levels. One block-level gate at the ``clk_core`` root drives the block clock, which serves the
+pipeline, the caches, the miss queue, the invalidation engine, the registers and MBIST. Its enable is the OR of the
+registered flags: queue occupied, miss outstanding, fill pending, response buffer not empty, sweep or drain
+active, MBIST running, AHB request waiting, and the synchronized core reset. Each flag is a flop beside the gate, so
+the enable settles early in the cycle even though the gate sits near the clock root.
+
+The response-waiting and MBIST flags make sure that an ``INVALIDATE`` or an MBIST start reaching an idle block opens
+the gate. The ingress queues, the link interface with both credit counters and the credit return, the core half of
+the AHB crossing and the wake logic sit before the block-level gate, on entry-level gates enabled by their own
+handshakes and pulses, so a credit pulse that arrives while the block sleeps is still counted.
+
+Unit-level gates serve each way slice, the micro-TLB, the miss queue, the invalidation engine, MBIST and the AHB
+side. Entry-level gates serve queue, micro-TLB, miss and response entries, and groups of valid bits. The RAM stage
+register of each slice has its own gate, enabled in the cycle after a read of its macro. The synchronized reset is
+ORed into every enable. Every gate is a wrapped ``ICGx1`` cell with its test enable on ``scan_en``. At least 90% of
+flops must be behind a gate.
+
+10.2 Scan
+---------
+
+Scan is full. The flow swaps the flops for ``SDFH`` scan flops after the floorplan and stitches 16 chains by
+location after global placement. Chains 0 to 14 are on ``clk_core`` and chain 15 on ``clk_fabric``. With about
+10,300 core flops, chains 0 to 14 hold about 690 flops each and must be balanced within 10%. Chain 15 holds about 100
+flops and is exempt from the balance rule, because the fabric domain is far too small to fill a core-sized chain.
+No chain mixes clocks or ends on the first stage of a synchronizer. ``SDFH`` has only a QN output, so the shift test
+allows for inversion along a chain.
+
+10.3 MBIST
+----------
+
+MBIST runs March C- on all nine macros in parallel at ``clk_core``, through the wrapper multiplexers and bypassing
+ECC, with whole words of zeros and ones (Automotive SoC reliability test techniques, sections 6 and 7). The
+algorithm is given in Interface and register map, section 6.3. Its ten operations per address take about 2,560
+cycles over 256 addresses, and the 64-word macros are enabled only for addresses below 64.
+
+A start written from software stops the issue of lookups, fills, replays and sweep steps, lets the pipeline empty,
+and clears every valid bit of the four caches. The micro-TLB is kept, because the march does not touch it. The march
+then runs, and issue resumes when it ends. Responses wait in the response buffer meanwhile, held back by their
+credits. The valid bits must be cleared because the march leaves every word holding a valid codeword (section 9.3).
+
+11 Size estimate
+================
+
+The planned size is 50,000 cells at ``UTLB_ENTRIES`` = 16, estimated by part as below.
+
+==============================================  ======
+Part                                            Cells
+==============================================  ======
+Micro-TLB                                       8,000
+Ingress queues and issue                        5,000
+Way slices, valid bits, compare (24 decoders)   16,000
+Miss queue, link, fill writer                   5,500
+Invalidation engine                             3,000
+Registers, crossing, error log                  1,800
+MBIST and wrapper multiplexers                  4,000
+Synthesis and repair buffers                    6,700
+Total                                           50,000
+==============================================  ======
+
+The micro-TLB part scales with its entry count at about 500 cells an entry, so the accepted range of 8 to 32 entries
+gives about 46,000 to 58,000 cells. The count is chosen after trial synthesis, and throughput is the same at every
+count in the range. The estimate holds about 10,400 flops, of which the valid bits (1,728), the RAM stage registers
+(1,344 data bits) and the response buffer (512) follow from the cache geometry.
+
+12 Floorplan
+============
+
+12.1 Outline
+------------
+
+The outline is near-square, and its area is set for 52% utilization, counted as standard cells and macros over the
+core area. The macros take 6 x 16.72 x 84.0 + 3 x 33.25 x 46.8 = 8,427 + 4,668 = 13,095 um\ :sup:`2`. The standard
+cells are estimated at 7,200 to 8,000 um\ :sup:`2`, from about 10,400 flops at 0.3645 um\ :sup:`2` (``SDFHx1``),
+which give 3,791 um\ :sup:`2`, and 39,600 other cells at 0.086 to 0.106 um\ :sup:`2` each. The core area follows as
+below.
+
+=======================  ===================  ===================  ========================
+Quantity                 Low estimate         High estimate        Frozen outline
+=======================  ===================  ===================  ========================
+Macros                   13,095 um\ :sup:`2`  13,095 um\ :sup:`2`  13,095 um\ :sup:`2`
+Standard cells           7,200 um\ :sup:`2`   8,000 um\ :sup:`2`   measured at RTL freeze
+Core area at 52%         39,030 um\ :sup:`2`  40,570 um\ :sup:`2`  measured at RTL freeze
+Side of a square core    198 um               201 um               measured at RTL freeze
+=======================  ===================  ===================  ========================
+
+The core is therefore about 200 um on a side. The outline is fixed at RTL freeze from the cell area that synthesis
+of the frozen RTL reports, and it then joins the sign-off limits.
+
+12.2 Macro placement
+--------------------
+
+The macros stand flush with the core edge, with their pin edges facing channels that hold their way slices. Each
+macro has its pins on one long edge in M4, with the read-data pins starting at the bottom of that edge and the
+address, enable and clock pins at the top. Each macro is moved by less than one M4 pitch towards the core centre
+so that its pins sit on tracks. The place and orientation of each macro are listed below.
+
+====================  ======  ===========  ==========================================================================
+Macro                 Number  Orientation  Place
+====================  ======  ===========  ==========================================================================
+Main TLB way 0        0       MY           North-west corner, facing way 1 across a 14 um channel
+Main TLB way 1        1       R0           East of way 0
+Main TLB way 2        2       MY           Centre of the north edge, facing way 3 across a 14 um channel
+Main TLB way 3        3       R0           East of way 2
+Stage-2 TLB way 0     4       MY           North edge, facing way 1 across a 14 um channel
+Stage-2 TLB way 1     5       R0           North-east corner
+CD cache way 0        7       R180         South edge, west of a 14 um channel centred under the die centre
+CD cache way 1        8       MX           South edge, east of that channel
+STE cache             6       MX           South-east corner, with its own 14 um channel on its west side
+====================  ======  ===========  ==========================================================================
+
+The north macros stand upright (R0 and MY), so their read-data pins are at the end nearest the block centre, and
+the south macros are flipped (R180 and MX) for the same reason. Each north pair is 2 x 16.72 + 14 = 47.4 um wide and
+84 um deep. The three pairs take 142 um of the north edge and leave two slots of about 29 um between them, which
+carry the link wires and are kept free of cells by soft placement blockages. The CD pair takes 80.5 um centred on
+the die, the STE cache and its channel take 47.3 um in the south-east corner, and about 60 um is left in the
+south-west corner. A 64x256 slice holds twice the decoders of a 256x128 slice beside a macro half as tall, so the
+south slices extend from their channels into the rows just north of the macros, next to the read-data pins.
+
+12.3 Logic placement
+--------------------
+
+The logic follows the data flow from west to east. The ingress queues and the issue arbiter are placed west beside
+the ``s_axi`` pins, the micro-TLB centre-west, the pipeline control and the invalidation engine in the centre, and
+the OUT stage with the output registers east beside the ``m_axi`` pins. The link interface, the miss queue and the
+fill writer are placed north-centre, under the centre pair and between the two slots. The AHB slave, the crossing,
+the registers and the MBIST controller are placed in the south-west corner.
+
+12.4 Pins
+---------
+
+Pins are grouped by channel in bit order, on M4 on the west and east edges and on M5 on the north and south edges,
+at least two tracks apart. The upstream pins stand on the west edge and the downstream pins on the east edge, AR
+above AW, from 50 um above the south edge up to the north macros, a span of about 62 um. The link request pins are
+placed in the west slot and the response and level pins in the east slot, so their wires reach the link interface
+without crossing a macro. The AHB pins, then the scan, reset and ``clk_fabric`` pins, are placed on the south edge of
+the south-west corner. The ``clk_core`` pin is placed on the south edge at the die centre, at the foot of the CD
+channel. The densest group, 132 response and level pins in a 29 um slot, is still more than four tracks apart.
+
+12.5 Routing layers
+-------------------
+
+Signals use M1 to M7, and M8 and M9 carry power only. The top reserves a third of the M7 tracks for its own buses.
+M7 runs north to south, and the reserved tracks form routing blockage bands 4.17 um wide on a 12.5 um pitch across
+the whole block, four in each 50 um of width, placed so that the bump columns fall between bands. The LEF abstract
+shows the bands, so the top can route over the block. The wide read buses stay inside the slice channels on the
+lower layers, so the loss of M7 falls mainly on the long CMP wires and the port wires.
+
+12.6 Power grid
+---------------
+
+M1 and M2 carry the standard-cell rails, and M5 and M6 the straps. M5 straps over the macros join the macros' M4
+supply stripes. The SoC's bumps lie on a 50 um grid, with VDD and VSS alternating, and the block takes its bump
+rows and columns at 25 um from its origin and every 50 um after. M8 and M9 carry a mesh with a VDD and VSS strap
+pair centred on every bump row and column, so each bump lands on a strap of its own net, and an M7 strap pair under
+each bump column, clear of the reserved bands, joins M6 to the mesh. A core of about 200 um has 4 x 4 = 16 bumps
+over it, eight on each net.
+
+13 Clock tree
+=============
+
+The root of ``clk_core`` is the block-level gate, placed near the die centre directly north of the ``clk_core`` pin.
+The tree serves about 10,400 flops and the nine macro clock pins, and the macros hang on the register tree rather
+than on a tree of their own. The units before the block-level gate branch off at its input and are balanced with
+the gated sinks. The macro clock pins lie at the top of each pin edge, at the far north and south edges, about
+100 um from the root. The tree therefore uses LVT buffers and gates, and a trunk on M6 and M7 with a double-width
+rule.
+
+Insertion must stay within 350 ps and skew within 80 ps over every sink at SS, macro clock pins included. The
+insertion limit is shared out by segment as below.
+
+==============================================  =======================
+Segment                                         Insertion budget at SS
+==============================================  =======================
+Pin to the output of the block-level gate       90 ps
+Trunk to the unit-level gates                   120 ps
+Unit and entry gates to the leaves              140 ps
+Total                                           350 ps
+==============================================  =======================
+
+The three segments add up to the limit, so each budget is a ceiling, not a target. With the pin away from the root
+and ordinary buffers, the same three levels of gates were estimated at about 400 ps, which is why the pin is placed
+under the root and the trunk is widened. The ``clk_fabric`` tree serves about 100 flops in the south-west corner and
+is held to the same limits.
+
+14 Timing budgets
+=================
+
+14.1 RAM stage
+--------------
+
+The RAM stage runs from the RAM edge, where the macros are clocked, to the RAM stage register. The kit's macro views
+are characterized at the typical corner only, so their arcs are derated by 10% in the SS analysis. The stage is
+budgeted as below, and every figure in the table is an estimate because it rests on the typical-only view.
+
+==============================================  =========
+Item                                            SS, ps
+==============================================  =========
+Macro clock to output, 218 ps typical plus 10%  240
+Slice wiring and register setup                 110
+ECC decode and correction                       480
+Stage total                                     830
+Period less setup uncertainty (1,176 - 35)      1,141
+Margin                                          311
+==============================================  =========
+
+The margin also covers the skew between a macro clock pin and its slice registers, which the tree keeps within
+80 ps. The hit latency of 6 cycles includes this stage, so the read and the check have no spare cycle to borrow.
+
+14.2 CMP and UTLB stages
+------------------------
+
+The CMP stage crosses the outline, because the STE and CD slices are south and the TLB slices north. To keep the
+crossing to one wire delay, the ASIDs of both CD ways and the STE's VMID are broadcast to every TLB slice, so all
+tag compares run in parallel and only the final select waits for the STE and CD hits. The micro-TLB fill is moved
+to OUT for the same reason. The UTLB stage ends with the chip enables of all nine macros, which must arrive 50 ps
+typical (55 ps derated) before the RAM edge, after a 16-entry compare of the 73-bit key.
+
+15 Power
+========
+
+15.1 Power targets
+------------------
+
+Full load is sustained lookups that all miss the micro-TLB while a sweep runs, with every macro active each cycle.
+Standard-cell power is measured on the routed netlist with extracted parasitics, from the activity of the
+testbench runs named below, and the runs of each ratio are analysed at the same corner.
+
+========================================  =========================  ======================================
+Target                                    Bound                      Measured from
+========================================  =========================  ======================================
+Idle standard-cell power                  At most 15% of full load   ``test=idle`` and ``test=full_load``
+Standard-cell power at 25% request rate   At most 45% of full load   ``test=load25`` and ``test=full_load``
+Flops behind clock gates                  At least 90%               Final netlist
+SLVT cells                                At most 35% of cells       Final netlist
+SRAM enabled without an access            Never                      Wrapper assertion in every run
+========================================  =========================  ======================================
+
+Idle means configured, with the caches filled and translation enabled, and no traffic. The block-level gate is then
+closed, so idle power is the clock tree up to the gates and the leakage. Leakage counts in the idle target, so
+standard cells use LVT and RVT, with SLVT only where a path needs it. The 25%-load run offers a quarter of the
+full-load run's lookups and sweep steps, with the same address mix.
+
+15.2 IR drop
+------------
+
+The static drop must stay within 3% per rail at 1.25 times full-load power. A static drop scales with current, so
+the limit is 3% / 1.25 = 2.4% per rail at full-load power, which is the figure the drop analysis is held to. The
+macros are taken at 4.0 mW per active 256x128, 3.5 mW per active 64x256 and 0.1 mW when idle. At full load every
+macro is active, which gives 6 x 4.0 + 3 x 3.5 = 34.5 mW of macro power, and the standard-cell power comes from
+``test=full_load``. The 2.4% is the block's own share, and the drop in the SoC grid above the bumps adds to it.
+
+16 Verification
+===============
+
+16.1 Reference model
+--------------------
+
+The reference model is a transaction-level model of this specification, written before the RTL, and the testbench
+uses it as its scoreboard. From the tables that the testbench's TCU model holds, it predicts for every accepted
+request its downstream address, memory type and user bits, and the orders in which requests may leave. It is
+untimed, and the timing figures are measured separately. Around an invalidation it holds the tables from before
+and after. A request that makes its downstream handshake before ``INV_DONE``, or before ``STATUS.GINV_BUSY``
+falls, may use either, and one that makes it later must use the tables from after.
+
+The testbench is written from this specification and Interface and register map, apart from the RTL. Its TCU
+model also keeps the rules of Integration notes, section 3.
+
+16.2 Testbench runs
+-------------------
+
+The testbench selects one of twelve runs with ``+test=NAME``, and the twelve together take less than 40 seconds.
+Each run checks every downstream request against the reference model and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+The runs and what each must contain are listed below.
+
+====================  ===========================================================================================
+Run                   Content
+====================  ===========================================================================================
+``full_load``         Sustained lookups on both channels that all miss the micro-TLB and hit the main TLB, with
+                      back-to-back sweeps so that lookups take every other slot. The power workload.
+``idle``              Configuration, cache fills and translation enabled, then a window without traffic in which no
+                      macro may be enabled.
+``load25``            A quarter of the full-load lookups and sweep steps, with the same address mix.
+``hit_rate``          Back-to-back hits on one channel, then on the other. Sequential accesses into new pages, with
+                      the micro-TLB checked for duplicate fills.
+``main_hit_latency``  Single requests without contention: a micro-TLB hit, and a micro-TLB miss that hits the main
+                      TLB.
+``sweep``             A full 256-set sweep with lookups in every other slot. A fill and then an ``INVALIDATE`` of
+                      the same page with replays waiting. An ``INVALIDATE`` during a long walk with AW results held
+                      behind it. A refill racing a lookup of the old word. A global invalidate with a walk in
+                      flight, and with the pattern of the fill case. A global invalidate written during a sweep.
+                      Two ways holding different translations of one page.
+``ordering``          AR order per ID, AW order across IDs, hit-under-miss, downstream back-pressure, and the
+                      alternation of AR and AW.
+``misses``            Merging, all eight miss entries in use under a stream of hits that must keep one translation a
+                      cycle, SubstreamID-valid alternating on one page, every fault cause, and replay after the
+                      cache entry was evicted.
+``ecc``               Single and double errors injected into every macro and found by lookups and by sweep steps,
+                      with the log, counters and interrupt checked. A refill of a used way.
+``resets``            Each reset alone in mid-traffic, and an access in the first cycle after each reset ends. A
+                      core reset on an idle block followed by lookups that must miss. A core reset with a walk
+                      outstanding. AHB accesses during a core reset.
+``ahb_mbist``         Every register and the access errors. MBIST on every macro, started on an idle block and
+                      under traffic, after which every lookup that misses the micro-TLB must also miss the caches.
+``link``              The TCU level rising several cycles after the block's, an ``INVALIDATE`` reaching an idle
+                      block, many invalidations on an idle block followed by misses, the credit kept for
+                      ``INV_DONE``, and a TCU restart with misses and an ``INVALIDATE`` pending.
+====================  ===========================================================================================
+
+16.3 Figures
+------------
+
+Three runs print a figure line, which sign-off compares with its bound. Sign-off takes a figure from the power
+workload's run whenever that run prints it, so ``full_load`` prints none of these lines.
+
+====================================  ====================  ==========================================  ========
+Line                                  Run                   Meaning                                     Bound
+====================================  ====================  ==========================================  ========
+``FIGURE hit_rate_pct``               ``hit_rate``          100 x translations / cycles, for            >= 100
+                                                            back-to-back hits on one channel
+``FIGURE main_hit_latency_cycles``    ``main_hit_latency``  Handshake to handshake, for a micro-TLB     <= 6
+                                                            miss that hits the main TLB
+``FIGURE sweep_cycles``               ``sweep``             ``INVALIDATE`` in to ``INV_DONE`` out, for  <= 1,100
+                                                            a full sweep with lookups in every other
+                                                            slot
+====================================  ====================  ==========================================  ========
+
+The hit rate counts from the first to the last downstream handshake, and the latency from the upstream to the
+downstream handshake without contention.
+
+16.4 Protocol models
+--------------------
+
+The link protocol and the lookup pipeline are model-checked before their RTL is written, at the smallest size at
+which requests collide. The link model holds the messages, levels and credits of both ends, and a message that a
+state does not expect is an error. The pipeline model follows the stages of section 5 cycle by cycle, with all
+their tables and only the stalls and bypasses specified here. Both check ownership, data, order and deadlock, and
+they run outside CI. What they leave out, the rules they settle and their results are given in Protocol models,
+and each counterexample becomes a directed case in the ``sweep`` or ``link`` run.
+
+16.5 Project checks
+-------------------
+
+The project's own scripts cover what sign-off does not measure. They run a shift simulation through every chain of
+the scanned netlist, and a short four-state simulation in which no control output may be unknown after reset. They
+compute the power ratios of section 15.1, the share of gated flops and the share of SLVT cells, and measure
+insertion and skew on every routed run at SS. A floorplan script holds the placed design and the flow's settings to
+the utilization, keep-outs, pin sides, macro orientations, scan chains and routing layers of sections 10.2 and 12.
+
+17 Sign-off
+===========
+
+The sign-off configuration is ``signoff/rayne_tbu.toml``, which includes the specification's limits in
+``signoff/rayne_tbu.limits.toml``. Sign-off covers function, equivalence, crossings, timing in both modes at the
+slow and fast corners with extracted parasitics, layout, the power grid, static IR drop, and DRC and LVS. No limit
+is relaxed, and every timing exception has a written reason.
+
+Each landing runs the lock, design and testbench checks, mutants from the first landing whose testbench passes, and
+coverage from RTL freeze. It also runs the flow through global placement, which fails on an unconstrained endpoint,
+a constraint that matches nothing, an illegal macro or an unconnected supply, and the equivalence checker then
+proves that netlist equal to the RTL. The early sign-off check and the floorplan rules run on the placed database.
+A full rebuild from a clean checkout to GDS, with the complete sign-off run and the scripts of section 16.5, runs
+outside CI. The design is signed off when one such run gives ``SIGNOFF PASS`` and the scripts pass. Until then each
+miss stands in ``signoff/pending`` with its figure.
+
+The hand-off views are the GDS, the LEF abstract with the M7 bands, the Liberty timing model, the netlist, the SPEF
+and the SDC of each mode. Their use is described in Integration notes, section 5.
