@@ -1,0 +1,182 @@
+==============================
+Rayne-TBU design review record
+==============================
+
+The plan was reviewed against the requirements before design work began, and later work that changes the
+architecture is reviewed in the same way.
+
+1 Findings
+==========
+
+Each finding below is a failing case worked through the plan as first written. The fix is the one now in Rayne-TBU
+specification, whose sections are given in brackets, and the last column names the testbench run, script, report
+or protocol model that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - On an idle block the block-level and entry gates stay closed through a core reset, so gated flops keep old
+       or unknown values and a queue entry can come up as done and send a phantom AR. Credit pulses that arrive
+       while the block sleeps are never counted, and the first miss then waits for a credit forever.
+     - Serious
+     - The synchronized reset is ORed into every gate enable and held for at least four cycles. Both credit
+       counters, the credit return and the core half of the AHB crossing sit before the block gate, and a waiting
+       AHB request is a wake flag (3.3, 10.1).
+     - Reset-state script. ``resets``: core reset on an idle block, then lookups that must miss. ``link``: many
+       invalidations on an idle block, then misses. ``idle`` and ``load25`` with the power script.
+   * - R2
+     - A final fill for page P is followed by an ``INVALIDATE`` of P that overtakes it in the buffer or arrives
+       while requests still wait to replay from the miss entry. ``INV_DONE`` goes out and the waiting requests
+       leave with the old PA. In the other direction, ``INV_DONE`` waited for an AW result held behind an older AW
+       miss, so a walk longer than about 1,090 cycles broke the sweep bound.
+     - Serious
+     - The engine takes an ``INVALIDATE`` only after earlier responses are applied and closes miss entries that
+       hold a final result. At the end of the sweep it clears matching micro-TLB entries, returns held results to
+       wait and marks operations in flight. ``INV_DONE`` waits only for the pipeline and the output registers, and
+       one request credit is kept for it. A global invalidate follows the same procedure (6.2, 7.2, 7.4).
+     - ``sweep``: fill then invalidate of one page with replays waiting, invalidate during a long walk with AW
+       results held, the same with a global invalidate, and ``sweep_cycles``. ``full_load``. Link model
+       counterexamples.
+   * - R3
+     - The link had no reset handshake. The two ends leave reset on different cycles and the initial credits are
+       lost, so nothing is ever sent. A walk that survives a core reset of the block answers a reused miss tag with
+       a wrong PA, and a pending ``INVALIDATE`` is never acknowledged.
+     - Serious
+     - Levels ``tcu_link_up`` and ``tcu_peer_up``. Credits are sent only while the other end's level is high and
+       counted only while the receiver's own level is high. The TCU discards a port's walks and responses before
+       raising its level, and the block sends its outstanding misses again (3.4, 8).
+     - ``link``: TCU level rising late, TCU restart with misses and an ``INVALIDATE`` pending. ``resets``: core
+       reset with a walk outstanding. Link model.
+   * - R4
+     - AW1 is accepted and its W beats pass the block, then a core reset clears AW1. The next AW is paired with
+       AW1's data downstream, and the master waits for a B that never comes. A handshake on the edge that cleared
+       the queue was also lost.
+     - Serious
+     - ``rst_core_n`` must also reset the master's port and the downstream path on all five channels, as an
+       integration rule. The asserted reset forces ``s_axi_*ready``, ``m_axi_*valid`` and ``tcu_link_up`` low at
+       once (3.4).
+     - ``resets``: core reset in mid-traffic with the testbench's AXI models reset with it, and an access in the
+       first cycle after release.
+   * - R5
+     - The kit's ``fakeram_256x128`` model ORs writes into an array that starts at X. The first fill keeps X in
+       every zero bit, a refill stores the OR of old and new words and ECC drops it every time, and March C- fails
+       at its first read.
+     - Serious
+     - The project's own model of both macros, in which a write replaces the word and the output goes to X after an
+       edge without ``ce_in``, is used in every simulation (9.5).
+     - ``ecc``: refill of a used way. ``ahb_mbist``: MBIST on every macro. ``main_hit_latency``.
+   * - R6
+     - SubstreamID-valid was missing from the micro-TLB and merge keys. A request with SubstreamID-valid high and
+       SubstreamID 0 fills the micro-TLB, and a following request of the same stream without a substream hits that
+       entry and leaves with the stage-1 PA.
+     - Serious
+     - SubstreamID-valid is part of every key, tag and filter, and SubstreamID counts as zero when it is low (4).
+     - ``misses``: SubstreamID-valid alternating on one page.
+   * - R7
+     - After a sweep clears way 2 of set s, a lookup reads the old word at cycle t+1 and a refill of that way writes
+       at t+2. A refill that set its valid bit with the write would be seen valid by the lookup at CMP, and the
+       lookup would leave with the old PA after the acknowledgement.
+     - Serious
+     - A fill sets its valid bit at its own CMP edge, where sweeps and ECC drops clear bits and lookups sample
+       them (5).
+     - ``sweep``: refill racing a lookup of the old word. Pipeline model.
+   * - R8
+     - With a clock pin far south of a central root gate, three levels of gates in series, and the north macro
+       clock pins at the far edge, insertion at SS came to about 400 ps against the limit of 350 ps.
+     - Serious
+     - LVT clock buffers and gates, a double-width trunk on M6 and M7, the ``clk_core`` pin directly south of the
+       root gate, and an insertion budget of 90, 120 and 140 ps by segment (13).
+     - Insertion and skew script on every routed run at SS.
+   * - R9
+     - A lookup that found the miss queue full was retried every few slots, reading all nine macros each time and
+       taking slots from hits.
+     - Minor
+     - The lookup is parked until a miss entry frees (6.2).
+     - ``misses``: eight misses outstanding under a stream of hits at one translation a cycle. ``ordering``.
+   * - R10
+     - Back-to-back lookups to a new page each miss the micro-TLB before the first fill lands, so the page was
+       filled three times.
+     - Minor
+     - A micro-TLB fill is dropped when its key is present or was filled in the two cycles before (5).
+     - ``hit_rate``: sequential accesses into new pages, with the micro-TLB checked for duplicates.
+   * - R11
+     - CMP, not RAM, was the critical stage, because the CD compare, the ASID select, the south-to-north wire and
+       the TLB compare ran in series.
+     - Minor
+     - The ASIDs of both CD ways and the STE's VMID are broadcast so that the compares run in parallel, and the
+       micro-TLB fill moved to OUT (14.2).
+     - Placed and routed timing reports.
+   * - R12
+     - Chain 15, with about 100 fabric flops, cannot be balanced within 10% against core chains of about 700 flops.
+     - Minor
+     - The balance rule applies to chains 0 to 14 (10.2).
+     - Scan check of the floorplan rules script in CI, and the scan shift simulation.
+   * - R13
+     - Standard-cell area was underestimated. About 10,400 flops at 0.3645 um\ :sup:`2` and 39,600 other cells
+       take 7,200 to 8,000 um\ :sup:`2`, so the outline at 52% is about 200 um on a side rather than 195 um.
+     - Minor
+     - The estimate is restated, and the outline is fixed at RTL freeze from the measured cell area (12.1).
+     - Utilization script on the first full pass.
+
+2 Second reading
+================
+
+A second reading of the plan found the five cases below. Each held for the plan as written, and each was settled
+by a decision that the specification now states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - An ``INVALIDATE`` that reaches an idle block waits in the response buffer, which no wake flag covered, so the
+       engine never starts and ``INV_DONE`` is never sent. An MBIST start written to an idle block opens the gate
+       for the register write only, and the march never runs.
+     - Serious
+     - A non-empty response buffer and a running MBIST are wake flags, each a flop beside the block-level
+       gate (10.1).
+     - ``link``: ``INVALIDATE`` reaching an idle block. ``ahb_mbist``: MBIST started on an idle block.
+   * - D2
+     - A miss is outstanding when software changes a table and writes ``GINV``. The valid bits are cleared and
+       ``GINV_BUSY`` falls, and then the walk's fills, read from the old table, are installed and replayed, so a
+       stale translation is used after the global invalidate.
+     - Serious
+     - Outstanding miss entries are marked stale at a global invalidate. Their fills and final message are
+       discarded, and the ``TRANSLATE`` is sent again with the same tag when the final message arrives (7.4).
+     - ``sweep``: global invalidate with a walk in flight.
+   * - D3
+     - The TCU sends an ``INVALIDATE`` and then restarts. It treated the ``INVALIDATE`` as acknowledged when it
+       raised its level again, while the block was still sweeping and translations from matching entries could
+       still leave.
+     - Serious
+     - After ``tcu_peer_up`` falls, the block holds ``tcu_link_up`` low until its response buffer is empty and no
+       invalidation is running or draining. The TCU treats the pending ``INVALIDATE`` as acknowledged only once it
+       sees ``tcu_link_up`` high again (8).
+     - ``link``: TCU restart with an ``INVALIDATE`` pending. Link model.
+   * - D4
+     - Two streams that share a context miss on one page, and their fills arrive on either side of an
+       ``INVALIDATE`` of that page, so two ways of the set hold different translations until the sweep reaches it.
+       An AND-OR way select returns the OR of the two PAs.
+     - Serious
+     - The main TLB, stage-2 TLB and CD cache select one matching way by fixed priority, the lowest way
+       index (7.6).
+     - ``sweep``: two ways holding different translations of one page.
+   * - D5
+     - MBIST overwrote every cache word and left the valid bits set. Its all-zero and all-one words are both valid
+       codewords, so ECC accepted them, and lookups could hit entries whose fields were all zeros or all ones.
+     - Serious
+     - A BIST start stops issue, lets the pipeline empty and clears every valid bit of the four caches before the
+       march, and issue resumes after it (10.3).
+     - ``ahb_mbist``: MBIST under traffic, after which lookups that miss the micro-TLB must miss the caches.
