@@ -1,0 +1,11 @@
+${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+sim/fakeram_256x128.v
+sim/fakeram7_64x256.v
+rtl/rayne_clock_gate.sv
+rtl/rayne_ecc_encode.sv
+rtl/rayne_ecc_decode.sv
+rtl/rayne_sram_256x128.sv
+rtl/rayne_sram_64x256.sv
+rtl/rayne_way_store.sv
+rtl/rayne_mbist.sv
+tests/unit/tb_mbist.sv
