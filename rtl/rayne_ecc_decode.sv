@@ -21,8 +21,6 @@ module rayne_ecc_decode (
   };
 
   logic [55:0] flip;
-  logic [7:0]  check_hit;
-  logic        data_hit;
 
   // Syndrome trees, 22 inputs each
   for (genvar j = 0; j < 8; j++) begin : g_syndrome
@@ -40,16 +38,36 @@ module rayne_ecc_decode (
     assign flip[i] = (syndrome == COLUMN[i]);
   end
 
-  for (genvar j = 0; j < 8; j++) begin : g_check_hit
-    assign check_hit[j] = (syndrome == 8'(1 << j));
-  end
+  assign data = codeword[55:0] ^ flip;
 
-  assign data     = codeword[55:0] ^ flip;
-  assign data_hit = |flip;
+  // Flags from the syndrome weight, taken as the one-hot weight (0 to 3) of
+  // each nibble. This costs two levels after the syndrome where an OR of the
+  // 56 matches would cost four.
+  function automatic logic [3:0] nibble_weight(logic [3:0] nibble);
+    logic [3:0] weight;
+    weight = '0;
+    case (nibble)
+      4'b0000:                                              weight[0] = 1'b1;
+      4'b0001, 4'b0010, 4'b0100, 4'b1000:                   weight[1] = 1'b1;
+      4'b0011, 4'b0101, 4'b0110, 4'b1001, 4'b1010, 4'b1100: weight[2] = 1'b1;
+      4'b0111, 4'b1011, 4'b1101, 4'b1110:                   weight[3] = 1'b1;
+      default:                                              weight    = '0;
+    endcase
+    return weight;
+  endfunction
+
+  logic [3:0] low_weight;
+  logic [3:0] high_weight;
+
+  assign low_weight  = nibble_weight(syndrome[3:0]);
+  assign high_weight = nibble_weight(syndrome[7:4]);
 
   // Every weight-three syndrome is a data column and every weight-one
   // syndrome a check column, so any other non-zero value is uncorrectable.
-  assign corrected     = data_hit | (|check_hit);
+  assign corrected = (low_weight[0] & high_weight[1]) | (low_weight[1] & high_weight[0])
+                   | (low_weight[0] & high_weight[3]) | (low_weight[1] & high_weight[2])
+                   | (low_weight[2] & high_weight[1]) | (low_weight[3] & high_weight[0]);
+
   assign uncorrectable = (|syndrome) & ~corrected;
 
 endmodule

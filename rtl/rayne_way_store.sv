@@ -128,7 +128,9 @@ module rayne_way_store #(
     );
   end
 
-  assign decoded_error = decoded_corrected | decoded_uncorrectable;
+  for (genvar k = 0; k < CODEWORDS; k++) begin : g_error
+    assign decoded_error[k] = |decoded_syndrome[k];
+  end
 
   // Lowest codeword in error
   always_comb begin
