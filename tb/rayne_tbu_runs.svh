@@ -1,0 +1,995 @@
+// ============================================================================
+// rayne_tbu_runs.svh  Runs of the top-level testbench
+// ============================================================================
+
+// ============================================================================
+// Shared steps
+// ============================================================================
+
+function automatic page_t mapping(bit [35:0] pa_page, bit read, bit write, bit device);
+  page_t p;
+  p.kind    = ENTRY_VALID;
+  p.pa_page = pa_page;
+  p.read    = read;
+  p.write   = write;
+  p.device  = device;
+  p.cause   = 7'h0;
+  return p;
+endfunction
+
+// A new translation of one stage-1 page, visible to walks from now on
+function automatic void remap(bit [15:0] asid, bit [15:0] vmid, bit [35:0] page, bit [35:0] pa_page, bit device);
+  begin_change($realtime);
+  set_page(asid, vmid, page, mapping(pa_page, 1, 1, device));
+endfunction
+
+function automatic scope_t va_scope(bit [15:0] asid, bit [15:0] vmid, bit [35:0] base, bit [5:0] range);
+  scope_t s = '{kind: INV_VA, default: '0};
+  s.asid  = asid;
+  s.vmid  = vmid;
+  s.base  = base;
+  s.range = range;
+  return s;
+endfunction
+
+function automatic scope_t asid_scope(bit [15:0] asid, bit [15:0] vmid);
+  scope_t s = '{kind: INV_ASID, default: '0};
+  s.asid = asid;
+  s.vmid = vmid;
+  return s;
+endfunction
+
+function automatic scope_t vmid_scope(bit [15:0] vmid);
+  scope_t s = '{kind: INV_VMID, default: '0};
+  s.vmid = vmid;
+  return s;
+endfunction
+
+task automatic invalidate_and_wait(scope_t s, string what);
+  u_tcu.invalidate(s);
+  u_tcu.wait_invalidation(6000);
+endtask
+
+// One request, then wait until it has left
+task automatic request_and_wait(bit write, bit [7:0] id, bit [15:0] sid, bit ssv, bit [19:0] ssid,
+                                bit [35:0] page, string what);
+  send_to(write, id, sid, ssv, ssid, page);
+  wait_quiet(3000, what);
+endtask
+
+longint req_valid_cycles = 0;
+longint out_valid_cycles = 0;
+
+always @(posedge clk_core) begin
+  if (tcu_req_valid === 1'b1)
+    req_valid_cycles++;
+  if (m_axi_arvalid === 1'b1 || m_axi_awvalid === 1'b1)
+    out_valid_cycles++;
+end
+
+// ============================================================================
+// full_load and load25
+// ============================================================================
+
+task automatic run_full_load();
+  start_block(3, 1);
+  workload(3000, 1, 1);
+endtask
+
+task automatic run_load25();
+  start_block(3, 1);
+  workload(3000, 4, 4);
+endtask
+
+// ============================================================================
+// idle
+// ============================================================================
+
+task automatic run_idle();
+  longint requests;
+  longint outputs;
+  start_block(3, 1);
+  warm_load_pages(16);
+  wait_cycles(50);
+  requests = req_valid_cycles;
+  outputs  = out_valid_cycles;
+  wait_cycles(3000);
+  if (req_valid_cycles != requests || out_valid_cycles != outputs)
+    fail("an idle block sent a request");
+  if (u_tcu.rsp_credits != RESPONSE_ENTRIES)
+    fail($sformatf("idle block holds back %0d response credits", RESPONSE_ENTRIES - u_tcu.rsp_credits));
+  reg_expect(REG_STATUS, 32'h0000_000C, 32'h0000_001F, "idle status");
+endtask
+
+// ============================================================================
+// hit_rate
+// ============================================================================
+
+task automatic run_hit_rate();
+  bit [35:0] page = page_of(28'h0000300, 8'h12);
+  longint    walks;
+  int        cycles;
+  int        percent;
+  localparam int BURST = 64;
+
+  start_block(3, 1);
+  for (int i = 0; i < 3; i++)
+    request_and_wait(0, 8'h01, SID_MAIN, 0, 20'h0, page, "hit_rate warm-up");
+  walks = u_tcu.translate_count;
+
+  u_scoreboard.open_window();
+  for (int n = 0; n < BURST; n++)
+    send_to(0, 8'(n % 16), SID_MAIN, 0, 20'h0, page);
+  wait_quiet(2000, "hit_rate burst");
+
+  cycles  = u_scoreboard.cycles_between(u_scoreboard.first_leave, u_scoreboard.last_leave) + 1;
+  percent = 100 * BURST / cycles;
+  $display("FIGURE hit_rate_pct %0d", percent);
+  if (percent < 100)
+    fail($sformatf("%0d translations took %0d cycles", BURST, cycles));
+  if (u_tcu.translate_count != walks)
+    fail("a micro-TLB hit sent TRANSLATE");
+endtask
+
+// ============================================================================
+// main_hit_latency
+// ============================================================================
+
+task automatic run_main_hit_latency();
+  bit [35:0] read_page  = page_of(28'h0000400, 8'h21);
+  bit [35:0] write_page = page_of(28'h0000400, 8'h22);
+  int        latency;
+  localparam int OTHERS = 40;
+
+  start_block(3, 1);
+  request_and_wait(0, 8'h01, SID_MAIN, 0, 20'h0, read_page, "latency warm-up");
+  request_and_wait(1, 8'h01, SID_MAIN, 0, 20'h0, write_page, "latency warm-up");
+
+  // Enough other pages to push both out of the micro-TLB
+  for (int pass = 0; pass < 2; pass++)
+    for (int k = 0; k < OTHERS; k++) begin
+      send_to(k % 2, 8'(k % 8), SID_MAIN, 0, 20'h0, page_of(28'h0000500 + 28'(k), 8'(k * 7 + 1)));
+      if (k % 8 == 7)
+        wait_quiet(3000, "latency eviction");
+    end
+  wait_quiet(3000, "latency eviction");
+  wait_cycles(20);
+
+  request_and_wait(0, 8'h05, SID_MAIN, 0, 20'h0, read_page, "latency AR");
+  latency = u_scoreboard.last_latency[0];
+  wait_cycles(20);
+  request_and_wait(1, 8'h06, SID_MAIN, 0, 20'h0, write_page, "latency AW");
+  if (u_scoreboard.last_latency[1] > latency)
+    latency = u_scoreboard.last_latency[1];
+
+  expect_translations(SID_MAIN, 0, 20'h0, read_page, 1, "main TLB hit on AR");
+  expect_translations(SID_MAIN, 0, 20'h0, write_page, 1, "main TLB hit on AW");
+  $display("FIGURE main_hit_latency_cycles %0d", latency);
+  if (latency > HIT_LATENCY)
+    fail($sformatf("main TLB hit took %0d cycles", latency));
+endtask
+
+// ============================================================================
+// sweep
+// ============================================================================
+
+task automatic run_sweep();
+  int worst = 0;
+
+  start_block(3, 1);
+  warm_load_pages(32);
+  start_traffic(1, 32);
+  wait_cycles(100);
+
+  invalidate_and_wait(vmid_scope(VMID_UNUSED), "sweep of an unused VMID");
+  worst = u_tcu.sweep_cycles;
+  note($sformatf("VMID sweep took %0d cycles", u_tcu.sweep_cycles));
+
+  // A sweep that removes live entries while they are looked up
+  remap(ASID_LOAD + 3, VMID_LOAD, load_page(3), 36'h0_7770_0003, 0);
+  remap(ASID_LOAD + 3, VMID_LOAD, load_page(7), 36'h0_7770_0007, 1);
+  invalidate_and_wait(asid_scope(ASID_LOAD + 3, VMID_LOAD), "sweep of a live ASID");
+  if (u_tcu.sweep_cycles > worst)
+    worst = u_tcu.sweep_cycles;
+  note($sformatf("ASID sweep took %0d cycles", u_tcu.sweep_cycles));
+
+  remap(ASID_LOAD + 1, VMID_LOAD, load_page(1), 36'h0_7771_0001, 0);
+  invalidate_and_wait(va_scope(ASID_LOAD + 1, VMID_LOAD, load_page(1) & ~36'hFF, 6'd8), "VA sweep of 256 pages");
+  if (u_tcu.sweep_cycles > worst)
+    worst = u_tcu.sweep_cycles;
+  note($sformatf("VA sweep took %0d cycles", u_tcu.sweep_cycles));
+  stop_traffic("sweep");
+
+  $display("FIGURE sweep_cycles %0d", worst);
+  if (worst > SWEEP_LIMIT)
+    fail($sformatf("sweep took %0d cycles", worst));
+endtask
+
+// ============================================================================
+// ordering
+// ============================================================================
+
+task automatic run_ordering();
+  bit [35:0] miss_read  = page_of(28'h0003000, 8'h44);
+  bit [35:0] miss_write = page_of(28'h0003001, 8'h45);
+  longint    walks;
+  longint    left_ar;
+  longint    left_aw;
+
+  start_block(3, 1);
+  warm_load_pages(16);
+
+  // Hit-under-miss on AR: other IDs pass, the same ID waits
+  u_tcu.hold_walks = 1;
+  walks = u_tcu.translate_count;
+  send_to(0, 8'h01, SID_MAIN, 0, 20'h0, miss_read);
+  wait_translate_count(walks + 1, 200, "AR miss");
+  left_ar = u_scoreboard.left_count[0];
+  for (int i = 0; i < 3; i++)
+    send(0, load_request(i, 8'h02));
+  send(0, load_request(3, 8'h01));
+  wait_cycles(60);
+  if (u_scoreboard.left_count[0] - left_ar != 3)
+    fail($sformatf("%0d AR hits left under a miss, expected the 3 of other IDs",
+                   u_scoreboard.left_count[0] - left_ar));
+
+  // AW keeps arrival order across IDs
+  left_aw = u_scoreboard.left_count[1];
+  send_to(1, 8'h05, SID_MAIN, 0, 20'h0, miss_write);
+  wait_translate_count(walks + 2, 200, "AW miss");
+  send(1, load_request(4, 8'h06));
+  send(1, load_request(5, 8'h07));
+  wait_cycles(60);
+  if (u_scoreboard.left_count[1] != left_aw)
+    fail("an AW hit overtook an older AW miss");
+  u_tcu.hold_walks = 0;
+  u_tcu.release_walks();
+  wait_quiet(2000, "hit-under-miss");
+
+  // Random IDs, misses, back-pressure and walk times
+  u_ar_master.gap_percent  = 20;
+  u_aw_master.gap_percent  = 20;
+  u_ar_slave.ready_percent = 70;
+  u_aw_slave.ready_percent = 70;
+  u_tcu.walk_min           = 4;
+  u_tcu.walk_max           = 60;
+  u_tcu.gap_percent        = 20;
+  random_traffic(1200, 15);
+  wait_quiet(8000, "random ordering traffic");
+endtask
+
+// ============================================================================
+// misses
+// ============================================================================
+
+task automatic misses_merge();
+  bit [35:0] page = page_of(28'h0004000, 8'h51);
+  u_tcu.hold_walks = 1;
+  send_to(0, 8'h01, SID_MAIN, 0, 20'h0, page);
+  send_to(0, 8'h02, SID_MAIN, 0, 20'h0, page);
+  send_to(1, 8'h03, SID_MAIN, 0, 20'h0, page);
+  send_to(0, 8'h04, SID_SHARE, 0, 20'h0, page);
+  send_to(1, 8'h05, SID_SHARE, 0, 20'h0, page);
+  wait_cycles(80);
+  expect_translations(SID_MAIN, 0, 20'h0, page, 1, "merged misses of one stream");
+  expect_translations(SID_SHARE, 0, 20'h0, page, 1, "misses of a second stream");
+  u_tcu.hold_walks = 0;
+  u_tcu.release_walks();
+  wait_quiet(2000, "merged misses");
+endtask
+
+task automatic misses_faults();
+  bit [15:0] streams[7] = '{SID_ABORT, SID_NO_STE, SID_SHORT_STE, SID_SHORT_CD, SID_CD_FAULT, SID_NO_CD, SID_MAIN};
+  bit [35:0] page;
+  for (int pass = 0; pass < 2; pass++)
+    foreach (streams[i]) begin
+      page = (streams[i] == SID_MAIN) ? page_of(28'hE000100, 8'h61) : page_of(28'h0004100, 8'(i));
+      request_and_wait(pass, 8'(i), streams[i], 0, 20'h0, page, "fault");
+    end
+
+  // A fault is never cached, so the page is walked again
+  expect_translations(SID_MAIN, 0, 20'h0, page_of(28'hE000100, 8'h61), 2, "fault page walked twice");
+  expect_translations(SID_NO_STE, 0, 20'h0, page_of(28'h0004100, 8'd1), 2, "missing STE walked twice");
+  expect_translations(SID_ABORT, 0, 20'h0, page_of(28'h0004100, 8'd0), 1, "ABORT STE kept in the STE cache");
+endtask
+
+task automatic misses_modes();
+  bit [15:0] streams[4] = '{SID_MAIN, SID_STAGE2, SID_BYPASS, SID_ABORT};
+  bit [35:0] pages[6]   = '{page_of(28'h0004200, 8'h70), PAGE_READ_ONLY | 36'h71, PAGE_WRITE_ONLY | 36'h72,
+                            PAGE_DEVICE | 36'h73, PAGE_FAULT | 36'h74, page_of(28'h0004201, 8'h70)};
+  for (int pass = 0; pass < 2; pass++)
+    foreach (streams[s])
+      foreach (pages[p]) begin
+        send_to(0, 8'(p), streams[s], 0, 20'h0, pages[p]);
+        send_to(1, 8'(p), streams[s], 0, 20'h0, pages[p]);
+        if (p % 3 == 2)
+          wait_quiet(3000, "modes and permissions");
+      end
+  wait_quiet(3000, "modes and permissions");
+endtask
+
+// R6: SubstreamID-valid is part of every key, and the SubstreamID counts as
+// zero while it is low
+task automatic misses_substream_valid();
+  bit [35:0] page = page_of(28'h0004300, 8'h81);
+  remap(ASID_MAIN, VMID_MAIN, page, 36'h0_1230_0081, 0);
+  remap(ASID_SUB0, VMID_MAIN, page, 36'h0_4560_0081, 1);
+  for (int n = 0; n < 24; n++) begin
+    send_to(n % 2 ? 1 : 0, 8'(n % 4), SID_MAIN, n % 2, (n % 2) ? 20'h0 : 20'h12345, page);
+    if (n % 6 == 5)
+      wait_cycles(pick(12));
+  end
+  wait_quiet(3000, "SubstreamID-valid alternation");
+  expect_translations(SID_MAIN, 0, 20'h0, page, 1, "SubstreamID-valid low");
+  expect_translations(SID_MAIN, 1, 20'h0, page, 1, "SubstreamID-valid high");
+endtask
+
+// Five pages of one set: four ways, then a round-robin victim, then a
+// refill of a used way after an invalidation (R5)
+task automatic misses_refill();
+  bit [35:0] pages[5];
+  for (int i = 0; i < 5; i++)
+    pages[i] = page_of(28'h0004400 + 28'(i), 8'h90);
+  for (int round = 0; round < 3; round++)
+    for (int i = 0; i < 5; i++)
+      request_and_wait(i % 2, 8'(i), SID_MAIN, 0, 20'h0, pages[i], "refill");
+  remap(ASID_MAIN, VMID_MAIN, pages[2], 36'h0_ABC0_0090, 0);
+  invalidate_and_wait(va_scope(ASID_MAIN, VMID_MAIN, pages[2], 6'd0), "refill invalidation");
+  for (int i = 0; i < 5; i++)
+    request_and_wait(0, 8'(i), SID_MAIN, 0, 20'h0, pages[i], "refill after invalidation");
+endtask
+
+// R9: with all eight miss entries waiting, a ninth miss parks and hits on
+// the other channel keep one translation a cycle
+task automatic misses_queue_full();
+  bit [35:0] hit_page = page_of(28'h0004500, 8'hA0);
+  longint    walks;
+  int        cycles;
+  localparam int BURST = 48;
+
+  request_and_wait(0, 8'h10, SID_MAIN, 0, 20'h0, hit_page, "queue-full warm-up");
+  request_and_wait(0, 8'h10, SID_MAIN, 0, 20'h0, hit_page, "queue-full warm-up");
+  u_tcu.hold_walks = 1;
+  walks = u_tcu.translate_count;
+  for (int i = 0; i < MISS_ENTRIES; i++)
+    send_to(1, 8'(i), SID_MAIN, 0, 20'h0, page_of(28'h0004600 + 28'(i), 8'(i)));
+  wait_translate_count(walks + MISS_ENTRIES, 400, "eight misses");
+  send_to(0, 8'h20, SID_MAIN, 0, 20'h0, page_of(28'h0004700, 8'h0F));
+  wait_cycles(20);
+
+  u_scoreboard.open_window();
+  for (int n = 0; n < BURST; n++)
+    send_to(0, 8'h30 + 8'(n % 8), SID_MAIN, 0, 20'h0, hit_page);
+  while (u_scoreboard.window_leaves < BURST && u_scoreboard.outstanding(0) > 1)
+    @(posedge clk_core);
+  wait_cycles(4);
+  if (u_scoreboard.window_leaves < BURST)
+    fail($sformatf("%0d of %0d hits left while the miss queue was full", u_scoreboard.window_leaves, BURST));
+  cycles = u_scoreboard.cycles_between(u_scoreboard.first_leave, u_scoreboard.last_leave) + 1;
+  if (cycles > BURST)
+    fail($sformatf("%0d hits took %0d cycles while the miss queue was full", BURST, cycles));
+  if (u_tcu.translate_count != walks + MISS_ENTRIES)
+    fail("a ninth TRANSLATE was sent with every miss entry in use");
+  u_tcu.hold_walks = 0;
+  u_tcu.release_walks();
+  wait_quiet(3000, "full miss queue");
+  expect_translations(SID_MAIN, 0, 20'h0, page_of(28'h0004700, 8'h0F), 1, "parked miss");
+endtask
+
+// R10: back-to-back lookups of one new page fill the micro-TLB once. The
+// micro-TLB outlives MBIST, so eight keys must still hit afterwards.
+task automatic misses_utlb_duplicates();
+  bit [35:0] pages[8];
+  longint    walks;
+  for (int i = 0; i < 8; i++)
+    pages[i] = page_of(28'h0004800 + 28'(i), 8'hB0 + 8'(i));
+  global_invalidate("micro-TLB duplicates");
+  foreach (pages[i])
+    request_and_wait(0, 8'h01, SID_MAIN, 0, 20'h0, pages[i], "duplicate warm-up");
+  foreach (pages[i])
+    for (int n = 0; n < 3; n++)
+      send_to(0, 8'(n), SID_MAIN, 0, 20'h0, pages[i]);
+  wait_quiet(3000, "back-to-back lookups");
+  run_mbist("micro-TLB duplicates");
+  walks = u_tcu.translate_count;
+  foreach (pages[i])
+    request_and_wait(0, 8'h02, SID_MAIN, 0, 20'h0, pages[i], "micro-TLB after MBIST");
+  if (u_tcu.translate_count != walks)
+    fail($sformatf("%0d of 8 micro-TLB entries lost to duplicate fills", u_tcu.translate_count - walks));
+endtask
+
+// R7: a refill to the way a sweep just cleared, raced by lookups that read
+// the old word
+task automatic misses_refill_race();
+  bit [35:0] page = page_of(28'h0004900, 8'hC3);
+  for (int i = 0; i < 2; i++)
+    request_and_wait(0, 8'h01, SID_MAIN, 0, 20'h0, page_of(28'h0004901 + 28'(i), 8'hC3), "race warm-up");
+  request_and_wait(0, 8'h01, SID_MAIN, 0, 20'h0, page, "race warm-up");
+  for (int trial = 0; trial < 8; trial++) begin
+    u_tcu.walk_min = 1 + trial;
+    u_tcu.walk_max = 1 + trial;
+    remap(ASID_MAIN, VMID_MAIN, page, 36'h0_5550_00C3 + 36'(trial << 8), trial % 2);
+    fork
+      begin
+        for (int n = 0; n < 40; n++) begin
+          @(negedge clk_core);
+          if (backlog(0) < 2)
+            send_to(0, 8'(n % 4), SID_MAIN, 0, 20'h0, page);
+        end
+      end
+      invalidate_and_wait(va_scope(ASID_MAIN, VMID_MAIN, page, 6'd0), "race invalidation");
+    join
+    wait_quiet(2000, "refill race");
+  end
+  u_tcu.walk_min = 8;
+  u_tcu.walk_max = 24;
+endtask
+
+task automatic run_misses();
+  start_block(3, 1);
+  note("merges");
+  misses_merge();
+  note("faults");
+  misses_faults();
+  note("modes, permissions and device pages");
+  misses_modes();
+
+  note("translation disabled");
+  set_control(0, 1, 0);
+  misses_modes();
+  set_control(1, 1, 0);
+
+  note("micro-TLB disabled");
+  set_control(1, 0, 0);
+  misses_modes();
+  set_control(1, 1, 0);
+
+  note("SubstreamID-valid alternation");
+  misses_substream_valid();
+  note("refills");
+  misses_refill();
+  note("miss queue full");
+  misses_queue_full();
+  note("micro-TLB duplicates");
+  misses_utlb_duplicates();
+  note("refill race");
+  misses_refill_race();
+
+  note("unknown response opcodes");
+  u_tcu.send_raw(128'h0);
+  u_tcu.send_raw({120'hFFFF_FFFF, 8'h07});
+  u_tcu.send_raw({124'h0123_4567, 4'hF});
+  misses_merge();
+  wait_cycles(40);
+  if (u_tcu.rsp_credits != RESPONSE_ENTRIES)
+    fail("an ignored response kept its credit");
+endtask
+
+// ============================================================================
+// ecc
+// ============================================================================
+
+// The fill that the injection hits goes to macro `macro`: earlier fills of
+// the same set occupy the lower ways first.
+task automatic ecc_step(int macro, bit double_error, int bit_index, bit irq_enable);
+  bit [15:0] sid   = SID_MAIN;
+  bit        ssv   = 0;
+  bit [19:0] ssid  = 20'h0;
+  bit [35:0] page;
+  bit [7:0]  set;
+  bit [7:0]  syndrome;
+  bit [31:0] data;
+  int        corrected;
+  int        uncorrectable;
+  string     what = $sformatf("%s error in macro %0d bit %0d", double_error ? "double" : "single", macro, bit_index);
+
+  global_invalidate(what);
+  set = 8'h10 + 8'(macro * 17);
+  page = page_of(28'h0005000 + 28'(macro << 4), set);
+  case (macro)
+    0, 1, 2, 3: begin
+      for (int w = 0; w < macro; w++)
+        request_and_wait(0, 8'h01, sid, 0, 20'h0, page_of(28'h0005800 + 28'(w), set), "ECC way fill");
+    end
+    4, 5: begin
+      sid = SID_STAGE2;
+      if (macro == 5)
+        request_and_wait(0, 8'h01, sid, 0, 20'h0, page_of(28'h0005900, set), "ECC way fill");
+    end
+    6: begin
+      sid = SID_ECC;
+      set = 8'(SID_ECC[5:0]);
+    end
+    default: begin
+      sid  = SID_ECC_CD;
+      ssv  = 1;
+      set  = 8'(SID_ECC_CD[5:0]);
+      if (macro == 8) begin
+        request_and_wait(0, 8'h01, sid, 1, 20'h00000, page_of(28'h0005A00, 8'h01), "ECC way fill");
+        ssid = 20'h00080;
+      end
+    end
+  endcase
+
+  reg_write(REG_ERR_STATUS, 32'h7);
+  reg_write(REG_ERR_COUNT, 32'h0);
+  reg_expect(REG_ERR_INFO, 32'h0, 32'h8000_0000, "ERR_INFO after clearing");
+  reg_write(REG_ERR_INJECT, {10'h0, 6'(bit_index), 4'h0, 4'(macro), 6'h0, double_error, !double_error});
+
+  request_and_wait(1, 8'h02, sid, ssv, ssid, page, what);
+  reg_expect(REG_ERR_INJECT, 32'h0, 32'h3, "injection used by the fill");
+  wait_cycles(10);
+  request_and_wait(0, 8'h03, sid, ssv, ssid, page, what);
+  wait_cycles(10);
+
+  reg_read(REG_ERR_COUNT, data);
+  corrected     = data[15:0];
+  uncorrectable = data[31:16];
+  if (double_error) begin
+    if (uncorrectable != 1 || corrected != 0)
+      fail($sformatf("%s: ERR_COUNT 0x%08h", what, data));
+    expect_translations(sid, ssv, ssid, page, 2, $sformatf("%s: entry dropped and walked again", what));
+    syndrome = hsiao_column(bit_index) ^ hsiao_column((bit_index + 1) % 64);
+  end else begin
+    if (corrected < 1 || corrected > 2 || uncorrectable != 0)
+      fail($sformatf("%s: ERR_COUNT 0x%08h", what, data));
+    expect_translations(sid, ssv, ssid, page, 1, $sformatf("%s: corrected entry used", what));
+    syndrome = hsiao_column(bit_index);
+  end
+
+  reg_read(REG_ERR_STATUS, data);
+  if (data[0] !== !double_error || data[1] !== double_error || data[2] !== (corrected > 1))
+    fail($sformatf("%s: ERR_STATUS 0x%08h", what, data));
+  reg_expect(REG_ERR_INFO, {1'b1, 7'h0, syndrome, set, 1'b0, 2'b00, double_error, 4'(macro)}, 32'h80FF_FF7F,
+             what);
+
+  repeat (4) @(posedge clk_fabric);
+  if (ahb_irq !== irq_enable)
+    fail($sformatf("%s: ahb_irq %b with IRQ_EN %0d and an error logged", what, ahb_irq, irq_enable));
+  reg_write(REG_ERR_STATUS, 32'h7);
+  repeat (4) @(posedge clk_fabric);
+  if (ahb_irq !== 1'b0)
+    fail($sformatf("%s: ahb_irq still high after ERR_STATUS was cleared", what));
+  reg_expect(REG_ERR_INFO, 32'h0, 32'h8000_0000, "ERR_INFO valid after clearing");
+endtask
+
+task automatic run_ecc();
+  start_block(3, 1);
+  set_control(1, 0, 1);
+  for (int macro = 0; macro < 9; macro++) begin
+    ecc_step(macro, 0, (macro * 13 + 5) % 64, 1);
+    ecc_step(macro, 1, (macro * 29 + 7) % 64, 1);
+  end
+  ecc_step(2, 0, 60, 1);
+  ecc_step(3, 1, 63, 1);
+  set_control(1, 0, 0);
+  ecc_step(0, 0, 9, 0);
+  set_control(1, 1, 0);
+  for (int i = 0; i < 16; i++)
+    request_and_wait(i % 2, 8'(i), SID_MAIN, 0, 20'h0, page_of(28'h0005000, 8'h10), "after ECC");
+endtask
+
+// ============================================================================
+// resets
+// ============================================================================
+
+// An access started in the first fabric cycle after a reset either takes
+// effect with OKAY or has no effect with ERROR
+task automatic first_cycle_access(string what, bit [2:0] value, bit error_allowed, bit [2:0] value_if_error);
+  bit [31:0] rdata;
+  bit        error;
+  bit [31:0] control;
+  reg_access(1, REG_CTRL, {29'h0, value}, 3'b010, rdata, error);
+  reg_read(REG_CTRL, control);
+  if (!error && control[2:0] != value)
+    fail($sformatf("%s: first-cycle write completed but CTRL reads 0x%08h", what, control));
+  if (error && !error_allowed)
+    fail($sformatf("%s: first-cycle write got ERROR", what));
+  if (error && control[2:0] != value_if_error)
+    fail($sformatf("%s: first-cycle write got ERROR but CTRL reads 0x%08h", what, control));
+endtask
+
+task automatic resets_core_mid_traffic();
+  bit [31:0] rdata;
+  bit        error;
+  longint    accepted;
+  start_traffic(1, 32);
+  wait_cycles(200 + pick(50));
+  assert_core_reset("core reset in traffic");
+  traffic_on = 0;
+
+  // AHB accesses to core registers while the core is in reset
+  reg_access(1, REG_CTRL, 32'h7, 3'b010, rdata, error);
+  if (!error)
+    fail("write during core reset completed without ERROR");
+  reg_access(0, REG_STATUS, 32'h0, 3'b010, rdata, error);
+  if (!error)
+    fail("read during core reset completed without ERROR");
+  wait_cycles(4);
+
+  // A request offered in the first cycle after the release
+  accepted = u_scoreboard.accepted_count[0];
+  send_to(0, 8'h01, SID_MAIN, 0, 20'h0, load_page(1));
+  // Translation stays off, so the request passes whenever the write lands
+  fork
+    release_core_reset("core reset in traffic", 1);
+    begin
+      #(period_ns * 0.2 + 0.01);
+      first_cycle_access("core reset", 3'b110, 1, 3'b010);
+    end
+  join
+  if (u_scoreboard.accepted_count[0] == accepted)
+    fail("request offered at the release was not accepted by the fourth edge");
+  wait_link_up(400, "after core reset");
+  wait_quiet(3000, "after core reset");
+  set_control(1, 1, 0);
+  reg_expect(REG_CTRL, 32'h3, 32'h7, "CTRL after core reset and rewrite");
+endtask
+
+task automatic resets_fabric_mid_traffic();
+  bit [31:0] rdata;
+  bit        error;
+  longint    left;
+  start_traffic(1, 32);
+  wait_cycles(100);
+  fork
+    reg_access(1, REG_CTRL, 32'h7, 3'b010, rdata, error);
+    begin
+      repeat (2) @(posedge clk_fabric);
+      #(0.7);
+      rst_fabric_n     = 1'b0;
+      fabric_checks_on = 0;
+    end
+  join
+  left = u_scoreboard.left_count[0] + u_scoreboard.left_count[1];
+  repeat (8) @(posedge clk_fabric);
+  if (u_scoreboard.left_count[0] + u_scoreboard.left_count[1] == left)
+    fail("translation stopped during a fabric reset");
+  #(0.4);
+  rst_fabric_n = 1'b1;
+  first_cycle_access("fabric reset", 3'b011, 0, 3'b011);
+  repeat (4) @(posedge clk_fabric);
+  fabric_checks_on = 1;
+  stop_traffic("fabric reset");
+  reg_expect(REG_CTRL, 32'h3, 32'h3, "core registers across a fabric reset");
+endtask
+
+// R1: a reset of an idle block must clear valid bits behind closed gates
+task automatic resets_idle_core();
+  bit [35:0] page = page_of(28'h0006000, 8'h31);
+  request_and_wait(0, 8'h01, SID_MAIN, 0, 20'h0, page, "idle reset warm-up");
+  request_and_wait(0, 8'h01, SID_MAIN, 0, 20'h0, page, "idle reset warm-up");
+  wait_cycles(100);
+  core_reset(6, "reset of an idle block");
+  wait_link_up(400, "after idle reset");
+  set_control(1, 1, 0);
+  request_and_wait(0, 8'h02, SID_MAIN, 0, 20'h0, page, "lookup after idle reset");
+  expect_translations(SID_MAIN, 0, 20'h0, page, 2, "lookup after a reset of an idle block");
+endtask
+
+// R3: a walk outstanding across a core reset must not complete a later miss,
+// and the TCU's level rises well after the block's
+task automatic resets_walk_outstanding();
+  bit [35:0] page = page_of(28'h0006100, 8'h32);
+  longint    walks = u_tcu.translate_count;
+  u_tcu.hold_walks = 1;
+  send_to(0, 8'h01, SID_MAIN, 0, 20'h0, page);
+  wait_translate_count(walks + 1, 200, "walk before reset");
+  remap(ASID_MAIN, VMID_MAIN, page, 36'h0_9990_0032, 0);
+  assert_core_reset("reset with a walk outstanding");
+  u_tcu.peer_target = 0;
+  u_tcu.hold_walks  = 0;
+  wait_cycles(6);
+  release_core_reset("reset with a walk outstanding", 1);
+  wait_cycles(40);
+  u_tcu.peer_target = 1;
+  wait_link_up(400, "late peer");
+  set_control(1, 1, 0);
+  request_and_wait(0, 8'h02, SID_MAIN, 0, 20'h0, page, "miss after reset");
+  request_and_wait(1, 8'h03, SID_MAIN, 0, 20'h0, page_of(28'h0006101, 8'h33), "miss after reset");
+endtask
+
+task automatic run_resets();
+  start_block(3, 1);
+  warm_load_pages(32);
+  note("core reset in traffic");
+  resets_core_mid_traffic();
+  note("fabric reset in traffic");
+  resets_fabric_mid_traffic();
+  note("core reset of an idle block");
+  resets_idle_core();
+  note("core reset with a walk outstanding");
+  resets_walk_outstanding();
+  note("both resets together");
+  rst_fabric_n     = 1'b0;
+  fabric_checks_on = 0;
+  assert_core_reset("both resets");
+  wait_cycles(8);
+  rst_fabric_n = 1'b1;
+  release_core_reset("both resets", 1);
+  repeat (4) @(posedge clk_fabric);
+  fabric_checks_on = 1;
+  wait_link_up(400, "after both resets");
+  reg_expect(REG_CTRL, 32'h2, 32'hFFFF_FFFF, "CTRL reset value");
+  set_control(1, 1, 0);
+  random_traffic(200, 10);
+endtask
+
+// ============================================================================
+// ahb_mbist
+// ============================================================================
+
+task automatic ahb_registers();
+  bit [11:0] unlisted[7] = '{12'h00C, 12'h01C, 12'h024, 12'h02C, 12'h038, 12'hFFC, 12'h002};
+
+  reg_expect(REG_CTRL,        32'h0000_0002, 32'hFFFF_FFFF, "CTRL reset value");
+  reg_expect(REG_STATUS,      32'h0000_000C, 32'hFFFF_FFFF, "STATUS after reset");
+  reg_expect(REG_GINV,        32'h0000_0000, 32'hFFFF_FFFF, "GINV reads zero");
+  reg_expect(REG_ERR_STATUS,  32'h0000_0000, 32'hFFFF_FFFF, "ERR_STATUS reset value");
+  reg_expect(REG_ERR_INFO,    32'h0000_0000, 32'hFFFF_FFFF, "ERR_INFO reset value");
+  reg_expect(REG_ERR_COUNT,   32'h0000_0000, 32'hFFFF_FFFF, "ERR_COUNT reset value");
+  reg_expect(REG_ERR_INJECT,  32'h0000_0000, 32'hFFFF_FFFF, "ERR_INJECT reset value");
+  reg_expect(REG_BIST_CTRL,   32'h0000_0000, 32'hFFFF_FFFF, "BIST_CTRL reads zero");
+  reg_expect(REG_BIST_STATUS, 32'h0000_0000, 32'hFFFF_FFFF, "BIST_STATUS reset value");
+
+  reg_write(REG_CTRL, 32'hFFFF_FFF8);
+  reg_expect(REG_CTRL, 32'h0000_0000, 32'hFFFF_FFFF, "CTRL ignores unlisted bits");
+  reg_write(REG_CTRL, 32'hFFFF_FFFF);
+  reg_expect(REG_CTRL, 32'h0000_0007, 32'hFFFF_FFFF, "CTRL fields");
+  trans_enable = 1;
+  reg_write(REG_ERR_INJECT, 32'hFFFF_FFFF);
+  reg_expect(REG_ERR_INJECT, 32'h003F_0F03, 32'hFFFF_FFFF, "ERR_INJECT fields");
+  reg_write(REG_ERR_INJECT, 32'h0);
+  reg_write(REG_STATUS, 32'hFFFF_FFFF);
+  reg_expect(REG_STATUS, 32'h0000_000C, 32'hFFFF_FFFF, "STATUS ignores writes");
+  reg_write(REG_ERR_INFO, 32'hFFFF_FFFF);
+  reg_expect(REG_ERR_INFO, 32'h0, 32'hFFFF_FFFF, "ERR_INFO ignores writes");
+  reg_write(REG_BIST_STATUS, 32'hFFFF_FFFF);
+  reg_expect(REG_BIST_STATUS, 32'h0, 32'hFFFF_FFFF, "BIST_STATUS ignores writes");
+
+  foreach (unlisted[i]) begin
+    reg_expect_error(1, unlisted[i], 3'b010, "unlisted address");
+    reg_expect_error(0, unlisted[i], 3'b010, "unlisted address");
+  end
+  reg_expect_error(1, REG_CTRL, 3'b000, "byte write");
+  reg_expect_error(1, REG_CTRL, 3'b001, "halfword write");
+  reg_expect_error(0, REG_CTRL, 3'b000, "byte read");
+  reg_expect(REG_CTRL, 32'h0000_0007, 32'hFFFF_FFFF, "CTRL after refused writes");
+  set_control(1, 1, 0);
+endtask
+
+// Case (e): no lookup may hit an entry that was cached before MBIST
+task automatic mbist_after_traffic();
+  bit [35:0] pages[6] = '{page_of(28'h0, 8'h00), page_of(28'h0, 8'h01), page_of(28'h0, 8'h40),
+                          page_of(28'h0007000, 8'h02), page_of(28'h0007001, 8'h02), page_of(28'h0007002, 8'h02)};
+  int        walked[6];
+  foreach (pages[i]) begin
+    request_and_wait(0, 8'h01, SID_ZERO, 0, 20'h0, pages[i], "traffic before MBIST");
+    request_and_wait(1, 8'h01, SID_MAIN, 0, 20'h0, pages[i], "traffic before MBIST");
+  end
+  random_traffic(100, 20);
+  wait_quiet(3000, "traffic before MBIST");
+  run_mbist("MBIST after traffic");
+  set_control(1, 0, 0);
+  foreach (pages[i])
+    walked[i] = translations(SID_ZERO, 0, 20'h0, pages[i]);
+  foreach (pages[i]) begin
+    request_and_wait(0, 8'h02, SID_ZERO, 0, 20'h0, pages[i], "lookup after MBIST");
+    expect_translations(SID_ZERO, 0, 20'h0, pages[i], walked[i] + 1, "lookup after MBIST");
+  end
+  set_control(1, 1, 0);
+endtask
+
+// Case (b): a walk in flight during a global invalidate answers with the old
+// translation after it; the block must walk again and use the new one
+task automatic ginv_walk_in_flight();
+  bit [35:0] page = page_of(28'h0007100, 8'h55);
+  longint    walks = u_tcu.translate_count;
+  bit [2:0]  tag;
+  u_tcu.hold_walks   = 1;
+  u_tcu.freeze_walks = 1;
+  send_to(0, 8'h01, SID_MAIN, 0, 20'h0, page);
+  send_to(1, 8'h02, SID_MAIN, 0, 20'h0, page);
+  wait_translate_count(walks + 1, 200, "walk before GINV");
+  tag = u_tcu.last_translate_tag;
+  remap(ASID_MAIN, VMID_MAIN, page, 36'h0_BBB0_0055, 0);
+  global_invalidate("GINV with a walk in flight");
+  u_tcu.hold_walks = 0;
+  u_tcu.release_walks();
+  wait_translate_count(walks + 2, 400, "TRANSLATE sent again after GINV");
+  u_tcu.freeze_walks = 0;
+  if (u_tcu.last_translate_tag != tag)
+    fail($sformatf("TRANSLATE sent again with tag %0d, not %0d", u_tcu.last_translate_tag, tag));
+  wait_quiet(3000, "GINV with a walk in flight");
+  expect_translations(SID_MAIN, 0, 20'h0, page, 2, "walk discarded by GINV");
+endtask
+
+// R2 with a global invalidate: results held behind a stalled output
+task automatic ginv_held_results();
+  bit [35:0] page = page_of(28'h0007200, 8'h56);
+  request_and_wait(0, 8'h01, SID_MAIN, 0, 20'h0, page, "GINV warm-up");
+  u_ar_slave.hold_low = 1;
+  u_aw_slave.hold_low = 1;
+  for (int n = 0; n < 6; n++)
+    send_to(n % 2, 8'(n), SID_MAIN, 0, 20'h0, page);
+  wait_cycles(30);
+  remap(ASID_MAIN, VMID_MAIN, page, 36'h0_CCC0_0056, 0);
+  fork
+    global_invalidate("GINV with held results");
+    begin
+      wait_cycles(40);
+      u_ar_slave.hold_low = 0;
+      u_aw_slave.hold_low = 0;
+    end
+  join
+  for (int n = 0; n < 4; n++)
+    send_to(n % 2, 8'(n), SID_MAIN, 0, 20'h0, page);
+  wait_quiet(3000, "GINV with held results");
+endtask
+
+task automatic run_ahb_mbist();
+  u_tcu.request_depth = 2;
+  start_block(3, 0);
+  note("registers");
+  ahb_registers();
+
+  note("MBIST on an idle block");
+  wait_cycles(200);
+  run_mbist("MBIST on an idle block");
+  note("INVALIDATE on an idle block");
+  wait_cycles(200);
+  invalidate_and_wait(vmid_scope(VMID_UNUSED), "INVALIDATE on an idle block");
+
+  note("MBIST after traffic");
+  mbist_after_traffic();
+  note("global invalidate with a walk in flight");
+  ginv_walk_in_flight();
+  note("global invalidate with held results");
+  ginv_held_results();
+
+  // R1: credits returned while the block sleeps must still be counted
+  note("invalidations on an idle block");
+  for (int i = 0; i < 24; i++) begin
+    invalidate_and_wait((i % 3 == 0) ? asid_scope(ASID_MAIN, VMID_MAIN) : vmid_scope(VMID_UNUSED), "idle invalidation");
+    wait_cycles(30 + pick(30));
+  end
+  for (int i = 0; i < 12; i++)
+    send_to(i % 2, 8'(i % 4), SID_MAIN, 0, 20'h0, page_of(28'h0007300 + 28'(i), 8'(i)));
+  wait_quiet(4000, "misses after idle invalidations");
+endtask
+
+// ============================================================================
+// link
+// ============================================================================
+
+// R3: the TCU restarts with misses outstanding; the block sends them again
+task automatic link_peer_restart();
+  longint walks = u_tcu.translate_count;
+  u_tcu.hold_walks = 1;
+  for (int i = 0; i < 4; i++)
+    send_to(i % 2, 8'(i), SID_MAIN, 0, 20'h0, page_of(28'h0008000 + 28'(i), 8'(i)));
+  wait_translate_count(walks + 4, 200, "misses before the restart");
+  u_tcu.peer_target = 0;
+  u_tcu.hold_walks  = 0;
+  wait_cycles(30);
+  u_tcu.peer_target = 1;
+  wait_quiet(3000, "misses across a TCU restart");
+  for (int i = 0; i < 4; i++)
+    expect_translations(SID_MAIN, 0, 20'h0, page_of(28'h0008000 + 28'(i), 8'(i)), 2, "miss sent again");
+endtask
+
+// Case (c): tcu_peer_up falls during a sweep and returns before it ends
+task automatic link_restart_during_sweep();
+  bit [35:0] page = load_page(5);
+  longint    entered;
+  start_traffic(1, 16);
+  wait_cycles(50);
+  remap(ASID_LOAD + 1, VMID_LOAD, page, 36'h0_DDD0_0005, 0);
+  u_tcu.invalidate(asid_scope(ASID_LOAD + 1, VMID_LOAD));
+  while (u_tcu.inv_entering || !u_tcu.inv_outstanding)
+    @(posedge clk_core);
+  entered = cycle;
+  wait_cycles(30);
+  u_tcu.peer_target = 0;
+  wait_cycles(20);
+  u_tcu.peer_target = 1;
+  while (u_tcu.link_rise_time < u_tcu.inv_enter_time)
+    @(posedge clk_core);
+  if (cycle - entered < 256)
+    fail($sformatf("tcu_link_up rose %0d cycles after a 256-set INVALIDATE entered", cycle - entered));
+  wait_cycles(200);
+  stop_traffic("restart during a sweep");
+endtask
+
+// R2: a final fill for a page, then an INVALIDATE of it, while requests wait
+// to replay and the outputs are stalled
+task automatic link_fill_then_invalidate();
+  bit [35:0] page = page_of(28'h0008100, 8'h66);
+  longint    walks = u_tcu.translate_count;
+  u_tcu.hold_walks    = 1;
+  u_ar_slave.hold_low = 1;
+  u_aw_slave.hold_low = 1;
+  for (int n = 0; n < 10; n++)
+    send_to(n % 2, 8'(n % 3), SID_MAIN, 0, 20'h0, page);
+  wait_translate_count(walks + 1, 200, "walk before the invalidation");
+  wait_cycles(20);
+  u_tcu.hold_walks = 0;
+  u_tcu.release_walks();
+  while (u_tcu.walks_in_flight() > 0 && u_tcu.out_queue.size() == 0)
+    @(posedge clk_core);
+  remap(ASID_MAIN, VMID_MAIN, page, 36'h0_EEE0_0066, 1);
+  u_tcu.invalidate(va_scope(ASID_MAIN, VMID_MAIN, page, 6'd0));
+  wait_cycles(300);
+  u_ar_slave.hold_low = 0;
+  u_aw_slave.hold_low = 0;
+  u_tcu.wait_invalidation(4000);
+  wait_quiet(3000, "fill then invalidate");
+endtask
+
+// An invalidation during a long walk, with AW results held behind it
+task automatic link_long_walk();
+  bit [35:0] page = page_of(28'h0008200, 8'h77);
+  longint    walks = u_tcu.translate_count;
+  warm_load_pages(8);
+  u_tcu.hold_walks = 1;
+  send_to(1, 8'h01, SID_MAIN, 0, 20'h0, page);
+  wait_translate_count(walks + 1, 200, "long walk");
+  for (int i = 0; i < 6; i++)
+    send(1, load_request(i, 8'(i + 2)));
+  wait_cycles(40);
+  remap(ASID_LOAD + 2, VMID_LOAD, load_page(2), 36'h0_F0F0_0002, 0);
+  start_traffic(1, 8);
+  invalidate_and_wait(asid_scope(ASID_LOAD + 2, VMID_LOAD), "invalidation during a long walk");
+  note($sformatf("sweep during a long walk took %0d cycles", u_tcu.sweep_cycles));
+  if (u_tcu.sweep_cycles > SWEEP_LIMIT)
+    fail($sformatf("INV_DONE took %0d cycles with held AW results", u_tcu.sweep_cycles));
+  if (u_tcu.walks_in_flight() == 0)
+    fail("walk ended before INV_DONE");
+  traffic_on = 0;
+  u_tcu.hold_walks = 0;
+  u_tcu.release_walks();
+  wait_quiet(3000, "long walk");
+endtask
+
+// Case (d): two ways of one set hold different translations of one page
+// while a sweep from set 0 runs
+task automatic link_two_ways();
+  bit [35:0] page = page_of(28'h0008300, 8'hF0);
+  request_and_wait(0, 8'h01, SID_MAIN, 0, 20'h0, page, "two ways warm-up");
+  begin_change($realtime);
+  set_page(ASID_MAIN, VMID_MAIN, page, mapping(36'h0_1110_00F0, 1, 0, 1));
+  u_tcu.invalidate(asid_scope(ASID_MAIN, VMID_MAIN));
+  while (u_tcu.inv_entering || !u_tcu.inv_outstanding)
+    @(posedge clk_core);
+  send_to(0, 8'h02, SID_SHARE, 0, 20'h0, page);
+  for (int n = 0; n < 200 && u_tcu.inv_outstanding; n++) begin
+    @(negedge clk_core);
+    if (backlog(n % 2) < 2)
+      send_to(n % 2, 8'(n % 4), (n % 3) ? SID_MAIN : SID_SHARE, 0, 20'h0, page);
+  end
+  u_tcu.wait_invalidation(4000);
+  for (int n = 0; n < 8; n++)
+    send_to(n % 2, 8'(n % 4), (n % 3) ? SID_MAIN : SID_SHARE, 0, 20'h0, page);
+  wait_quiet(3000, "two ways of one set");
+endtask
+
+task automatic run_link();
+  start_block(60, 1);
+  warm_load_pages(16);
+  note("TCU restart with misses outstanding");
+  link_peer_restart();
+  note("TCU restart during a sweep");
+  link_restart_during_sweep();
+  note("fill then invalidate with waiting replays");
+  link_fill_then_invalidate();
+  note("invalidation during a long walk");
+  link_long_walk();
+  note("two ways of one set during a sweep");
+  link_two_ways();
+  note("credit-limited link");
+  u_tcu.credit_delay = 12;
+  u_tcu.walk_min     = 2;
+  u_tcu.walk_max     = 40;
+  random_traffic(300, 30);
+  invalidate_and_wait(vmid_scope(VMID_UNUSED), "credit-limited invalidation");
+endtask
