@@ -233,6 +233,44 @@ module tb_ahb_bridge;
     expect_true(last_error, $sformatf("access to %03h of size %0d was not refused", addr, size));
   endtask
 
+  // Two transfers in AHB pipelining: the second address phase runs in the
+  // data phase of the first
+  task automatic pipelined_pair(bit write_a, logic [11:0] addr_a, logic [2:0] size_a, logic [31:0] wdata_a,
+                                logic [11:0] addr_b, output bit error_a, output logic [31:0] rdata_b,
+                                output bit error_b);
+    int cycles;
+
+    ahb_hsel   = 1'b1;
+    ahb_haddr  = addr_a;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write_a;
+    ahb_hsize  = size_a;
+    do @(posedge clk_fabric); while (!ahb_hreadyout);
+    #0.2;
+    ahb_haddr  = addr_b;
+    ahb_hwrite = 1'b0;
+    ahb_hsize  = 3'b010;
+    ahb_hwdata = wdata_a;
+    cycles = 0;
+    do begin
+      @(posedge clk_fabric);
+      cycles++;
+    end while (!ahb_hreadyout && cycles < TIMEOUT);
+    error_a = ahb_hresp;
+    #0.2;
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    cycles = 0;
+    do begin
+      @(posedge clk_fabric);
+      cycles++;
+    end while (!ahb_hreadyout && cycles < TIMEOUT);
+    expect_true(cycles < TIMEOUT, "pipelined transfer hung");
+    rdata_b = ahb_hrdata;
+    error_b = ahb_hresp;
+    #0.2;
+  endtask
+
   task automatic core_event(bit corrected, bit uncorrectable, logic [3:0] macro, logic [1:0] codeword,
                             logic [7:0] set, logic [7:0] syndrome);
     @(negedge clk_core);
@@ -315,6 +353,20 @@ module tb_ahb_bridge;
     write_ok(12'h004, 32'hFFFF_FFFF);
     read_expect(12'h008, 32'h0);
     read_expect(12'h030, 32'h0);
+
+    // Pipelined transfers: write then read, read then read, error then read
+    begin
+      bit          error_a;
+      bit          error_b;
+      logic [31:0] rdata_b;
+      pipelined_pair(1'b1, 12'h000, 3'b010, 32'h0000_0004, 12'h000, error_a, rdata_b, error_b);
+      expect_true(!error_a && !error_b && rdata_b == 32'h4, $sformatf("pipelined write and read gave %08h", rdata_b));
+      pipelined_pair(1'b0, 12'h004, 3'b010, '0, 12'h000, error_a, rdata_b, error_b);
+      expect_true(!error_a && !error_b && rdata_b == 32'h4, "pipelined reads");
+      pipelined_pair(1'b1, 12'h000, 3'b000, 32'h0000_0001, 12'h000, error_a, rdata_b, error_b);
+      expect_true(error_a && !error_b && rdata_b == 32'h4, "read after a refused write");
+      write_ok(12'h000, 32'h0000_0003);
+    end
 
     // Global invalidate, ignored while busy
     write_ok(12'h008, 32'h1);
