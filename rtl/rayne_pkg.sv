@@ -22,7 +22,6 @@ package rayne_pkg;
   localparam int VMID_W        = 16;
   localparam int ASID_W        = 16;
   localparam int CAUSE_W       = 7;
-  localparam int USER_IN_W     = 37;
   localparam int USER_OUT_W    = 8;
   localparam int TAG_W         = 3;
   localparam int QINDEX_W      = 3;
@@ -77,7 +76,6 @@ package rayne_pkg;
 
   // {user, qos, prot, cache, lock, burst, size, len, addr, id} downstream
   localparam int OUT_W         = 89;
-  localparam int OUT_USER_LSB  = 81;
 
   // ==========================================================================
   // Cache word layouts (data bits before encoding)
@@ -120,7 +118,6 @@ package rayne_pkg;
   // ==========================================================================
 
   localparam logic [1:0] REQ_OP_TRANSLATE = 2'd1;
-  localparam logic [1:0] REQ_OP_INV_DONE  = 2'd2;
 
   localparam logic [3:0] RSP_OP_FILL_STE   = 4'd1;
   localparam logic [3:0] RSP_OP_FILL_CD    = 4'd2;
@@ -167,6 +164,5 @@ package rayne_pkg;
   localparam logic [1:0] OUTCOME_RESULT = 2'd0;
   localparam logic [1:0] OUTCOME_MISS   = 2'd1;
   localparam logic [1:0] OUTCOME_PARK   = 2'd2;
-  localparam logic [1:0] OUTCOME_RETRY  = 2'd3;
 
 endpackage
