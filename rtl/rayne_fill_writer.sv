@@ -9,6 +9,7 @@ module rayne_fill_writer
   input  logic                    rst,
   input  logic                    scan_en,
   input  logic                    core_active,
+  input  logic                    hold,
 
   // Head of the response buffer
   input  logic                    response_valid,
@@ -68,7 +69,8 @@ module rayne_fill_writer
   assign is_invalidate = (opcode == RSP_OP_INVALIDATE);
   assign stale         = stale_entries[tag];
 
-  assign head               = response_valid & core_active;
+  // Responses stay in the buffer while the memory test owns the macros
+  assign head               = response_valid & core_active & ~hold;
   assign invalidate_at_head = response_valid & is_invalidate;
   assign write_needed       = is_fill & ~stale;
   assign fill_request       = head & write_needed;
