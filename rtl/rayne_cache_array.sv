@@ -37,6 +37,11 @@ module rayne_cache_array
   input  logic                  bist_clear,
   output logic [MACRO_COUNT-1:0] bist_fail,
 
+  // Sets of the operation in the RAM stage
+  input  logic [TLB_SET_W-1:0]  ram_tlb_set,
+  input  logic [CFG_SET_W-1:0]  ram_ste_set,
+  input  logic [CFG_SET_W-1:0]  ram_cd_set,
+
   // Operation in the CMP stage
   input  logic                  cmp_lookup,
   input  logic                  cmp_sweep,
@@ -311,6 +316,20 @@ module rayne_cache_array
   assign ste_clear   = clear_macro[6];
   assign cd_clear    = clear_macro[8:7];
 
+  // The group gates open on the operation and the error flags, which are
+  // registered, and not on the late compare results
+  logic [MACRO_COUNT-1:0] clear_possible;
+  logic                   tlb_clear_possible;
+  logic                   s2_clear_possible;
+  logic                   ste_clear_possible;
+  logic                   cd_clear_possible;
+
+  assign clear_possible     = read_mask & (read_uncorrectable | {MACRO_COUNT{cmp_sweep}});
+  assign tlb_clear_possible = |clear_possible[3:0];
+  assign s2_clear_possible  = |clear_possible[5:4];
+  assign ste_clear_possible = clear_possible[6];
+  assign cd_clear_possible  = |clear_possible[8:7];
+
   rayne_valid_bits #(
     .SETS       (256),
     .WAYS       (TLB_WAYS),
@@ -319,14 +338,14 @@ module rayne_cache_array
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
-    .read_set     (cmp_tlb_set),
+    .ahead_set    (ram_tlb_set),
     .read_valid   (tlb_valid),
     .query_set    (query_set),
     .query_valid  (query_tlb),
     .set_enable   (cmp_fill & (cmp_fill_cache == CACHE_TLB)),
     .set_set      (cmp_fill_set),
     .set_ways     (cmp_fill_way),
-    .clear_enable (|tlb_clear),
+    .clear_enable (tlb_clear_possible),
     .clear_set    (cmp_tlb_set),
     .clear_ways   (tlb_clear),
     .clear_all    (clear_all)
@@ -340,14 +359,14 @@ module rayne_cache_array
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
-    .read_set     (cmp_tlb_set),
+    .ahead_set    (ram_tlb_set),
     .read_valid   (s2_valid),
     .query_set    (query_set),
     .query_valid  (query_s2),
     .set_enable   (cmp_fill & (cmp_fill_cache == CACHE_S2)),
     .set_set      (cmp_fill_set),
     .set_ways     (cmp_fill_way[1:0]),
-    .clear_enable (|s2_clear),
+    .clear_enable (s2_clear_possible),
     .clear_set    (cmp_tlb_set),
     .clear_ways   (s2_clear),
     .clear_all    (clear_all)
@@ -361,14 +380,14 @@ module rayne_cache_array
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
-    .read_set     (cmp_ste_set),
+    .ahead_set    (ram_ste_set),
     .read_valid   (ste_valid),
     .query_set    (query_set[CFG_SET_W-1:0]),
     .query_valid  (query_ste),
     .set_enable   (cmp_fill & (cmp_fill_cache == CACHE_STE)),
     .set_set      (cmp_fill_set[CFG_SET_W-1:0]),
     .set_ways     (cmp_fill_way[0]),
-    .clear_enable (ste_clear),
+    .clear_enable (ste_clear_possible),
     .clear_set    (cmp_ste_set),
     .clear_ways   (ste_clear),
     .clear_all    (clear_all)
@@ -382,14 +401,14 @@ module rayne_cache_array
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
-    .read_set     (cmp_cd_set),
+    .ahead_set    (ram_cd_set),
     .read_valid   (cd_valid),
     .query_set    (query_set[CFG_SET_W-1:0]),
     .query_valid  (query_cd),
     .set_enable   (cmp_fill & (cmp_fill_cache == CACHE_CD)),
     .set_set      (cmp_fill_set[CFG_SET_W-1:0]),
     .set_ways     (cmp_fill_way[1:0]),
-    .clear_enable (|cd_clear),
+    .clear_enable (cd_clear_possible),
     .clear_set    (cmp_cd_set),
     .clear_ways   (cd_clear),
     .clear_all    (clear_all)
@@ -400,9 +419,17 @@ module rayne_cache_array
   // ==========================================================================
 
   // Each way takes part only while valid and free of a double-bit error.
-  // Where two ways match, the lowest-numbered one is used.
+  // Where two ways match, the lowest-numbered one is used. The main TLB
+  // result is selected for both CD ways in parallel, and the CD hit picks
+  // one of the two at the end.
   logic [CD_WAYS-1:0]  cd_way_hit;
-  logic [TLB_WAYS-1:0] tlb_way_hit;
+  logic [TLB_WAYS-1:0] tlb_usable;
+  logic [TLB_WAYS-1:0] tlb_hit0_ways;
+  logic [TLB_WAYS-1:0] tlb_hit1_ways;
+  logic [PAGE_W-1:0]   tlb_pa0;
+  logic [PAGE_W-1:0]   tlb_pa1;
+  logic [2:0]          tlb_attr0;
+  logic [2:0]          tlb_attr1;
   logic [S2_WAYS-1:0]  s2_way_hit;
 
   assign ste_hit   = ste_valid & ~read_uncorrectable[MACRO_STE] & ste_match;
@@ -414,22 +441,32 @@ module rayne_cache_array
   assign cd_hit     = |cd_way_hit;
   assign cd_asid    = cd_way_hit[0] ? cd_way_asid[0] : cd_way_asid[1];
 
-  assign tlb_way_hit = tlb_valid & ~read_uncorrectable[MACRO_TLB0 +: TLB_WAYS]
-                     & (cd_way_hit[0] ? tlb_match0 : tlb_match1);
-  assign s2_way_hit  = s2_valid & ~read_uncorrectable[MACRO_S20 +: S2_WAYS] & s2_match;
-  assign tlb_hit     = |tlb_way_hit;
-  assign s2_hit      = |s2_way_hit;
+  assign tlb_usable    = tlb_valid & ~read_uncorrectable[MACRO_TLB0 +: TLB_WAYS];
+  assign tlb_hit0_ways = tlb_usable & tlb_match0;
+  assign tlb_hit1_ways = tlb_usable & tlb_match1;
+  assign s2_way_hit    = s2_valid & ~read_uncorrectable[MACRO_S20 +: S2_WAYS] & s2_match;
+  assign s2_hit        = |s2_way_hit;
 
   always_comb begin
-    tlb_pa         = tlb_way_pa[TLB_WAYS-1];
-    tlb_attributes = tlb_way_attr[TLB_WAYS-1];
+    tlb_pa0   = tlb_way_pa[TLB_WAYS-1];
+    tlb_attr0 = tlb_way_attr[TLB_WAYS-1];
+    tlb_pa1   = tlb_way_pa[TLB_WAYS-1];
+    tlb_attr1 = tlb_way_attr[TLB_WAYS-1];
     for (int w = TLB_WAYS - 2; w >= 0; w--) begin
-      if (tlb_way_hit[w]) begin
-        tlb_pa         = tlb_way_pa[w];
-        tlb_attributes = tlb_way_attr[w];
+      if (tlb_hit0_ways[w]) begin
+        tlb_pa0   = tlb_way_pa[w];
+        tlb_attr0 = tlb_way_attr[w];
+      end
+      if (tlb_hit1_ways[w]) begin
+        tlb_pa1   = tlb_way_pa[w];
+        tlb_attr1 = tlb_way_attr[w];
       end
     end
   end
+
+  assign tlb_hit        = cd_way_hit[0] ? |tlb_hit0_ways : |tlb_hit1_ways;
+  assign tlb_pa         = cd_way_hit[0] ? tlb_pa0 : tlb_pa1;
+  assign tlb_attributes = cd_way_hit[0] ? tlb_attr0 : tlb_attr1;
 
   assign s2_pa         = s2_way_hit[0] ? s2_way_pa[0] : s2_way_pa[1];
   assign s2_attributes = s2_way_hit[0] ? s2_way_attr[0] : s2_way_attr[1];

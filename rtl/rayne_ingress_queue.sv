@@ -325,17 +325,13 @@ module rayne_ingress_queue
     .gated_clk   (order_clk)
   );
 
-  logic [N-1:0] free_next;
-
-  for (genvar i = 0; i < N; i++) begin : g_free_next
-    assign free_next[i] = (state_next[i] == ENTRY_FREE);
-  end
-
+  // An entry becomes free only by leaving from the output register, so
+  // the next ready needs neither the pipeline nor the miss queue.
   always_ff @(posedge control_clk) begin
     if (rst)
       ready_q <= 1'b1;
     else
-      ready_q <= |free_next;
+      ready_q <= |(is_free & ~alloc) | (|is_sent & handshake);
   end
 
   for (genvar i = 0; i < N; i++) begin : g_entry

@@ -239,6 +239,22 @@ module rayne_inval_engine
   // Filter registers
   // ==========================================================================
 
+  // The second block is added up in the cycle after the take, long before
+  // the first sweep step or the end point compares against it.
+  logic take_q;
+
+  always_ff @(posedge engine_clk) begin
+    if (rst)
+      take_q <= 1'b0;
+    else
+      take_q <= take;
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (take_q)
+      filter_next <= filter_base + ~filter_mask + PAGE_W'(1);
+  end
+
   logic filter_clk;
 
   rayne_clock_gate u_filter_gate (
@@ -256,7 +272,6 @@ module rayne_inval_engine
     filter_ssv    <= invalidate_data[59];
     filter_ssid   <= invalidate_data[59] ? invalidate_data[79:60] : '0;
     filter_base   <= block_base;
-    filter_next   <= block_base + (span_mask + PAGE_W'(1));
     filter_mask   <= block_mask;
     filter_second <= |(message_base & span_mask);
     count_q       <= message_count;

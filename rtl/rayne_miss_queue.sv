@@ -166,8 +166,10 @@ module rayne_miss_queue
   logic unit_clk;
   logic unit_enable;
 
+  // The release term leaves out the merge of this cycle, whose key compare
+  // is late, and so opens the gate in a few more cycles than needed.
   assign unit_enable = miss_valid | translate_sent | response_valid | close | global_stale
-                     | peer_lost | (|release_entries) | rst;
+                     | peer_lost | (|(allocated_q & final_q & ~waiting)) | rst;
 
   rayne_clock_gate u_unit_gate (
     .clk         (clk),

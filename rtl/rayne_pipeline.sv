@@ -47,6 +47,11 @@ module rayne_pipeline
   output logic [CFG_SET_W-1:0]  ste_addr,
   output logic [CFG_SET_W-1:0]  cd_addr,
 
+  // RAM stage
+  output logic [TLB_SET_W-1:0]  ram_tlb_set,
+  output logic [CFG_SET_W-1:0]  ram_ste_set,
+  output logic [CFG_SET_W-1:0]  ram_cd_set,
+
   // CMP stage
   output logic                  cmp_lookup,
   output logic                  cmp_sweep,
@@ -150,6 +155,7 @@ module rayne_pipeline
   logic [QINDEX_W-1:0]  iss_index;
   logic [TAG_W-1:0]     iss_tag;
   logic [KEY_W-1:0]     iss_key;
+  logic [KEY_W-1:0]     iss_probe_key;
   logic                 iss_marked;
   logic                 iss_last;
   logic [3:0]           iss_scope;
@@ -166,16 +172,17 @@ module rayne_pipeline
   );
 
   always_ff @(posedge iss_clk) begin
-    iss_kind    <= issue_kind;
-    iss_channel <= issue_channel;
-    iss_index   <= issue_index;
-    iss_tag     <= issue_tag;
-    iss_key     <= issue_key;
-    iss_last    <= grant_sweep & sweep_last;
-    iss_scope   <= sweep_scope;
-    iss_tlb_set <= issue_tlb_set;
-    iss_ste_set <= issue_ste_set;
-    iss_cd_set  <= issue_cd_set;
+    iss_kind      <= issue_kind;
+    iss_channel   <= issue_channel;
+    iss_index     <= issue_index;
+    iss_tag       <= issue_tag;
+    iss_key       <= issue_key;
+    iss_probe_key <= issue_key;
+    iss_last      <= grant_sweep & sweep_last;
+    iss_scope     <= sweep_scope;
+    iss_tlb_set   <= issue_tlb_set;
+    iss_ste_set   <= issue_ste_set;
+    iss_cd_set    <= issue_cd_set;
   end
 
   // ==========================================================================
@@ -191,7 +198,9 @@ module rayne_pipeline
   logic                dup_ahead_ram;
 
   assign iss_lookup = iss_valid & (iss_kind == OP_LOOKUP);
-  assign utlb_key   = iss_key;
+  // The micro-TLB compare has a key register of its own, so its load is off
+  // the key that the other stages and the duplicate checks read
+  assign utlb_key   = iss_probe_key;
   assign replay_tag = iss_tag;
 
   // The micro-TLB compare gates the chip enables of all nine macros
@@ -227,9 +236,6 @@ module rayne_pipeline
   logic                 ram_marked;
   logic                 ram_last;
   logic [3:0]           ram_scope;
-  logic [TLB_SET_W-1:0] ram_tlb_set;
-  logic [CFG_SET_W-1:0] ram_ste_set;
-  logic [CFG_SET_W-1:0] ram_cd_set;
   logic                 ram_known;
   logic [RESULT_W-1:0]  ram_result;
   logic                 ram_read;

@@ -724,6 +724,9 @@ module rayne_tbu
   logic [TLB_SET_W-1:0] tlb_addr;
   logic [CFG_SET_W-1:0] ste_addr;
   logic [CFG_SET_W-1:0] cd_addr;
+  logic [TLB_SET_W-1:0] ram_tlb_set;
+  logic [CFG_SET_W-1:0] ram_ste_set;
+  logic [CFG_SET_W-1:0] ram_cd_set;
   logic                 cmp_lookup;
   logic                 cmp_sweep;
   logic [3:0]           cmp_scope;
@@ -786,6 +789,9 @@ module rayne_tbu
     .tlb_addr         (tlb_addr),
     .ste_addr         (ste_addr),
     .cd_addr          (cd_addr),
+    .ram_tlb_set      (ram_tlb_set),
+    .ram_ste_set      (ram_ste_set),
+    .ram_cd_set       (ram_cd_set),
     .cmp_lookup       (cmp_lookup),
     .cmp_sweep        (cmp_sweep),
     .cmp_scope        (cmp_scope),
@@ -879,6 +885,9 @@ module rayne_tbu
     .bist_compare        (bist_compare),
     .bist_clear          (bist_clear),
     .bist_fail           (bist_fail),
+    .ram_tlb_set         (ram_tlb_set),
+    .ram_ste_set         (ram_ste_set),
+    .ram_cd_set          (ram_cd_set),
     .cmp_lookup          (cmp_lookup),
     .cmp_sweep           (cmp_sweep),
     .cmp_scope           (cmp_scope),

@@ -13,7 +13,7 @@ module rayne_valid_bits #(
   input  logic             scan_en,
 
   // Read ports
-  input  logic [SET_W-1:0] read_set,
+  input  logic [SET_W-1:0] ahead_set,
   output logic [WAYS-1:0]  read_valid,
   input  logic [SET_W-1:0] query_set,
   output logic [WAYS-1:0]  query_valid,
@@ -33,8 +33,28 @@ module rayne_valid_bits #(
 
   logic [WAYS-1:0] valid_q [SETS];
 
-  assign read_valid  = valid_q[read_set];
   assign query_valid = valid_q[query_set];
+
+  // The flags of the set that the RAM stage holds are read a cycle early
+  // and registered, with the updates of this edge applied, so the CMP stage
+  // sees exactly the flags it would read at its own edge without the wide
+  // read multiplexer in its path.
+  logic [WAYS-1:0] ahead_valid;
+
+  always_comb begin
+    ahead_valid = valid_q[ahead_set];
+    if (set_enable & (set_set == ahead_set))
+      ahead_valid = ahead_valid | set_ways;
+    if (clear_enable & (clear_set == ahead_set))
+      ahead_valid = ahead_valid & ~clear_ways;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | clear_all)
+      read_valid <= '0;
+    else
+      read_valid <= ahead_valid;
+  end
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic group_clk;
