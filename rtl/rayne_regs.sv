@@ -241,13 +241,18 @@ module rayne_regs (
   logic        uncorrectable_clk;
   logic [15:0] corrected_count_q;
   logic [15:0] uncorrectable_count_q;
-  logic [15:0] corrected_base;
-  logic [15:0] uncorrectable_base;
+  logic        corrected_increment;
+  logic        uncorrectable_increment;
+  logic [15:0] corrected_step;
+  logic [15:0] uncorrectable_step;
 
   // A write clears both counts, and an event in the same cycle is counted
-  // after the clear.
-  assign corrected_base     = write_err_count ? 16'd0 : corrected_count_q;
-  assign uncorrectable_base = write_err_count ? 16'd0 : uncorrectable_count_q;
+  // after the clear. The write selects last, so the address decode stays
+  // off the carry chain.
+  assign corrected_increment     = error_corrected & ~(&corrected_count_q);
+  assign uncorrectable_increment = error_uncorrectable & ~(&uncorrectable_count_q);
+  assign corrected_step          = corrected_count_q + 16'(corrected_increment);
+  assign uncorrectable_step      = uncorrectable_count_q + 16'(uncorrectable_increment);
 
   rayne_clock_gate u_corrected_gate (
     .clk         (clk),
@@ -260,7 +265,7 @@ module rayne_regs (
     if (rst)
       corrected_count_q <= '0;
     else
-      corrected_count_q <= corrected_base + 16'(error_corrected & (corrected_base != '1));
+      corrected_count_q <= write_err_count ? 16'(error_corrected) : corrected_step;
   end
 
   rayne_clock_gate u_uncorrectable_gate (
@@ -274,7 +279,7 @@ module rayne_regs (
     if (rst)
       uncorrectable_count_q <= '0;
     else
-      uncorrectable_count_q <= uncorrectable_base + 16'(error_uncorrectable & (uncorrectable_base != '1));
+      uncorrectable_count_q <= write_err_count ? 16'(error_uncorrectable) : uncorrectable_step;
   end
 
   // ==========================================================================
