@@ -273,6 +273,37 @@ module tb_link;
     expect_true(accepted == 4, "translate not sent after new credits");
     translate_valid = 1'b0;
 
+    // The peer returns while responses are still buffered: no credit moves
+    // until the link level rises again, and a second fall during the
+    // recovery is no new loss
+    send_response(128'h4000);
+    @(negedge clk);
+    tcu_peer_up = 1'b0;
+    @(negedge clk);
+    expect_true(peer_lost && !tcu_link_up, "second restart not seen");
+    wait_cycles(2);
+    pulses_before = credit_pulses;
+    tcu_peer_up = 1'b1;
+    wait_cycles(2);
+    tcu_peer_up = 1'b0;
+    @(negedge clk);
+    expect_true(!peer_lost, "peer loss reported while the link was down");
+    tcu_peer_up = 1'b1;
+    give_request_credits(2);
+    wait_cycles(3);
+    expect_true(!tcu_link_up && credit_pulses == pulses_before, "credit pulse while the link level is low");
+    expect_true(!translate_ready && !inv_done_ready, "request credit counted while the link level is low");
+    pop_expect(128'h4000);
+    @(negedge clk);
+    expect_true(tcu_link_up, "link did not recover after the buffer drained");
+    wait_cycles(7);
+    expect_true(credit_pulses == pulses_before + 4, $sformatf("%0d response credits after the second restart", credit_pulses - pulses_before));
+    translate_valid = 1'b1;
+    give_request_credits(2);
+    wait_cycles(3);
+    expect_true(accepted == 5, "translate not sent after the second restart");
+    translate_valid = 1'b0;
+
     // The asynchronous reset drops the handshake outputs at once
     give_request_credits(2);
     @(negedge clk);
