@@ -1,0 +1,68 @@
+# ============================================================================
+# settings.tcl  Layout settings by stage
+# ============================================================================
+
+# ============================================================================
+# Setup
+# ============================================================================
+set design_top        rayne_tbu
+set thread_count      4
+set site_name         asap7sc7p5t
+set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*}
+set tap_cell          TAPCELL_ASAP7_75t_R
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# Macros and standard cells over the core area, with every flop counted at
+# the area of its scan twin because the swap follows the floorplan.
+set core_utilization  0.52
+set core_margin       1.08
+set channel_width     14.0
+set macro_halo        1.0
+
+set tlb_macro         fakeram_256x128
+set config_macro      fakeram7_64x256
+
+# Macro slots from west to east, by instance name: main TLB ways 0 to 3 and
+# stage-2 ways 0 and 1 on the north edge, CD ways 0 and 1 and the STE cache
+# on the south edge.
+set north_macros      {{g_tlb_way\[0\]} {g_tlb_way\[1\]} {g_tlb_way\[2\]} {g_tlb_way\[3\]} {g_tlb_way\[4\]} {g_tlb_way\[5\]}}
+set south_macros      {{g_config_way\[1\]} {g_config_way\[2\]} {g_config_way\[0\]}}
+
+# Pins by side, each interface grouped in bit order
+set pin_layer_side    M4
+set pin_layer_end     M5
+set pin_spacing       2
+set pin_clearance     4.0
+
+# A third of the M7 tracks is left to the top level, in bands of this pitch.
+set m7_band_pitch     12.5
+set m7_band_share     0.3333
+
+# ============================================================================
+# Power grid
+# ============================================================================
+set bump_pitch        50.0
+set rail_width        0.018
+set m5_strap          {width 0.120 spacing 0.072 pitch 5.4 offset 0.300}
+set m6_strap          {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap          {width 0.544 spacing 0.544}
+set mesh_strap        {width 1.600 spacing 2.000}
+
+# ============================================================================
+# Placement
+# ============================================================================
+set tap_distance      25
+set place_density     0.60
+set place_seed        1
+set setup_margin      0
+set signal_layers     M2-M7
+set clock_layers      M4-M7
+
+# ============================================================================
+# Scan
+# ============================================================================
+set core_chain_count  15
+set fabric_chain      15
+set chain_row_band    10.0

@@ -1,0 +1,31 @@
+# ============================================================================
+# setup.tcl  Libraries, settings and parasitics for every stage
+# ============================================================================
+
+source flow/settings.tcl
+set_thread_count $thread_count
+
+set platform_dir $::env(PLATFORM_DIR)
+set results_dir  $::env(RESULTS_DIR)
+set reports_dir  $::env(REPORTS_DIR)
+
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
+
+# Reads the technology and cell views into an empty session, or the database
+# of an earlier stage.
+proc read_design {database} {
+    if {$database eq ""} {
+        foreach lef $::env(LEF_FILES) {
+            read_lef $lef
+        }
+        read_verilog $::env(SYNTH_NETLIST)
+        link_design $::design_top
+    } else {
+        read_db $database
+    }
+    read_sdc $::env(FLOW_SDC)
+    source $::platform_dir/setRC.tcl
+    set_dont_use $::dont_use_cells
+}
