@@ -159,9 +159,9 @@ module tb_ahb_bridge;
   int bist_pulses = 0;
 
   always @(posedge clk_core) begin
-    if (ginv_start)
+    if (!core_rst && ginv_start)
       ginv_pulses <= ginv_pulses + 1;
-    if (bist_start)
+    if (!core_rst && bist_start)
       bist_pulses <= bist_pulses + 1;
   end
 

@@ -129,9 +129,9 @@ module tb_mbist;
       $error("macro enabled outside the memory test");
     if (!rst && bist_active && !grant)
       $error("memory test active without grant");
-    if (ce_large)
+    if (!rst && ce_large)
       large_accesses <= large_accesses + 1;
-    if (ce_small)
+    if (!rst && ce_small)
       small_accesses <= small_accesses + 1;
   end
 
