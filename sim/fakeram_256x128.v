@@ -13,15 +13,25 @@ module fakeram_256x128 (
 
   reg [127:0] mem [0:255];
 
+  integer i;
+
   // A write replaces the word and the read port returns the old one. The
-  // output is unknown after any edge without a chip enable.
+  // output is unknown after any edge without a chip enable. An edge that
+  // may write with an unknown enable, write enable or address leaves the
+  // whole array unknown, as the word it wrote cannot be told.
   always @(posedge clk) begin
-    if (ce_in) begin
+    if (ce_in === 1'b0) begin
+      rd_out <= {128{1'bx}};
+    end else if (ce_in === 1'b1 && we_in === 1'b0 && !$isunknown(addr_in)) begin
       rd_out <= mem[addr_in];
-      if (we_in)
-        mem[addr_in] <= wd_in;
+    end else if (ce_in === 1'b1 && we_in === 1'b1 && !$isunknown(addr_in)) begin
+      rd_out       <= mem[addr_in];
+      mem[addr_in] <= wd_in;
     end else begin
       rd_out <= {128{1'bx}};
+      if (we_in !== 1'b0)
+        for (i = 0; i <= 255; i = i + 1)
+          mem[i] <= {128{1'bx}};
     end
   end
 
