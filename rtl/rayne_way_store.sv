@@ -7,7 +7,8 @@ module rayne_way_store #(
   localparam int CODEWORDS  = (KIND == 0) ? 2 : 4,
   localparam int DATA_WIDTH = 56 * CODEWORDS,
   localparam int WORD_WIDTH = 64 * CODEWORDS,
-  localparam int ADDR_WIDTH = (KIND == 0) ? 8 : 6
+  localparam int ADDR_WIDTH = (KIND == 0) ? 8 : 6,
+  localparam int INDEX_BITS = (KIND == 0) ? 1 : 2
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -115,7 +116,7 @@ module rayne_way_store #(
   logic [CODEWORDS-1:0]  decoded_uncorrectable;
   logic [7:0]            decoded_syndrome [CODEWORDS];
   logic [CODEWORDS-1:0]  decoded_error;
-  logic [1:0]            first_codeword;
+  logic [INDEX_BITS-1:0] first_codeword;
   logic [7:0]            first_syndrome;
 
   for (genvar k = 0; k < CODEWORDS; k++) begin : g_decode
@@ -138,7 +139,7 @@ module rayne_way_store #(
     first_syndrome = '0;
     for (int k = CODEWORDS - 1; k >= 0; k--) begin
       if (decoded_error[k]) begin
-        first_codeword = 2'(k);
+        first_codeword = INDEX_BITS'(k);
         first_syndrome = decoded_syndrome[k];
       end
     end
@@ -170,19 +171,23 @@ module rayne_way_store #(
     read_data <= decoded_data;
   end
 
+  logic [INDEX_BITS-1:0] codeword_q;
+
   always_ff @(posedge stage_clk) begin
     if (rst) begin
       read_corrected     <= 1'b0;
       read_uncorrectable <= 1'b0;
-      read_codeword      <= '0;
+      codeword_q         <= '0;
       read_syndrome      <= '0;
     end else begin
       read_corrected     <= |decoded_corrected;
       read_uncorrectable <= |decoded_uncorrectable;
-      read_codeword      <= first_codeword;
+      codeword_q         <= first_codeword;
       read_syndrome      <= first_syndrome;
     end
   end
+
+  assign read_codeword = 2'(codeword_q);
 
   // ==========================================================================
   // Memory test compare
