@@ -19,6 +19,8 @@ module rayne_fill_writer
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                    response_pop,
   output logic                    invalidate_at_head,
+  output logic                    pending,
+  input  logic                    clear_all,
 
   // Issue slot
   output logic                    fill_request,
@@ -70,13 +72,21 @@ module rayne_fill_writer
   assign stale         = stale_entries[tag];
 
   // Responses stay in the buffer while the memory test owns the macros
+  logic slot_valid_q;
+  logic slot_free;
+  logic slot_load;
+  logic grant;
+
   assign head               = response_valid & core_active & ~hold;
   assign invalidate_at_head = response_valid & is_invalidate;
   assign write_needed       = is_fill & ~stale;
-  assign fill_request       = head & write_needed;
+  assign grant              = slot_valid_q & fill_grant;
+  assign slot_free          = ~slot_valid_q | grant;
+  assign slot_load          = head & write_needed & slot_free;
+  assign pending            = slot_valid_q;
 
   // Fills of a stale miss are dropped unwritten; other opcodes are ignored
-  assign response_pop = head & ~is_invalidate & (~write_needed | fill_grant);
+  assign response_pop = head & ~is_invalidate & (~write_needed | slot_free);
 
   // ==========================================================================
   // Final result
@@ -128,6 +138,7 @@ module rayne_fill_writer
   // ==========================================================================
 
   logic [1:0]            cache;
+  logic [TLB_SET_W-1:0]  head_set;
   logic [CFG_DATA_W-1:0] word;
   logic [SID_W-1:0]      cd_sid;
   logic                  cd_ssv;
@@ -140,11 +151,11 @@ module rayne_fill_writer
   always_comb begin
     word      = '0;
     cache     = CACHE_TLB;
-    query_set = response_data[15:8];
+    head_set  = response_data[15:8];
     case (opcode)
       RSP_OP_FILL_STE: begin
         cache                              = CACHE_STE;
-        query_set                          = {2'b00, response_data[13:8]};
+        head_set                           = {2'b00, response_data[13:8]};
         word[SW_TAG_LSB +: SW_TAG_W]       = response_data[23:14];
         word[SW_MODE_LSB +: 2]             = response_data[25:24];
         word[SW_VMID_LSB +: VMID_W]        = response_data[41:26];
@@ -152,7 +163,7 @@ module rayne_fill_writer
       end
       RSP_OP_FILL_CD: begin
         cache                              = CACHE_CD;
-        query_set                          = {2'b00, cd_sid[5:0] ^ cd_ssid[5:0]};
+        head_set                           = {2'b00, cd_sid[5:0] ^ cd_ssid[5:0]};
         word[CW_SID_LSB +: SID_W]          = cd_sid;
         word[CW_SSV]                       = cd_ssv;
         word[CW_SSID_LSB +: SSID_W]        = cd_ssid;
@@ -180,6 +191,42 @@ module rayne_fill_writer
   end
 
   // ==========================================================================
+  // Slot
+  // ==========================================================================
+
+  // A fill waits for its issue slot in a register of its own, so the way
+  // choice starts from a flop and not from the head of the response buffer.
+  // A clear of every valid flag drops it, because it answers a walk that
+  // began before the clear.
+  logic                  slot_clk;
+  logic [1:0]            slot_cache;
+  logic [TLB_SET_W-1:0]  slot_set;
+  logic [CFG_DATA_W-1:0] slot_word;
+
+  always_ff @(posedge clk) begin
+    if (rst | clear_all)
+      slot_valid_q <= 1'b0;
+    else
+      slot_valid_q <= slot_load | (slot_valid_q & ~grant);
+  end
+
+  rayne_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (slot_load | rst),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    slot_cache <= cache;
+    slot_set   <= head_set;
+    slot_word  <= word;
+  end
+
+  assign fill_request = slot_valid_q;
+  assign query_set    = slot_set;
+
+  // ==========================================================================
   // Way choice
   // ==========================================================================
 
@@ -205,7 +252,7 @@ module rayne_fill_writer
   logic       use_turn;
 
   always_comb begin
-    case (cache)
+    case (slot_cache)
       CACHE_TLB: begin present = 4'b1111; taken = query_tlb;              end
       CACHE_S2:  begin present = 4'b0011; taken = {2'b00, query_s2};      end
       CACHE_STE: begin present = 4'b0001; taken = {3'b000, query_ste};    end
@@ -216,7 +263,7 @@ module rayne_fill_writer
   always_comb begin
     in_flight = '0;
     for (int h = 0; h < HISTORY; h++)
-      if (history_valid_q[h] & (history_cache_q[h] == cache) & (history_set_q[h] == query_set))
+      if (history_valid_q[h] & (history_cache_q[h] == slot_cache) & (history_set_q[h] == slot_set))
         in_flight = in_flight | history_way_q[h];
   end
 
@@ -228,7 +275,7 @@ module rayne_fill_writer
     if (!use_turn)
       way = first_open;
     else begin
-      case (cache)
+      case (slot_cache)
         CACHE_TLB: way = 4'd1 << tlb_turn_q;
         CACHE_S2:  way = 4'd1 << s2_turn_q;
         CACHE_STE: way = 4'b0001;
@@ -241,10 +288,7 @@ module rayne_fill_writer
   // Registers
   // ==========================================================================
 
-  logic grant;
   logic fill_clk;
-
-  assign grant = fill_request & fill_grant;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -255,7 +299,7 @@ module rayne_fill_writer
     end else begin
       history_valid_q <= {history_valid_q[HISTORY-2:0], grant};
       if (grant & use_turn) begin
-        case (cache)
+        case (slot_cache)
           CACHE_TLB: tlb_turn_q <= tlb_turn_q + 2'd1;
           CACHE_S2:  s2_turn_q  <= ~s2_turn_q;
           CACHE_CD:  cd_turn_q  <= ~cd_turn_q;
@@ -271,8 +315,8 @@ module rayne_fill_writer
       history_set_q[h]   <= history_set_q[h-1];
       history_way_q[h]   <= history_way_q[h-1];
     end
-    history_cache_q[0] <= cache;
-    history_set_q[0]   <= query_set;
+    history_cache_q[0] <= slot_cache;
+    history_set_q[0]   <= slot_set;
     history_way_q[0]   <= way;
   end
 
@@ -284,10 +328,10 @@ module rayne_fill_writer
   );
 
   always_ff @(posedge fill_clk) begin
-    fill_cache <= cache;
+    fill_cache <= slot_cache;
     fill_way   <= way;
-    fill_set   <= query_set;
-    fill_word  <= word;
+    fill_set   <= slot_set;
+    fill_word  <= slot_word;
   end
 
 endmodule

@@ -143,6 +143,9 @@ module rayne_ingress_queue
   assign issue_pick   = replay_any ? replay_pick : lookup_pick;
   assign issue        = issue_pick & {N{issue_grant & core_active}};
 
+  // A replay takes its result from the miss entry and never reads its key,
+  // so the key always comes from the oldest waiting lookup. This keeps the
+  // replay choice out of the wide key multiplexer.
   always_comb begin
     issue_index = '0;
     issue_tag   = '0;
@@ -151,11 +154,12 @@ module rayne_ingress_queue
       if (issue_pick[i]) begin
         issue_index = QINDEX_W'(i);
         issue_tag   = tag_q[i];
-        issue_key   = {request_q[i][REQ_ADDR_LSB + OFFSET_W +: PAGE_W],
-                       request_q[i][REQ_USER_LSB + 16 +: SSID_W],
-                       request_q[i][REQ_USER_LSB + 36],
-                       request_q[i][REQ_USER_LSB +: SID_W]};
       end
+      if (lookup_pick[i])
+        issue_key = {request_q[i][REQ_ADDR_LSB + OFFSET_W +: PAGE_W],
+                     request_q[i][REQ_USER_LSB + 16 +: SSID_W],
+                     request_q[i][REQ_USER_LSB + 36],
+                     request_q[i][REQ_USER_LSB +: SID_W]};
     end
   end
 

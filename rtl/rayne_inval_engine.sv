@@ -36,6 +36,7 @@ module rayne_inval_engine
   output logic                 close,
   output logic                 global_stale,
   output logic                 clear_all,
+  output logic                 taking,
   input  logic                 last_step_out,
   output logic                 end_point,
   input  logic                 marked_busy,
@@ -61,6 +62,7 @@ module rayne_inval_engine
 
   typedef enum logic [2:0] {
     IDLE,
+    TAKEN,
     SWEEP,
     FINISH,
     ENDING,
@@ -70,6 +72,8 @@ module rayne_inval_engine
 
   state_t         state_q;
   logic           global_q;
+  logic           clear_q;
+  logic           sweeps_q;
   logic           cancel_q;
   logic           ginv_pending_q;
   logic [8:0]     count_q;
@@ -159,11 +163,12 @@ module rayne_inval_engine
   assign sweep_scope   = scope_q;
   assign sweep_last    = ({1'b0, step_q} == count_q - 9'd1);
 
-  assign close        = take;
-  assign global_stale = take_global;
-  assign clear_all    = take & (message_type != INV_VMID) & (message_type != INV_ASID)
-                      & (message_type != INV_VA) & (message_type != INV_IPA)
-                      & (message_type != INV_STE) & (message_type != INV_CD);
+  // The procedure starts in the cycle after the take, from flops, so the
+  // head of the response buffer drives none of the wide clears
+  assign taking       = (state_q == TAKEN);
+  assign close        = taking;
+  assign global_stale = taking & global_q;
+  assign clear_all    = taking & clear_q;
   assign end_point    = ((state_q == FINISH) & last_step_out) | (state_q == ENDING);
 
   assign inv_done_valid = (state_q == SEND);
@@ -185,6 +190,8 @@ module rayne_inval_engine
     if (rst) begin
       state_q        <= IDLE;
       global_q       <= 1'b0;
+      clear_q        <= 1'b0;
+      sweeps_q       <= 1'b0;
       cancel_q       <= 1'b0;
       ginv_pending_q <= 1'b0;
       step_q         <= '0;
@@ -201,12 +208,17 @@ module rayne_inval_engine
         IDLE: begin
           if (take) begin
             global_q <= take_global;
+            clear_q  <= (message_count == 9'd0);
+            sweeps_q <= (message_count != 9'd0);
             // An INVALIDATE taken while the link recovers from a TCU restart
             // is carried out in full but never acknowledged.
             cancel_q <= take_tcu & (~link_ready | peer_lost);
             step_q   <= '0;
-            state_q  <= (message_count == 9'd0) ? ENDING : SWEEP;
+            state_q  <= TAKEN;
           end
+        end
+        TAKEN: begin
+          state_q <= sweeps_q ? SWEEP : ENDING;
         end
         SWEEP: begin
           if (step) begin

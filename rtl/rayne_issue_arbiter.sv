@@ -19,6 +19,7 @@ module rayne_issue_arbiter (
   output logic grant_sweep,
   output logic grant_ar,
   output logic grant_aw,
+  output logic lookup_from_aw,
 
   // Memory test hand-over
   input  logic bist_request,
@@ -58,6 +59,11 @@ module rayne_issue_arbiter (
   assign lookup_slot = ~hold & ~fill_request & ~pick_sweep & request_lookup;
   assign grant_ar    = lookup_slot & ~pick_aw;
   assign grant_aw    = lookup_slot & pick_aw;
+
+  // The channel a granted lookup comes from, found without the replay and
+  // fill requests. Where a replay or fill wins instead, the key it selects
+  // is not used.
+  assign lookup_from_aw = aw_lookup & (~ar_lookup | aw_turn_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -16,6 +16,7 @@ module rayne_pipeline
   input  logic                  grant_sweep,
   input  logic                  grant_ar,
   input  logic                  grant_aw,
+  input  logic                  lookup_from_aw,
   input  logic                  ar_issue_replay,
   input  logic [QINDEX_W-1:0]   ar_issue_index,
   input  logic [TAG_W-1:0]      ar_issue_tag,
@@ -28,6 +29,7 @@ module rayne_pipeline
   input  logic [3:0]            sweep_scope,
   input  logic                  sweep_last,
   input  logic                  end_point,
+  input  logic                  clear_all,
 
   // UTLB stage
   output logic [KEY_W-1:0]      utlb_key,
@@ -55,6 +57,7 @@ module rayne_pipeline
   // CMP stage
   output logic                  cmp_lookup,
   output logic                  cmp_sweep,
+  output logic                  cmp_operands_sweep,
   output logic [3:0]            cmp_scope,
   output logic                  cmp_fill,
   output logic [1:0]            cmp_fill_cache,
@@ -122,7 +125,7 @@ module rayne_pipeline
   assign issue_channel = grant_aw;
   assign issue_index   = grant_aw ? aw_issue_index : ar_issue_index;
   assign issue_tag     = grant_aw ? aw_issue_tag : ar_issue_tag;
-  assign issue_key     = grant_aw ? aw_issue_key : ar_issue_key;
+  assign issue_key     = lookup_from_aw ? aw_issue_key : ar_issue_key;
 
   always_comb begin
     if (grant_fill)
@@ -150,6 +153,9 @@ module rayne_pipeline
   end
 
   logic                 iss_valid;
+  logic                 iss_cancel;
+  logic                 ram_cancel;
+  logic                 cmp_cancel;
   logic [1:0]           iss_kind;
   logic                 iss_channel;
   logic [QINDEX_W-1:0]  iss_index;
@@ -308,28 +314,29 @@ module rayne_pipeline
   );
 
   always_ff @(posedge cmp_clk) begin
-    cmp_kind       <= ram_kind;
-    cmp_channel    <= ram_channel;
-    cmp_index      <= ram_index;
-    cmp_key        <= ram_key;
-    cmp_last       <= ram_last;
-    cmp_scope      <= ram_scope;
-    cmp_tlb_set    <= ram_tlb_set;
-    cmp_ste_set    <= ram_ste_set;
-    cmp_cd_set     <= ram_cd_set;
-    cmp_known      <= ram_known;
-    cmp_result     <= ram_result;
-    cmp_read       <= ram_read;
-    cmp_fill_cache <= ram_fill_cache;
-    cmp_fill_way   <= ram_fill_way;
-    cmp_fill_set   <= ram_fill_set;
-    cmp_dup        <= ram_dup | (ram_dup_cmp & utlb_fill_valid);
-    cmp_dup_ram    <= ram_dup_ram;
+    cmp_kind           <= ram_kind;
+    cmp_operands_sweep <= (ram_kind == OP_SWEEP);
+    cmp_channel        <= ram_channel;
+    cmp_index          <= ram_index;
+    cmp_key            <= ram_key;
+    cmp_last           <= ram_last;
+    cmp_scope          <= ram_scope;
+    cmp_tlb_set        <= ram_tlb_set;
+    cmp_ste_set        <= ram_ste_set;
+    cmp_cd_set         <= ram_cd_set;
+    cmp_known          <= ram_known;
+    cmp_result         <= ram_result;
+    cmp_read           <= ram_read;
+    cmp_fill_cache     <= ram_fill_cache;
+    cmp_fill_way       <= ram_fill_way;
+    cmp_fill_set       <= ram_fill_set;
+    cmp_dup            <= ram_dup | (ram_dup_cmp & utlb_fill_valid);
+    cmp_dup_ram        <= ram_dup_ram;
   end
 
   assign cmp_lookup = cmp_valid & (cmp_kind == OP_LOOKUP) & cmp_read;
   assign cmp_sweep  = cmp_valid & (cmp_kind == OP_SWEEP);
-  assign cmp_fill   = cmp_valid & (cmp_kind == OP_FILL);
+  assign cmp_fill   = cmp_valid & (cmp_kind == OP_FILL) & ~cmp_cancel;
 
   // Outcome of a lookup that read the caches
   logic                decided_hit;
@@ -470,7 +477,21 @@ module rayne_pipeline
   // ==========================================================================
 
   // Operations in the pipeline at the end point of an invalidation are
-  // marked, so they keep a result only in an output register.
+  // marked, so they keep a result only in an output register. Fills in the
+  // pipeline when every valid flag is cleared are cancelled, so none sets
+  // its flag after the clear.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      iss_cancel <= 1'b0;
+      ram_cancel <= 1'b0;
+      cmp_cancel <= 1'b0;
+    end else begin
+      iss_cancel <= clear_all;
+      ram_cancel <= iss_cancel | clear_all;
+      cmp_cancel <= ram_cancel | clear_all;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       iss_valid    <= 1'b0;
