@@ -144,6 +144,31 @@ module way_store_check #(
                   $sformatf("slot %0d codeword %0d syndrome %02h, expected 0 and %02h", slot, read_codeword, read_syndrome, syndrome));
   endtask
 
+  // Read faults on codewords above 0, which injection cannot reach. The
+  // 256x128 store gets one flipped bit in codeword 1. The 64x256 store gets
+  // a check bit in codeword 2 and two bits in codeword 3, so codeword 2 is
+  // the lowest in error while the word is uncorrectable.
+  if (KIND == 0) begin : g_fault
+    task automatic apply(bit on);
+      if (on)
+        force u_store.g_macro_256x128.u_sram.u_macro.rd_out[69] = 1'b1;
+      else
+        release u_store.g_macro_256x128.u_sram.u_macro.rd_out[69];
+    endtask
+  end else begin : g_fault
+    task automatic apply(bit on);
+      if (on) begin
+        force u_store.g_macro_64x256.u_sram.u_macro.rd_out[188] = 1'b1;
+        force u_store.g_macro_64x256.u_sram.u_macro.rd_out[194] = 1'b1;
+        force u_store.g_macro_64x256.u_sram.u_macro.rd_out[195] = 1'b1;
+      end else begin
+        release u_store.g_macro_64x256.u_sram.u_macro.rd_out[188];
+        release u_store.g_macro_64x256.u_sram.u_macro.rd_out[194];
+        release u_store.g_macro_64x256.u_sram.u_macro.rd_out[195];
+      end
+    endtask
+  end
+
   initial begin
     logic [DATA_WIDTH-1:0] held;
     finished      = 1'b0;
@@ -210,6 +235,23 @@ module way_store_check #(
     written[3] = random_data();
     fill(3, written[3], 1'b0, 1'b1, 20);
     read_expect(3, written[3], 1'b0, 1'b1, column(20) ^ column(21), 1'b1);
+
+    // Errors above codeword 0
+    fill(4, '0, 1'b0, 1'b0, 0);
+    g_fault.apply(1'b1);
+    @(negedge clk);
+    lookup_read = 1'b1;
+    addr        = ADDR_WIDTH'(4 * 3);
+    @(negedge clk);
+    idle();
+    @(negedge clk);
+    g_fault.apply(1'b0);
+    if (KIND == 0)
+      expect_true(read_corrected && !read_uncorrectable && read_codeword == 2'd1 && read_syndrome == column(5)
+                  && read_data == '0, "error in codeword 1 not corrected and located");
+    else
+      expect_true(read_corrected && read_uncorrectable && read_codeword == 2'd2 && read_syndrome == 8'h10,
+                  $sformatf("errors in codewords 2 and 3 located at %0d with syndrome %02h", read_codeword, read_syndrome));
 
     // Memory test path: a matching read passes, a wrong one sticks
     @(negedge clk);
