@@ -15,19 +15,27 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF*
 # ============================================================================
 # Synthesis
 # ============================================================================
+# Synthesis reads a copy of the RTL taken as it starts, and the equivalence
+# reference is written from the same copy, so that an edit of the RTL during
+# a run cannot set the two apart.
+SOURCE_DIR     = $(SYNTH_DIR)/source
+SOURCE_FILES   = $(addprefix $(SOURCE_DIR)/,$(RTL_FILES))
+
 define run_synthesis
-	SYNTH_LIBS="$(LIB_FILES)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(LAYOUT_THREADS) \
-	SYNTH_SDC=$(FUNC_SDC) SYNTH_BY_UNIT=0 \
+	@rm -rf $(SOURCE_DIR) && mkdir -p $(SOURCE_DIR)
+	@cp --parents $(RTL_FILES) $(SOURCE_DIR)
+	@SYNTH_LIBS="$(LIB_FILES)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(LAYOUT_THREADS) \
+	SYNTH_SDC=$(FUNC_SDC) SYNTH_BY_UNIT=0 RTL_FILES="$(SOURCE_FILES)" \
 	    gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
 	    > $(LOGS_DIR)/synth.log 2>&1 || { tail -20 $(LOGS_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(LOGS_DIR)/synth.log
 endef
 
 define run_count
-	SYNTH_LIBS="$(LIB_FILES)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(LAYOUT_THREADS) \
+	@SYNTH_LIBS="$(LIB_FILES)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(LAYOUT_THREADS) \
 	SYNTH_SDC=$(FUNC_SDC) SYNTH_BY_UNIT=1 SYNTH_DIR=$(COUNT_DIR) SYNTH_NETLIST=$(COUNT_DIR)/$(DESIGN_TOP).v \
 	    gatesyn tools/synth.tcl > $(LOGS_DIR)/count.log 2>&1 || { tail -20 $(LOGS_DIR)/count.log; exit 1; }
-	python3 scripts/count_cells.py --top $(DESIGN_TOP) --netlist $(COUNT_DIR)/$(DESIGN_TOP).v \
+	@python3 scripts/count_cells.py --top $(DESIGN_TOP) --netlist $(COUNT_DIR)/$(DESIGN_TOP).v \
 	    --flat $(SYNTH_DIR)/cell_usage.rpt --package $(firstword $(RTL_FILES)) > $@
 	cat $@
 endef
@@ -38,7 +46,8 @@ endef
 # Every stage is one session that reads the database of the stage before
 # and writes its own, so a change reruns only the stages after it.
 define run_layout
-	laypnr -threads $(LAYOUT_THREADS) -exit flow/$(1).tcl > $(LOGS_DIR)/$(1).log 2>&1 \
+	@echo "layout stage $(1)"
+	@laypnr -threads $(LAYOUT_THREADS) -exit flow/$(1).tcl > $(LOGS_DIR)/$(1).log 2>&1 \
 	    || { tail -20 $(LOGS_DIR)/$(1).log; exit 1; }
 endef
 
@@ -48,14 +57,14 @@ endef
 # The checker refuses paths through links and inputs in its own folder, so
 # it runs in the real folder with its inputs one level below.
 define run_equivalence
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	laypnr -threads $(LAYOUT_THREADS) -exit tools/equivalence.tcl > $(LOGS_DIR)/equivalence_netlist.log 2>&1 \
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	@laypnr -threads $(LAYOUT_THREADS) -exit tools/equivalence.tcl > $(LOGS_DIR)/equivalence_netlist.log 2>&1 \
 	    || { tail -20 $(LOGS_DIR)/equivalence_netlist.log; exit 1; }
-	gatesyn ref --top $(DESIGN_TOP) $(foreach lib,$(LIB_FILES),--lib $(lib)) --remove-port scan_out \
-	    --findings $(EQUIV_DIR)/in/reference.findings -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) \
+	@gatesyn ref --top $(DESIGN_TOP) $(foreach lib,$(LIB_FILES),--lib $(lib)) --remove-port scan_out \
+	    --findings $(EQUIV_DIR)/in/reference.findings -o $(EQUIV_DIR)/in/reference.v $(SOURCE_FILES) \
 	    > $(LOGS_DIR)/equivalence_reference.log 2>&1 || { tail -20 $(LOGS_DIR)/equivalence_reference.log; exit 1; }
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	python3 -c 'import sys; print("\n".join(sys.argv[1:]))' \
+	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	@python3 -c 'import sys; print("\n".join(sys.argv[1:]))' \
 	    "input_paths:" \
 	    "  - ['in/reference.v', 'in/reference.v.boxes']" \
 	    "  - ['in/placed.v', 'in/reference.v.boxes']" \
@@ -73,7 +82,7 @@ define run_equivalence
 	    "budget_wall_s: 900" \
 	    "report_json: report.json" \
 	    "log_file: eqcheck.log" > $(EQUIV_DIR)/job.yaml
-	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > run.log 2>&1; \
+	@cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > run.log 2>&1; \
 	    status=$$?; tail -5 run.log; test $$status -eq 0
 	touch $@
 endef
