@@ -1,0 +1,152 @@
+# ============================================================================
+# rayne_tbu.toml  Sign-off configuration of rayne_tbu
+# ============================================================================
+
+include = "signoff/rayne_tbu.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/synth/rayne_tbu.v"
+def   = "build/flow/layout/6_final.def"
+gds   = "build/flow/layout/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/rayne_tbu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rayne_tbu_shift.sdc"]
+
+# ============================================================================
+# Port budgets beside the specification's
+# ============================================================================
+# The specification budgets the functional ports in func mode only. Shift
+# mode keeps the same budgets, and the scan ports get a fifth of the period
+# in func mode and 2 ns of the 10 ns shift period.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.235]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.235]
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 2.0]
+load_ff   = 10
+
+[[timing.port]]
+name      = "s_axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "m_axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "tcu_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "ahb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.125]
+output_ns = [0.0, 1.125]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# Clocks, resets and test controls carry a driver but no budget.
+[[timing.port]]
+name   = "clk_*"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "rst_*"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "scan_mode"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "scan_en"
+driver = "BUFx2_ASAP7_75t_R"
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and stitched into chains after global placement"
+
+# ============================================================================
+# Crossings and asynchronous inputs
+# ============================================================================
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_fabric_n"]
+modes  = ["func"]
+reason = "both resets are asserted asynchronously and released through a two-flop synchronizer in every domain that uses them"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_fabric_n"]
+modes  = ["shift"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds both resets inactive while the chains shift"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_mode", "scan_en"]
+reason = "test controls, held by case analysis in each mode and changed by the tester only while the clocks are stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.u_slave.request_q", "u_ahb.u_crossing.acknowledge_q", "u_regs.irq_q"]
+reason = "request and acknowledge levels of the register handshake, and the error log interrupt level"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.u_slave.access_write", "u_ahb.u_slave.access_word", "u_ahb.u_slave.access_wdata",
+          "u_ahb.u_crossing.reply_rdata", "u_ahb.u_crossing.reply_error"]
+reason = "register access and reply words, held while the handshake level is up and read only after its synchronized edge"
