@@ -72,6 +72,12 @@ port in shift mode, had no budget in the sign-off configuration. Budgets for the
 specification's budgets again in shift mode, a fifth of the period on the scan ports in func mode), and the check
 passed.
 
+The layout check was also run once on a copy of the constraints in which the query for the link inputs names
+``tcu_x_*``. It failed, naming that query as matching nothing and reporting the link inputs as unconstrained.
+
+Placement, stitching and legalization were run twice more from the same scan database, side by side with 4
+threads each. Both placed DEF files were identical to that of the CI run.
+
 5 Not checked
 =============
 

@@ -130,12 +130,6 @@ modes  = ["func"]
 reason = "both resets are asserted asynchronously and released through a two-flop synchronizer in every domain that uses them"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_fabric_n"]
-modes  = ["shift"]
-reason = "test mode bypasses the reset synchronizers, and the tester holds both resets inactive while the chains shift"
-
-[[crossing]]
 scheme = "static"
 from   = ["scan_mode", "scan_en"]
 reason = "test controls, held by case analysis in each mode and changed by the tester only while the clocks are stopped"
