@@ -305,13 +305,19 @@ module rayne_cache_array
   logic                ste_clear;
   logic [CD_WAYS-1:0]  cd_clear;
   logic [MACRO_COUNT-1:0] read_mask;
+  logic [MACRO_COUNT-1:0] way_valid;
+  logic [MACRO_COUNT-1:0] checked;
   logic [MACRO_COUNT-1:0] clear_macro;
 
-  // A double-bit error drops the entry, and a sweep drops every match
+  // Only the words of valid ways are checked, because an invalid way holds
+  // whatever the macro powered up with or the last memory test wrote. A
+  // double-bit error drops the entry, and a sweep drops every match.
   assign read_mask   = {MACRO_COUNT{cmp_lookup}}
                      | ({MACRO_COUNT{cmp_sweep}}
                         & {{2{cmp_scope[3]}}, cmp_scope[2], {2{cmp_scope[1]}}, {4{cmp_scope[0]}}});
-  assign clear_macro = read_mask & (read_uncorrectable | (sweep_match & {MACRO_COUNT{cmp_sweep}}));
+  assign way_valid   = {cd_valid, ste_valid, s2_valid, tlb_valid};
+  assign checked     = read_mask & way_valid;
+  assign clear_macro = checked & (read_uncorrectable | (sweep_match & {MACRO_COUNT{cmp_sweep}}));
   assign tlb_clear   = clear_macro[3:0];
   assign s2_clear    = clear_macro[5:4];
   assign ste_clear   = clear_macro[6];
@@ -325,7 +331,7 @@ module rayne_cache_array
   logic                   ste_clear_possible;
   logic                   cd_clear_possible;
 
-  assign clear_possible     = read_mask & (read_uncorrectable | {MACRO_COUNT{cmp_sweep}});
+  assign clear_possible     = checked & (read_uncorrectable | {MACRO_COUNT{cmp_sweep}});
   assign tlb_clear_possible = |clear_possible[3:0];
   assign s2_clear_possible  = |clear_possible[5:4];
   assign ste_clear_possible = clear_possible[6];
@@ -484,8 +490,8 @@ module rayne_cache_array
   logic [7:0]             first_syndrome;
   logic [7:0]             first_set;
 
-  assign seen_corrected     = read_mask & read_corrected;
-  assign seen_uncorrectable = read_mask & read_uncorrectable;
+  assign seen_corrected     = checked & read_corrected;
+  assign seen_uncorrectable = checked & read_uncorrectable;
   assign seen_error         = seen_corrected | seen_uncorrectable;
 
   always_comb begin

@@ -117,13 +117,19 @@ module rayne_tbu
   );
 
   // A second synchronizer with a light load gates the handshake outputs,
-  // because the first one drives the reset of every flop in the core.
+  // because the first one drives the reset of every flop in the core. The
+  // pin itself is in the gate too, so the outputs are low from power-up
+  // even before the synchronizer flops have taken their reset.
+  logic port_sync_n;
+
   rayne_reset_sync u_port_reset (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
     .scan_mode (scan_mode),
-    .rst_out_n (port_rst_n)
+    .rst_out_n (port_sync_n)
   );
+
+  assign port_rst_n = port_sync_n & rst_core_n;
 
   assign rst      = ~core_rst_n;
   assign scan_out = '0;
