@@ -51,6 +51,12 @@ define run_layout
 	    || { tail -20 $(LOGS_DIR)/$(1).log; exit 1; }
 endef
 
+# The clock check takes the stage and, in a test, tighter bounds in ps.
+define run_check_clock
+	CLOCK_STAGE=$(1) CLOCK_INSERTION_PS=$(2) CLOCK_SKEW_PS=$(3) \
+	    laypnr -threads $(LAYOUT_THREADS) -exit scripts/check_clock.tcl
+endef
+
 # ============================================================================
 # Equivalence
 # ============================================================================
