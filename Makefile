@@ -36,10 +36,24 @@ slow_libs      = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
 
+fast_libs      = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_FF_nldm_211120.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_FF_nldm_220122.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_OA_$(1)_FF_nldm_211120.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_FF_nldm_211120.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_FF_nldm_220123.lib
+
+typical_libs   = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_TT_nldm_211120.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_TT_nldm_220122.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_OA_$(1)_TT_nldm_211120.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_TT_nldm_211120.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_TT_nldm_220123.lib
+
 MACROS        := fakeram_256x128 fakeram7_64x256
 CELL_LIBS     := $(foreach vt,$(VT_FLAVOURS),$(call slow_libs,$(vt)))
 MACRO_LIBS    := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 LIB_FILES     := $(CELL_LIBS) $(MACRO_LIBS)
+FAST_LIBS     := $(foreach vt,$(VT_FLAVOURS),$(call fast_libs,$(vt))) $(MACRO_LIBS)
+TYPICAL_LIBS  := $(foreach vt,$(VT_FLAVOURS),$(call typical_libs,$(vt))) $(MACRO_LIBS)
 LEF_FILES     := $(LEF_DIR)/asap7_tech_1x_201209.lef \
                  $(foreach vt,$(VT_FLAVOURS),$(LEF_DIR)/asap7sc7p5t_28_$(VT_TAG_$(vt))_1x_220121a.lef) \
                  $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
@@ -68,7 +82,7 @@ include tools/flow.mk
 
 .PHONY: all synth count floorplan place timing check-layout check-floorplan \
         test-floorplan-check equivalence early ci-flow model \
-        cts route finish views signoff clean-flow
+        cts check-clock test-clock-check route finish views signoff clean-flow
 
 all: place
 
@@ -152,9 +166,31 @@ early: $(PLACED_DEF)
 ci-flow: timing check-layout check-floorplan test-floorplan-check equivalence early
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+# From the clock tree on, every stage repairs hold at the fast corner too.
+CTS_ODB       := $(RESULTS_DIR)/4_1_cts.odb
+
+cts: $(CTS_ODB) check-clock
+
+$(CTS_ODB): export FAST_LIB_FILES := $(FAST_LIBS)
+$(CTS_ODB): $(RESULTS_DIR)/3_3_place.odb flow/clock_tree.tcl $(FLOW_COMMON)
+	$(call run_layout,clock_tree)
+
+check-clock: $(CTS_ODB)
+	$(call run_check_clock,4_1_cts)
+
+# The check must fail on the same tree held to a skew bound of 1 ps.
+test-clock-check: $(CTS_ODB)
+	mkdir -p $(CASES_DIR)
+	! CLOCK_REPORT=$(CASES_DIR)/clock_bad.rpt $(call run_check_clock,4_1_cts,350,1) \
+	    > $(LOGS_DIR)/clock_bad.log 2>&1
+	grep "^FAIL clk_core *skew" $(CASES_DIR)/clock_bad.rpt
+
+# ============================================================================
 # Later stages
 # ============================================================================
-cts route finish views signoff:
+route finish views signoff:
 	@echo "$@: this stage is not in the flow yet" >&2; exit 1
 
 # ============================================================================

@@ -61,6 +61,28 @@ set signal_layers     M2-M7
 set clock_layers      M4-M7
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+# The block-level gate is the root of the core tree. It and every other gate
+# and buffer of the tree are LVT.
+set root_gate         u_wake.u_block_gate.u_icg
+set root_gate_cell    ICGx4_ASAP7_75t_L
+set wake_prefix       u_wake.
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_wire_layer  M5
+set clock_max_skew    40
+set trunk_layers      M6-M7
+set hold_margin       15
+
+# ============================================================================
+# Routing
+# ============================================================================
+set route_seed        1
+set fill_cells        {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+                       DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# ============================================================================
 # Scan
 # ============================================================================
 set core_chain_count  15

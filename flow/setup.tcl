@@ -9,8 +9,19 @@ set platform_dir $::env(PLATFORM_DIR)
 set results_dir  $::env(RESULTS_DIR)
 set reports_dir  $::env(REPORTS_DIR)
 
-foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+# Stages from the clock tree on repair hold at the fast corner as well.
+if {[info exists ::env(FAST_LIB_FILES)]} {
+    define_corners slow fast
+    foreach lib $::env(LIB_FILES) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIB_FILES) {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib $::env(LIB_FILES) {
+        read_liberty $lib
+    }
 }
 
 # Reads the technology and cell views into an empty session, or the database
