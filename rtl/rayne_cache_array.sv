@@ -516,7 +516,16 @@ module rayne_cache_array
       first_set = cmp_tlb_set;
   end
 
-  always_ff @(posedge clk) begin
+  logic error_clk;
+
+  rayne_clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (cmp_lookup | cmp_sweep | error_corrected | error_uncorrectable | rst),
+    .test_enable (scan_en),
+    .gated_clk   (error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
     if (rst) begin
       error_corrected     <= 1'b0;
       error_uncorrectable <= 1'b0;

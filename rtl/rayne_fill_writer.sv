@@ -309,7 +309,16 @@ module rayne_fill_writer
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic history_clk;
+
+  rayne_clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (grant | (|history_valid_q) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
     for (int h = HISTORY - 1; h > 0; h--) begin
       history_cache_q[h] <= history_cache_q[h-1];
       history_set_q[h]   <= history_set_q[h-1];
