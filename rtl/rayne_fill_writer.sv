@@ -85,7 +85,7 @@ module rayne_fill_writer
   assign slot_load          = head & write_needed & slot_free;
   assign pending            = slot_valid_q;
 
-  // Fills of a stale miss are dropped unwritten; other opcodes are ignored
+  // Fills of a stale miss are dropped unwritten, and other opcodes are ignored
   assign response_pop = head & ~is_invalidate & (~write_needed | slot_free);
 
   // ==========================================================================
@@ -194,10 +194,10 @@ module rayne_fill_writer
   // Slot
   // ==========================================================================
 
-  // A fill waits for its issue slot in a register of its own, so the way
-  // choice starts from a flop and not from the head of the response buffer.
-  // A clear of every valid flag drops it, because it answers a walk that
-  // began before the clear.
+  // A fill waits for its issue slot in a register of its own, which takes
+  // the head of the response buffer out of the way-choice path. A clear of
+  // every valid flag drops it, because it answers a walk that began before
+  // the clear.
   logic                  slot_clk;
   logic [1:0]            slot_cache;
   logic [TLB_SET_W-1:0]  slot_set;
@@ -230,9 +230,9 @@ module rayne_fill_writer
   // Way choice
   // ==========================================================================
 
-  // Fills granted in the last three cycles have written or will write their
-  // way but set its valid flag only at their CMP edge, so their ways count
-  // as taken to avoid two fills landing in one way.
+  // Fills granted in the last three cycles set their valid flags only at
+  // their CMP edges. Their ways count as taken, to avoid two fills landing
+  // in one way.
   localparam int HISTORY = 3;
 
   logic [HISTORY-1:0]   history_valid_q;

@@ -84,15 +84,15 @@ module rayne_ingress_queue
   logic [REQ_W-1:0]     new_request;
 
   // Ready comes from a flop that holds whether an entry is free after the
-  // last edge, so the upstream port sees no logic behind it.
+  // last edge, which keeps logic off the upstream port.
   logic ready_q;
 
   assign s_ready = ready_q;
   assign accept  = s_valid & s_ready;
   assign alloc   = (is_free & ~(is_free - N'(1))) & {N{accept}};
 
-  // The SubstreamID is stored as zero when SubstreamID-valid is low, so
-  // every key built from the entry follows the same rule.
+  // The SubstreamID is stored as zero when SubstreamID-valid is low, and
+  // every key built from the entry inherits the rule.
   always_comb begin
     new_request = s_request;
     if (!s_request[REQ_USER_LSB + 36])
@@ -104,8 +104,8 @@ module rayne_ingress_queue
   // ==========================================================================
 
   // An entry is blocked by an older entry that must leave first and has not
-  // reached the output register. The entry in the output register never
-  // blocks a load, because a load needs that register free anyway.
+  // reached the output register. The entry in the output register does not
+  // block a load, because a load needs that register free anyway.
   logic [N-1:0] pending;
   logic [N-1:0] blocked;
   logic [N-1:0] same_id [N];
@@ -143,9 +143,9 @@ module rayne_ingress_queue
   assign issue_pick   = replay_any ? replay_pick : lookup_pick;
   assign issue        = issue_pick & {N{issue_grant & core_active}};
 
-  // A replay takes its result from the miss entry and never reads its key,
-  // so the key always comes from the oldest waiting lookup. This keeps the
-  // replay choice out of the wide key multiplexer.
+  // A replay takes its result from the miss entry and does not read its key.
+  // The key comes from the oldest waiting lookup in every case, which keeps
+  // the replay choice out of the wide key multiplexer.
   always_comb begin
     issue_index = '0;
     issue_tag   = '0;
@@ -294,7 +294,7 @@ module rayne_ingress_queue
       end
 
       // A held result loaded into the output register at the end point
-      // still leaves before the acknowledgement, so the load wins.
+      // still leaves before the acknowledgement, and the load wins.
       if (is_done[i] & load_done & done_pick[i])
         state_next[i] = ENTRY_SENT;
       else if (is_done[i] & end_point & core_active)
@@ -329,8 +329,8 @@ module rayne_ingress_queue
     .gated_clk   (order_clk)
   );
 
-  // An entry becomes free only by leaving from the output register, so
-  // the next ready needs neither the pipeline nor the miss queue.
+  // An entry becomes free only by leaving from the output register. The
+  // next ready therefore needs neither the pipeline nor the miss queue.
   always_ff @(posedge control_clk) begin
     if (rst)
       ready_q <= 1'b1;
@@ -387,7 +387,7 @@ module rayne_ingress_queue
     assign result_q[i] = result_entry_q;
 
     // The age row is written when the entry is allocated, and its column is
-    // cleared so that it counts as younger than every other entry.
+    // cleared to make it younger than every other entry.
     always_ff @(posedge order_clk) begin
       for (int j = 0; j < N; j++) begin
         if (alloc[i])
@@ -399,7 +399,7 @@ module rayne_ingress_queue
 
   end
 
-  // AW requests leave in arrival order whatever their ID, so only the AR
+  // AW requests leave in arrival order whatever their ID, and only the AR
   // queue keeps the same-ID matrix. It is symmetric and written with the
   // age row and column.
   if (ORDER_ALL) begin : g_order_all

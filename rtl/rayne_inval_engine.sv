@@ -163,7 +163,7 @@ module rayne_inval_engine
   assign sweep_scope   = scope_q;
   assign sweep_last    = ({1'b0, step_q} == count_q - 9'd1);
 
-  // The procedure starts in the cycle after the take, from flops, so the
+  // The procedure starts in the cycle after the take, from flops, and the
   // head of the response buffer drives none of the wide clears
   assign taking       = (state_q == TAKEN);
   assign close        = taking;

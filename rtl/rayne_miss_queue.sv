@@ -143,7 +143,7 @@ module rayne_miss_queue
   // ==========================================================================
 
   // A final message for a stale entry is dropped and the request is sent
-  // again, so no walk that began before a global invalidate completes it.
+  // again. No walk that began before a global invalidate completes a miss.
   logic [M-1:0]        response_entry;
   logic [M-1:0]        final_write;
   logic [M-1:0]        resend;
@@ -167,7 +167,7 @@ module rayne_miss_queue
   logic unit_enable;
 
   // The release term leaves out the merge of this cycle, whose key compare
-  // is late, and so opens the gate in a few more cycles than needed.
+  // is late. The gate then opens in a few more cycles than needed.
   assign unit_enable = miss_valid | translate_sent | response_valid | close | global_stale
                      | peer_lost | (|(allocated_q & final_q & ~waiting)) | rst;
 

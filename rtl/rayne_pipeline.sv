@@ -204,8 +204,8 @@ module rayne_pipeline
   logic                dup_ahead_ram;
 
   assign iss_lookup = iss_valid & (iss_kind == OP_LOOKUP);
-  // The micro-TLB compare has a key register of its own, so its load is off
-  // the key that the other stages and the duplicate checks read
+  // The micro-TLB compare has a key register of its own, which keeps its
+  // load off the key that the later stages and the duplicate checks read
   assign utlb_key   = iss_probe_key;
   assign replay_tag = iss_tag;
 
@@ -477,9 +477,9 @@ module rayne_pipeline
   // ==========================================================================
 
   // Operations in the pipeline at the end point of an invalidation are
-  // marked, so they keep a result only in an output register. Fills in the
-  // pipeline when every valid flag is cleared are cancelled, so none sets
-  // its flag after the clear.
+  // marked and keep a result only in an output register. Fills in the
+  // pipeline when every valid flag is cleared are cancelled and set no
+  // flag after the clear.
   always_ff @(posedge clk) begin
     if (rst) begin
       iss_cancel <= 1'b0;

@@ -67,8 +67,8 @@ module rayne_utlb
   assign lookup_present = |match;
   assign lookup_hit     = enable & lookup_present;
 
-  // The fill rule keeps keys unique, so at most one entry matches and an
-  // OR of the matching payloads is the hit payload.
+  // The fill rule keeps keys unique. At most one entry matches, and an OR
+  // of the matching payloads is the hit payload.
   always_comb begin
     hit_payload = '0;
     for (int e = 0; e < ENTRIES; e++)
@@ -141,8 +141,8 @@ module rayne_utlb
     .gated_clk   (unit_clk)
   );
 
-  // A clear at the same edge as a fill wins, so an entry filled from a
-  // lookup that overlapped the invalidation does not survive it.
+  // A clear at the same edge as a fill wins. An entry filled from a lookup
+  // that overlapped the invalidation does not survive it.
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       valid_q  <= '0;

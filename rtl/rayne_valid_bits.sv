@@ -36,8 +36,8 @@ module rayne_valid_bits #(
   assign query_valid = valid_q[query_set];
 
   // The flags of the set that the RAM stage holds are read a cycle early
-  // and registered, with the updates of this edge applied, so the CMP stage
-  // sees exactly the flags it would read at its own edge without the wide
+  // and registered with the updates of this edge applied. The CMP stage
+  // sees exactly the flags it would read at its own edge, without the wide
   // read multiplexer in its path.
   logic [WAYS-1:0] ahead_valid;
 

@@ -15,7 +15,7 @@ module rayne_wake #(
 
   logic wake_q;
 
-  // The enable of the root gate comes straight from a flop, so it settles
+  // The enable of the root gate comes straight from a flop and settles
   // early in the cycle before the edge it passes.
   always_ff @(posedge clk) begin
     if (rst)
