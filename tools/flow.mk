@@ -45,10 +45,11 @@ endef
 # ============================================================================
 # Every stage is one session that reads the database of the stage before
 # and writes its own, so a change reruns only the stages after it.
+# A second argument names the log where one script runs more than once.
 define run_layout
-	@echo "layout stage $(1)"
-	@laypnr -threads $(LAYOUT_THREADS) -exit flow/$(1).tcl > $(LOGS_DIR)/$(1).log 2>&1 \
-	    || { tail -20 $(LOGS_DIR)/$(1).log; exit 1; }
+	@echo "layout stage $(or $(2),$(1))"
+	@laypnr -threads $(LAYOUT_THREADS) -exit flow/$(1).tcl > $(LOGS_DIR)/$(or $(2),$(1)).log 2>&1 \
+	    || { tail -20 $(LOGS_DIR)/$(or $(2),$(1)).log; exit 1; }
 endef
 
 # The clock check takes the stage and, in a test, tighter bounds in ps.
@@ -73,7 +74,7 @@ define run_equivalence
 	@python3 -c 'import sys; print("\n".join(sys.argv[1:]))' \
 	    "input_paths:" \
 	    "  - ['in/reference.v', 'in/reference.v.boxes']" \
-	    "  - ['in/placed.v', 'in/reference.v.boxes']" \
+	    "  - ['in/netlist.v', 'in/reference.v.boxes']" \
 	    "verilog_design1_top: '$(DESIGN_TOP)'" \
 	    "verilog_design2_top: '$(DESIGN_TOP)'" \
 	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(LIB_FILES),'$(lib)'))]" \
