@@ -1,5 +1,5 @@
 // ============================================================================
-// rayne_pkg.sv  Shared constants, field layouts and encodings
+// rayne_pkg.sv  Common constants, field layouts and encodings
 // ============================================================================
 
 package rayne_pkg;
