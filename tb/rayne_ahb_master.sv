@@ -114,7 +114,7 @@ module rayne_ahb_master
         end
         continue;
       end
-      error = hresp;
+        error = hresp;
       if (hresp === 1'b1 && !first_error)
         fail($sformatf("one-cycle ERROR response to 0x%03h", address));
       if (hresp === 1'b0 && first_error)

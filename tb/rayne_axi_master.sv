@@ -45,11 +45,14 @@ module rayne_axi_master
     payload = '0;
   end
 
-  // The port is reset with the core so no request outlives a core reset
+  // The port is reset with the core so no request outlives a core reset.
+  // Requests queued while the reset is held are offered after it.
+  always @(negedge rst_n)
+    pending.delete();
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= 1'b0;
-      pending.delete();
     end else begin
       if (valid && ready)
         accepted++;

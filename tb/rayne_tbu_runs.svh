@@ -123,7 +123,7 @@ task automatic run_hit_rate();
   wait_quiet(2000, "hit_rate burst");
 
   cycles  = u_scoreboard.cycles_between(u_scoreboard.first_leave, u_scoreboard.last_leave) + 1;
-  percent = 100 * BURST / cycles;
+  percent = u_scoreboard.window_leaves == BURST ? 100 * BURST / cycles : 0;
   $display("FIGURE hit_rate_pct %0d", percent);
   if (percent < 100)
     fail($sformatf("%0d translations took %0d cycles", BURST, cycles));
@@ -262,8 +262,7 @@ endtask
 // misses
 // ============================================================================
 
-task automatic misses_merge();
-  bit [35:0] page = page_of(28'h0004000, 8'h51);
+task automatic misses_merge(bit [35:0] page);
   u_tcu.hold_walks = 1;
   send_to(0, 8'h01, SID_MAIN, 0, 20'h0, page);
   send_to(0, 8'h02, SID_MAIN, 0, 20'h0, page);
@@ -311,9 +310,7 @@ endtask
 // R6: SubstreamID-valid is part of every key, and the SubstreamID counts as
 // zero while it is low
 task automatic misses_substream_valid();
-  bit [35:0] page = page_of(28'h0004300, 8'h81);
-  remap(ASID_MAIN, VMID_MAIN, page, 36'h0_1230_0081, 0);
-  remap(ASID_SUB0, VMID_MAIN, page, 36'h0_4560_0081, 1);
+  bit [35:0] page = PAGE_SUBSTREAM;
   for (int n = 0; n < 24; n++) begin
     send_to(n % 2 ? 1 : 0, 8'(n % 4), SID_MAIN, n % 2, (n % 2) ? 20'h0 : 20'h12345, page);
     if (n % 6 == 5)
@@ -360,7 +357,7 @@ task automatic misses_queue_full();
   u_scoreboard.open_window();
   for (int n = 0; n < BURST; n++)
     send_to(0, 8'h30 + 8'(n % 8), SID_MAIN, 0, 20'h0, hit_page);
-  while (u_scoreboard.window_leaves < BURST && u_scoreboard.outstanding(0) > 1)
+  for (int n = 0; n < 40 * BURST && u_scoreboard.window_leaves < BURST; n++)
     @(posedge clk_core);
   wait_cycles(4);
   if (u_scoreboard.window_leaves < BURST)
@@ -428,7 +425,7 @@ endtask
 task automatic run_misses();
   start_block(3, 1);
   note("merges");
-  misses_merge();
+  misses_merge(page_of(28'h0004000, 8'h51));
   note("faults");
   misses_faults();
   note("modes, permissions and device pages");
@@ -459,7 +456,7 @@ task automatic run_misses();
   u_tcu.send_raw(128'h0);
   u_tcu.send_raw({120'hFFFF_FFFF, 8'h07});
   u_tcu.send_raw({124'h0123_4567, 4'hF});
-  misses_merge();
+  misses_merge(page_of(28'h0004001, 8'h52));
   wait_cycles(40);
   if (u_tcu.rsp_credits != RESPONSE_ENTRIES)
     fail("an ignored response kept its credit");

@@ -319,8 +319,9 @@ module rayne_tbu_tb;
     while (!idle_ports()) begin
       @(posedge clk_core);
       if (cycle - start > limit) begin
-        fail($sformatf("%s: %0d AR and %0d AW requests never left", what, u_scoreboard.outstanding(0),
-                       u_scoreboard.outstanding(1)));
+        fail($sformatf("%s: %0d AR and %0d AW requests never left, %0d and %0d not accepted", what,
+                       u_scoreboard.outstanding(0), u_scoreboard.outstanding(1), u_ar_master.backlog(),
+                       u_aw_master.backlog()));
         return;
       end
     end

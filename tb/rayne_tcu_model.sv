@@ -250,10 +250,10 @@ module rayne_tcu_model
       recovering = 0;
     if (recovering && cycle > peer_fall_cycle + 2)
       fail("tcu_link_up still high after tcu_peer_up fell");
-    if (peer_level && peer_target && link_seen && !was_up)
-      credits_to_send = request_depth;
     peer_level  = peer_target;
     tcu_peer_up <= peer_level;
+    if (peer_level && link_seen && !was_up)
+      credits_to_send = request_depth;
 
     // Walks
     for (int t = 0; t < 8; t++)

@@ -41,6 +41,9 @@ localparam bit [35:0] PAGE_WRITE_ONLY = 36'hA_0000_0000;
 localparam bit [35:0] PAGE_DEVICE     = 36'h8_0000_0000;
 localparam bit [35:0] PAGE_FAULT      = 36'hE_0000_0000;
 
+// One page mapped apart for SubstreamID 0 with and without SubstreamID-valid
+localparam bit [35:0] PAGE_SUBSTREAM  = 36'h0_0430_0081;
+
 task automatic load_streams();
   set_ste(SID_ZERO,      ENTRY_VALID, MODE_TRANSLATE, 16'h0000,    7'h0);
   set_cd (SID_ZERO,      0, 20'h0,       ENTRY_VALID, 16'h0000,    7'h0);
@@ -50,6 +53,11 @@ task automatic load_streams();
   set_cd (SID_MAIN,      1, 20'h0,       ENTRY_VALID, ASID_SUB0,   7'h0);
   set_cd (SID_MAIN,      1, 20'h00042,   ENTRY_VALID, ASID_SUB42,  7'h0);
   set_cd (SID_MAIN,      1, 20'h00040,   ENTRY_VALID, ASID_SUB40,  7'h0);
+
+  set_page(ASID_MAIN, VMID_MAIN, PAGE_SUBSTREAM, '{kind: ENTRY_VALID, pa_page: 36'h0_1230_0081, read: 1, write: 1,
+                                                  device: 0, cause: 7'h0});
+  set_page(ASID_SUB0, VMID_MAIN, PAGE_SUBSTREAM, '{kind: ENTRY_VALID, pa_page: 36'h0_4560_0081, read: 1, write: 1,
+                                                  device: 1, cause: 7'h0});
 
   set_ste(SID_SHARE,     ENTRY_VALID, MODE_TRANSLATE, VMID_MAIN,   7'h0);
   set_cd (SID_SHARE,     0, 20'h0,       ENTRY_VALID, ASID_MAIN,   7'h0);
