@@ -10,6 +10,7 @@ BENCH_PERIOD_NS ?= 1.176
 BENCH_THREADS   := 4
 BENCH_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_MODELS    := sim/fakeram_256x128.v sim/fakeram7_64x256.v
+BENCH_CELLS     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_SOURCES   := tb/bench.f $(wildcard tb/*.sv tb/*.svh model/*.sv tests/cases/*.svh) $(BENCH_RTL) $(BENCH_MODELS)
 
 VERILATOR_DIR   := $(BENCH_DIR)/verilator
@@ -31,7 +32,7 @@ $(VERILATOR_BIN): $(BENCH_SOURCES)
 	mkdir -p $(VERILATOR_DIR)
 	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module $(BENCH_TOP) -Mdir $(VERILATOR_DIR) \
-	    $(BENCH_MODELS) -f tb/bench.f $(BENCH_RTL) > $(VERILATOR_DIR)/build.log 2>&1 \
+	    $(BENCH_MODELS) -f tb/bench.f $(BENCH_RTL) $(BENCH_CELLS) > $(VERILATOR_DIR)/build.log 2>&1 \
 	    || { grep -m 20 '%Error' $(VERILATOR_DIR)/build.log; exit 1; }
 
 bench-verilator-%: $(VERILATOR_BIN)
@@ -47,7 +48,7 @@ bench-verilator: $(addprefix bench-verilator-,$(BENCH_RUNS))
 bench-poppy-%: $(BENCH_SOURCES)
 	mkdir -p $(POPPY_DIR)
 	poppy sim --threads $(BENCH_THREADS) --cache $(POPPY_DIR)/cache --top $(BENCH_TOP) --seed $(BENCH_SEED) \
-	    $(BENCH_MODELS) -f tb/bench.f $(BENCH_RTL) +test=$* +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) \
+	    $(BENCH_MODELS) -f tb/bench.f $(BENCH_RTL) $(BENCH_CELLS) +test=$* +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) \
 	    > $(POPPY_DIR)/$*.log 2>&1; \
 	    $(call bench_verdict,$(POPPY_DIR)/$*.log)
 	@echo "$*: BENCH PASS"
