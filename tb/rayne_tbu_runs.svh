@@ -478,6 +478,7 @@ task automatic ecc_step(int macro, bit double_error, int bit_index, bit irq_enab
   bit [31:0] data;
   int        corrected;
   int        uncorrectable;
+  int        walks;
   string     what = $sformatf("%s error in macro %0d bit %0d", double_error ? "double" : "single", macro, bit_index);
 
   global_invalidate(what);
@@ -512,6 +513,7 @@ task automatic ecc_step(int macro, bit double_error, int bit_index, bit irq_enab
   reg_write(REG_ERR_COUNT, 32'h0);
   reg_expect(REG_ERR_INFO, 32'h0, 32'h8000_0000, "ERR_INFO after clearing");
   reg_write(REG_ERR_INJECT, {10'h0, 6'(bit_index), 4'h0, 4'(macro), 6'h0, double_error, !double_error});
+  walks = translations(sid, ssv, ssid, page);
 
   request_and_wait(1, 8'h02, sid, ssv, ssid, page, what);
   reg_expect(REG_ERR_INJECT, 32'h0, 32'h3, "injection used by the fill");
@@ -525,12 +527,12 @@ task automatic ecc_step(int macro, bit double_error, int bit_index, bit irq_enab
   if (double_error) begin
     if (uncorrectable != 1 || corrected != 0)
       fail($sformatf("%s: ERR_COUNT 0x%08h", what, data));
-    expect_translations(sid, ssv, ssid, page, 2, $sformatf("%s: entry dropped and walked again", what));
+    expect_translations(sid, ssv, ssid, page, walks + 2, $sformatf("%s: entry dropped and walked again", what));
     syndrome = hsiao_column(bit_index) ^ hsiao_column((bit_index + 1) % 64);
   end else begin
     if (corrected < 1 || corrected > 2 || uncorrectable != 0)
       fail($sformatf("%s: ERR_COUNT 0x%08h", what, data));
-    expect_translations(sid, ssv, ssid, page, 1, $sformatf("%s: corrected entry used", what));
+    expect_translations(sid, ssv, ssid, page, walks + 1, $sformatf("%s: corrected entry used", what));
     syndrome = hsiao_column(bit_index);
   end
 
