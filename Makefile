@@ -21,6 +21,7 @@ CASES_DIR     := $(FLOW_DIR)/cases
 # Platform
 # ============================================================================
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE    ?= python3
 LIB_DIR       := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR       := $(PLATFORM_DIR)/lef
 
@@ -82,7 +83,8 @@ include tools/flow.mk
 
 .PHONY: all synth count floorplan place timing check-layout check-floorplan \
         test-floorplan-check equivalence early ci-flow model \
-        cts check-clock test-clock-check route finish views signoff clean-flow
+        cts check-clock test-clock-check route finish equivalence-routed views \
+        check-clock-routed signoff clean-flow
 
 all: place
 
@@ -155,6 +157,7 @@ test-floorplan-check: | $(LOGS_DIR)
 
 equivalence: $(EQUIV_DIR)/passed
 
+$(EQUIV_DIR)/passed: export EQUIV_STAGE := 3_3_place
 $(EQUIV_DIR)/passed: $(RESULTS_DIR)/3_3_place.odb $(SYNTH_NETLIST) $(EQUIV_FILES) | $(LOGS_DIR)
 	$(run_equivalence)
 
@@ -188,10 +191,131 @@ test-clock-check: $(CTS_ODB)
 	grep "^FAIL clk_core *skew" $(CASES_DIR)/clock_bad.rpt
 
 # ============================================================================
-# Later stages
+# Routing
 # ============================================================================
-route finish views signoff:
-	@echo "$@: this stage is not in the flow yet" >&2; exit 1
+GRT_ODB       := $(RESULTS_DIR)/5_1_grt.odb
+ROUTE_ODB     := $(RESULTS_DIR)/5_2_route.odb
+
+ECO_ODB       := $(RESULTS_DIR)/5_3_eco.odb
+
+route: $(ECO_ODB)
+
+$(GRT_ODB): export FAST_LIB_FILES := $(FAST_LIBS)
+$(GRT_ODB): $(CTS_ODB) flow/global_route.tcl $(FLOW_COMMON)
+	$(call run_layout,global_route)
+
+$(ROUTE_ODB): export FAST_LIB_FILES := $(FAST_LIBS)
+$(ROUTE_ODB): $(GRT_ODB) flow/route.tcl $(FLOW_COMMON)
+	$(call run_layout,route)
+
+# The last violations are repaired on the routed database.
+$(ECO_ODB): export FAST_LIB_FILES := $(FAST_LIBS)
+$(ECO_ODB): $(ROUTE_ODB) flow/eco.tcl $(FLOW_COMMON)
+	$(call run_layout,eco)
+
+# ============================================================================
+# Final layout, GDS and picture
+# ============================================================================
+FINAL_ODB     := $(RESULTS_DIR)/6_final.odb
+FINAL_DEF     := $(RESULTS_DIR)/6_final.def
+FINAL_GDS     := $(RESULTS_DIR)/6_final.gds
+CELL_GDS      := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT_TAG_$(vt))_220121a.gds)
+LAYOUT_TECH   := $(RESULTS_DIR)/klayout.lyt
+
+finish: $(FINAL_GDS) doc/layout.png
+
+$(FINAL_ODB): export FAST_LIB_FILES := $(FAST_LIBS)
+$(FINAL_ODB): $(ECO_ODB) flow/finish.tcl $(FLOW_COMMON)
+	$(call run_layout,finish)
+	cat $(REPORTS_DIR)/6_final.slack.rpt
+
+$(FINAL_DEF) $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef: $(FINAL_ODB)
+
+# The technology file names the LEF files relative to the DEF's folder, or
+# the merged GDS would lose its vias.
+$(LAYOUT_TECH): $(PLATFORM_DIR)/KLayout/asap7.lyt | $(LOGS_DIR)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(LEF_FILES) --reference-dir $(RESULTS_DIR)
+
+# The macros have no layout and stay empty cells in the GDS.
+$(FINAL_GDS): $(FINAL_DEF) $(LAYOUT_TECH)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(FINAL_DEF) \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	    -rd tech_file=$(LAYOUT_TECH) -r $(FLOW_HOME)/util/def2stream.py > $(LOGS_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(LOGS_DIR)/gds.log; exit 1; }
+	grep -h "ERROR\|All LEF cells\|orphan" $(LOGS_DIR)/gds.log || true
+
+doc/layout.png: $(FINAL_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ openroad -no_splash -exit flow/picture.tcl \
+	    > $(LOGS_DIR)/picture.log 2>&1 || { tail -20 $(LOGS_DIR)/picture.log; exit 1; }
+
+# ============================================================================
+# Routed equivalence
+# ============================================================================
+# The routed netlist is proved against the RTL as the placed one is, with
+# scan held off.
+ROUTED_EQUIV  := $(FLOW_DIR)/equivalence_routed
+
+equivalence-routed: $(ROUTED_EQUIV)/passed
+
+$(ROUTED_EQUIV)/passed: export EQUIV_STAGE := 6_final
+$(ROUTED_EQUIV)/passed: export EQUIV_DIR := $(ROUTED_EQUIV)
+$(ROUTED_EQUIV)/passed: $(FINAL_ODB) $(SYNTH_NETLIST) $(EQUIV_FILES) | $(LOGS_DIR)
+	$(run_equivalence)
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+VIEWS_DIR     := $(FLOW_DIR)/views
+VIEW_CORNERS  := SS TT FF
+VIEW_FILES    := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v .spef .sdc) \
+                 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib)
+
+export VIEWS_DIR
+
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(FINAL_GDS)
+	mkdir -p $(VIEWS_DIR) && cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP).v: $(RESULTS_DIR)/6_final.v
+	mkdir -p $(VIEWS_DIR) && cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP).spef: $(RESULTS_DIR)/6_final.spef
+	mkdir -p $(VIEWS_DIR) && cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(FINAL_ODB) flow/abstract.tcl
+	mkdir -p $(VIEWS_DIR)
+	$(call run_layout,abstract)
+
+# The models are timed without the input driver of the functional
+# constraints, since the top supplies its own.
+$(VIEWS_DIR)/rayne_tbu_func.sdc: $(SDC_FILES)
+	mkdir -p $(VIEWS_DIR)
+	sed '/set_driving_cell/d' constraints/rayne_tbu_interfaces.sdc > $(VIEWS_DIR)/rayne_tbu_interfaces.sdc
+	sed 's|constraints/rayne_tbu_interfaces.sdc|$(VIEWS_DIR)/rayne_tbu_interfaces.sdc|' $(FUNC_SDC) > $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_SS.lib: export VIEW_LIB_FILES := $(LIB_FILES)
+$(VIEWS_DIR)/$(DESIGN_TOP)_TT.lib: export VIEW_LIB_FILES := $(TYPICAL_LIBS)
+$(VIEWS_DIR)/$(DESIGN_TOP)_FF.lib: export VIEW_LIB_FILES := $(FAST_LIBS)
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: export VIEW_CORNER = $*
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(FINAL_ODB) $(RESULTS_DIR)/6_final.spef flow/views.tcl $(VIEWS_DIR)/rayne_tbu_func.sdc
+	$(call run_layout,views,views_$*)
+
+$(VIEWS_DIR)/$(DESIGN_TOP).sdc: $(VIEWS_DIR)/$(DESIGN_TOP)_SS.lib
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+check-clock-routed: $(FINAL_ODB)
+	$(call run_check_clock,6_final)
+
+# The project's own checks run first, and the sign-off run decides the exit
+# status only after all of them have passed.
+signoff: views doc/layout.png check-clock-routed test-clock-check check-floorplan test-floorplan-check \
+         equivalence-routed
+	signoff run $(SIGNOFF_CFG) > $(LOGS_DIR)/signoff.log 2>&1; \
+	    status=$$?; grep -v "^ *note:" $(LOGS_DIR)/signoff.log | tail -40; exit $$status
 
 # ============================================================================
 # Models and housekeeping

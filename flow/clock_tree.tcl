@@ -15,10 +15,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ============================================================================
 # Clock gates in LVT
 # ============================================================================
+# Synthesis leaves every gate at its smallest size, which drives the next
+# tree buffer slowly, so all gates take the third size.
 foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    if {[regexp {^(ICGx\w+)_ASAP7_75t_R$} $name -> base]} {
-        $inst swapMaster [$db findMaster ${base}_ASAP7_75t_L]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster [$db findMaster $clock_gate_cell]
     }
 }
 
@@ -104,8 +105,8 @@ foreach inst [$block getInsts] {
 # ============================================================================
 # The trunk is the buffer path from the clk_core pin to the root gate, the
 # gate's own output and the first level of buffers below it. It is routed
-# on M6 and M7 at double width and spacing.
-create_ndr -name clock_trunk -width {M6 *2 M7 *2} -spacing {M6 *2 M7 *2}
+# on M6 and M7 under a wide rule.
+create_ndr -name clock_trunk -width $trunk_width -spacing $trunk_spacing
 
 set trunk {}
 set net [[$root findITerm CLK] getNet]
@@ -143,7 +144,11 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Case analysis holds scan_en constant in functional mode, which hides its
+# buffer tree from the slew repair. The case is lifted for that repair only.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

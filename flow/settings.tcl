@@ -23,6 +23,7 @@ set macro_halo        1.0
 
 set tlb_macro         fakeram_256x128
 set config_macro      fakeram7_64x256
+set macro_clock_pin   clk
 
 # Macro slots from west to east, by instance name: main TLB ways 0 to 3 and
 # stage-2 ways 0 and 1 on the north edge, CD ways 0 and 1 and the STE cache
@@ -67,20 +68,32 @@ set clock_layers      M4-M7
 # and buffer of the tree are LVT.
 set root_gate         u_wake.u_block_gate.u_icg
 set root_gate_cell    ICGx4_ASAP7_75t_L
+set clock_gate_cell   ICGx3_ASAP7_75t_L
 set wake_prefix       u_wake.
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_wire_layer  M5
 set clock_max_skew    40
 set trunk_layers      M6-M7
+# The kit's width table on M6 and M7 steps from 0.032 um straight to 0.16 um,
+# so the trunk takes the first wide step, at the spacing that wide wires need.
+set trunk_width       {M6 0.160 M7 0.160}
+set trunk_spacing     {M6 0.072 M7 0.072}
 set hold_margin       15
 
 # ============================================================================
 # Routing
 # ============================================================================
 set route_seed        1
-set fill_cells        {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-                       DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set eco_setup_margin  10
+# Each gap takes fill of the implant of its neighbours, so both flavours are
+# listed.
+set fill_cells        {}
+foreach flavour {L R} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
 
 # ============================================================================
 # Scan

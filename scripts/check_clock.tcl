@@ -67,9 +67,25 @@ if {[info exists ::env(CLOCK_REPORT)] && $::env(CLOCK_REPORT) ne ""} {
 set report  [open $report_file w]
 set failed  0
 set checked 0
+# Macro clock pins count as sinks whether or not the timer lists them with
+# the registers.
+set macro_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_pins [get_pins "[$inst getName]/$macro_clock_pin"]
+    }
+}
+
 foreach clock [all_clocks] {
     set name     [get_name $clock]
     set sinks    [all_registers -clock $clock -clock_pins]
+    if {$name eq "clk_core"} {
+        foreach pin $macro_pins {
+            if {$pin ni $sinks} {
+                lappend sinks $pin
+            }
+        }
+    }
     set latest   ""
     set earliest ""
     set missing  0
@@ -80,7 +96,7 @@ foreach clock [all_clocks] {
             incr missing
             continue
         }
-        if {[get_property [$pin instance] is_macro]} {
+        if {$pin in $macro_pins} {
             lappend macros $latency
         }
         if {$latest eq "" || $latency > [lindex $latest 0]} {

@@ -1,0 +1,55 @@
+# ============================================================================
+# eco.tcl  Timing repair on the extracted routed layout
+# ============================================================================
+
+set ::clock_tree_built 1
+source flow/setup.tcl
+read_design $results_dir/5_2_route.odb
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+
+# ============================================================================
+# Extracted timing
+# ============================================================================
+# The port budgets hang on the register nearest the mean clock arrival, so
+# the constraints are read again once the wires are extracted.
+extract_parasitics {*}$extract_args -for_timing
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ============================================================================
+# Repair, route and fill
+# ============================================================================
+# Fill leaves the rows no room for new cells, so it is taken out for the
+# repair and laid again after it. Case analysis holds scan_en constant in
+# functional mode, which hides its buffer tree from the slew repair, so the
+# case is lifted for that repair only.
+remove_fillers
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_routed_timing \
+    -setup_margin $eco_setup_margin \
+    -hold_margin  $hold_margin \
+    -extract_args $extract_args \
+    -route_args   [list -or_seed $route_seed]
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# ============================================================================
+# Reports and results
+# ============================================================================
+extract_parasitics {*}$extract_args -for_timing
+set report $reports_dir/5_3_eco.timing.rpt
+report_checks -path_delay max -group_path_count 5 -digits 1 > $report
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+write_db $results_dir/5_3_eco.odb
