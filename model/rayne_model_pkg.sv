@@ -60,6 +60,10 @@ package rayne_model_pkg;
 
   localparam realtime NEVER = 1.0e18;
 
+  // Bench outputs change this long after the clock edge, so that flops on
+  // the design's gated clocks never see them on the edge that launched them
+  localparam realtime DRIVE_DELAY = 0.1;
+
   // ==========================================================================
   // Types
   // ==========================================================================

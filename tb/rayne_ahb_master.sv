@@ -46,8 +46,8 @@ module rayne_ahb_master
   end
 
   always @(negedge rst_n) begin
-    hsel   <= 1'b0;
-    htrans <= IDLE;
+    hsel   <= #(DRIVE_DELAY) 1'b0;
+    htrans <= #(DRIVE_DELAY) IDLE;
   end
 
   // One transfer: address phase, then the data phase until HREADYOUT. An
@@ -64,9 +64,11 @@ module rayne_ahb_master
     rdata     = '0;
     error     = 0;
 
+    // Drive half a cycle ahead of the sampling edge
+    @(negedge clk);
     waited = 0;
     while (rst_n !== 1'b1 || hready !== 1'b1) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
       if (waited > WAIT_LIMIT) begin
         fail("bus never became ready");
@@ -75,20 +77,22 @@ module rayne_ahb_master
       end
     end
 
-    hsel   <= 1'b1;
-    htrans <= NONSEQ;
-    haddr  <= address;
-    hwrite <= write;
-    hsize  <= size;
-    @(posedge clk);
+    hsel   <= #(DRIVE_DELAY) 1'b1;
+    htrans <= #(DRIVE_DELAY) NONSEQ;
+    haddr  <= #(DRIVE_DELAY) address;
+    hwrite <= #(DRIVE_DELAY) write;
+    hsize  <= #(DRIVE_DELAY) size;
+    do
+      @(posedge clk);
+    while (rst_n === 1'b1 && hready !== 1'b1);
     if (rst_n !== 1'b1) begin
       abandoned = 1;
       busy      = 0;
       return;
     end
-    hsel   <= 1'b0;
-    htrans <= IDLE;
-    hwdata <= write ? data : 32'h0;
+    hsel   <= #(DRIVE_DELAY) 1'b0;
+    htrans <= #(DRIVE_DELAY) IDLE;
+    hwdata <= #(DRIVE_DELAY) write ? data : 32'h0;
 
     first_error = 1'b0;
     waited      = 0;

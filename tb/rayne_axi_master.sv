@@ -58,10 +58,10 @@ module rayne_axi_master
         accepted++;
       if (!valid || ready) begin
         if (pending.size() > 0 && (gap_percent == 0 || next_random() % 100 >= gap_percent)) begin
-          valid   <= 1'b1;
-          payload <= pending.pop_front();
+          valid   <= #(DRIVE_DELAY) 1'b1;
+          payload <= #(DRIVE_DELAY) pending.pop_front();
         end else begin
-          valid   <= 1'b0;
+          valid   <= #(DRIVE_DELAY) 1'b0;
         end
       end
     end

@@ -48,9 +48,9 @@ module rayne_axi_slave
     if (!rst_n)
       ready <= 1'b0;
     else if (hold_low)
-      ready <= 1'b0;
+      ready <= #(DRIVE_DELAY) 1'b0;
     else
-      ready <= ready_percent >= 100 || next_random() % 100 < ready_percent;
+      ready <= #(DRIVE_DELAY) ready_percent >= 100 || next_random() % 100 < ready_percent;
   end
 
   // A request once offered must stay unchanged until it is taken

@@ -76,9 +76,11 @@ task automatic run_full_load();
   workload(3000, 1, 1);
 endtask
 
+// Lookups take every other slot while sweeps run, so full_load reaches half a
+// lookup a cycle and a quarter of it is one request every eight cycles.
 task automatic run_load25();
   start_block(3, 1);
-  workload(3000, 4, 4);
+  workload(3000, 8, 4);
 endtask
 
 // ============================================================================
@@ -588,6 +590,8 @@ task automatic first_cycle_access(string what, bit [2:0] value, bit error_allowe
     fail($sformatf("%s: first-cycle write got ERROR but CTRL reads 0x%08h", what, control));
 endtask
 
+// R4: the AXI models are reset with rst_core_n, and requests accepted
+// before the reset are dropped from the scoreboard
 task automatic resets_core_mid_traffic();
   bit [31:0] rdata;
   bit        error;
@@ -832,6 +836,7 @@ task automatic run_ahb_mbist();
   note("registers");
   ahb_registers();
 
+  // Case (a): MBIST and INVALIDATE reaching a configured idle block
   note("MBIST on an idle block");
   wait_cycles(200);
   run_mbist("MBIST on an idle block");
@@ -861,7 +866,7 @@ endtask
 // link
 // ============================================================================
 
-// R3: the TCU restarts with misses outstanding; the block sends them again
+// R3: the TCU restarts with misses outstanding, and the block sends them again
 task automatic link_peer_restart();
   longint walks = u_tcu.translate_count;
   u_tcu.hold_walks = 1;

@@ -251,7 +251,7 @@ module rayne_tcu_model
     if (recovering && cycle > peer_fall_cycle + 2)
       fail("tcu_link_up still high after tcu_peer_up fell");
     peer_level  = peer_target;
-    tcu_peer_up <= peer_level;
+    tcu_peer_up <= #(DRIVE_DELAY) peer_level;
     if (peer_level && link_seen && !was_up)
       credits_to_send = request_depth;
 
@@ -267,20 +267,20 @@ module rayne_tcu_model
       void'(credit_due.pop_front());
       credits_to_send++;
     end
-    tcu_req_credit <= 1'b0;
+    tcu_req_credit <= #(DRIVE_DELAY) 1'b0;
     if (peer_level && link_seen && credits_to_send > 0) begin
-      tcu_req_credit <= 1'b1;
+      tcu_req_credit <= #(DRIVE_DELAY) 1'b1;
       credits_to_send--;
       granted++;
     end
 
     // Responses
-    tcu_rsp_valid <= 1'b0;
+    tcu_rsp_valid <= #(DRIVE_DELAY) 1'b0;
     if (peer_level && link_seen && send_enable && rsp_credits > 0 && out_queue.size() > 0 &&
         (gap_percent == 0 || next_random() % 100 >= gap_percent)) begin
       message = out_queue.pop_front();
-      tcu_rsp_valid <= 1'b1;
-      tcu_rsp_data  <= message;
+      tcu_rsp_valid <= #(DRIVE_DELAY) 1'b1;
+      tcu_rsp_data  <= #(DRIVE_DELAY) message;
       rsp_credits--;
       messages_sent++;
       sent(message);
