@@ -1,5 +1,6 @@
-run,rtl,utlb_entries,stage,synth_cells,placed_cells,core_um,utilization_pct,clk_core_wns_ps,clk_core_tns_ps,hold_wns_ps,overflow,drc,record
-r01,uncommitted,16,3_3_place,,,,,-217.0,-382.4,9.9,not routed,not routed,r01_first_placement.rst
-r02,3ea32b7,16,3_3_place,44476,48891,200.88,51.9,62.7,0,18.0,not routed,not routed,r02_ci_flow.rst
-r03,3ea32b7,8 16 32,synthesis,40439 44476 53115,,,,,,,,,r03_unit_count.rst
-r04,3ea32b7,16,3_3_place crossings and structure,44476,48891,200.88,51.9,,,,not routed,not routed,r04_crossings_structure.rst
+run,rtl,utlb_entries,stage,synth_cells,placed_cells,core_um,utilization_pct,clk_core_wns_ps,clk_core_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,record
+r01,uncommitted,16,3_3_place,,,,,-217.0,-382.4,9.9,not routed,not routed,,r01_first_placement.rst
+r02,3ea32b7,16,3_3_place,44476,48891,200.88,51.9,62.7,0,18.0,not routed,not routed,,r02_ci_flow.rst
+r03,3ea32b7,8 16 32,synthesis,40439 44476 53115,,,,,,,,,,r03_unit_count.rst
+r04,3ea32b7,16,3_3_place crossings and structure,44476,48891,200.88,51.9,,,,not routed,not routed,,r04_crossings_structure.rst
+r05,ca7c7a9,16,6_final signoff,44445,57770,200.88,55.3,-3.5,-3.5,8.5,0,0,9038.6,r05_first_routed_signoff.rst

@@ -11,6 +11,34 @@ def   = "build/flow/layout/6_final.def"
 gds   = "build/flow/layout/6_final.gds"
 
 # ============================================================================
+# Supply bumps
+# ============================================================================
+# Bumps stand at 50 um pitch from the die origin, centred 25 um in, with VDD
+# and VSS alternating in both directions. A bump pad is taken as 16 um
+# across, and each feeds its own net at five points on the M9 strap under it.
+[power]
+sources.VDD = [
+    ["M9", 26.0, 19.0], ["M9", 26.0, 22.0], ["M9", 26.0, 25.0], ["M9", 26.0, 28.0], ["M9", 26.0, 31.0],
+    ["M9", 26.0, 119.0], ["M9", 26.0, 122.0], ["M9", 26.0, 125.0], ["M9", 26.0, 128.0], ["M9", 26.0, 131.0],
+    ["M9", 76.0, 69.0], ["M9", 76.0, 72.0], ["M9", 76.0, 75.0], ["M9", 76.0, 78.0], ["M9", 76.0, 81.0],
+    ["M9", 76.0, 169.0], ["M9", 76.0, 172.0], ["M9", 76.0, 175.0], ["M9", 76.0, 178.0], ["M9", 76.0, 181.0],
+    ["M9", 126.0, 19.0], ["M9", 126.0, 22.0], ["M9", 126.0, 25.0], ["M9", 126.0, 28.0], ["M9", 126.0, 31.0],
+    ["M9", 126.0, 119.0], ["M9", 126.0, 122.0], ["M9", 126.0, 125.0], ["M9", 126.0, 128.0], ["M9", 126.0, 131.0],
+    ["M9", 176.0, 69.0], ["M9", 176.0, 72.0], ["M9", 176.0, 75.0], ["M9", 176.0, 78.0], ["M9", 176.0, 81.0],
+    ["M9", 176.0, 169.0], ["M9", 176.0, 172.0], ["M9", 176.0, 175.0], ["M9", 176.0, 178.0], ["M9", 176.0, 181.0],
+]
+sources.VSS = [
+    ["M9", 22.4, 69.0], ["M9", 22.4, 72.0], ["M9", 22.4, 75.0], ["M9", 22.4, 78.0], ["M9", 22.4, 81.0],
+    ["M9", 22.4, 169.0], ["M9", 22.4, 172.0], ["M9", 22.4, 175.0], ["M9", 22.4, 178.0], ["M9", 22.4, 181.0],
+    ["M9", 72.4, 19.0], ["M9", 72.4, 22.0], ["M9", 72.4, 25.0], ["M9", 72.4, 28.0], ["M9", 72.4, 31.0],
+    ["M9", 72.4, 119.0], ["M9", 72.4, 122.0], ["M9", 72.4, 125.0], ["M9", 72.4, 128.0], ["M9", 72.4, 131.0],
+    ["M9", 122.4, 69.0], ["M9", 122.4, 72.0], ["M9", 122.4, 75.0], ["M9", 122.4, 78.0], ["M9", 122.4, 81.0],
+    ["M9", 122.4, 169.0], ["M9", 122.4, 172.0], ["M9", 122.4, 175.0], ["M9", 122.4, 178.0], ["M9", 122.4, 181.0],
+    ["M9", 172.4, 19.0], ["M9", 172.4, 22.0], ["M9", 172.4, 25.0], ["M9", 172.4, 28.0], ["M9", 172.4, 31.0],
+    ["M9", 172.4, 119.0], ["M9", 172.4, 122.0], ["M9", 172.4, 125.0], ["M9", 172.4, 128.0], ["M9", 172.4, 131.0],
+]
+
+# ============================================================================
 # Modes
 # ============================================================================
 [[mode]]
