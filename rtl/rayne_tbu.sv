@@ -117,9 +117,9 @@ module rayne_tbu
   );
 
   // A second synchronizer with a light load gates the handshake outputs,
-  // because the first one drives the reset of every flop in the core. The
-  // pin itself is in the gate too, so the outputs are low from power-up
-  // even before the synchronizer flops have taken their reset.
+  // because the first one drives the reset of every flop in the core. Its
+  // flops clear as soon as the pin falls, so the outputs drop without a
+  // clock edge, and the raw pin reaches nothing but the two synchronizers.
   logic port_sync_n;
 
   rayne_reset_sync u_port_reset (
@@ -129,7 +129,7 @@ module rayne_tbu
     .rst_out_n (port_sync_n)
   );
 
-  assign port_rst_n = port_sync_n & rst_core_n;
+  assign port_rst_n = port_sync_n;
 
   assign rst      = ~core_rst_n;
   assign scan_out = '0;
