@@ -33,7 +33,8 @@ module rayne_ahb_slave (
   input  logic        reply_error
 );
 
-  // Bit 0 of the state is HREADYOUT and bit 1 is HRESP
+  // Bit 0 of the state is HREADYOUT, except while a transfer taken in reset
+  // waits to start, and bit 1 is HRESP
   typedef enum logic [2:0] {
     READY       = 3'b001,
     ERROR_FIRST = 3'b010,
@@ -47,15 +48,50 @@ module rayne_ahb_slave (
   logic   request_q;
   logic   request_next;
 
+  logic       taken_q;
+  logic [1:0] kept_q;
+  logic       taken_word_size_q;
+
   logic accept;
+  logic word_size;
   logic legal;
+  logic pending;
+  logic start;
   logic raise;
   logic finish;
 
-  assign accept = hreadyout & hsel & hready & htrans[1];
-  assign legal  = (hsize == 3'b010) & (haddr[1:0] == 2'b00) & core_ready;
-  assign raise  = (state_q == CLEAR) & ~acknowledge;
-  assign finish = (state_q == ACCESS) & acknowledge;
+  assign accept    = hreadyout & hsel & hready & htrans[1];
+  assign word_size = (hsize == 3'b010) & (haddr[1:0] == 2'b00);
+  assign legal     = word_size & core_ready;
+  assign pending   = taken_q | (|kept_q);
+  assign start     = (state_q == READY) & pending;
+  assign raise     = (state_q == CLEAR) & ~acknowledge;
+  assign finish    = (state_q == ACCESS) & acknowledge;
+
+  // ==========================================================================
+  // Address phase taken in reset
+  // ==========================================================================
+
+  // The synchronized reset is still high on the first two edges after
+  // rst_fabric_n rises, or three if the synchronizer goes metastable, and a
+  // master may start a transfer on the first. These flops take that address
+  // phase in reset and hold it through up to two more edges of reset, with
+  // HREADYOUT low. They take no reset: the masters share rst_fabric_n and
+  // are idle while it is low, so the flags clear within the four cycles that
+  // a fabric reset lasts at least.
+  logic pending_clk;
+
+  rayne_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (rst | accept | pending),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    taken_q <= accept;
+    kept_q  <= {kept_q[0], taken_q} & {2{rst}};
+  end
 
   // ==========================================================================
   // Transfer state
@@ -67,7 +103,9 @@ module rayne_ahb_slave (
 
     case (state_q)
       READY, ERROR_LAST: begin
-        if (accept)
+        if (start)
+          state_next = (taken_word_size_q & core_ready) ? CLEAR : ERROR_FIRST;
+        else if (accept)
           state_next = legal ? CLEAR : ERROR_FIRST;
         else
           state_next = READY;
@@ -101,20 +139,17 @@ module rayne_ahb_slave (
 
   rayne_clock_gate u_state_gate (
     .clk         (clk),
-    .enable      (rst | (state_q != READY) | accept),
+    .enable      (rst | (state_q != READY) | accept | pending),
     .test_enable (scan_en),
     .gated_clk   (state_clk)
   );
 
-  // A transfer whose address phase ends while the slave is still in reset
-  // gets the full two-cycle ERROR response, so it is never taken silently.
+  // An ERROR response cut by reset still gets its second cycle.
   always_ff @(posedge state_clk) begin
     if (rst) begin
       request_q <= 1'b0;
       if (state_q == ERROR_FIRST)
         state_q <= ERROR_LAST;
-      else if (accept)
-        state_q <= ERROR_FIRST;
       else
         state_q <= READY;
     end else begin
@@ -128,21 +163,24 @@ module rayne_ahb_slave (
   // ==========================================================================
 
   // The core half reads these while its request is up, and it leaves reset
-  // only at its own next edge. They take no reset, and reset never opens
-  // their gates, so a fabric reset cannot change them under a register write.
+  // only at its own next edge. They take no reset. In reset only an address
+  // phase opens their gate, and the masters present none until rst_fabric_n
+  // rises, long after the core half has dropped its request, so a fabric
+  // reset cannot change them under a register write.
   logic address_clk;
   logic data_clk;
 
   rayne_clock_gate u_address_gate (
     .clk         (clk),
-    .enable      (accept & ~rst),
+    .enable      (accept),
     .test_enable (scan_en),
     .gated_clk   (address_clk)
   );
 
   always_ff @(posedge address_clk) begin
-    access_write <= hwrite;
-    access_word  <= haddr[11:2];
+    access_write      <= hwrite;
+    access_word       <= haddr[11:2];
+    taken_word_size_q <= word_size;
   end
 
   rayne_clock_gate u_data_gate (
@@ -176,7 +214,7 @@ module rayne_ahb_slave (
       hrdata <= reply_rdata;
   end
 
-  assign hreadyout = state_q[0];
+  assign hreadyout = state_q[0] & ~start;
   assign hresp     = state_q[1];
   assign request   = request_q;
 

@@ -290,6 +290,14 @@ module tb_ahb_bridge;
     #0.2;
   endtask
 
+  // Ends just after an edge, so the next address phase is sampled on the
+  // first edge after rst_fabric_n rises
+  task automatic fabric_reset();
+    rst_fabric_n = 1'b0;
+    fabric_cycles(4);
+    rst_fabric_n = 1'b1;
+  endtask
+
   // ==========================================================================
   // Runs
   // ==========================================================================
@@ -520,10 +528,8 @@ module tb_ahb_bridge;
     fabric_cycles(4);
     rst_fabric_n = 1'b1;
 
-    // A transfer in the first cycle after the fabric reset ends must not
-    // be taken silently, and the next one is served
-    transfer(1'b0, 12'h020, 3'b010, '0);
-    expect_true(last_error || last_rdata == 32'h0005_0300, "first access after the fabric reset");
+    // First cycle after the fabric reset
+    read_expect(12'h020, 32'h0005_0300);
     transfer(1'b0, 12'h000, 3'b010, '0);
     expect_true(!last_error && (last_rdata == 32'h2 || last_rdata == 32'h5),
                 $sformatf("CTRL after a cut write reads %08h", last_rdata));
@@ -537,6 +543,48 @@ module tb_ahb_bridge;
       fabric_cycles(3);
       read_expect(12'h020, 32'h0005_0300);
     end
+
+    // Transfers sampled on the first edge after a fabric reset
+    write_ok(12'h000, 32'h0000_0003);
+    fabric_reset();
+    write_ok(12'h000, 32'h0000_0001);
+    expect_true(trans_enable && !utlb_enable, "CTRL outputs after a first-cycle write");
+    read_expect(12'h000, 32'h0000_0001);
+    fabric_reset();
+    read_expect(12'h000, 32'h0000_0001);
+    fabric_reset();
+    write_ok(12'h020, 32'h0012_0401);
+    read_expect(12'h020, 32'h0012_0401);
+    fabric_reset();
+    expect_error(1'b1, 12'h000, 3'b001);
+    read_expect(12'h000, 32'h0000_0001);
+    fabric_reset();
+    expect_error(1'b0, 12'h040, 3'b010);
+    read_expect(12'h000, 32'h0000_0001);
+
+    // A first synchronizer stage that resolves late holds the reset for
+    // one more edge
+    rst_fabric_n = 1'b0;
+    fabric_cycles(4);
+    force u_bridge.u_fabric_reset_sync.stage1_q = 1'b0;
+    rst_fabric_n = 1'b1;
+    fork
+      write_ok(12'h000, 32'h0000_0003);
+      begin
+        @(posedge clk_fabric);
+        #0.1;
+        release u_bridge.u_fabric_reset_sync.stage1_q;
+      end
+    join
+    read_expect(12'h000, 32'h0000_0003);
+
+    // First-cycle write with the core in reset
+    rst_core_n = 1'b0;
+    fabric_reset();
+    expect_error(1'b1, 12'h000, 3'b010);
+    rst_core_n = 1'b1;
+    fabric_cycles(4);
+    read_expect(12'h000, 32'h0000_0002);
 
     $display("tb_ahb_bridge: %0d checks, %0d failures", checks, failures);
     $display("%0d passed, %0d failed", checks - failures, failures);
