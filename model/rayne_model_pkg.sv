@@ -58,7 +58,9 @@ package rayne_model_pkg;
   localparam int HIT_LATENCY       = 6;
   localparam int SWEEP_LIMIT       = 1100;
 
-  localparam realtime NEVER = 1.0e18;
+  // Times are kept as whole picoseconds, because some simulators round a
+  // realtime member of a struct to the time unit
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // Bench outputs change this long after the clock edge, so that flops on
   // the design's gated clocks never see them on the edge that launched them
@@ -177,8 +179,8 @@ package rayne_model_pkg;
   // ==========================================================================
 
   record_t records[$];
-  realtime epoch_start[$];
-  realtime epoch_retire[$];
+  longint  epoch_start[$];
+  longint  epoch_retire[$];
   record_t unretired_changes[$];
   int      unretired_first;
   int      inv_epoch_limit[int];
@@ -203,12 +205,16 @@ package rayne_model_pkg;
     unretired_changes.delete();
     inv_epoch_limit.delete();
     waiting_keys.delete();
-    epoch_start.push_back(0.0);
+    epoch_start.push_back(0);
     epoch_retire.push_back(NEVER);
     unretired_first = 0;
     inv_count       = 0;
     trans_enable    = 0;
     model_error     = "";
+  endfunction
+
+  function automatic longint stamp();
+    return longint'($realtime * 1000.0);
   endfunction
 
   function automatic int current_epoch();
@@ -217,7 +223,7 @@ package rayne_model_pkg;
 
   // A change after configuration opens a new epoch; results of earlier epochs
   // stay acceptable until an invalidation that covers the change completes.
-  function automatic void begin_change(realtime now);
+  function automatic void begin_change(longint now);
     epoch_start.push_back(now);
     epoch_retire.push_back(NEVER);
   endfunction
@@ -442,7 +448,7 @@ package rayne_model_pkg;
   // Expected downstream fields for a request leaving at time now. A result
   // is acceptable when it follows from the tables of any epoch that began
   // before now and was not yet retired by a completed invalidation.
-  function automatic bit acceptable(axi_request_t request, bit write, axi_result_t seen, realtime now,
+  function automatic bit acceptable(axi_request_t request, bit write, axi_result_t seen, longint now,
                                     output axi_result_t example);
     axi_result_t expected;
     stream_key_t k;
@@ -530,7 +536,7 @@ package rayne_model_pkg;
 
   // The invalidation completed at time now: results of every epoch before
   // the one current when it was sent are no longer acceptable.
-  function automatic void invalidation_done(int id, realtime now);
+  function automatic void invalidation_done(int id, longint now);
     if (!inv_epoch_limit.exists(id))
       return;
     for (int e = 0; e < inv_epoch_limit[id]; e++)
@@ -540,7 +546,7 @@ package rayne_model_pkg;
   endfunction
 
   // A core reset empties every cache at once
-  function automatic void caches_cleared(realtime now);
+  function automatic void caches_cleared(longint now);
     for (int e = 0; e < current_epoch(); e++)
       if (epoch_retire[e] > now)
         epoch_retire[e] = now;

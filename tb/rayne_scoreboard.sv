@@ -25,7 +25,7 @@ module rayne_scoreboard
 
   typedef struct {
     axi_request_t request;
-    realtime      accepted;
+    longint       accepted;
     longint       serial;
   } entry_t;
 
@@ -34,7 +34,7 @@ module rayne_scoreboard
     bit           leave;
     axi_request_t request;
     axi_result_t  result;
-    realtime      time_stamp;
+    longint       time_stamp;
   } event_t;
 
   real     period_ns = 1.176;
@@ -49,8 +49,8 @@ module rayne_scoreboard
   longint  fault_count;
   int      last_latency[2];
   int      max_latency;
-  realtime first_leave;
-  realtime last_leave;
+  longint  first_leave;
+  longint  last_leave;
   longint  window_leaves;
   result_t last_result[2];
   axi_result_t last_seen[2];
@@ -86,8 +86,8 @@ module rayne_scoreboard
     window_leaves = 0;
   endfunction
 
-  function automatic int cycles_between(realtime first, realtime last);
-    return $rtoi((last - first) / period_ns + 0.5);
+  function automatic int cycles_between(longint first, longint last);
+    return $rtoi(real'(last - first) / (period_ns * 1000.0) + 0.5);
   endfunction
 
   initial
@@ -111,19 +111,19 @@ module rayne_scoreboard
     event_t e;
     if (rst_n === 1'b1) begin
       if (ar_out_valid === 1'b1 && ar_out_ready === 1'b1) begin
-        e = '{write: 0, leave: 1, request: '0, result: ar_out, time_stamp: $realtime};
+        e = '{write: 0, leave: 1, request: '0, result: ar_out, time_stamp: stamp()};
         events.push_back(e);
       end
       if (aw_out_valid === 1'b1 && aw_out_ready === 1'b1) begin
-        e = '{write: 1, leave: 1, request: '0, result: aw_out, time_stamp: $realtime};
+        e = '{write: 1, leave: 1, request: '0, result: aw_out, time_stamp: stamp()};
         events.push_back(e);
       end
       if (ar_in_valid === 1'b1 && ar_in_ready === 1'b1) begin
-        e = '{write: 0, leave: 0, request: ar_in, result: '0, time_stamp: $realtime};
+        e = '{write: 0, leave: 0, request: ar_in, result: '0, time_stamp: stamp()};
         events.push_back(e);
       end
       if (aw_in_valid === 1'b1 && aw_in_ready === 1'b1) begin
-        e = '{write: 1, leave: 0, request: aw_in, result: '0, time_stamp: $realtime};
+        e = '{write: 1, leave: 0, request: aw_in, result: '0, time_stamp: stamp()};
         events.push_back(e);
       end
     end else begin
@@ -145,7 +145,7 @@ module rayne_scoreboard
       accept(e.write, e.request, e.time_stamp);
   endfunction
 
-  function automatic void accept(bit write, axi_request_t request, realtime now);
+  function automatic void accept(bit write, axi_request_t request, longint now);
     entry_t    n;
     bit [72:0] b;
     if ($isunknown(request))
@@ -161,7 +161,7 @@ module rayne_scoreboard
     waiting_keys[b] = waiting_keys.exists(b) ? waiting_keys[b] + 1 : 1;
   endfunction
 
-  function automatic void leave(bit write, axi_result_t seen, realtime now);
+  function automatic void leave(bit write, axi_result_t seen, longint now);
     int          index = -1;
     entry_t      n;
     axi_result_t expected;
@@ -194,7 +194,7 @@ module rayne_scoreboard
     if (trans_enable && latency < HIT_LATENCY)
       fail($sformatf("%s #%0d left %0d cycles after its handshake", channel(write), n.serial, latency));
     if (verbose)
-      $display("  %0.3f ns %s #%0d ID 0x%02h VA 0x%012h -> 0x%012h user 0x%02h after %0d cycles", now,
+      $display("  %0.3f ns %s #%0d ID 0x%02h VA 0x%012h -> 0x%012h user 0x%02h after %0d cycles", real'(now) / 1000.0,
                channel(write), n.serial, n.request.id, n.request.addr, seen.addr, seen.user, latency);
 
     last_latency[write] = latency;

@@ -19,7 +19,7 @@ endfunction
 
 // A new translation of one stage-1 page, visible to walks from now on
 function automatic void remap(bit [15:0] asid, bit [15:0] vmid, bit [35:0] page, bit [35:0] pa_page, bit device);
-  begin_change($realtime);
+  begin_change(stamp());
   set_page(asid, vmid, page, mapping(pa_page, 1, 1, device));
 endfunction
 
@@ -960,7 +960,7 @@ endtask
 task automatic link_two_ways();
   bit [35:0] page = page_of(28'h0008300, 8'hF0);
   request_and_wait(0, 8'h01, SID_MAIN, 0, 20'h0, page, "two ways warm-up");
-  begin_change($realtime);
+  begin_change(stamp());
   set_page(ASID_MAIN, VMID_MAIN, page, mapping(36'h0_1110_00F0, 1, 0, 1));
   u_tcu.invalidate(asid_scope(ASID_MAIN, VMID_MAIN));
   while (u_tcu.inv_entering || !u_tcu.inv_outstanding)

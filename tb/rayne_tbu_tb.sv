@@ -24,8 +24,10 @@ module rayne_tbu_tb;
 
   logic clk_core     = 1'b0;
   logic clk_fabric   = 1'b0;
-  logic rst_core_n   = 1'b0;
-  logic rst_fabric_n = 1'b0;
+  // Both resets start high and fall just after time zero, so that the
+  // asynchronous clears see an edge as they would at power-up
+  logic rst_core_n   = 1'b1;
+  logic rst_fabric_n = 1'b1;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -409,7 +411,7 @@ module rayne_tbu_tb;
     id = invalidation_sent('{kind: INV_ALL, default: '0});
     reg_write(REG_GINV, 32'h1);
     poll_register(REG_STATUS, 0, 1'b0, 400, what, status);
-    invalidation_done(id, $realtime);
+    invalidation_done(id, stamp());
   endtask
 
   task automatic run_mbist(string what);
@@ -452,7 +454,7 @@ module rayne_tbu_tb;
     core_checks_on = 0;
     rst_core_n     = 1'b0;
     trans_enable   = 0;
-    caches_cleared($realtime);
+    caches_cleared(stamp());
     #(period_ns * 0.1);
     check_forced_low(what);
   endtask
@@ -493,9 +495,10 @@ module rayne_tbu_tb;
   // Power-up: both resets, the TCU raises its level peer_delay cycles later
   task automatic start_block(int peer_delay, bit configure);
     seed_components();
+    #(0.1);
     rst_core_n   = 1'b0;
     rst_fabric_n = 1'b0;
-    #(0.5);
+    #(0.3);
     check_forced_low("power-up");
     repeat (8) @(posedge clk_fabric);
     #(0.3);
@@ -677,6 +680,9 @@ module rayne_tbu_tb;
     u_scoreboard.period_ns = period_ns;
     u_tcu.period_ns        = period_ns;
     $display("rayne_tbu_tb: test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
+
+    if ($test$plusargs("verbose"))
+      u_scoreboard.verbose = 1;
 
     case (test_name)
       "full_load":        run_full_load();

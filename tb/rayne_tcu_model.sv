@@ -64,11 +64,11 @@ module rayne_tcu_model
   bit          inv_entering    = 0;
   bit          inv_ack_on_link = 0;
   int          inv_id          = -1;
-  realtime     inv_enter_time;
-  realtime     inv_done_time;
+  longint      inv_enter_time;
+  longint      inv_done_time;
   int          inv_done_count  = 0;
   int          sweep_cycles    = 0;
-  realtime     link_rise_time  = 0.0;
+  longint      link_rise_time  = 0;
   int          link_rise_count = 0;
 
   longint      translate_count = 0;
@@ -76,7 +76,7 @@ module rayne_tcu_model
   int          translates[bit [72:0]];
   stream_key_t last_translate_key;
   bit [2:0]    last_translate_tag;
-  realtime     last_translate_time;
+  longint      last_translate_time;
 
   bit [31:0]   random_state   = 32'h51ED_270B;
 
@@ -226,17 +226,17 @@ module rayne_tcu_model
 
     // Levels
     if (inv_entering) begin
-      inv_enter_time = $realtime;
+      inv_enter_time = stamp();
       inv_entering   = 0;
     end
     if (tcu_link_up !== 1'b1 && link_seen) begin
       forget_port();
     end
     if (tcu_link_up === 1'b1 && !link_seen) begin
-      link_rise_time = $realtime;
+      link_rise_time = stamp();
       link_rise_count++;
       if (inv_ack_on_link) begin
-        invalidation_done(inv_id, $realtime);
+        invalidation_done(inv_id, stamp());
         inv_ack_on_link = 0;
       end
     end
@@ -336,7 +336,7 @@ module rayne_tcu_model
         translates[b] = translates.exists(b) ? translates[b] + 1 : 1;
         last_translate_key  = k;
         last_translate_tag  = tag;
-        last_translate_time = $realtime;
+        last_translate_time = stamp();
       end
       REQ_INV_DONE: begin
         if (data[95:2] != 0)
@@ -345,10 +345,10 @@ module rayne_tcu_model
           fail("INV_DONE without an outstanding INVALIDATE");
         end else begin
           inv_outstanding = 0;
-          inv_done_time   = $realtime;
+          inv_done_time   = stamp();
           inv_done_count++;
-          sweep_cycles    = $rtoi((inv_done_time - inv_enter_time) / period_ns + 0.5);
-          invalidation_done(inv_id, $realtime);
+          sweep_cycles    = $rtoi(real'(inv_done_time - inv_enter_time) / (period_ns * 1000.0) + 0.5);
+          invalidation_done(inv_id, inv_done_time);
         end
       end
       default:
