@@ -328,3 +328,5 @@ $(LOGS_DIR):
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+include mk/checks.mk
