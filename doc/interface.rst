@@ -140,45 +140,57 @@ response buffer, both credit counters, the invalidation engine, the error log an
 gives the reset values). Requests accepted before the reset are lost. Because W, R and B bypass the block, the
 integration must reset the master's port and the downstream path on all five channels with ``rst_core_n``.
 
-AHB accesses made while the core domain is in reset complete with an ERROR response.
+AHB accesses made while the core domain is in reset complete with an ERROR response. The fabric side sees the core
+reset through a two-stage synchronizer, so an access whose address phase comes up to two ``clk_fabric`` edges after
+``rst_core_n`` rises can still complete with ERROR.
 
 3.2 Fabric reset
 ----------------
 
-A fabric reset alone resets the AHB slave and both halves of the register crossing. Core registers keep their values
+A fabric reset alone resets the AHB slave and both halves of the register crossing. A transfer whose address
+phase is sampled on the first ``clk_fabric`` edge after ``rst_fabric_n`` rises is served normally, with wait states
+until the slave has left reset. Core registers keep their values
 and translation continues. An AHB transfer in progress when ``rst_fabric_n`` falls is abandoned; its register write
 takes effect either fully or not at all.
 
 3.3 Link levels and credits
 ---------------------------
 
-``tcu_link_up`` is high while the block is out of reset and not recovering from a TCU restart. Each end sends
-credit pulses only while it sees the other's level high, and counts the pulses it receives only while its own level
-is high.
+The two levels bring the link up in a fixed order after a reset or restart of either end: ``tcu_link_up`` rises
+first, while ``tcu_peer_up`` is low, and ``tcu_peer_up`` rises after it. Each end sends credit pulses only while it
+sees the other's level high, and counts the pulses it receives only while its own level is high.
 
+* The block raises ``tcu_link_up`` only while it is out of reset, sees ``tcu_peer_up`` low, its response buffer is
+  empty and no invalidation is running or draining. It takes response messages only while ``tcu_link_up`` is high.
 * When both levels become high, the block sends one ``tcu_rsp_credit`` pulse for each free response buffer entry (four
   after a reset), and then one for each response message it consumes.
 * The TCU returns request credits as one-cycle pulses on ``tcu_req_credit`` once both levels are high, and then one
-  for each request it consumes.
+  for each request it consumes. It must grant at least two.
 * The block keeps one request credit for ``INV_DONE``: a ``TRANSLATE`` is sent only while two or more credits remain.
-* When ``tcu_peer_up`` falls, the block clears its request credits and holds ``tcu_link_up`` low until its response
-  buffer is empty and no invalidation is running or draining. An ``INVALIDATE`` already buffered or running is
-  carried out in full, and its ``INV_DONE`` is not sent. Misses still outstanding are sent again, with their own
-  tags, once both levels are high again.
+* When ``tcu_peer_up`` falls, the block clears its request credits and drops ``tcu_link_up``. An ``INVALIDATE`` already
+  buffered or running is carried out in full, and its ``INV_DONE`` is not sent. Misses still outstanding are sent
+  again, with their own tags, once both levels are high again.
 
 3.4 TCU integration rules
 -------------------------
 
-The TCU keeps these rules. The block's behaviour is specified only for a TCU that keeps them.
+The TCU keeps these rules. The block's behaviour is specified only for a TCU that keeps them. Rules 6 to 9 were
+settled by the protocol models (Protocol models, sections 5 and 6).
 
 1. At most one ``INVALIDATE`` is outstanding (sent and not yet answered by ``INV_DONE``).
 2. The TCU keeps answering ``TRANSLATE`` requests while it waits for ``INV_DONE``.
 3. A fill sent after an ``INVALIDATE`` reflects the translation tables as they are after that invalidation.
 4. After its own restart the TCU raises ``tcu_peer_up`` for a port only after discarding that port's walks and
-   responses. It treats that port's pending ``INVALIDATE`` as acknowledged only once it sees ``tcu_link_up`` high
-   again after the restart.
+   responses. It treats that port's pending ``INVALIDATE`` as acknowledged only at that rise.
 5. Every fill and ``FAULT`` carries the tag of the ``TRANSLATE`` it answers, and each ``TRANSLATE`` is answered by zero
    or more fills followed by exactly one final message (a fill with ``last`` set, or a ``FAULT``).
+6. When the TCU sees ``tcu_link_up`` fall, it discards the port's walks, responses and response credits.
+7. When the TCU sees ``tcu_link_up`` fall while ``tcu_peer_up`` is high, it lowers ``tcu_peer_up``, as for its own
+   restart.
+8. After ``tcu_peer_up`` falls, for either reason, the TCU takes no request and raises ``tcu_peer_up`` only after it
+   has seen ``tcu_link_up`` low and then high.
+9. The TCU answers a change of ``tcu_link_up`` with the matching change of ``tcu_peer_up`` within five ``clk_core``
+   cycles at the block's pins.
 
 4 Translation
 =============
@@ -310,15 +322,18 @@ one.
 The block takes an ``INVALIDATE`` once every response that arrived before it has been applied. It first closes every
 miss entry that holds a final result: requests waiting on it that have not completed are looked up again. When the last
 sweep step ends, matching micro-TLB entries are cleared, every request holding a result outside an output register is
-looked up again, and operations still in the pipeline keep no result except in an output register. ``INV_DONE`` is sent
-once those operations have left the pipeline and every output register loaded before that point has made its
-downstream handshake. ``INV_DONE`` therefore never waits for a walk.
+looked up again, and operations still in the pipeline keep no result except in an output register. The operation
+issued on the edge at which the last sweep step passes OUT counts as in the pipeline. ``INV_DONE`` is sent once those
+operations have left the pipeline and every output register loaded before that point, or loaded by one of those
+operations, has made its downstream handshake. ``INV_DONE`` therefore never waits for a walk.
 
 From the ``INVALIDATE`` entering the block to ``INV_DONE`` on ``tcu_req_valid``, a full sweep of 256 sets takes at
-most 1,100 ``clk_core`` cycles while lookups take every other issue slot, provided ``m_axi_*ready`` stays high.
+most 1,100 ``clk_core`` cycles while lookups take every other issue slot, provided ``m_axi_*ready`` stays high and
+no MBIST runs.
 
 A global invalidate (register ``GINV``) clears every valid bit of the four caches and the micro-TLB in one cycle, marks
-every outstanding miss entry (its fills and final message are discarded and its ``TRANSLATE`` sent again), and then
+every outstanding miss entry (its fills and final message are discarded and its ``TRANSLATE`` sent again), marks
+every fill write in the pipeline, including one issued on the same edge, so that it sets no valid bit, and then
 follows the same procedure, with ``STATUS.GINV_BUSY`` falling in place of ``INV_DONE``. A TCU ``INVALIDATE`` of type
 ALL also clears every valid bit in one cycle, without a sweep.
 
