@@ -37,11 +37,31 @@ Target                   Figure                                    Measured     
 =======================  ========================================  ================  ===============  =======
 
 The 20 flops without a gate are the reset and crossing synchronizers, the two crossing handshake flops, the
-link's peer flag and the wake flag, all clocked straight from ``clk_core`` or ``clk_fabric``. The 142 gates
-reached are all ``ICGx1`` cells. The floorplan figure counts the 44,451 synthesized cells and the nine macros over the routed core of
-40,352.8 um\ :sup:`2`, with each flop at the area of its scan twin. The synthesized cells take
-7,824.7 um\ :sup:`2` and the macros 13,095.2 um\ :sup:`2`. After routing, the cells and taps take
-9,297.2 um\ :sup:`2`.
+link's peer flag and the wake flag, all clocked straight from ``clk_core`` or ``clk_fabric``. The gated flops
+hang on 142 gates (141 ``ICGx3`` and one ``ICGx4``, all LVT). The floorplan figure counts the 44,451
+synthesized cells and the nine macros over the routed core of 40,352.8 um\ :sup:`2`, with each flop at the
+area of its scan twin. The synthesized cells take 7,824.7 um\ :sup:`2` and the macros 13,095.2 um\ :sup:`2`.
+After routing, the cells and taps take 9,297.2 um\ :sup:`2`.
+
+3 Power
+=======
+
+Each run of the testbench was simulated on the routed netlist with the kit's cell models and no timing. The
+last 3,000 core cycles of each run (3,528 ns) were recorded as SAIF. They lie in the workload of ``full_load``
+and ``load25`` and in the quiet window of ``idle``. Power was read at the typical corner with the extracted
+wires, and the macros were left out. The report gave these lines::
+
+    Run          Cells mW    Leak mW   Macro mW Window ns     Pins   Unknown    Share  Verdict
+    idle            0.353     0.0218      1.181    3528.0   241115     20.4%     6.4%  PASS <= 15.0%
+    load25          2.434     0.0207     19.734    3528.0   241115     16.2%    43.9%  PASS <= 45.0%
+    full_load       5.543     0.0203     21.649    3528.0   241115     13.6%   100.0%  reference
+
+The 25%-load figure lies 1.1 points under its limit. Nets spent 13.6% to 20.4% of the window at X, mostly
+the RAM stage registers and the logic behind them, which capture words of the memory models that were never
+written. Such a net counts as not switching, and every figure is therefore low by the activity that those nets
+would have in silicon. The idle window also holds the status read that ends the run, which opens the block
+gate for a few cycles. The loads at the macro pins come from the typical-only Liberty views of the SRAM macros,
+so the figures are estimates.
 
 4 Scan chains
 =============
