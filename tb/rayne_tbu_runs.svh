@@ -175,6 +175,29 @@ endtask
 // sweep
 // ============================================================================
 
+// PM6: a result loaded into the output register after the marking point
+// must still be drained before INV_DONE
+task automatic sweep_pm6_marked_result();
+  bit [35:0] page = page_of(28'h0008700, 8'h24);
+  request_and_wait(0, 8'h05, SID_MAIN, 0, 20'h0, page, "PM6 warm-up");
+  request_and_wait(0, 8'h05, SID_MAIN, 0, 20'h0, page, "PM6 warm-up");
+  for (int delay = 0; delay <= 10; delay++) begin
+    u_ar_slave.hold_low = 1;
+    send_to(0, 8'h05, SID_MAIN, 0, 20'h0, page);
+    wait_cycles(10);
+    remap(ASID_MAIN, VMID_MAIN, page, 36'h0_A6A0_0024 + 36'(delay << 8), delay % 2);
+    u_tcu.invalidate(va_scope(ASID_MAIN, VMID_MAIN, page, 6'd0));
+    send_to(0, 8'h05, SID_MAIN, 0, 20'h0, page);
+    while (u_tcu.inv_entering || !u_tcu.inv_outstanding)
+      @(posedge clk_core);
+    wait_cycles(delay);
+    u_ar_slave.hold_low = 0;
+    u_tcu.wait_invalidation(3000);
+    send_to(0, 8'h05, SID_MAIN, 0, 20'h0, page);
+    wait_quiet(3000, "PM6");
+  end
+endtask
+
 task automatic run_sweep();
   int worst = 0;
 
@@ -201,6 +224,9 @@ task automatic run_sweep();
     worst = u_tcu.sweep_cycles;
   note($sformatf("VA sweep took %0d cycles", u_tcu.sweep_cycles));
   stop_traffic("sweep");
+
+  note("PM6 marked result loaded after the drain point");
+  sweep_pm6_marked_result();
 
   $display("FIGURE sweep_cycles %0d", worst);
   if (worst > SWEEP_LIMIT)
@@ -680,12 +706,10 @@ task automatic resets_walk_outstanding();
   wait_translate_count(walks + 1, 200, "walk before reset");
   remap(ASID_MAIN, VMID_MAIN, page, 36'h0_9990_0032, 0);
   assert_core_reset("reset with a walk outstanding");
-  u_tcu.peer_target = 0;
-  u_tcu.hold_walks  = 0;
+  u_tcu.restart(60);
+  u_tcu.hold_walks = 0;
   wait_cycles(6);
   release_core_reset("reset with a walk outstanding", 1);
-  wait_cycles(40);
-  u_tcu.peer_target = 1;
   wait_link_up(400, "late peer");
   set_control(1, 1, 0);
   request_and_wait(0, 8'h02, SID_MAIN, 0, 20'h0, page, "miss after reset");
@@ -873,10 +897,8 @@ task automatic link_peer_restart();
   for (int i = 0; i < 4; i++)
     send_to(i % 2, 8'(i), SID_MAIN, 0, 20'h0, page_of(28'h0008000 + 28'(i), 8'(i)));
   wait_translate_count(walks + 4, 200, "misses before the restart");
-  u_tcu.peer_target = 0;
-  u_tcu.hold_walks  = 0;
-  wait_cycles(30);
-  u_tcu.peer_target = 1;
+  u_tcu.restart(30);
+  u_tcu.hold_walks = 0;
   wait_quiet(3000, "misses across a TCU restart");
   for (int i = 0; i < 4; i++)
     expect_translations(SID_MAIN, 0, 20'h0, page_of(28'h0008000 + 28'(i), 8'(i)), 2, "miss sent again");
@@ -894,9 +916,7 @@ task automatic link_restart_during_sweep();
     @(posedge clk_core);
   entered = cycle;
   wait_cycles(30);
-  u_tcu.peer_target = 0;
-  wait_cycles(20);
-  u_tcu.peer_target = 1;
+  u_tcu.restart(20);
   while (u_tcu.link_rise_time < u_tcu.inv_enter_time)
     @(posedge clk_core);
   if (cycle - entered < 256)
@@ -977,6 +997,117 @@ task automatic link_two_ways();
   wait_quiet(3000, "two ways of one set");
 endtask
 
+// PM1: a core reset while both levels are high and a walk is outstanding.
+// The response buffer must not overflow and the old walk must reach nothing.
+task automatic link_pm1_reset_with_walk();
+  bit [35:0] page = page_of(28'h0008400, 8'h21);
+  longint    walks = u_tcu.translate_count;
+  u_tcu.hold_walks = 1;
+  send_to(0, 8'h01, SID_MAIN, 0, 20'h0, page);
+  wait_translate_count(walks + 1, 200, "PM1 walk");
+  remap(ASID_MAIN, VMID_MAIN, page, 36'h0_A1A0_0021, 0);
+  u_tcu.hold_walks = 0;
+  core_reset(4, "PM1 core reset with a walk outstanding");
+  wait_link_up(400, "PM1");
+  set_control(1, 1, 0);
+  request_and_wait(0, 8'h02, SID_MAIN, 0, 20'h0, page, "PM1 miss after the reset");
+  request_and_wait(1, 8'h03, SID_MAIN, 0, 20'h0, page, "PM1 hit after the reset");
+endtask
+
+// PM2: tcu_peer_up falls during a sweep while a TRANSLATE goes out. The
+// TRANSLATE must be sent again with its own tag once the link is back.
+task automatic link_pm2_restart_with_translate();
+  bit [35:0] page = page_of(28'h0008500, 8'h22);
+  longint    walks;
+  bit [2:0]  tag;
+  start_traffic(1, 8);
+  wait_cycles(20);
+  u_tcu.invalidate(asid_scope(ASID_LOAD + 3, VMID_LOAD));
+  while (u_tcu.inv_entering || !u_tcu.inv_outstanding)
+    @(posedge clk_core);
+  walks = u_tcu.translate_count;
+  u_tcu.hold_walks = 1;
+  send_to(1, 8'h09, SID_MAIN, 0, 20'h0, page);
+  wait_translate_count(walks + 1, 200, "PM2 TRANSLATE");
+  tag = u_tcu.last_translate_tag;
+  u_tcu.restart(4);
+  u_tcu.hold_walks = 0;
+  wait_translate_count(walks + 2, 3000, "PM2 TRANSLATE sent again");
+  if (u_tcu.last_translate_tag != tag)
+    fail($sformatf("PM2: TRANSLATE sent again with tag %0d, not its own tag %0d", u_tcu.last_translate_tag, tag));
+  stop_traffic("PM2");
+  expect_translations(SID_MAIN, 0, 20'h0, page, 2, "PM2 TRANSLATE across a TCU restart");
+endtask
+
+// PM3: a core reset while both levels are high, then a TCU restart followed
+// by a core reset before tcu_link_up rises again
+task automatic link_pm3_reset_and_restart();
+  longint start;
+  core_reset(4, "PM3 core reset with both levels high");
+  wait_link_up(400, "PM3 after the core reset");
+  u_tcu.restart(10);
+  start = cycle;
+  while (tcu_link_up === 1'b1 && cycle - start < 20)
+    @(posedge clk_core);
+  core_reset(4, "PM3 core reset during a TCU restart");
+  wait_link_up(400, "PM3 after the restart and the reset");
+  set_control(1, 1, 0);
+  random_traffic(40, 50);
+  wait_quiet(3000, "PM3 traffic");
+endtask
+
+// PM4: a minimum core reset one cycle after tcu_link_up rises, with the
+// TCU answering each change of tcu_link_up after its longest delay
+task automatic link_pm4_reset_in_round_trip();
+  u_tcu.answer_delay = 5;
+  assert_core_reset("PM4 first reset");
+  wait_cycles(4);
+  release_core_reset("PM4 first reset", 1);
+  while (tcu_link_up !== 1'b1)
+    @(posedge clk_core);
+  @(posedge clk_core);
+  assert_core_reset("PM4 reset in the round trip");
+  wait_cycles(4);
+  release_core_reset("PM4 reset in the round trip", 1);
+  wait_link_up(400, "PM4");
+  set_control(1, 1, 0);
+  random_traffic(60, 60);
+  wait_quiet(3000, "PM4 traffic");
+  u_tcu.answer_delay = 3;
+endtask
+
+// PM5: a final fill with the old translation arrives around the clear of a
+// global invalidate; the page must then miss and take the new translation
+task automatic link_pm5_fill_at_ginv();
+  bit [35:0] page;
+  longint    walks;
+  for (int offset = 0; offset < 12; offset++) begin
+    page = page_of(28'h0008600 + 28'(offset), 8'h23);
+    u_tcu.hold_walks   = 1;
+    u_tcu.freeze_walks = 1;
+    walks = u_tcu.translate_count;
+    send_to(1, 8'h01, SID_MAIN, 0, 20'h0, page);
+    wait_translate_count(walks + 1, 200, "PM5 walk");
+    remap(ASID_MAIN, VMID_MAIN, page, 36'h0_A5A0_0023 + 36'(offset << 8), 0);
+    fork
+      global_invalidate("PM5 global invalidate");
+      begin
+        wait_cycles(offset);
+        u_tcu.hold_walks = 0;
+        u_tcu.release_walks();
+      end
+    join
+    wait_quiet(3000, "PM5 request");
+    u_tcu.freeze_walks = 0;
+    // Only when the old fill was taken before the clear must the page miss
+    // again; a walk sent again after the clear has filled the new translation
+    walks = translations(SID_MAIN, 0, 20'h0, page);
+    request_and_wait(0, 8'h02, SID_MAIN, 0, 20'h0, page, "PM5 lookup after GINV");
+    if (walks == 1)
+      expect_translations(SID_MAIN, 0, 20'h0, page, 2, "PM5 lookup after GINV misses");
+  end
+endtask
+
 task automatic run_link();
   start_block(60, 1);
   warm_load_pages(16);
@@ -990,6 +1121,16 @@ task automatic run_link();
   link_long_walk();
   note("two ways of one set during a sweep");
   link_two_ways();
+  note("PM1 core reset with a walk outstanding");
+  link_pm1_reset_with_walk();
+  note("PM2 TCU restart with a TRANSLATE going out");
+  link_pm2_restart_with_translate();
+  note("PM3 core reset and TCU restart");
+  link_pm3_reset_and_restart();
+  note("PM4 core reset in the link round trip");
+  link_pm4_reset_in_round_trip();
+  note("PM5 fill in flight at a global invalidate");
+  link_pm5_fill_at_ginv();
   note("credit-limited link");
   u_tcu.credit_delay = 12;
   u_tcu.walk_min     = 2;

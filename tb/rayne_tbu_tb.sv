@@ -507,8 +507,7 @@ module rayne_tbu_tb;
     release_core_reset("power-up", 1);
     repeat (4) @(posedge clk_fabric);
     fabric_checks_on = 1;
-    wait_cycles(peer_delay);
-    u_tcu.peer_target = 1;
+    u_tcu.start(peer_delay);
     wait_link_up(400, "power-up");
     if (configure)
       set_control(1, 1, 0);

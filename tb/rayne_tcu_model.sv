@@ -27,6 +27,7 @@ module rayne_tcu_model
   int          walk_min       = 8;
   int          walk_max       = 24;
   int unsigned gap_percent    = 0;
+  int          answer_delay   = 3;
   bit          hold_walks     = 0;
   bit          freeze_walks   = 0;
   bit          send_enable    = 1;
@@ -36,12 +37,18 @@ module rayne_tcu_model
   // State
   // ==========================================================================
 
-  bit          peer_target    = 0;
   bit          peer_level     = 0;
   bit          link_seen      = 0;
   bit          recovering     = 0;
+  bit          seen_low       = 0;
+  bit          rise_seen      = 0;
+  bit          restart_asked  = 0;
+  int          restart_cycles = 0;
+  longint      restart_end    = 0;
+  longint      raise_due      = 0;
   longint      cycle          = 0;
   longint      peer_fall_cycle = -100;
+  longint      peer_rise_cycle = -100;
 
   int          credits_to_send;
   longint      credit_due[$];
@@ -143,6 +150,27 @@ module rayne_tcu_model
     return n;
   endfunction
 
+  // The TCU's own reset ends after a number of cycles
+  function automatic void start(int cycles);
+    restart_end = cycle + cycles;
+  endfunction
+
+  // A restart of the TCU: its level falls and returns no earlier than the
+  // given number of cycles, once tcu_link_up has been seen low and then high
+  function automatic void restart(int cycles);
+    restart_asked  = 1;
+    restart_cycles = cycles;
+  endfunction
+
+  function automatic void lower_level();
+    peer_level      = 0;
+    peer_fall_cycle = cycle;
+    recovering      = 1;
+    seen_low        = 0;
+    rise_seen       = 0;
+    forget_port();
+  endfunction
+
   function automatic void release_walks();
     for (int t = 0; t < 8; t++)
       if (walk_held[t]) begin
@@ -229,28 +257,52 @@ module rayne_tcu_model
       inv_enter_time = stamp();
       inv_entering   = 0;
     end
+    if (restart_asked) begin
+      restart_asked = 0;
+      restart_end   = cycle + restart_cycles;
+      if (peer_level)
+        lower_level();
+      seen_low  = 0;
+      rise_seen = 0;
+    end
+
+    // A fall of tcu_link_up discards the port, and lowers our level as for a
+    // restart when it was high
     if (tcu_link_up !== 1'b1 && link_seen) begin
       forget_port();
+      if (peer_level)
+        lower_level();
     end
     if (tcu_link_up === 1'b1 && !link_seen) begin
       link_rise_time = stamp();
       link_rise_count++;
+      if (peer_level && cycle > peer_rise_cycle + 2)
+        fail("tcu_link_up rose while tcu_peer_up was high");
       if (inv_ack_on_link) begin
         invalidation_done(inv_id, stamp());
         inv_ack_on_link = 0;
       end
+      if (!peer_level && seen_low) begin
+        rise_seen = 1;
+        raise_due = cycle + answer_delay;
+      end
     end
     link_seen = tcu_link_up === 1'b1;
-    if (peer_level && !peer_target) begin
-      peer_fall_cycle = cycle;
-      recovering      = 1;
-      forget_port();
-    end
-    if (!link_seen)
+    if (!link_seen) begin
       recovering = 0;
+      rise_seen  = 0;
+      if (!peer_level)
+        seen_low = 1;
+    end
     if (recovering && cycle > peer_fall_cycle + 2)
       fail("tcu_link_up still high after tcu_peer_up fell");
-    peer_level  = peer_target;
+
+    // The level returns only after tcu_link_up was seen low and then high
+    if (!peer_level && rise_seen && cycle >= raise_due && cycle >= restart_end) begin
+      peer_level      = 1;
+      peer_rise_cycle = cycle;
+      rise_seen       = 0;
+    end
     tcu_peer_up <= #(DRIVE_DELAY) peer_level;
     if (peer_level && link_seen && !was_up)
       credits_to_send = request_depth;
