@@ -221,7 +221,7 @@ package rayne_model_pkg;
     return epoch_start.size() - 1;
   endfunction
 
-  // A change after configuration opens a new epoch; results of earlier epochs
+  // A change after configuration opens a new epoch. Results of earlier epochs
   // stay acceptable until an invalidation that covers the change completes.
   function automatic void begin_change(longint now);
     epoch_start.push_back(now);
@@ -518,7 +518,7 @@ package rayne_model_pkg;
     endcase
   endfunction
 
-  // An invalidation leaves the block; returns its number, or -1 when it
+  // An invalidation leaves the block. Returns its number, or -1 when it
   // fails to cover a change made since the last one (a bench error).
   function automatic int invalidation_sent(scope_t s);
     int id;

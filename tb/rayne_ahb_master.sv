@@ -27,7 +27,6 @@ module rayne_ahb_master
 
   bit      busy      = 0;
   bit      abandoned = 0;
-  longint  transfers = 0;
 
   // One slave on the bus, so HREADY is its own HREADYOUT
   assign hready = hreadyout;
@@ -128,7 +127,6 @@ module rayne_ahb_master
         if (!hresp && $isunknown(hrdata))
           fail($sformatf("unknown read data from 0x%03h", address));
       end
-      transfers++;
       break;
     end
     busy = 0;

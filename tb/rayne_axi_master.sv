@@ -17,7 +17,6 @@ module rayne_axi_master
   axi_request_t pending[$];
   int unsigned  gap_percent = 0;
   bit [31:0]    random_state = 32'h1234_5678;
-  longint       accepted = 0;
 
   function automatic int unsigned next_random();
     random_state ^= random_state << 13;
@@ -54,8 +53,6 @@ module rayne_axi_master
     if (!rst_n) begin
       valid <= 1'b0;
     end else begin
-      if (valid && ready)
-        accepted++;
       if (!valid || ready) begin
         if (pending.size() > 0 && (gap_percent == 0 || next_random() % 100 >= gap_percent)) begin
           valid   <= #(DRIVE_DELAY) 1'b1;

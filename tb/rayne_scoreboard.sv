@@ -52,8 +52,6 @@ module rayne_scoreboard
   longint  first_leave;
   longint  last_leave;
   longint  window_leaves;
-  result_t last_result[2];
-  axi_result_t last_seen[2];
 
   function automatic void fail(string what);
     bench_error($sformatf("scoreboard %s at %0.3f ns", what, $realtime));
@@ -168,8 +166,9 @@ module rayne_scoreboard
     bit [72:0]   b;
     int          latency;
 
+    // The oldest request that the ordering rules put ahead of this ID
     for (int i = 0; i < pending[write].size(); i++)
-      if (pending[write][i].request.id == seen.id) begin
+      if (ordered(write, pending[write][i].request.id, seen.id)) begin
         index = i;
         break;
       end
@@ -177,10 +176,9 @@ module rayne_scoreboard
       fail($sformatf("%s ID 0x%02h left with no request of that ID waiting", channel(write), seen.id));
       return;
     end
-    if (write && index != 0) begin
-      fail($sformatf("AW ID 0x%02h left ahead of an older AW with ID 0x%02h", seen.id, pending[1][0].request.id));
-      index = 0;
-    end
+    if (pending[write][index].request.id != seen.id)
+      fail($sformatf("%s ID 0x%02h left ahead of an older request with ID 0x%02h", channel(write), seen.id,
+                     pending[write][index].request.id));
     n = pending[write][index];
     pending[write].delete(index);
 
@@ -200,7 +198,6 @@ module rayne_scoreboard
     last_latency[write] = latency;
     if (latency > max_latency)
       max_latency = latency;
-    last_seen[write] = seen;
     left_count[write]++;
     if (seen.user[0])
       fault_count++;

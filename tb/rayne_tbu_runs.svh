@@ -808,7 +808,7 @@ task automatic mbist_after_traffic();
 endtask
 
 // Case (b): a walk in flight during a global invalidate answers with the old
-// translation after it; the block must walk again and use the new one
+// translation after it, which the block must discard before walking again
 task automatic ginv_walk_in_flight();
   bit [35:0] page = page_of(28'h0007100, 8'h55);
   longint    walks = u_tcu.translate_count;
@@ -919,7 +919,7 @@ task automatic link_restart_during_sweep();
   u_tcu.restart(20);
   while (u_tcu.link_rise_time < u_tcu.inv_enter_time)
     @(posedge clk_core);
-  if (cycle - entered < 256)
+  if (cycle - entered < swept_sets(asid_scope(ASID_LOAD + 1, VMID_LOAD)))
     fail($sformatf("tcu_link_up rose %0d cycles after a 256-set INVALIDATE entered", cycle - entered));
   wait_cycles(200);
   stop_traffic("restart during a sweep");
@@ -1077,7 +1077,7 @@ task automatic link_pm4_reset_in_round_trip();
 endtask
 
 // PM5: a final fill with the old translation arrives around the clear of a
-// global invalidate; the page must then miss and take the new translation
+// global invalidate, after which the page takes the new translation
 task automatic link_pm5_fill_at_ginv();
   bit [35:0] page;
   longint    walks;
@@ -1100,7 +1100,7 @@ task automatic link_pm5_fill_at_ginv();
     wait_quiet(3000, "PM5 request");
     u_tcu.freeze_walks = 0;
     // Only when the old fill was taken before the clear must the page miss
-    // again; a walk sent again after the clear has filled the new translation
+    // again, because a walk sent again after the clear fills the new one
     walks = translations(SID_MAIN, 0, 20'h0, page);
     request_and_wait(0, 8'h02, SID_MAIN, 0, 20'h0, page, "PM5 lookup after GINV");
     if (walks == 1)

@@ -447,7 +447,7 @@ module rayne_tbu_tb;
       fail($sformatf("%s: outputs not forced low at once by rst_core_n", what));
   endtask
 
-  // Reset asserted between edges; outputs fall without a clock edge
+  // Reset asserted between edges, so the outputs must fall without an edge
   task automatic assert_core_reset(string what);
     @(posedge clk_core);
     #(period_ns * 0.3);
@@ -707,9 +707,9 @@ module rayne_tbu_tb;
     if (!u_tcu.invalidation_idle())
       u_tcu.wait_invalidation(4000);
     wait_cycles(20);
-    $display("rayne_tbu_tb: %0d AR and %0d AW requests checked, %0d TRANSLATE, %0d responses, %0d cycles",
-             u_scoreboard.accepted_count[0], u_scoreboard.accepted_count[1], u_tcu.translate_count,
-             u_tcu.messages_sent, cycle);
+    $display("rayne_tbu_tb: %0d AR and %0d AW requests checked, %0d faulted, %0d TRANSLATE, %0d responses, %0d cycles",
+             u_scoreboard.accepted_count[0], u_scoreboard.accepted_count[1], u_scoreboard.fault_count,
+             u_tcu.translate_count, u_tcu.messages_sent, cycle);
     if (error_count == 0)
       $display("BENCH PASS");
     else

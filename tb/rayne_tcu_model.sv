@@ -73,17 +73,14 @@ module rayne_tcu_model
   int          inv_id          = -1;
   longint      inv_enter_time;
   longint      inv_done_time;
-  int          inv_done_count  = 0;
   int          sweep_cycles    = 0;
   longint      link_rise_time  = 0;
-  int          link_rise_count = 0;
 
   longint      translate_count = 0;
   longint      messages_sent   = 0;
   int          translates[bit [72:0]];
   stream_key_t last_translate_key;
   bit [2:0]    last_translate_tag;
-  longint      last_translate_time;
 
   bit [31:0]   random_state   = 32'h51ED_270B;
 
@@ -275,7 +272,6 @@ module rayne_tcu_model
     end
     if (tcu_link_up === 1'b1 && !link_seen) begin
       link_rise_time = stamp();
-      link_rise_count++;
       if (peer_level && cycle > peer_rise_cycle + 2)
         fail("tcu_link_up rose while tcu_peer_up was high");
       if (inv_ack_on_link) begin
@@ -388,7 +384,6 @@ module rayne_tcu_model
         translates[b] = translates.exists(b) ? translates[b] + 1 : 1;
         last_translate_key  = k;
         last_translate_tag  = tag;
-        last_translate_time = stamp();
       end
       REQ_INV_DONE: begin
         if (data[95:2] != 0)
@@ -398,7 +393,6 @@ module rayne_tcu_model
         end else begin
           inv_outstanding = 0;
           inv_done_time   = stamp();
-          inv_done_count++;
           sweep_cycles    = $rtoi(real'(inv_done_time - inv_enter_time) / (period_ns * 1000.0) + 0.5);
           invalidation_done(inv_id, inv_done_time);
         end
