@@ -4,10 +4,13 @@
 
 CHECK_THREADS := 4
 
+# A check that hangs is ended after this many seconds, and fails.
+CHECK_TIMEOUT := 900
+
 # Netlist simulation in four states: $(1) top, $(2) sources and plusargs,
 # $(3) log. Cell models come without timing.
 define run_check_sim
-	poppy sim --threads $(CHECK_THREADS) --cache $(CHECKS_DIR)/cache --top $(1) --seed 1 -nospecify \
+	timeout $(CHECK_TIMEOUT) poppy sim --threads $(CHECK_THREADS) --cache $(CHECKS_DIR)/cache --top $(1) --seed 1 -nospecify \
 	    $(2) > $(3) 2>&1
 endef
 
@@ -16,7 +19,7 @@ activity_options = --activity $(1) --activity-from $(2)
 
 # A layout script on its own inputs: $(1) script, $(2) log
 define run_check_tcl
-	laypnr -threads $(CHECK_THREADS) -exit $(1) > $(2) 2>&1
+	timeout $(CHECK_TIMEOUT) laypnr -threads $(CHECK_THREADS) -exit $(1) > $(2) 2>&1
 endef
 
 # The last line of a simulation log must be $(2). The simulator's trailer
