@@ -54,7 +54,8 @@ NETLIST_BENCH    = tb/bench.f $(wildcard tb/*.sv tb/*.svh model/*.sv tests/cases
 # ============================================================================
 # Activity is taken over the last 3,000 core cycles of each run, which lie in
 # the workload of full_load and load25 and in the quiet window of idle. A
-# first simulation of the whole run gives its length.
+# first simulation of the whole run gives its length, and a window that would
+# start before the warm-up note of a run fails.
 POWER_DIR       := $(CHECKS_DIR)/power
 POWER_RUNS      := idle load25 full_load
 POWER_WINDOW_PS := 3528000
@@ -74,7 +75,8 @@ $(POWER_DIR)/%.saif: $(CHECK_NETLIST) $(CHECK_CELLS) $(NETLIST_BENCH)
 	    +period_ns=$(BENCH_PERIOD_NS) $(call activity_options,$(@D)/$*.whole.saif,0),$(@D)/$*.whole.log); \
 	    $(call check_verdict,$(@D)/$*.whole.log,BENCH PASS)
 	start=$$(awk '/^\(DURATION/ {print int($$2) - $(POWER_WINDOW_PS)}' $(@D)/$*.whole.saif); \
-	    test "$$start" -gt 0 || { echo "$*: run shorter than the power window"; exit 1; }; \
+	    warm=$$(awk '/warm-up done/ {print int($$1 * 1000)}' $(@D)/$*.whole.log); \
+	    test "$$start" -gt "$${warm:-0}" || { echo "$*: power window starts before the workload"; exit 1; }; \
 	    $(call run_check_sim,$(BENCH_TOP),$(NETLIST_SOURCES) -f tb/bench.f +test=$* +seed=1 \
 	    +period_ns=$(BENCH_PERIOD_NS) $(call activity_options,$@,$$start),$(@D)/$*.log); \
 	    $(call check_verdict,$(@D)/$*.log,BENCH PASS)
@@ -124,8 +126,8 @@ check-cells: $(CHECK_DEF) $(CHECK_SYNTH) scripts/check_cells.tcl
 	    || { grep -h "Error\|FAIL" $(CELLS_DIR)/cells.log | tail -5; exit 1; }
 	cat $(CELLS_DIR)/cells.rpt
 
-# The generated DEF holds two SLVT cells of three, on a core four times the
-# size that its cells fill at 52%.
+# The generated DEF holds two SLVT cells of three, on a core that its cells
+# fill to well under 1%.
 test-cells-check: $(CASE_GENERATOR)
 	mkdir -p $(CHECK_CASES)/cells
 	python3 $(CASE_GENERATOR) def $(CHECK_CASES)/cells/layout.def $(CHECK_CASES)/cells/netlist.v
