@@ -48,7 +48,7 @@ After routing, the cells and taps take 9,297.2 um\ :sup:`2`.
 
 Each run of the testbench was simulated on the routed netlist with the kit's cell models and no timing. The
 last 3,000 core cycles of each run (3,528 ns) were recorded as SAIF. They lie in the workload of ``full_load``
-and ``load25`` and in the quiet window of ``idle``. Power was read at the typical corner with the extracted
+and ``load25``, after the warm-up note that each of these runs prints, and in the quiet window of ``idle``. Power was read at the typical corner with the extracted
 wires, and the macros were left out. The report gave these lines::
 
     Run          Cells mW    Leak mW   Macro mW Window ns     Pins   Unknown    Share  Verdict
@@ -91,6 +91,9 @@ Target                         Bad input                                        
 ``test-reset-outputs-check``   The same small netlist, ``ahb_irq`` from a flop       ``10.000 ns: ahb_irq is x``,
                                without reset                                         ``RESET FAIL``
 =============================  ====================================================  ===================================
+
+The window rule was also seen to fail once by hand: a window of 4,000 ns on ``full_load`` gave ``full_load: power
+window starts before the workload``.
 
 6 Not checked
 =============
