@@ -330,3 +330,5 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 include mk/checks.mk
+include tools/unit.mk
+include mk/ci.mk
