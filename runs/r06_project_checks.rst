@@ -8,13 +8,14 @@ r06 Project checks on the routed layout
 The project's own checks of ``mk/checks.mk`` were run on the routed layout of r06, which was built from the RTL
 of commit 696ac04 (the RTL is unchanged up to 72a8d31). Its final netlist, DEF and SPEF were copied aside before
 the checks, so that a rebuild of the flow could not change them during the run. The DEF was written at 18:26 UTC
-on 2026-12-20 and has the MD5 sum ``8385f3c8``. The checks ran from commit 91a7cac with this command, and all five
-checks and all six failure tests took 3 min 0 s together::
+on 2026-12-20 and has the MD5 sum ``8385f3c8``. The checks ran at commit d5d30b3 with the command below, and
+all five checks and all six failure tests took 2 min 8 s together. Two reports name commit 96ad25e, which
+landed during the run and changed none of the check files::
 
     make CHECK_LAYOUT=build/checks/r06_layout CHECK_SYNTH=build/checks/r06_layout/synth.v \
         check-project test-project-checks
 
-Every report names this commit and layout in its ``run:`` line.
+Every report names the commit and the layout in its ``run:`` line.
 
 2 Results
 =========
@@ -48,8 +49,9 @@ After routing, the cells and taps take 9,297.2 um\ :sup:`2`.
 
 Each run of the testbench was simulated on the routed netlist with the kit's cell models and no timing. The
 last 3,000 core cycles of each run (3,528 ns) were recorded as SAIF. They lie in the workload of ``full_load``
-and ``load25``, after the warm-up note that each of these runs prints, and in the quiet window of ``idle``. Power was read at the typical corner with the extracted
-wires, and the macros were left out. The report gave these lines::
+and ``load25``, after the warm-up note that each of these runs prints, and in the quiet window of ``idle``.
+Power was read at the typical corner with the extracted wires, and the macros were left out. The report gave
+these lines::
 
     Run          Cells mW    Leak mW   Macro mW Window ns     Pins   Unknown    Share  Verdict
     idle            0.353     0.0218      1.181    3528.0   241115     20.4%     6.4%  PASS <= 15.0%
