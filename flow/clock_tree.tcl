@@ -26,13 +26,12 @@ foreach inst [$block getInsts] {
 # ============================================================================
 # Root gate at the die centre
 # ============================================================================
-# The block-level gate moves to the centre, directly north of the clk_core
-# pin, and the wake registers that drive its enable move with it.
+# The block-level gate moves to the centre, north of the clk_core pin, and
+# the wake registers that drive its enable move with it.
 set root   [$block findInst $root_gate]
 $root swapMaster [$db findMaster $root_gate_cell]
-set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
-set root_x   [expr {$centre_x - [[$root getMaster] getWidth] / 2}]
+set root_x   [expr {round($root_gate_x * $dbu) - [[$root getMaster] getWidth] / 2}]
 
 foreach inst [$block getInsts] {
     if {[string first $wake_prefix [$inst getName]] == 0 && [$inst getPlacementStatus] eq "PLACED"} {

@@ -22,6 +22,42 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # ============================================================================
+# Port buffers
+# ============================================================================
+# Timing repair may take out a port's buffer and let the port drive logic
+# directly. Each input that reaches anything but buffers and inverters gets
+# a buffer again, and the port buffers are kept by dont_touch through the
+# repair.
+set block [ord::get_db_block]
+set restored 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match BUF* $master] || [string match INV* $master]} {
+            lappend buffers [[$iterm getInst] getName]
+        }
+    }
+    if {[llength $buffers] == [llength [$net getITerms]]} {
+        foreach name $buffers {
+            set_dont_touch [get_cells $name]
+        }
+        continue
+    }
+    set name [string map {[ _ ] _} [$bterm getName]]
+    insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] \
+        -buffer_name port_buffer_$name -net_name port_net_$name
+    set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    set_dont_touch [get_cells [$buffer getName]]
+    puts "port [$bterm getName] buffered by [$buffer getName]"
+    incr restored
+}
+puts "port buffers restored: $restored"
+
+# ============================================================================
 # Repair, route and fill
 # ============================================================================
 # Fill leaves the rows no room for new cells, so it is taken out for the

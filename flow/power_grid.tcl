@@ -23,9 +23,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard cell grid
 # ============================================================================
 # Each VDD and VSS strap pair of M7, M8 and M9 is centred on a bump column or
-# row, which lie on the bump pitch from the die origin.
+# row, which lie on the bump pitch from the die origin, and more pairs follow
+# at the mesh pitch between them.
 proc pair_offset {pitch width spacing origin} {
-    expr {$pitch / 2.0 - $origin - ($width * 2 + $spacing) / 2.0}
+    set pair   [expr {$width * 2 + $spacing}]
+    set centre [expr {fmod($::bump_pitch / 2.0 - $origin, $pitch)}]
+    if {$centre < $pair / 2.0} {
+        set centre [expr {$centre + $pitch}]
+    }
+    expr {$centre - $pair / 2.0}
 }
 
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
@@ -40,14 +46,14 @@ dict with m6_strap {
     add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 dict with m7_strap {
-    add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $bump_pitch \
-        -offset [pair_offset $bump_pitch $width $spacing $core_x]
+    add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $mesh_pitch \
+        -offset [pair_offset $mesh_pitch $width $spacing $core_x]
 }
 dict with mesh_strap {
-    add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $bump_pitch \
-        -offset [pair_offset $bump_pitch $width $spacing $core_y]
-    add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $bump_pitch \
-        -offset [pair_offset $bump_pitch $width $spacing $core_x]
+    add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $mesh_pitch \
+        -offset [pair_offset $mesh_pitch $width $spacing $core_y]
+    add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $mesh_pitch \
+        -offset [pair_offset $mesh_pitch $width $spacing $core_x]
 }
 
 # The default via arrays between M6 and M7 and between M8 and M9 break the

@@ -45,6 +45,9 @@ set m7_band_share     0.3333
 # Power grid
 # ============================================================================
 set bump_pitch        50.0
+# The M7, M8 and M9 pairs repeat at a quarter of the bump pitch. On M7 each
+# pair then lies midway between two reservation bands.
+set mesh_pitch        12.5
 set rail_width        0.018
 set m5_strap          {width 0.120 spacing 0.072 pitch 5.4 offset 0.300}
 set m6_strap          {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
@@ -67,6 +70,10 @@ set clock_layers      M4-M7
 # The block-level gate is the root of the core tree. It and every other gate
 # and buffer of the tree are LVT.
 set root_gate         u_wake.u_block_gate.u_icg
+# The root gate stands 1 um east of the die centre, midway between the
+# central M7 supply pair and the next reservation band, where the wide trunk
+# has room on M7.
+set root_gate_x       102.5
 set root_gate_cell    ICGx4_ASAP7_75t_L
 set clock_gate_cell   ICGx3_ASAP7_75t_L
 set wake_prefix       u_wake.
@@ -86,6 +93,7 @@ set hold_margin       15
 # ============================================================================
 set route_seed        1
 set eco_setup_margin  10
+set port_buffer_cell  BUFx4_ASAP7_75t_R
 # Each gap takes fill of the implant of its neighbours, so both flavours are
 # listed.
 set fill_cells        {}
