@@ -70,7 +70,11 @@ module rayne_link (
 
   assign peer_fall = peer_q & ~tcu_peer_up;
   assign both_up   = link_up_q & tcu_peer_up;
-  assign link_rise = ~link_up_q & (count_q == 3'd0) & ~hold_link_down;
+
+  // The level rises only while the peer level is low. A peer that kept its
+  // level through a core reset lowers it on the fall of ours, and a rise
+  // seen before that would be counted twice by the TCU.
+  assign link_rise = ~link_up_q & ~tcu_peer_up & (count_q == 3'd0) & ~hold_link_down;
 
   assign link_ready = link_up_q & peer_q;
 

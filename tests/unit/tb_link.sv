@@ -273,30 +273,29 @@ module tb_link;
     expect_true(accepted == 4, "translate not sent after new credits");
     translate_valid = 1'b0;
 
-    // The peer returns while responses are still buffered: no credit moves
-    // until the link level rises again, and a second fall during the
-    // recovery is no new loss
+    // A TCU restart with a response buffered: the link level returns only
+    // once the buffer has drained, with the peer level still low, and a
+    // response offered while it is low is not taken
     send_response(128'h4000);
     @(negedge clk);
     tcu_peer_up = 1'b0;
     @(negedge clk);
     expect_true(peer_lost && !tcu_link_up, "second restart not seen");
-    wait_cycles(2);
     pulses_before = credit_pulses;
-    tcu_peer_up = 1'b1;
-    wait_cycles(2);
-    tcu_peer_up = 1'b0;
+    tcu_rsp_valid = 1'b1;
+    tcu_rsp_data  = 128'h4001;
     @(negedge clk);
-    expect_true(!peer_lost, "peer loss reported while the link was down");
-    tcu_peer_up = 1'b1;
-    give_request_credits(2);
-    wait_cycles(3);
-    expect_true(!tcu_link_up && credit_pulses == pulses_before, "credit pulse while the link level is low");
-    expect_true(!translate_ready && !inv_done_ready, "request credit counted while the link level is low");
+    tcu_rsp_valid = 1'b0;
+    wait_cycles(2);
+    expect_true(!tcu_link_up, "link up with a response buffered");
     pop_expect(128'h4000);
+    expect_true(!response_valid, "response taken while the link level is low");
     @(negedge clk);
     expect_true(tcu_link_up, "link did not recover after the buffer drained");
-    wait_cycles(7);
+    wait_cycles(3);
+    expect_true(credit_pulses == pulses_before, "response credit before the peer level rose");
+    tcu_peer_up = 1'b1;
+    wait_cycles(8);
     expect_true(credit_pulses == pulses_before + 4, $sformatf("%0d response credits after the second restart", credit_pulses - pulses_before));
     translate_valid = 1'b1;
     give_request_credits(2);
@@ -315,16 +314,59 @@ module tb_link;
     rst_n_async = 1'b0;
     #0.05;
     expect_true(!tcu_req_valid && !tcu_link_up && !tcu_rsp_credit, "outputs not forced low at once");
+
+    // Core reset while the peer level stays high: the link level stays low,
+    // and neither credits nor responses are taken, until the peer level has
+    // been low
     @(negedge clk);
     rst = 1'b1;
-    tcu_peer_up = 1'b0;
     wait_cycles(4);
     rst_n_async = 1'b1;
     wait_cycles(2);
     rst = 1'b0;
+    pulses_before = credit_pulses;
+    give_request_credits(2);
+    @(negedge clk);
+    tcu_rsp_valid = 1'b1;
+    tcu_rsp_data  = 128'h5000;
+    @(negedge clk);
+    tcu_rsp_valid = 1'b0;
+    wait_cycles(2);
+    expect_true(!tcu_link_up, "link up after a reset while the peer level is high");
+    expect_true(!response_valid, "response taken while the link level is low");
+    expect_true(credit_pulses == pulses_before, "credit pulse while the link level is low");
+    tcu_peer_up = 1'b0;
+    @(negedge clk);
+    expect_true(tcu_link_up && !link_ready, "link did not rise once the peer level fell");
     tcu_peer_up = 1'b1;
     wait_cycles(8);
-    expect_true(tcu_link_up && link_ready && !translate_ready, "state after reset");
+    expect_true(link_ready && !translate_ready && !inv_done_ready, "request credit counted while the link level was low");
+    expect_true(credit_pulses == pulses_before + 4, $sformatf("%0d response credits after the reset", credit_pulses - pulses_before));
+
+    // A TCU restart, then a core reset before the link level returns
+    hold_link_down = 1'b1;
+    @(negedge clk);
+    tcu_peer_up = 1'b0;
+    wait_cycles(2);
+    expect_true(!tcu_link_up, "link up while an invalidation runs");
+    rst_n_async = 1'b0;
+    rst         = 1'b1;
+    wait_cycles(4);
+    rst_n_async    = 1'b1;
+    hold_link_down = 1'b0;
+    wait_cycles(2);
+    rst = 1'b0;
+    @(negedge clk);
+    expect_true(tcu_link_up, "link did not come up after a restart and a reset");
+    pulses_before = credit_pulses;
+    tcu_peer_up = 1'b1;
+    wait_cycles(8);
+    expect_true(link_ready && credit_pulses == pulses_before + 4, "state after a restart and a reset");
+    translate_valid = 1'b1;
+    give_request_credits(2);
+    wait_cycles(3);
+    expect_true(accepted == 7, $sformatf("%0d translates after a restart and a reset, expected 7", accepted));
+    translate_valid = 1'b0;
 
     $display("tb_link: %0d checks, %0d failures", checks, failures);
     $display("%0d passed, %0d failed", checks - failures, failures);
