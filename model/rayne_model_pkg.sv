@@ -213,8 +213,12 @@ package rayne_model_pkg;
     model_error     = "";
   endfunction
 
+  // The time goes through a real variable first: a cast of the $realtime
+  // expression itself drops the fraction in the simulator used for sign-off
   function automatic longint stamp();
-    return longint'($realtime * 1000.0);
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
   endfunction
 
   function automatic int current_epoch();
