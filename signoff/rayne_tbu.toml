@@ -172,3 +172,17 @@ scheme = "qualified"
 from   = ["u_ahb.u_slave.access_write", "u_ahb.u_slave.access_word", "u_ahb.u_slave.access_wdata",
           "u_ahb.u_crossing.reply_rdata", "u_ahb.u_crossing.reply_error"]
 reason = "register access and reply words, held while the handshake level is up and read only after its synchronized edge"
+
+# ============================================================================
+# Inputs that the function does not read
+# ============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]",
+          "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]",
+          "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]",
+          "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
+          "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]",
+          "tcu_rsp_data[122]", "tcu_rsp_data[123]", "tcu_rsp_data[124]", "tcu_rsp_data[125]",
+          "tcu_rsp_data[126]", "tcu_rsp_data[127]"]
+reason = "NONSEQ and SEQ transfers are served alike, no writable register field lies in these write-data bits, and response bits 127:122 are reserved in every message"
