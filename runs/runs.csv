@@ -5,3 +5,4 @@ r03,3ea32b7,8 16 32,synthesis,40439 44476 53115,,,,,,,,,,r03_unit_count.rst
 r04,3ea32b7,16,3_3_place crossings and structure,44476,48891,200.88,51.9,,,,not routed,not routed,,r04_crossings_structure.rst
 r05,ca7c7a9,16,6_final signoff,44445,57770,200.88,55.3,-3.5,-3.5,8.5,0,0,9038.6,r05_first_routed_signoff.rst
 r06,696ac04,16,6_final signoff,44451,58792,200.88,55.5,4.1,0,15.5,0,0,9115.6,r06_eco_signoff.rst
+r07,d4b1a38,16,6_final signoff,44354,58485,200.88,55.5,32.0,0,15.1,0,0,9111.3,r07_mesh_signoff.rst
