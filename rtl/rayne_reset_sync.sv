@@ -24,6 +24,19 @@ module rayne_reset_sync (
     end
   end
 
-  assign rst_out_n = scan_mode ? rst_in_n : stage2_q;
+  // Scan bypass
+  // The pin passes through a kit AND gate of its own, so that with scan_mode
+  // held low the gate's output is a constant and the raw reset reaches no
+  // logic beyond the two flops. A merged mux cell would carry the pin into
+  // every reset term.
+  logic bypass_n;
+
+  AND2x2_ASAP7_75t_R u_bypass_gate (
+    .A (scan_mode),
+    .B (rst_in_n),
+    .Y (bypass_n)
+  );
+
+  assign rst_out_n = bypass_n | (stage2_q & ~scan_mode);
 
 endmodule
