@@ -39,8 +39,8 @@ foreach lib [[ord::get_db] getLibs] {
 set site_w     [expr {double([$site getWidth]) / $dbu}]
 set row_h      [expr {double([$site getHeight]) / $dbu}]
 set core_side  [expr {sqrt(($macro_area + $cell_area) / $core_utilization)}]
-set core_w     [expr {ceil($core_side / (10 * $site_w)) * 10 * $site_w}]
-set core_h     [expr {ceil($core_side / (2 * $row_h)) * 2 * $row_h}]
+set core_w     $core_side_frozen
+set core_h     $core_side_frozen
 set die_w      [expr {$core_w + 2 * $core_margin}]
 set die_h      [expr {$core_h + 2 * $core_margin}]
 

@@ -18,6 +18,12 @@ set tap_cell          TAPCELL_ASAP7_75t_R
 # the area of its scan twin because the swap follows the floorplan.
 set core_utilization  0.52
 set core_margin       1.08
+
+# Core side frozen with the RTL at commit 26473f5: 13,095.2 um2 of macros and
+# 7,847.4 um2 of cells (flops as scan flops) over a core of 200.88 um square
+# give 51.90%. The floorplan reports the utilization that the cells of the
+# current netlist give at this outline.
+set core_side_frozen  200.88
 set channel_width     14.0
 set macro_halo        1.0
 

@@ -27,8 +27,8 @@ step() {
     fi
 }
 
-# Sign-off command on sources, bench and mutants
-step signoff-function signoff run signoff/rayne_tbu.toml --only lock,design,bench,mutants --out build/signoff-ci
+# Sign-off command on sources, bench, coverage and mutants
+step signoff-function signoff run signoff/rayne_tbu.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # Leaf unit benches
 step unit-benches make unit
