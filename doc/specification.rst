@@ -476,13 +476,15 @@ below.
 Quantity                 Low estimate         High estimate        Frozen outline
 =======================  ===================  ===================  ========================
 Macros                   13,095 um\ :sup:`2`  13,095 um\ :sup:`2`  13,095 um\ :sup:`2`
-Standard cells           7,200 um\ :sup:`2`   8,000 um\ :sup:`2`   measured at RTL freeze
-Core area at 52%         39,030 um\ :sup:`2`  40,570 um\ :sup:`2`  measured at RTL freeze
-Side of a square core    198 um               201 um               measured at RTL freeze
+Standard cells           7,200 um\ :sup:`2`   8,000 um\ :sup:`2`   7,847 um\ :sup:`2`
+Core area at 52%         39,030 um\ :sup:`2`  40,570 um\ :sup:`2`  40,353 um\ :sup:`2` (51.9%)
+Side of a square core    198 um               201 um               200.88 um
 =======================  ===================  ===================  ========================
 
-The core is therefore about 200 um on a side. The outline is fixed at RTL freeze from the cell area that synthesis
-of the frozen RTL reports, and it then joins the sign-off limits.
+The outline was fixed at RTL freeze (commit 26473f5) from the cell area that synthesis of the frozen RTL gave,
+45,238 cells with 11,316 flops counted at the area of their scan twins. The exact side at 52% is 200.68 um, which
+rounds up to 200.88 um on the site and row grid, and the die adds a margin of 1.08 um on each side, 203.04 um
+square. From the freeze on, an RTL change needs a reason from a report, a review or a failing test.
 
 12.2 Macro placement
 --------------------
