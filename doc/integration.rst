@@ -43,20 +43,19 @@ With ``scan_mode`` high the reset synchronizers are bypassed, and the reset pins
 3 TCU rules
 ===========
 
-The TCU keeps the five rules of Interface and register map, section 3.4. It sends at most one ``INVALIDATE`` before
+The TCU keeps the nine rules of Interface and register map, section 3.4. It sends at most one ``INVALIDATE`` before
 its ``INV_DONE``, keeps answering misses meanwhile, sends fills after an ``INVALIDATE`` that reflect the tables after
-it, answers each ``TRANSLATE`` with fills that carry its tag and exactly one final message, and after its own
-restart raises ``tcu_peer_up`` only once the port's walks and responses are discarded.
+it, and answers each ``TRANSLATE`` with fills that carry its tag and exactly one final message. It grants the port at
+least two request credits, because the block keeps one credit for ``INV_DONE`` and sends a ``TRANSLATE`` only while
+two or more remain.
 
-Two further rules follow from the block's side of the link.
-
-1. The TCU grants the port at least two request credits, because the block keeps one credit for ``INV_DONE`` and
-   sends a ``TRANSLATE`` only while two or more remain.
-2. When ``tcu_link_up`` falls, the TCU discards the port's walks, responses and response credits, and it treats a
-   pending ``INVALIDATE`` as acknowledged only once ``tcu_link_up`` is high again. ``tcu_link_up`` falls both on a
-   core reset of the block and while the block recovers from a restart of the TCU.
-
-The order in which the two levels rise again after a restart of either end is given in Protocol models.
+The two levels come up in a fixed order after a reset or restart of either end. The block raises ``tcu_link_up`` only
+while ``tcu_peer_up`` is low, and the TCU raises ``tcu_peer_up`` only after it has seen ``tcu_link_up`` low and then
+high. When the TCU sees ``tcu_link_up`` fall, on a core reset of the block or while the block recovers from a TCU
+restart, it discards the port's walks, responses and response credits and lowers ``tcu_peer_up``. A pending
+``INVALIDATE`` counts as acknowledged when ``tcu_peer_up`` rises again. The TCU answers each change of
+``tcu_link_up`` within five ``clk_core`` cycles at the block's pins. The protocol models (Protocol models, sections 5
+and 6) give the failing cases that set these rules.
 
 4 Clocks, timing and faults
 ===========================
