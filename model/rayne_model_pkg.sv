@@ -55,6 +55,7 @@ package rayne_model_pkg;
   localparam int QUEUE_DEPTH       = 8;
   localparam int MISS_ENTRIES      = 8;
   localparam int RESPONSE_ENTRIES  = 4;
+  localparam int UTLB_ENTRIES      = 16;
   localparam int HIT_LATENCY       = 6;
   localparam int SWEEP_LIMIT       = 1100;
 

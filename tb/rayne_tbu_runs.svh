@@ -198,6 +198,31 @@ task automatic sweep_pm6_marked_result();
   end
 endtask
 
+// An INVALIDATE of type STE removes the cached CD of its stream, so lookups
+// after INV_DONE take the new ASID. The micro-TLB is off so that every
+// lookup reads the CD cache.
+task automatic sweep_ste_invalidation();
+  bit [35:0] page = page_of(28'h0008800, 8'h31);
+  scope_t    s = '{kind: INV_STE, sid: SID_SHARE, default: '0};
+  longint    walks;
+
+  set_control(1, 0, 0);
+  for (int i = 0; i < 2; i++)
+    request_and_wait(i % 2, 8'h01, SID_SHARE, 0, 20'h0, page, "STE invalidation warm-up");
+
+  begin_change(stamp());
+  set_cd(SID_SHARE, 0, 20'h0, ENTRY_VALID, ASID_SUB40, 7'h0);
+  invalidate_and_wait(s, "STE invalidation");
+
+  walks = u_tcu.translate_count;
+  for (int i = 0; i < 6; i++)
+    request_and_wait(i % 2, 8'h02, SID_SHARE, 0, 20'h0, page, "lookup after the STE invalidation");
+  expect_translations(SID_SHARE, 0, 20'h0, page, 2, "STE invalidation walked once");
+  if (u_tcu.translate_count != walks + 1)
+    fail("lookups after the STE invalidation walked more than once");
+  set_control(1, 1, 0);
+endtask
+
 task automatic run_sweep();
   int worst = 0;
 
@@ -227,6 +252,8 @@ task automatic run_sweep();
 
   note("PM6 marked result loaded after the drain point");
   sweep_pm6_marked_result();
+  note("STE invalidation after a CD change");
+  sweep_ste_invalidation();
 
   $display("FIGURE sweep_cycles %0d", worst);
   if (worst > SWEEP_LIMIT)
@@ -349,6 +376,34 @@ task automatic misses_substream_valid();
   expect_translations(SID_MAIN, 1, 20'h0, page, 1, "SubstreamID-valid high");
 endtask
 
+// With the micro-TLB off, pages in every sixteenth set of the main TLB each
+// walk once and then hit, and after an ASID invalidation of their new
+// translations each walks once more
+task automatic misses_many_sets();
+  bit [35:0] pages[16];
+  for (int i = 0; i < 16; i++)
+    pages[i] = page_of(28'h0004C00 + 28'(i), 8'(i * 16 + 9));
+
+  for (int round = 0; round < 4; round++) begin
+    if (round == 2) begin
+      foreach (pages[i])
+        remap(ASID_MAIN, VMID_MAIN, pages[i], 36'h0_9990_0000 + 36'(i << 8) + 36'(pages[i][7:0]), i % 2);
+      invalidate_and_wait(asid_scope(ASID_MAIN, VMID_MAIN), "invalidation over many sets");
+    end
+    foreach (pages[i]) begin
+      send_to(i % 2, 8'(i % 4), SID_MAIN, 0, 20'h0, pages[i]);
+      if (i % 8 == 7)
+        wait_quiet(3000, "pages over many sets");
+    end
+    if (round == 1)
+      foreach (pages[i])
+        expect_translations(SID_MAIN, 0, 20'h0, pages[i], 1, "main TLB hit over many sets");
+  end
+
+  foreach (pages[i])
+    expect_translations(SID_MAIN, 0, 20'h0, pages[i], 2, "main TLB hit after the invalidation");
+endtask
+
 // Five pages of one set: four ways, then a round-robin victim, then a
 // refill of a used way after an invalidation (R5)
 task automatic misses_refill();
@@ -402,11 +457,11 @@ task automatic misses_queue_full();
 endtask
 
 // R10: back-to-back lookups of one new page fill the micro-TLB once. The
-// micro-TLB outlives MBIST, so eight keys must still hit afterwards.
+// micro-TLB outlives MBIST, so all sixteen keys must still hit afterwards.
 task automatic misses_utlb_duplicates();
-  bit [35:0] pages[8];
+  bit [35:0] pages[UTLB_ENTRIES];
   longint    walks;
-  for (int i = 0; i < 8; i++)
+  for (int i = 0; i < UTLB_ENTRIES; i++)
     pages[i] = page_of(28'h0004800 + 28'(i), 8'hB0 + 8'(i));
   global_invalidate("micro-TLB duplicates");
   foreach (pages[i])
@@ -420,7 +475,8 @@ task automatic misses_utlb_duplicates();
   foreach (pages[i])
     request_and_wait(0, 8'h02, SID_MAIN, 0, 20'h0, pages[i], "micro-TLB after MBIST");
   if (u_tcu.translate_count != walks)
-    fail($sformatf("%0d of 8 micro-TLB entries lost to duplicate fills", u_tcu.translate_count - walks));
+    fail($sformatf("%0d of %0d micro-TLB entries lost to duplicate fills", u_tcu.translate_count - walks,
+                   UTLB_ENTRIES));
 endtask
 
 // R7: a refill to the way a sweep just cleared, raced by lookups that read
@@ -467,6 +523,7 @@ task automatic run_misses();
   note("micro-TLB disabled");
   set_control(1, 0, 0);
   misses_modes();
+  misses_many_sets();
   set_control(1, 1, 0);
 
   note("SubstreamID-valid alternation");
@@ -512,6 +569,13 @@ task automatic ecc_step(int macro, bit double_error, int bit_index, bit irq_enab
   global_invalidate(what);
   set = 8'h10 + 8'(macro * 17);
   page = page_of(28'h0005000 + 28'(macro << 4), set);
+  reg_write(REG_ERR_STATUS, 32'h7);
+  reg_write(REG_ERR_COUNT, 32'h0);
+  reg_expect(REG_ERR_INFO, 32'h0, 32'h8000_0000, "ERR_INFO after clearing");
+
+  // Armed before the fills of the lower ways, which must not take it
+  reg_write(REG_ERR_INJECT, {10'h0, 6'(bit_index), 4'h0, 4'(macro), 6'h0, double_error, !double_error});
+
   case (macro)
     0, 1, 2, 3: begin
       for (int w = 0; w < macro; w++)
@@ -536,11 +600,9 @@ task automatic ecc_step(int macro, bit double_error, int bit_index, bit irq_enab
       end
     end
   endcase
+  reg_expect(REG_ERR_INJECT, {30'h0, double_error, !double_error}, 32'h3, $sformatf("%s: armed after other fills", what));
+  reg_expect(REG_ERR_COUNT, 32'h0, 32'hFFFF_FFFF, $sformatf("%s: no error in the other fills", what));
 
-  reg_write(REG_ERR_STATUS, 32'h7);
-  reg_write(REG_ERR_COUNT, 32'h0);
-  reg_expect(REG_ERR_INFO, 32'h0, 32'h8000_0000, "ERR_INFO after clearing");
-  reg_write(REG_ERR_INJECT, {10'h0, 6'(bit_index), 4'h0, 4'(macro), 6'h0, double_error, !double_error});
   walks = translations(sid, ssv, ssid, page);
 
   request_and_wait(1, 8'h02, sid, ssv, ssid, page, what);
@@ -589,6 +651,8 @@ task automatic run_ecc();
   end
   ecc_step(2, 0, 60, 1);
   ecc_step(3, 1, 63, 1);
+  ecc_step(0, 0, 63, 1);
+  ecc_step(0, 0, 55, 1);
   set_control(1, 0, 0);
   ecc_step(0, 0, 9, 0);
   set_control(1, 1, 0);
@@ -747,7 +811,7 @@ endtask
 // ============================================================================
 
 task automatic ahb_registers();
-  bit [11:0] unlisted[7] = '{12'h00C, 12'h01C, 12'h024, 12'h02C, 12'h038, 12'hFFC, 12'h002};
+  bit [11:0] unlisted[9] = '{12'h00C, 12'h01C, 12'h024, 12'h02C, 12'h038, 12'hFFC, 12'h002, 12'h001, 12'h023};
 
   reg_expect(REG_CTRL,        32'h0000_0002, 32'hFFFF_FFFF, "CTRL reset value");
   reg_expect(REG_STATUS,      32'h0000_000C, 32'hFFFF_FFFF, "STATUS after reset");
@@ -1108,6 +1172,54 @@ task automatic link_pm5_fill_at_ginv();
   end
 endtask
 
+// Rules 7 to 9: the TCU answers the fall of tcu_link_up at a core reset after
+// its longest delay, so tcu_peer_up is still high when the reset ends. The
+// block must keep tcu_link_up low until tcu_peer_up has fallen.
+task automatic link_peer_held_through_reset();
+  bit [35:0] page = page_of(28'h0008900, 8'h25);
+  longint    start;
+  u_tcu.fall_delay = 5;
+  core_reset(1, "core reset with tcu_peer_up held");
+  start = cycle;
+  while (tcu_peer_up === 1'b1 && tcu_link_up === 1'b0 && cycle - start < 20)
+    @(posedge clk_core);
+  if (tcu_peer_up === 1'b1 && tcu_link_up !== 1'b0)
+    fail("tcu_link_up rose while tcu_peer_up was still high after a core reset");
+  else if (tcu_peer_up === 1'b1)
+    fail("tcu_peer_up never fell after a core reset");
+  u_tcu.fall_delay = 0;
+  wait_link_up(400, "core reset with tcu_peer_up held");
+  set_control(1, 1, 0);
+  request_and_wait(0, 8'h01, SID_MAIN, 0, 20'h0, page, "miss after the held reset");
+  request_and_wait(1, 8'h02, SID_MAIN, 0, 20'h0, page, "hit after the held reset");
+endtask
+
+// A TCU that grants eight request credits: INV_DONE goes out with all eight
+// free, and with one taken by a walk
+task automatic link_eight_credits();
+  bit [35:0] page = page_of(28'h0008A00, 8'h26);
+  longint    start;
+  longint    walks;
+  u_tcu.request_depth = 8;
+  u_tcu.restart(10);
+  start = cycle;
+  while (tcu_peer_up === 1'b1 && cycle - start < 20)
+    @(posedge clk_core);
+  wait_link_up(400, "eight request credits");
+  wait_cycles(20);
+  invalidate_and_wait(vmid_scope(VMID_UNUSED), "INVALIDATE with eight free credits");
+
+  walks = u_tcu.translate_count;
+  u_tcu.hold_walks = 1;
+  send_to(0, 8'h01, SID_MAIN, 0, 20'h0, page);
+  wait_translate_count(walks + 1, 200, "walk with eight credits");
+  invalidate_and_wait(vmid_scope(VMID_UNUSED), "INVALIDATE with seven free credits");
+  u_tcu.hold_walks = 0;
+  u_tcu.release_walks();
+  wait_quiet(3000, "walk with eight credits");
+  invalidate_and_wait(vmid_scope(VMID_UNUSED), "INVALIDATE with eight credits returned");
+endtask
+
 task automatic run_link();
   start_block(60, 1);
   warm_load_pages(16);
@@ -1131,6 +1243,10 @@ task automatic run_link();
   link_pm4_reset_in_round_trip();
   note("PM5 fill in flight at a global invalidate");
   link_pm5_fill_at_ginv();
+  note("tcu_peer_up held through a core reset");
+  link_peer_held_through_reset();
+  note("eight request credits");
+  link_eight_credits();
   note("credit-limited link");
   u_tcu.credit_delay = 12;
   u_tcu.walk_min     = 2;

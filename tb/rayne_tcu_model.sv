@@ -28,6 +28,7 @@ module rayne_tcu_model
   int          walk_max       = 24;
   int unsigned gap_percent    = 0;
   int          answer_delay   = 3;
+  int          fall_delay     = 0;
   bit          hold_walks     = 0;
   bit          freeze_walks   = 0;
   bit          send_enable    = 1;
@@ -46,6 +47,8 @@ module rayne_tcu_model
   int          restart_cycles = 0;
   longint      restart_end    = 0;
   longint      raise_due      = 0;
+  bit          fall_pending   = 0;
+  longint      fall_due       = 0;
   longint      cycle          = 0;
   longint      peer_fall_cycle = -100;
   longint      peer_rise_cycle = -100;
@@ -263,10 +266,17 @@ module rayne_tcu_model
       rise_seen = 0;
     end
 
-    // A fall of tcu_link_up discards the port, and lowers our level as for a
-    // restart when it was high
+    // A fall of tcu_link_up discards the port at once, and lowers our level
+    // as for a restart, fall_delay cycles later, when it was high
     if (tcu_link_up !== 1'b1 && link_seen) begin
       forget_port();
+      if (peer_level) begin
+        fall_pending = 1;
+        fall_due     = cycle + fall_delay;
+      end
+    end
+    if (fall_pending && cycle >= fall_due) begin
+      fall_pending = 0;
       if (peer_level)
         lower_level();
     end
