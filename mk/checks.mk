@@ -19,7 +19,7 @@ CASE_GENERATOR  := tests/cases/project_checks/generate.py
 
 # Every report names the commit and the layout files that it was made from.
 CHECK_RUN        = commit $(shell git rev-parse --short HEAD), layout $(CHECK_DEF) \
-                   ($(shell date -u -r $(CHECK_DEF) '+%F %R') UTC, md5 $(shell md5sum < $(CHECK_DEF) | cut -c1-8))
+                   $(if $(wildcard $(CHECK_DEF)),($(shell date -u -r $(CHECK_DEF) '+%F %R') UTC, md5 $(shell md5sum < $(CHECK_DEF) | cut -c1-8)),(not built))
 
 export CHECK_RUN TYPICAL_LIBS
 
