@@ -176,26 +176,38 @@ endtask
 // ============================================================================
 
 // PM6: a result loaded into the output register after the marking point
-// must still be drained before INV_DONE
+// must still be drained before INV_DONE. In the second pass m_axi_arready
+// is high for one cycle only, so that the later result waits in the output
+// register.
 task automatic sweep_pm6_marked_result();
   bit [35:0] page = page_of(28'h0008700, 8'h24);
   request_and_wait(0, 8'h05, SID_MAIN, 0, 20'h0, page, "PM6 warm-up");
   request_and_wait(0, 8'h05, SID_MAIN, 0, 20'h0, page, "PM6 warm-up");
-  for (int delay = 0; delay <= 10; delay++) begin
-    u_ar_slave.hold_low = 1;
-    send_to(0, 8'h05, SID_MAIN, 0, 20'h0, page);
-    wait_cycles(10);
-    remap(ASID_MAIN, VMID_MAIN, page, 36'h0_A6A0_0024 + 36'(delay << 8), delay % 2);
-    u_tcu.invalidate(va_scope(ASID_MAIN, VMID_MAIN, page, 6'd0));
-    send_to(0, 8'h05, SID_MAIN, 0, 20'h0, page);
-    while (u_tcu.inv_entering || !u_tcu.inv_outstanding)
-      @(posedge clk_core);
-    wait_cycles(delay);
-    u_ar_slave.hold_low = 0;
-    u_tcu.wait_invalidation(3000);
-    send_to(0, 8'h05, SID_MAIN, 0, 20'h0, page);
-    wait_quiet(3000, "PM6");
-  end
+  for (int pulse = 0; pulse < 2; pulse++)
+    for (int delay = 0; delay <= 10; delay++) begin
+      u_ar_slave.hold_low = 1;
+      send_to(0, 8'h05, SID_MAIN, 0, 20'h0, page);
+      wait_cycles(10);
+      remap(ASID_MAIN, VMID_MAIN, page, 36'h0_A6A0_0024 + 36'((pulse * 16 + delay) << 8), delay % 2);
+      u_tcu.invalidate(va_scope(ASID_MAIN, VMID_MAIN, page, 6'd0));
+      send_to(0, 8'h05, SID_MAIN, 0, 20'h0, page);
+      while (u_tcu.inv_entering || !u_tcu.inv_outstanding)
+        @(posedge clk_core);
+      wait_cycles(delay);
+
+      if (pulse) begin
+        @(negedge clk_core);
+        u_ar_slave.hold_low = 0;
+        @(negedge clk_core);
+        u_ar_slave.hold_low = 1;
+        wait_cycles(20);
+      end
+      u_ar_slave.hold_low = 0;
+
+      u_tcu.wait_invalidation(3000);
+      send_to(0, 8'h05, SID_MAIN, 0, 20'h0, page);
+      wait_quiet(3000, "PM6");
+    end
 endtask
 
 // An INVALIDATE of type STE removes the cached CD of its stream, so lookups
@@ -780,6 +792,22 @@ task automatic resets_walk_outstanding();
   request_and_wait(1, 8'h03, SID_MAIN, 0, 20'h0, page_of(28'h0006101, 8'h33), "miss after reset");
 endtask
 
+// scan_mode bypasses the reset synchronizers, so with both resets released
+// registers and lookups keep working while it is high
+task automatic resets_scan_bypass();
+  bit [35:0] page = page_of(28'h0006800, 8'h3C);
+  @(negedge clk_core);
+  scan_mode = 1'b1;
+  wait_cycles(4);
+  reg_expect(REG_CTRL, 32'h3, 32'hFFFF_FFFF, "CTRL read with scan_mode high");
+  set_control(1, 1, 0);
+  request_and_wait(0, 8'h01, SID_MAIN, 0, 20'h0, page, "miss with scan_mode high");
+  request_and_wait(1, 8'h02, SID_MAIN, 0, 20'h0, page, "hit with scan_mode high");
+  @(negedge clk_core);
+  scan_mode = 1'b0;
+  wait_cycles(4);
+endtask
+
 task automatic run_resets();
   start_block(3, 1);
   warm_load_pages(32);
@@ -791,6 +819,8 @@ task automatic run_resets();
   resets_idle_core();
   note("core reset with a walk outstanding");
   resets_walk_outstanding();
+  note("reset synchronizers bypassed");
+  resets_scan_bypass();
   note("both resets together");
   rst_fabric_n     = 1'b0;
   fabric_checks_on = 0;

@@ -77,6 +77,7 @@ module rayne_tbu_tb;
   logic         ahb_hresp;
   logic         ahb_irq;
 
+  logic         scan_mode = 1'b0;
   logic [15:0]  scan_out;
 
   rayne_tbu dut (
@@ -84,7 +85,7 @@ module rayne_tbu_tb;
     .clk_fabric     (clk_fabric),
     .rst_core_n     (rst_core_n),
     .rst_fabric_n   (rst_fabric_n),
-    .scan_mode      (1'b0),
+    .scan_mode      (scan_mode),
     .scan_en        (1'b0),
     .scan_in        (16'h0),
     .scan_out       (scan_out),
