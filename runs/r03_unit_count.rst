@@ -61,13 +61,13 @@ before the clock tree and hold repair add theirs.
 ``UTLB_ENTRIES`` stays at 16. The three counts of the design read differently against the planned 50,000
 instances, as the table shows for 16 entries and the roughly 540 cells that each entry adds.
 
-====================================================  ===========  ==================================
-Count                                                 At 16        Entries nearest 50,000
-====================================================  ===========  ==================================
-Synthesized cells (r03)                               44,476       26
-Placed cells after repair, before the clock tree (r02)  48,891       18
-Routed cells without taps and fill (sign-off, r07)    58,485       8 (the least allowed)
-====================================================  ===========  ==================================
+========================================================  ===========  ======================
+Count                                                     At 16        Entries nearest 50,000
+========================================================  ===========  ======================
+Synthesized cells (r03)                                   44,476       26
+Placed cells after repair, before the clock tree (r02)    48,891       18
+Routed cells without taps and fill (sign-off, r07)        58,485       8 (the least allowed)
+========================================================  ===========  ======================
 
 The plan's budget of 50,000 includes 6,700 synthesis and repair buffers, so it is read here against the placed
 count, for which 16 and 18 entries lie within 1,100 cells of the target and 16 is the planned value. The clock
