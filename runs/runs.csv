@@ -7,3 +7,4 @@ r05,ca7c7a9,16,6_final signoff,44445,57770,200.88,55.3,-3.5,-3.5,8.5,0,0,9038.6,
 r06,696ac04,16,6_final signoff,44451,58792,200.88,55.5,4.1,0,15.5,0,0,9115.6,r06_eco_signoff.rst
 r07,d4b1a38,16,6_final signoff,44354,58485,200.88,55.5,32.0,0,15.1,0,0,9111.3,r07_mesh_signoff.rst
 r08,4d4bc9d,16,6_final signoff,45229,59401,200.88,55.6,58.9,0,15.3,0,0,9145.3,r08_clean_rebuild_signoff.rst
+r09,a216c72,16,6_final signoff (r08 layout),45229,59401,200.88,55.6,58.9,0,15.3,0,0,9145.3,r09_final_signoff.rst
