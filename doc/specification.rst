@@ -486,6 +486,9 @@ The outline was fixed at RTL freeze (commit 26473f5) from the cell area that syn
 rounds up to 200.88 um on the site and row grid, and the die adds a margin of 1.08 um on each side, 203.04 um
 square. From the freeze on, an RTL change needs a reason from a report, a review or a failing test.
 
+The die area is a goal of the sign-off limits, between 41,200 and 41,250 um\ :sup:`2`, so that the frozen outline
+(203.04 x 203.04 = 41,225.2 um\ :sup:`2`) cannot drift.
+
 12.2 Macro placement
 --------------------
 

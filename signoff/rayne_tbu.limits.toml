@@ -1,7 +1,7 @@
 # Rayne-TBU sign-off limits, from the specification
 kind = "block"
 kit  = "asap7"
-cells = 100000                          # twice the planned 50,000 instances
+cells = 50000                           # planned size, about 50,000 instances
 
 [limits]
 ir_drop_pct = 2.4                       # 3% at 1.25x full-load power, taken at full-load power
@@ -89,3 +89,9 @@ max    = 6
 [[goal]]
 figure = "bench_sweep_cycles"
 max    = 1100
+
+# Outline fixed at RTL freeze: 203.04 um square, 52% utilization of the core
+[[goal]]
+figure = "die_area_um2"
+min    = 41200
+max    = 41250
