@@ -59,6 +59,7 @@
   "bench": {
     "top": "rayne_tbu_tb",
     "files": [
+      "sim/rayne_sram_probe_pkg.sv",
       "sim/fakeram_256x128.v",
       "sim/fakeram7_64x256.v",
       "model/rayne_model_pkg.sv",

@@ -133,11 +133,11 @@ driver = "BUFx2_ASAP7_75t_R"
 # ============================================================================
 [[macro]]
 name  = "fakeram_256x128"
-model = ["sim/fakeram_256x128.v"]
+model = ["sim/rayne_sram_probe_pkg.sv", "sim/fakeram_256x128.v"]
 
 [[macro]]
 name  = "fakeram7_64x256"
-model = ["sim/fakeram7_64x256.v"]
+model = ["sim/rayne_sram_probe_pkg.sv", "sim/fakeram7_64x256.v"]
 
 # ============================================================================
 # Scan

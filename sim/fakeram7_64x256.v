@@ -15,18 +15,29 @@ module fakeram7_64x256 (
 
   integer i;
 
+  // Probes of the testbench, which change nothing until it asks
+  integer       probe_index;
+  reg   [255:0] probed;
+
+  initial probe_index = rayne_sram_probe_pkg::register($sformatf("%m"));
+
   // A write replaces the word and the read port returns the old one. The
   // output is unknown after any edge without a chip enable. An edge that
   // may write with an unknown enable, write enable or address leaves the
   // whole array unknown, as the word it wrote cannot be told.
   always @(posedge clk) begin
+    if (ce_in === 1'b1)
+      rayne_sram_probe_pkg::enabled(probe_index);
     if (ce_in === 1'b0) begin
       rd_out <= {256{1'bx}};
     end else if (ce_in === 1'b1 && we_in === 1'b0 && !$isunknown(addr_in)) begin
-      rd_out <= mem[addr_in];
+      probed = rayne_sram_probe_pkg::seen(probe_index, addr_in, mem[addr_in]);
+      rd_out <= probed[255:0];
     end else if (ce_in === 1'b1 && we_in === 1'b1 && !$isunknown(addr_in)) begin
-      rd_out       <= mem[addr_in];
+      probed = rayne_sram_probe_pkg::seen(probe_index, addr_in, mem[addr_in]);
+      rd_out       <= probed[255:0];
       mem[addr_in] <= wd_in;
+      rayne_sram_probe_pkg::written(probe_index, addr_in);
     end else begin
       rd_out <= {256{1'bx}};
       if (we_in !== 1'b0)

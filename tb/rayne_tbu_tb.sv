@@ -424,6 +424,61 @@ module rayne_tbu_tb;
   endtask
 
   // ==========================================================================
+  // SRAM probes
+  // ==========================================================================
+
+  localparam int MACROS           = 9;
+  localparam int BIST_STEPS_LARGE = 2560;
+  localparam int BIST_STEPS_SMALL = 640;
+
+  longint enables_marked[MACROS];
+
+  function automatic void mark_enables();
+    for (int m = 0; m < MACROS; m++)
+      enables_marked[m] = rayne_sram_probe_pkg::enable_count(m);
+  endfunction
+
+  function automatic longint enables_since_mark(int macro);
+    return rayne_sram_probe_pkg::enable_count(macro) - enables_marked[macro];
+  endfunction
+
+  function automatic string enables_text();
+    string text = "";
+    for (int m = 0; m < MACROS; m++)
+      text = {text, $sformatf(" %0d", enables_since_mark(m))};
+    return text;
+  endfunction
+
+  function automatic void expect_no_enables(string what);
+    for (int m = 0; m < MACROS; m++)
+      if (enables_since_mark(m) != 0) begin
+        fail($sformatf("%s: macro enables%s, expected none", what, enables_text()));
+        return;
+      end
+  endfunction
+
+  function automatic void expect_enables(longint expected[MACROS], string what);
+    for (int m = 0; m < MACROS; m++)
+      if (enables_since_mark(m) != expected[m]) begin
+        fail($sformatf("%s: macro %0d enabled %0d times, expected %0d (all:%s)", what, m, enables_since_mark(m),
+                       expected[m], enables_text()));
+        return;
+      end
+  endfunction
+
+  // Inverts bits of one stored codeword until the word is written again
+  function automatic void upset(int macro, int address, int codeword, bit [63:0] mask);
+    rayne_sram_probe_pkg::flip(macro, address, codeword, mask);
+  endfunction
+
+  function automatic bit [63:0] bit_mask(int first, int second = -1);
+    bit [63:0] mask = 64'h1 << first;
+    if (second >= 0)
+      mask |= 64'h1 << second;
+    return mask;
+  endfunction
+
+  // ==========================================================================
   // Resets
   // ==========================================================================
 
@@ -680,6 +735,8 @@ module rayne_tbu_tb;
     u_scoreboard.period_ns = period_ns;
     u_tcu.period_ns        = period_ns;
     $display("rayne_tbu_tb: test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
+    if (!rayne_sram_probe_pkg::all_registered())
+      fail("the SRAM probes did not find each of the nine macro models once");
 
     if ($test$plusargs("verbose"))
       u_scoreboard.verbose = 1;

@@ -1,4 +1,5 @@
 ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+sim/rayne_sram_probe_pkg.sv
 sim/fakeram_256x128.v
 sim/fakeram7_64x256.v
 rtl/rayne_clock_gate.sv
