@@ -9,7 +9,7 @@ BENCH_SEED      ?= 1
 BENCH_PERIOD_NS ?= 1.176
 BENCH_THREADS   := 4
 BENCH_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH_MODELS    := sim/fakeram_256x128.v sim/fakeram7_64x256.v
+BENCH_MODELS    := sim/rayne_sram_probe_pkg.sv sim/fakeram_256x128.v sim/fakeram7_64x256.v
 BENCH_CELLS     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
                    $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 BENCH_SOURCES   := tb/bench.f $(wildcard tb/*.sv tb/*.svh model/*.sv tests/cases/*.svh) $(BENCH_RTL) $(BENCH_MODELS)
