@@ -654,6 +654,55 @@ task automatic ecc_step(int macro, bit double_error, int bit_index, bit irq_enab
   reg_expect(REG_ERR_INFO, 32'h0, 32'h8000_0000, "ERR_INFO valid after clearing");
 endtask
 
+// Two codewords in error reach one lookup of a fresh SID_MAIN entry, whose
+// fill wrote main TLB way 0 (macro 0), the STE (macro 6) and CD way 0
+// (macro 7). ERR_INFO takes the lowest macro in error, its lowest codeword
+// in error, and bit 4 and the syndrome of that codeword alone.
+task automatic ecc_first_error(int macro_a, int codeword_a, bit double_a, int macro_b, int codeword_b,
+                               bit double_b);
+  bit [35:0] page = page_of(28'h0005F00, 8'h5A);
+  int        macros[2]    = '{macro_a, macro_b};
+  int        codewords[2] = '{codeword_a, codeword_b};
+  bit        doubles[2]   = '{double_a, double_b};
+  int        bits[2]      = '{(macro_a * 13 + codeword_a * 7 + 3) % 64, (macro_b * 11 + codeword_b * 5 + 40) % 64};
+  int        first;
+  int        address;
+  bit [7:0]  syndrome;
+  bit [7:0]  set;
+  bit [31:0] data;
+  int        walks;
+  string     what = $sformatf("%s in macro %0d codeword %0d and %s in macro %0d codeword %0d",
+                              double_a ? "double" : "single", macro_a, codeword_a,
+                              double_b ? "double" : "single", macro_b, codeword_b);
+
+  global_invalidate(what);
+  request_and_wait(0, 8'h01, SID_MAIN, 0, 20'h0, page, what);
+  reg_write(REG_ERR_STATUS, 32'h7);
+  reg_write(REG_ERR_COUNT, 32'h0);
+  walks = translations(SID_MAIN, 0, 20'h0, page);
+
+  for (int e = 0; e < 2; e++) begin
+    address = (macros[e] < 6) ? int'(page[7:0]) : int'(SID_MAIN[5:0]);
+    upset(macros[e], address, codewords[e],
+          doubles[e] ? bit_mask(bits[e], (bits[e] + 1) % 64) : bit_mask(bits[e]));
+  end
+  request_and_wait(1, 8'h02, SID_MAIN, 0, 20'h0, page, what);
+  rayne_sram_probe_pkg::clear_upsets();
+
+  first = (macro_a < macro_b || (macro_a == macro_b && codeword_a < codeword_b)) ? 0 : 1;
+  set   = (macros[first] < 6) ? page[7:0] : {2'b00, SID_MAIN[5:0]};
+  syndrome = doubles[first] ? hsiao_column(bits[first]) ^ hsiao_column((bits[first] + 1) % 64)
+                            : hsiao_column(bits[first]);
+  reg_expect(REG_ERR_INFO, {1'b1, 7'h0, syndrome, set, 1'b0, 2'(codewords[first]), doubles[first],
+                            4'(macros[first])}, 32'h80FF_FF7F, what);
+  reg_expect(REG_ERR_STATUS, {29'h0, 1'b0, double_a | double_b, !double_a | !double_b}, 32'h7, what);
+  reg_read(REG_ERR_COUNT, data);
+  if (data[15:0] != 16'(!double_a | !double_b) || data[31:16] != 16'(double_a | double_b))
+    fail($sformatf("%s: ERR_COUNT 0x%08h", what, data));
+  expect_translations(SID_MAIN, 0, 20'h0, page, walks + (double_a | double_b), what);
+  reg_write(REG_ERR_STATUS, 32'h7);
+endtask
+
 task automatic run_ecc();
   start_block(3, 1);
   set_control(1, 0, 1);
@@ -665,6 +714,15 @@ task automatic run_ecc();
   ecc_step(3, 1, 63, 1);
   ecc_step(0, 0, 63, 1);
   ecc_step(0, 0, 55, 1);
+
+  note("ERR_INFO with two codewords in error");
+  ecc_first_error(0, 0, 0, 6, 0, 1);
+  ecc_first_error(0, 0, 1, 6, 0, 0);
+  ecc_first_error(0, 0, 0, 0, 1, 1);
+  ecc_first_error(0, 0, 1, 0, 1, 0);
+  ecc_first_error(7, 1, 0, 7, 3, 1);
+  ecc_first_error(6, 2, 0, 7, 0, 1);
+
   set_control(1, 0, 0);
   ecc_step(0, 0, 9, 0);
   set_control(1, 1, 0);
