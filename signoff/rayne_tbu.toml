@@ -186,3 +186,12 @@ names  = ["ahb_htrans[0]",
           "tcu_rsp_data[122]", "tcu_rsp_data[123]", "tcu_rsp_data[124]", "tcu_rsp_data[125]",
           "tcu_rsp_data[126]", "tcu_rsp_data[127]"]
 reason = "NONSEQ and SEQ transfers are served alike, no writable register field lies in these write-data bits, and response bits 127:122 are reserved in every message"
+
+# ============================================================================
+# Faults
+# ============================================================================
+# Every micro-TLB hit also enables all nine macros. The wrapper assertion on
+# the enable reasons cannot see it, and the testbench enable counts must.
+[[fault]]
+patch = "tests/faults/utlb_hit_reads_macros.patch"
+fails = "bench"

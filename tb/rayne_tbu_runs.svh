@@ -93,11 +93,14 @@ task automatic run_idle();
   start_block(3, 1);
   warm_load_pages(16);
   wait_cycles(50);
+  note("warm-up done");
+  mark_enables();
   requests = req_valid_cycles;
   outputs  = out_valid_cycles;
   wait_cycles(3000);
   if (req_valid_cycles != requests || out_valid_cycles != outputs)
     fail("an idle block sent a request");
+  expect_no_enables("idle block");
   if (u_tcu.rsp_credits != RESPONSE_ENTRIES)
     fail($sformatf("idle block holds back %0d response credits", RESPONSE_ENTRIES - u_tcu.rsp_credits));
   reg_expect(REG_STATUS, 32'h0000_000C, 32'h0000_001F, "idle status");
@@ -120,9 +123,11 @@ task automatic run_hit_rate();
   walks = u_tcu.translate_count;
 
   u_scoreboard.open_window();
+  mark_enables();
   for (int n = 0; n < BURST; n++)
     send_to(0, 8'(n % 16), SID_MAIN, 0, 20'h0, page);
   wait_quiet(2000, "hit_rate burst");
+  expect_no_enables("micro-TLB hits");
 
   cycles  = u_scoreboard.cycles_between(u_scoreboard.first_leave, u_scoreboard.last_leave) + 1;
   percent = u_scoreboard.window_leaves == BURST ? 100 * BURST / cycles : 0;
@@ -157,10 +162,14 @@ task automatic run_main_hit_latency();
   wait_quiet(3000, "latency eviction");
   wait_cycles(20);
 
+  mark_enables();
   request_and_wait(0, 8'h05, SID_MAIN, 0, 20'h0, read_page, "latency AR");
   latency = u_scoreboard.last_latency[0];
+  expect_enables('{default: 1}, "main TLB hit on AR");
   wait_cycles(20);
+  mark_enables();
   request_and_wait(1, 8'h06, SID_MAIN, 0, 20'h0, write_page, "latency AW");
+  expect_enables('{default: 1}, "main TLB hit on AW");
   if (u_scoreboard.last_latency[1] > latency)
     latency = u_scoreboard.last_latency[1];
 
@@ -1015,7 +1024,10 @@ task automatic run_ahb_mbist();
   // Case (a): MBIST and INVALIDATE reaching a configured idle block
   note("MBIST on an idle block");
   wait_cycles(200);
+  mark_enables();
   run_mbist("MBIST on an idle block");
+  expect_enables('{BIST_STEPS_LARGE, BIST_STEPS_LARGE, BIST_STEPS_LARGE, BIST_STEPS_LARGE, BIST_STEPS_LARGE,
+                   BIST_STEPS_LARGE, BIST_STEPS_SMALL, BIST_STEPS_SMALL, BIST_STEPS_SMALL}, "MBIST steps");
   note("INVALIDATE on an idle block");
   wait_cycles(200);
   invalidate_and_wait(vmid_scope(VMID_UNUSED), "INVALIDATE on an idle block");

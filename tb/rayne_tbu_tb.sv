@@ -602,6 +602,8 @@ module rayne_tbu_tb;
   bit sweeper_on      = 0;
   int sweeper_spacing = 1;
   int sweeps_done     = 0;
+  int vmid_sweeps     = 0;
+  int ste_sweeps      = 0;
 
   // Sweeps that match no cached entry keep the sweep engine busy. With a
   // spacing of n each sweep is followed by n - 1 times its own length idle.
@@ -615,6 +617,10 @@ module rayne_tbu_tb;
       u_tcu.invalidate(s);
       u_tcu.wait_invalidation(4000);
       sweeps_done++;
+      if (s.kind == INV_VMID)
+        vmid_sweeps++;
+      else
+        ste_sweeps++;
       n++;
       if (sweeper_spacing > 1)
         wait_cycles((sweeper_spacing - 1) * int'(cycle - start));
@@ -673,11 +679,18 @@ module rayne_tbu_tb;
   // Lookups that miss the micro-TLB and hit the main TLB while sweeps run
   task automatic workload(int cycles, int divider, int spacing);
     longint start;
+    longint accepted;
+    longint walks;
     warm_load_pages(64);
     note("warm-up done");
+    mark_enables();
+    accepted        = u_scoreboard.accepted_count[0] + u_scoreboard.accepted_count[1];
+    walks           = u_tcu.translate_count;
     sweeper_on      = 1;
     sweeper_spacing = spacing;
     sweeps_done     = 0;
+    vmid_sweeps     = 0;
+    ste_sweeps      = 0;
     fork
       sweeper();
     join_none
@@ -688,7 +701,32 @@ module rayne_tbu_tb;
     stop_traffic("workload");
     u_tcu.wait_invalidation(4000);
     note($sformatf("workload: %0d lookups and %0d sweeps in %0d cycles", traffic_issued, sweeps_done, cycles));
+    if (u_tcu.translate_count != walks)
+      fail($sformatf("workload: %0d TRANSLATE messages for warm pages", u_tcu.translate_count - walks));
+    check_workload_enables(u_scoreboard.accepted_count[0] + u_scoreboard.accepted_count[1] - accepted);
   endtask
+
+  // The macro enables are counted in the models, apart from the RTL's own
+  // enable terms. A sweep reads the macros of its scope once a set, and every
+  // lookup that misses the micro-TLB reads all nine. Each workload lookup
+  // misses it, because the 64 pages cycle through its 16 entries, except
+  // that the entries held at the warm-up note may hit once. A sweep end can
+  // send every held result back to be looked up again.
+  function automatic void check_workload_enables(longint lookups);
+    longint swept[MACROS];
+    longint reads;
+    for (int m = 0; m < MACROS; m++)
+      swept[m] = (m < 6) ? 256 * vmid_sweeps : 64 * ste_sweeps;
+    reads = enables_since_mark(0) - swept[0];
+    note($sformatf("macro enables after the warm-up:%s for %0d lookups, %0d VMID and %0d STE sweeps",
+                   enables_text(), lookups, vmid_sweeps, ste_sweeps));
+    for (int m = 1; m < MACROS; m++)
+      if (enables_since_mark(m) - swept[m] != reads)
+        fail($sformatf("workload: macro %0d read %0d times beside its sweep steps, macro 0 %0d times", m,
+                       enables_since_mark(m) - swept[m], reads));
+    if (reads < lookups - UTLB_ENTRIES || reads > lookups + 2 * QUEUE_DEPTH * sweeps_done)
+      fail($sformatf("workload: %0d lookup reads for %0d lookups and %0d sweeps", reads, lookups, sweeps_done));
+  endfunction
 
   // Random traffic over a pool of pages, misses included
   task automatic random_traffic(int count, int new_page_percent);
