@@ -337,6 +337,27 @@ every fill write in the pipeline, including one issued on the same edge, so that
 follows the same procedure, with ``STATUS.GINV_BUSY`` falling in place of ``INV_DONE``. A TCU ``INVALIDATE`` of type
 ALL also clears every valid bit in one cycle, without a sweep.
 
+Each micro-TLB entry holds its key, the VMID of its STE and, in mode TRANSLATE, the ASID of its CD. The ASID is zero
+for an entry of mode STAGE2 or BYPASS. Matching entries are cleared at the end point, the edge at which the last
+sweep step passes OUT, and type ALL and a global invalidate clear every entry with the caches as well. The table
+below gives the entries that each type clears. Fields that a row does not name are not compared, and every other
+entry is kept. Type 7 is handled as ALL. A lookup marked at the end point fills no micro-TLB entry.
+
+==============  ===========================================================================================
+Type            Micro-TLB entries cleared
+==============  ===========================================================================================
+ALL, ``GINV``   Every entry
+VMID            VMID equal to the message's
+ASID            VMID and ASID equal to the message's
+VA              VMID and ASID equal, and VA page in the aligned block of 2\ :sup:`n` pages that holds the base
+                page or, when the base page is not a multiple of 2\ :sup:`n`, in the aligned block after it
+                (n is the range, taken as 36 when larger)
+IPA             VMID equal, whatever the page
+STE             StreamID equal
+CD              StreamID, SubstreamID-valid and SubstreamID equal (SubstreamID zero when SubstreamID-valid
+                is low)
+==============  ===========================================================================================
+
 4.8 Errors in the caches
 ------------------------
 

@@ -244,6 +244,98 @@ task automatic sweep_ste_invalidation();
   set_control(1, 1, 0);
 endtask
 
+// Sixteen micro-TLB entries of SID_MAIN lie outside each invalidation below,
+// and each must still hit afterwards, with no macro read and no walk. The
+// entries are filled in order after a global invalidate, so every entry's
+// compare of every field is tried.
+task automatic sweep_utlb_survivors();
+  bit [35:0] pages[UTLB_ENTRIES];
+  scope_t    scopes[6];
+  longint    walks;
+
+  scopes[0] = asid_scope(ASID_SUB0, VMID_MAIN);
+  scopes[1] = va_scope(ASID_MAIN, VMID_MAIN, page_of(28'h0008B40, 8'h83), 6'd4);
+  scopes[2] = vmid_scope(VMID_OTHER);
+  scopes[3] = '{kind: INV_IPA, vmid: VMID_OTHER, base: page_of(28'h0008B00, 8'h80), range: 6'd4, default: '0};
+  scopes[4] = '{kind: INV_STE, sid: SID_SHARE, default: '0};
+  scopes[5] = '{kind: INV_CD, sid: SID_MAIN, ssv: 1, ssid: 20'h0, default: '0};
+  for (int i = 0; i < UTLB_ENTRIES; i++)
+    pages[i] = page_of(28'h0008B00 + 28'(i), 8'h80 + 8'(i));
+
+  global_invalidate("micro-TLB survivors");
+  foreach (pages[i]) begin
+    request_and_wait(0, 8'h01, SID_MAIN, 0, 20'h0, pages[i], "micro-TLB survivors warm-up");
+    request_and_wait(1, 8'h01, SID_MAIN, 0, 20'h0, pages[i], "micro-TLB survivors warm-up");
+  end
+
+  for (int n = -1; n < 6; n++) begin
+    if (n >= 0)
+      invalidate_and_wait(scopes[n], "invalidation beside the micro-TLB entries");
+    mark_enables();
+    walks = u_tcu.translate_count;
+    foreach (pages[i])
+      send_to(i % 2, 8'(i % 4), SID_MAIN, 0, 20'h0, pages[i]);
+    wait_quiet(2000, "micro-TLB survivors");
+    expect_no_enables($sformatf("micro-TLB entries after invalidation type %0d", (n < 0) ? 0 : scopes[n].kind));
+    if (u_tcu.translate_count != walks)
+      fail($sformatf("%0d micro-TLB entries lost to invalidation type %0d", u_tcu.translate_count - walks,
+                     (n < 0) ? 0 : scopes[n].kind));
+  end
+endtask
+
+// AR leaves of the probe ID
+localparam bit [7:0] PROBE_ID = 8'hE7;
+
+longint    probe_leave_time = 0;
+
+always @(posedge clk_core)
+  if (m_axi_arvalid === 1'b1 && m_axi_arready === 1'b1 && ar_result.id == PROBE_ID)
+    probe_leave_time = stamp();
+
+// A lookup issued on the edge at which the last sweep step passes OUT is
+// marked by the end point and sits in ISS in the first cycle of the drain,
+// and INV_DONE must wait until it has left. The probe request follows a
+// one-set INVALIDATE by each delay in turn. Its page hits the main TLB and
+// is not yet in the micro-TLB, so an unmarked probe fills the micro-TLB and
+// a marked one does not, which a second lookup of the page tells apart by
+// its macro reads.
+task automatic sweep_marked_in_iss();
+  bit [35:0] swept = page_of(28'h0008C00, 8'h27);
+  bit [35:0] page;
+  int        marked = 0;
+  int        margin = 1000;
+  int        gap;
+
+  for (int delay = 0; delay < 16; delay++) begin
+    page = page_of(28'h0008C10 + 28'(delay), 8'h60 + 8'(delay));
+    request_and_wait(0, 8'h01, SID_MAIN, 0, 20'h0, page, "ISS probe walk");
+
+    u_tcu.invalidate(va_scope(ASID_MAIN, VMID_MAIN, swept, 6'd0));
+    while (u_tcu.inv_entering || !u_tcu.inv_outstanding)
+      @(posedge clk_core);
+    wait_cycles(delay);
+    @(negedge clk_core);
+    send_to(0, PROBE_ID, SID_MAIN, 0, 20'h0, page);
+    u_tcu.wait_invalidation(3000);
+    wait_quiet(3000, "ISS probe");
+
+    mark_enables();
+    request_and_wait(1, 8'h02, SID_MAIN, 0, 20'h0, page, "lookup after the ISS probe");
+    if (enables_since_mark(0) == 0)
+      continue;
+    marked++;
+    gap = u_scoreboard.cycles_between(probe_leave_time, u_tcu.inv_done_time);
+    if (probe_leave_time >= u_tcu.inv_done_time)
+      fail($sformatf("delay %0d: INV_DONE %0d cycles before a probe marked by the end point left", delay, -gap));
+    else if (gap < margin)
+      margin = gap;
+  end
+  note($sformatf("%0d of 16 probes marked by the end point, INV_DONE at least %0d cycles after each", marked,
+                 margin));
+  if (marked == 0 || marked == 16)
+    fail($sformatf("%0d of 16 probes marked by the end point, so none came on its edge", marked));
+endtask
+
 task automatic run_sweep();
   int worst = 0;
 
@@ -275,6 +367,10 @@ task automatic run_sweep();
   sweep_pm6_marked_result();
   note("STE invalidation after a CD change");
   sweep_ste_invalidation();
+  note("micro-TLB entries outside an invalidation");
+  sweep_utlb_survivors();
+  note("marked micro-TLB hit in ISS at the end point");
+  sweep_marked_in_iss();
 
   $display("FIGURE sweep_cycles %0d", worst);
   if (worst > SWEEP_LIMIT)
@@ -712,6 +808,118 @@ task automatic ecc_first_error(int macro_a, int codeword_a, bit double_a, int ma
   reg_write(REG_ERR_STATUS, 32'h7);
 endtask
 
+// The n-th codeword bit, counted round, whose check-bit column has the
+// given weights in its low and high nibble
+function automatic int class_bit(int low_weight, int high_weight, int n);
+  int found[$];
+  for (int position = 0; position < 64; position++)
+    if ($countones(hsiao_column(position) & 8'h0F) == low_weight &&
+        $countones(hsiao_column(position) & 8'hF0) == high_weight)
+      found.push_back(position);
+  return found[n % found.size()];
+endfunction
+
+// Fills that leave one fresh entry of the returned key in macro `macro`, at
+// word `address`. Lower ways of the set are filled first.
+task automatic ecc_place(int macro, output bit [15:0] sid, output bit ssv, output bit [19:0] ssid,
+                         output bit [35:0] page, output int address);
+  bit [7:0] set = 8'h30 + 8'(macro * 19);
+  string    what = $sformatf("ECC placement in macro %0d", macro);
+
+  sid  = SID_MAIN;
+  ssv  = 0;
+  ssid = 20'h0;
+  page = page_of(28'h0005C00 + 28'(macro), set);
+  global_invalidate(what);
+  case (macro)
+    0, 1, 2, 3: begin
+      for (int w = 0; w < macro; w++)
+        request_and_wait(0, 8'h01, sid, 0, 20'h0, page_of(28'h0005B00 + 28'(w), set), what);
+    end
+    4, 5: begin
+      sid = SID_STAGE2;
+      if (macro == 5)
+        request_and_wait(0, 8'h01, sid, 0, 20'h0, page_of(28'h0005B10, set), what);
+    end
+    6: sid = SID_ECC;
+    default: begin
+      sid = SID_ECC_CD;
+      ssv = 1;
+      if (macro == 8) begin
+        request_and_wait(0, 8'h01, sid, 1, 20'h00000, page_of(28'h0005B20, set), what);
+        ssid = 20'h00080;
+      end
+    end
+  endcase
+  request_and_wait(1, 8'h02, sid, ssv, ssid, page, what);
+
+  if (macro < 6)
+    address = set;
+  else if (macro == 6)
+    address = sid[5:0];
+  else
+    address = sid[5:0] ^ ssid[5:0];
+endtask
+
+// One decoder beyond codeword 0, which ERR_INJECT cannot reach. Six single
+// errors, one of each syndrome class, are corrected in turn on one entry,
+// and two double errors each drop it and make the page walk again.
+task automatic ecc_decoder(int macro, int codeword);
+  int        classes[6][2] = '{'{3, 0}, '{2, 1}, '{1, 2}, '{0, 3}, '{1, 0}, '{0, 1}};
+  bit [15:0] sid;
+  bit        ssv;
+  bit [19:0] ssid;
+  bit [35:0] page;
+  int        address;
+  int        first;
+  int        second;
+  int        position;
+  int        walks;
+  bit [31:0] data;
+  string     what = $sformatf("macro %0d codeword %0d", macro, codeword);
+
+  ecc_place(macro, sid, ssv, ssid, page, address);
+  reg_write(REG_ERR_STATUS, 32'h7);
+  reg_write(REG_ERR_COUNT, 32'h0);
+  walks = translations(sid, ssv, ssid, page);
+
+  // Single errors
+  foreach (classes[c]) begin
+    position = class_bit(classes[c][0], classes[c][1], macro * 4 + codeword);
+    if (c == 0)
+      first = position;
+    upset(macro, address, codeword, bit_mask(position));
+    request_and_wait(c % 2, 8'h03, sid, ssv, ssid, page, what);
+    upset(macro, address, codeword, bit_mask(position));
+  end
+  reg_read(REG_ERR_COUNT, data);
+  if (data != 32'h0000_0006)
+    fail($sformatf("%s: ERR_COUNT 0x%08h after six single errors", what, data));
+  reg_expect(REG_ERR_STATUS, 32'h5, 32'h7, $sformatf("%s: single errors", what));
+  reg_expect(REG_ERR_INFO, {1'b1, 7'h0, hsiao_column(first), 8'(address), 1'b0, 2'(codeword), 1'b0, 4'(macro)},
+             32'h80FF_FF7F, $sformatf("%s: single errors", what));
+  expect_translations(sid, ssv, ssid, page, walks, $sformatf("%s: corrected entry kept", what));
+
+  // Double errors
+  for (int d = 0; d < 2; d++) begin
+    first  = (macro * 7 + codeword * 13 + d * 29 + 2) % 64;
+    second = (first + 1 + d * 20) % 64;
+    reg_write(REG_ERR_STATUS, 32'h7);
+    reg_write(REG_ERR_COUNT, 32'h0);
+    upset(macro, address, codeword, bit_mask(first, second));
+    request_and_wait(d, 8'h04, sid, ssv, ssid, page, what);
+    rayne_sram_probe_pkg::clear_upsets();
+    reg_read(REG_ERR_COUNT, data);
+    if (data != 32'h0001_0000)
+      fail($sformatf("%s: ERR_COUNT 0x%08h after a double error", what, data));
+    reg_expect(REG_ERR_STATUS, 32'h2, 32'h7, $sformatf("%s: double error", what));
+    reg_expect(REG_ERR_INFO, {1'b1, 7'h0, hsiao_column(first) ^ hsiao_column(second), 8'(address), 1'b0,
+                              2'(codeword), 1'b1, 4'(macro)}, 32'h80FF_FF7F, $sformatf("%s: double error", what));
+    expect_translations(sid, ssv, ssid, page, walks + d + 1, $sformatf("%s: dropped entry walked again", what));
+  end
+  reg_write(REG_ERR_STATUS, 32'h7);
+endtask
+
 task automatic run_ecc();
   start_block(3, 1);
   set_control(1, 0, 1);
@@ -731,6 +939,11 @@ task automatic run_ecc();
   ecc_first_error(0, 0, 1, 0, 1, 0);
   ecc_first_error(7, 1, 0, 7, 3, 1);
   ecc_first_error(6, 2, 0, 7, 0, 1);
+
+  note("decoders of codewords 1 to 3");
+  for (int macro = 0; macro < 9; macro++)
+    for (int codeword = 1; codeword < ((macro < 6) ? 2 : 4); codeword++)
+      ecc_decoder(macro, codeword);
 
   set_control(1, 0, 0);
   ecc_step(0, 0, 9, 0);
@@ -946,6 +1159,19 @@ task automatic ahb_registers();
   set_control(1, 1, 0);
 endtask
 
+// A bit stuck in one macro must set that macro's FAIL_MASK bit alone
+task automatic mbist_stuck_bit(int macro, int address, int bit_index, bit value);
+  bit [31:0] status;
+  string     what = $sformatf("MBIST with bit %0d of word %0d of macro %0d stuck at %0d", bit_index, address, macro,
+                              value);
+  rayne_sram_probe_pkg::stick(macro, address, bit_index, value);
+  reg_write(REG_BIST_CTRL, 32'h1);
+  poll_register(REG_BIST_STATUS, 0, 1'b0, 4000, what, status);
+  rayne_sram_probe_pkg::unstick();
+  if (status[1] !== 1'b1 || status[2] !== 1'b1 || status[24:16] !== 9'(1 << macro))
+    fail($sformatf("%s: BIST_STATUS 0x%08h", what, status));
+endtask
+
 // Case (e): no lookup may hit an entry that was cached before MBIST
 task automatic mbist_after_traffic();
   bit [35:0] pages[6] = '{page_of(28'h0, 8'h00), page_of(28'h0, 8'h01), page_of(28'h0, 8'h40),
@@ -1028,6 +1254,9 @@ task automatic run_ahb_mbist();
   run_mbist("MBIST on an idle block");
   expect_enables('{BIST_STEPS_LARGE, BIST_STEPS_LARGE, BIST_STEPS_LARGE, BIST_STEPS_LARGE, BIST_STEPS_LARGE,
                    BIST_STEPS_LARGE, BIST_STEPS_SMALL, BIST_STEPS_SMALL, BIST_STEPS_SMALL}, "MBIST steps");
+  note("MBIST with stuck bits");
+  mbist_stuck_bit(3, 8'hA5, 77, 1);
+  mbist_stuck_bit(7, 6'h2C, 200, 0);
   note("INVALIDATE on an idle block");
   wait_cycles(200);
   invalidate_and_wait(vmid_scope(VMID_UNUSED), "INVALIDATE on an idle block");
