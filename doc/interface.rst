@@ -460,8 +460,10 @@ Macros are numbered 0 to 3 for main TLB ways 0 to 3, 4 and 5 for stage-2 ways 0 
 
 Each lookup or sweep step that finds a corrected codeword counts one corrected event, and each that finds an
 uncorrectable one counts one uncorrectable event. ``ERR_INFO`` records the first event after ``ERR_STATUS`` was last
-cleared, for the lowest-numbered macro and codeword in that cycle, and its ``valid`` bit falls when ``ERR_STATUS`` is
-cleared to zero. ``ahb_irq`` is high while ``IRQ_EN`` is set and ``CE`` or ``UE`` is set; it follows a change within
+cleared. Where several codewords are in error in that cycle, it records the lowest-numbered macro in error and, within
+it, the lowest codeword in error, and bit 4 and the syndrome belong to that codeword: bit 4 is set only when that
+codeword is uncorrectable, whatever the other codewords hold. Its ``valid`` bit falls when ``ERR_STATUS`` is cleared
+to zero. ``ahb_irq`` is high while ``IRQ_EN`` is set and ``CE`` or ``UE`` is set; it follows a change within
 four ``clk_fabric`` cycles.
 
 6.2 Error injection

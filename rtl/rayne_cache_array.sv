@@ -88,6 +88,7 @@ module rayne_cache_array
   output logic                  error_uncorrectable,
   output logic [3:0]            error_macro,
   output logic [1:0]            error_codeword,
+  output logic                  error_first_uncorrectable,
   output logic [7:0]            error_set,
   output logic [7:0]            error_syndrome,
 
@@ -110,6 +111,7 @@ module rayne_cache_array
   logic [MACRO_COUNT-1:0] read_corrected;
   logic [MACRO_COUNT-1:0] read_uncorrectable;
   logic [1:0]             read_codeword [MACRO_COUNT];
+  logic [MACRO_COUNT-1:0] read_first_uncorrectable;
   logic [7:0]             read_syndrome [MACRO_COUNT];
   logic [MACRO_COUNT-1:0] sweep_match;
 
@@ -210,6 +212,7 @@ module rayne_cache_array
       .read_corrected     (read_corrected[w]),
       .read_uncorrectable (read_uncorrectable[w]),
       .read_codeword      (read_codeword[w]),
+      .read_first_uncorrectable (read_first_uncorrectable[w]),
       .read_syndrome      (read_syndrome[w])
     );
 
@@ -280,6 +283,7 @@ module rayne_cache_array
       .read_corrected     (read_corrected[MACRO]),
       .read_uncorrectable (read_uncorrectable[MACRO]),
       .read_codeword      (read_codeword[MACRO]),
+      .read_first_uncorrectable (read_first_uncorrectable[MACRO]),
       .read_syndrome      (read_syndrome[MACRO])
     );
 
@@ -487,6 +491,7 @@ module rayne_cache_array
   logic [MACRO_COUNT-1:0] seen_error;
   logic [3:0]             first_macro;
   logic [1:0]             first_codeword;
+  logic                   first_uncorrectable;
   logic [7:0]             first_syndrome;
   logic [7:0]             first_set;
 
@@ -495,14 +500,16 @@ module rayne_cache_array
   assign seen_error         = seen_corrected | seen_uncorrectable;
 
   always_comb begin
-    first_macro    = '0;
-    first_codeword = '0;
-    first_syndrome = '0;
+    first_macro         = '0;
+    first_codeword      = '0;
+    first_uncorrectable = 1'b0;
+    first_syndrome      = '0;
     for (int m = MACRO_COUNT - 1; m >= 0; m--) begin
       if (seen_error[m]) begin
-        first_macro    = 4'(m);
-        first_codeword = read_codeword[m];
-        first_syndrome = read_syndrome[m];
+        first_macro         = 4'(m);
+        first_codeword      = read_codeword[m];
+        first_uncorrectable = read_first_uncorrectable[m];
+        first_syndrome      = read_syndrome[m];
       end
     end
   end
@@ -531,6 +538,7 @@ module rayne_cache_array
       error_uncorrectable <= 1'b0;
       error_macro         <= '0;
       error_codeword      <= '0;
+      error_first_uncorrectable <= 1'b0;
       error_set           <= '0;
       error_syndrome      <= '0;
     end else begin
@@ -538,6 +546,7 @@ module rayne_cache_array
       error_uncorrectable <= |seen_uncorrectable;
       error_macro         <= first_macro;
       error_codeword      <= first_codeword;
+      error_first_uncorrectable <= first_uncorrectable;
       error_set           <= first_set;
       error_syndrome      <= first_syndrome;
     end

@@ -51,6 +51,7 @@ module rayne_config_slice
   output logic                  read_corrected,
   output logic                  read_uncorrectable,
   output logic [1:0]            read_codeword,
+  output logic                  read_first_uncorrectable,
   output logic [7:0]            read_syndrome
 );
 
@@ -72,6 +73,7 @@ module rayne_config_slice
     .read_corrected     (read_corrected),
     .read_uncorrectable (read_uncorrectable),
     .read_codeword      (read_codeword),
+    .read_first_uncorrectable (read_first_uncorrectable),
     .read_syndrome      (read_syndrome),
     .bist_active        (bist_active),
     .bist_ce            (bist_ce),

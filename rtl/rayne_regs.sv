@@ -41,6 +41,7 @@ module rayne_regs (
   input  logic        error_uncorrectable,
   input  logic [3:0]  error_macro,
   input  logic [1:0]  error_codeword,
+  input  logic        error_first_uncorrectable,
   input  logic [7:0]  error_set,
   input  logic [7:0]  error_syndrome,
 
@@ -226,7 +227,7 @@ module rayne_regs (
       info_syndrome_q      <= '0;
     end else begin
       info_macro_q         <= error_macro;
-      info_uncorrectable_q <= error_uncorrectable;
+      info_uncorrectable_q <= error_first_uncorrectable;
       info_codeword_q      <= error_codeword;
       info_set_q           <= error_set;
       info_syndrome_q      <= error_syndrome;

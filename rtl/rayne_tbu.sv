@@ -394,6 +394,7 @@ module rayne_tbu
   logic        error_uncorrectable;
   logic [3:0]  error_macro;
   logic [1:0]  error_codeword;
+  logic        error_first_uncorrectable;
   logic [7:0]  error_set;
   logic [7:0]  error_syndrome;
   logic        bist_start;
@@ -457,6 +458,7 @@ module rayne_tbu
     .error_uncorrectable (error_uncorrectable),
     .error_macro         (error_macro),
     .error_codeword      (error_codeword),
+    .error_first_uncorrectable (error_first_uncorrectable),
     .error_set           (error_set),
     .error_syndrome      (error_syndrome),
     .bist_start          (bist_start),
@@ -944,6 +946,7 @@ module rayne_tbu
     .error_uncorrectable (error_uncorrectable),
     .error_macro         (error_macro),
     .error_codeword      (error_codeword),
+    .error_first_uncorrectable (error_first_uncorrectable),
     .error_set           (error_set),
     .error_syndrome      (error_syndrome),
     .query_set           (query_set),

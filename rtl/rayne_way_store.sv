@@ -29,6 +29,7 @@ module rayne_way_store #(
   output logic                  read_corrected,
   output logic                  read_uncorrectable,
   output logic [1:0]            read_codeword,
+  output logic                  read_first_uncorrectable,
   output logic [7:0]            read_syndrome,
 
   // Memory test
@@ -117,6 +118,7 @@ module rayne_way_store #(
   logic [7:0]            decoded_syndrome [CODEWORDS];
   logic [CODEWORDS-1:0]  decoded_error;
   logic [INDEX_BITS-1:0] first_codeword;
+  logic                  first_uncorrectable;
   logic [7:0]            first_syndrome;
 
   for (genvar k = 0; k < CODEWORDS; k++) begin : g_decode
@@ -135,12 +137,14 @@ module rayne_way_store #(
 
   // Lowest codeword in error
   always_comb begin
-    first_codeword = '0;
-    first_syndrome = '0;
+    first_codeword      = '0;
+    first_uncorrectable = 1'b0;
+    first_syndrome      = '0;
     for (int k = CODEWORDS - 1; k >= 0; k--) begin
       if (decoded_error[k]) begin
-        first_codeword = INDEX_BITS'(k);
-        first_syndrome = decoded_syndrome[k];
+        first_codeword      = INDEX_BITS'(k);
+        first_uncorrectable = decoded_uncorrectable[k];
+        first_syndrome      = decoded_syndrome[k];
       end
     end
   end
@@ -175,15 +179,17 @@ module rayne_way_store #(
 
   always_ff @(posedge stage_clk) begin
     if (rst) begin
-      read_corrected     <= 1'b0;
-      read_uncorrectable <= 1'b0;
-      codeword_q         <= '0;
-      read_syndrome      <= '0;
+      read_corrected           <= 1'b0;
+      read_uncorrectable       <= 1'b0;
+      codeword_q               <= '0;
+      read_first_uncorrectable <= 1'b0;
+      read_syndrome            <= '0;
     end else begin
-      read_corrected     <= |decoded_corrected;
-      read_uncorrectable <= |decoded_uncorrectable;
-      codeword_q         <= first_codeword;
-      read_syndrome      <= first_syndrome;
+      read_corrected           <= |decoded_corrected;
+      read_uncorrectable       <= |decoded_uncorrectable;
+      codeword_q               <= first_codeword;
+      read_first_uncorrectable <= first_uncorrectable;
+      read_syndrome            <= first_syndrome;
     end
   end
 
