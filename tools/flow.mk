@@ -43,6 +43,11 @@ endef
 # ============================================================================
 # Layout
 # ============================================================================
+# The stages call laypnr's own commands only through the procedures of
+# this file, which setup.tcl and the clock check source.
+export LAYOUT_STEPS := tools/layout_steps.tcl
+FLOW_COMMON    += $(LAYOUT_STEPS)
+
 # Every stage is one session that reads the database of the stage before
 # and writes its own, so a change reruns only the stages after it.
 # A second argument names the log where one script runs more than once.
@@ -96,3 +101,16 @@ endef
 
 comma := ,
 space := $(empty) $(empty)
+
+# ============================================================================
+# Installed tools
+# ============================================================================
+# $(1) names the open tools that the flow needs besides these.
+TOOL_COMMANDS  := gatesyn laypnr eqcheck poppy
+
+define run_check_tools
+	@for command in $(TOOL_COMMANDS) $(1); do \
+	    command -v $$command > /dev/null 2>&1 || { echo "required command $$command is not installed"; exit 1; }; \
+	done
+	@echo "installed: $(TOOL_COMMANDS) $(1)"
+endef

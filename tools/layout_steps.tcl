@@ -1,0 +1,44 @@
+# ============================================================================
+# layout_steps.tcl  Layout steps that need laypnr's own commands
+# ============================================================================
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it.
+proc build_clock_tree {buffers root_buffer max_skew} {
+    clock_tree_synthesis \
+        -buf_list   $buffers \
+        -root_buf   $root_buffer \
+        -max_skew   $max_skew \
+        -no_inverters \
+        -apply_ndr  none
+}
+
+# The router and the later repairs keep these nets to the layer range,
+# and nets behind new buffers take it over.
+proc keep_nets_on_layers {nets layers} {
+    set_net_routing -layers $layers [get_nets $nets]
+}
+
+# ============================================================================
+# Extraction
+# ============================================================================
+# The parasitics go straight to the timer, without a SPEF on disk.
+proc extract_for_timing {rules} {
+    extract_parasitics -ext_model_file $rules -for_timing
+}
+
+# ============================================================================
+# Routed repair
+# ============================================================================
+# Repairs setup, hold and limits on extracted wires, routes the changes,
+# extracts again and undoes a round that does not gain.
+proc repair_on_routed_wires {args} {
+    set options [dict merge {-setup_margin 0 -hold_margin 0 -seed 1} $args]
+    repair_routed_timing \
+        -setup_margin [dict get $options -setup_margin] \
+        -hold_margin  [dict get $options -hold_margin] \
+        -extract_args [list -ext_model_file [dict get $options -rules]] \
+        -route_args   [list -or_seed [dict get $options -seed]]
+}
