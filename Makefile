@@ -81,12 +81,18 @@ FLOW_COMMON   := flow/settings.tcl flow/setup.tcl $(SDC_FILES)
 include tools/flow.mk
 -include tools/sim.mk
 
-.PHONY: all synth count floorplan place timing check-layout check-floorplan \
+.PHONY: all check-tools synth count floorplan place timing check-layout check-floorplan \
         test-floorplan-check equivalence early ci-flow model \
         cts check-clock test-clock-check route finish equivalence-routed views \
         check-clock-routed signoff clean-flow
 
 all: place
+
+# Open tools that the flow needs besides those of tools/
+OPEN_COMMANDS := signoff verilator openroad klayout
+
+check-tools:
+	$(call run_check_tools,$(OPEN_COMMANDS))
 
 # ============================================================================
 # Synthesis

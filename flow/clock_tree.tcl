@@ -46,12 +46,7 @@ puts [format "root gate %s at %.3f %.3f um" [$root getName] [expr {double($x) / 
 # Tree
 # ============================================================================
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis \
-    -buf_list   $clock_buffers \
-    -root_buf   $clock_root_buffer \
-    -max_skew   $clock_max_skew \
-    -no_inverters \
-    -apply_ndr  none
+build_clock_tree $clock_buffers $clock_root_buffer $clock_max_skew
 
 # ============================================================================
 # Macros on the register tree
@@ -130,7 +125,7 @@ foreach net $trunk {
     assign_ndr -ndr clock_trunk -net [$net getName]
     lappend trunk_names [$net getName]
 }
-set_net_routing -layers $trunk_layers [get_nets $trunk_names]
+keep_nets_on_layers $trunk_names $trunk_layers
 puts "trunk nets: [llength $trunk_names]"
 
 # ============================================================================

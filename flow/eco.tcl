@@ -8,14 +8,14 @@ read_design $results_dir/5_2_route.odb
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+set rules $platform_dir/rcx_patterns.rules
 
 # ============================================================================
 # Extracted timing
 # ============================================================================
 # The port budgets hang on the register nearest the mean clock arrival, so
 # the constraints are read again once the wires are extracted.
-extract_parasitics {*}$extract_args -for_timing
+extract_for_timing $rules
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
@@ -68,11 +68,11 @@ remove_fillers
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_routed_timing \
+repair_on_routed_wires \
+    -rules        $rules \
     -setup_margin $eco_setup_margin \
     -hold_margin  $hold_margin \
-    -extract_args $extract_args \
-    -route_args   [list -or_seed $route_seed]
+    -seed         $route_seed
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
@@ -80,7 +80,7 @@ global_connect
 # ============================================================================
 # Reports and results
 # ============================================================================
-extract_parasitics {*}$extract_args -for_timing
+extract_for_timing $rules
 set report $reports_dir/5_3_eco.timing.rpt
 report_checks -path_delay max -group_path_count 5 -digits 1 > $report
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report

@@ -9,7 +9,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_placement \
     -timing_driven \
-    -density     $place_density \
-    -random_seed $place_seed
+    -density $place_density
 
 write_db $results_dir/3_1_global.odb

@@ -65,7 +65,6 @@ set mesh_strap        {width 1.600 spacing 2.000}
 # ============================================================================
 set tap_distance      25
 set place_density     0.60
-set place_seed        1
 set setup_margin      0
 set signal_layers     M2-M7
 set clock_layers      M4-M7

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/settings.tcl
+source $::env(LAYOUT_STEPS)
 set_thread_count $thread_count
 
 set platform_dir $::env(PLATFORM_DIR)

@@ -24,10 +24,9 @@ Clock tree       335.6           24.4       not shown    passed
 Detailed route   342.8           33.7       317 to 327   passed
 ===============  ==============  =========  ===========  =======
 
-The router reported that the trunk's double-width rule could not be kept on M6 and M7, because the kit's width
-table on those layers steps from 0.032 um straight to 0.16 um::
-
-    [WARNING DRT-9973] Wires of wide rules on M6 M7 keep the least width and are written as taper
+The router warned that the trunk's double-width rule could not be kept on M6 and M7, and that those wires kept
+the least width, because the kit's width table on those layers steps from 0.032 um straight to 0.16 um. The
+warning is kept in ``tools/logs/r05_route.log``.
 
 3 Sign-off
 ==========

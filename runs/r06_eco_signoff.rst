@@ -14,9 +14,8 @@ synthesis, and the whole sign-off run with ``--record`` took 34 min 12 s.
 ========
 
 Global routing ended with no overflow and detailed routing with no violation. The ECO stage added 1,698 hold
-buffers and kept its round with this line::
-
-    [INFO RCX-0911] Round 1 kept: setup slack 6.894, total 0.000, hold slack 16.129, pins at or over limits 0.
+buffers and kept its first round, at a setup slack of 6.9 ps with no negative total, a hold slack of 16.1 ps and
+no pin at or over a limit (``tools/logs/r06_eco.log``).
 
 The project's clock check on the final database gave these figures at SS over 11,263 sinks, macro clock pins
 included. It also failed, as it must, on the clock tree stage held to a skew bound of 1 ps

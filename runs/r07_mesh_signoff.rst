@@ -27,9 +27,8 @@ the new M7 pair at the die centre::
 
 With the root gate at 102.5 um, midway between that pair and the next reservation band, the router ended with
 no violation. The ECO stage gave ``scan_en`` and ``scan_mode`` a port buffer, added 1,675 hold buffers and
-kept its round::
-
-    [INFO RCX-0911] Round 1 kept: setup slack 24.976, total 0.000, hold slack 15.977, pins at or over limits 0.
+kept its first round, at a setup slack of 25.0 ps with no negative total, a hold slack of 16.0 ps and no pin at or
+over a limit (``tools/logs/r07_eco.log``).
 
 The clock check on the final database gave 338.1 ps of insertion and 35.9 ps of skew on ``clk_core`` at SS
 (macro clock pins 312.6 to 327.5 ps), and 109.9 ps and 4.9 ps on ``clk_fabric``. The routed netlist was proved

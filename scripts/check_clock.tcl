@@ -7,6 +7,7 @@
 # slow libraries alone. A routed stage is timed on its extracted wires, any
 # other on estimated ones.
 source flow/settings.tcl
+source $::env(LAYOUT_STEPS)
 set_thread_count $thread_count
 
 set stage         $::env(CLOCK_STAGE)
@@ -40,7 +41,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+    extract_for_timing $platform_dir/rcx_patterns.rules
 } else {
     estimate_parasitics -placement
 }
