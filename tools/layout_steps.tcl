@@ -42,3 +42,34 @@ proc repair_on_routed_wires {args} {
         -extract_args [list -ext_model_file [dict get $options -rules]] \
         -route_args   [list -or_seed [dict get $options -seed]]
 }
+
+# ============================================================================
+# Written views
+# ============================================================================
+# The models are read by the open timer at the top, which times the inputs
+# of a gate one by one. laypnr times inputs that carry one signal as
+# switching together unless told otherwise, and then gave tcu_req_valid a
+# clock-to-output 5 ps below the open timer's at FF.
+proc time_inputs_one_by_one {} {
+    set_joint_inputs 0
+}
+
+# laypnr heads each file it writes with its own name and version, and adds
+# comments of its own to a timing model. Both are taken out before the view
+# gets the project's header.
+proc strip_tool_marks {path} {
+    set file [open $path]
+    set lines [split [read $file] \n]
+    close $file
+
+    set kept {}
+    foreach line $lines {
+        if {[string match "*generated-by: laypnr*" $line]} continue
+        if {[regexp {^\s*/\*.*\*/\s*$} $line]} continue
+        lappend kept $line
+    }
+
+    set file [open $path w]
+    puts -nonewline $file [join $kept \n]
+    close $file
+}
