@@ -83,8 +83,8 @@ include tools/flow.mk
 
 .PHONY: all check-tools synth count floorplan place timing check-layout check-floorplan \
         test-floorplan-check equivalence early ci-flow model \
-        cts check-clock test-clock-check route finish equivalence-routed views \
-        check-clock-routed signoff clean-flow
+        cts check-clock test-clock-check route finish equivalence-routed views update-views \
+        check-views test-views-check check-clock-routed signoff clean-flow
 
 all: place
 
@@ -274,10 +274,13 @@ $(ROUTED_EQUIV)/passed: $(FINAL_ODB) $(SYNTH_NETLIST) $(EQUIV_FILES) | $(LOGS_DI
 # ============================================================================
 VIEWS_DIR     := $(FLOW_DIR)/views
 VIEW_CORNERS  := SS TT FF
-VIEW_FILES    := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v .spef .sdc) \
-                 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib)
+VIEW_MODES    := func shift
+VIEW_FILES    := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v .spef) \
+                 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib) \
+                 $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc)
+MODEL_SDC     := $(FLOW_DIR)/model_sdc/rayne_tbu_func.sdc
 
-export VIEWS_DIR
+export VIEWS_DIR MODEL_SDC
 
 views: $(VIEW_FILES)
 
@@ -290,25 +293,77 @@ $(VIEWS_DIR)/$(DESIGN_TOP).v: $(RESULTS_DIR)/6_final.v
 $(VIEWS_DIR)/$(DESIGN_TOP).spef: $(RESULTS_DIR)/6_final.spef
 	mkdir -p $(VIEWS_DIR) && cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(FINAL_ODB) flow/abstract.tcl
+$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(FINAL_ODB) flow/abstract.tcl $(LAYOUT_STEPS)
 	mkdir -p $(VIEWS_DIR)
 	$(call run_layout,abstract)
 
 # The models are timed without the input driver of the functional
 # constraints, since the top supplies its own.
-$(VIEWS_DIR)/rayne_tbu_func.sdc: $(SDC_FILES)
-	mkdir -p $(VIEWS_DIR)
-	sed '/set_driving_cell/d' constraints/rayne_tbu_interfaces.sdc > $(VIEWS_DIR)/rayne_tbu_interfaces.sdc
-	sed 's|constraints/rayne_tbu_interfaces.sdc|$(VIEWS_DIR)/rayne_tbu_interfaces.sdc|' $(FUNC_SDC) > $@
+$(MODEL_SDC): $(SDC_FILES)
+	mkdir -p $(@D)
+	sed '/set_driving_cell/d' constraints/rayne_tbu_interfaces.sdc > $(@D)/rayne_tbu_interfaces.sdc
+	sed 's|constraints/rayne_tbu_interfaces.sdc|$(@D)/rayne_tbu_interfaces.sdc|' $(FUNC_SDC) > $@
 
-$(VIEWS_DIR)/$(DESIGN_TOP)_SS.lib: export VIEW_LIB_FILES := $(LIB_FILES)
-$(VIEWS_DIR)/$(DESIGN_TOP)_TT.lib: export VIEW_LIB_FILES := $(TYPICAL_LIBS)
-$(VIEWS_DIR)/$(DESIGN_TOP)_FF.lib: export VIEW_LIB_FILES := $(FAST_LIBS)
+VIEW_LIBS_SS  := $(LIB_FILES)
+VIEW_LIBS_TT  := $(TYPICAL_LIBS)
+VIEW_LIBS_FF  := $(FAST_LIBS)
+
 $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: export VIEW_CORNER = $*
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(FINAL_ODB) $(RESULTS_DIR)/6_final.spef flow/views.tcl $(VIEWS_DIR)/rayne_tbu_func.sdc
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: export VIEW_LIB_FILES = $(VIEW_LIBS_$*)
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(FINAL_ODB) $(RESULTS_DIR)/6_final.spef flow/views.tcl $(LAYOUT_STEPS) $(MODEL_SDC)
+	mkdir -p $(VIEWS_DIR)
 	$(call run_layout,views,views_$*)
 
-$(VIEWS_DIR)/$(DESIGN_TOP).sdc: $(VIEWS_DIR)/$(DESIGN_TOP)_SS.lib
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: export VIEW_MODE = $*
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(FINAL_ODB) $(RESULTS_DIR)/6_final.spef flow/constraints_view.tcl $(LAYOUT_STEPS) $(SDC_FILES)
+	mkdir -p $(VIEWS_DIR)
+	$(call run_layout,constraints_view,constraints_view_$*)
+
+# The abstract and the models are committed in views/, and sign-off
+# compares them with the ones just built.
+COMMITTED_VIEWS := $(addprefix views/$(DESIGN_TOP),.lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
+
+update-views: $(VIEW_FILES)
+	mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(notdir $(COMMITTED_VIEWS))) views/
+
+# ============================================================================
+# Views against the layout
+# ============================================================================
+# The LEF pins must equal the DEF pins, and each model must give the port
+# timing of the routed netlist at its corner. Both are timed by the open
+# timer, one session a corner and source.
+VIEWS_CHECK   := $(FLOW_DIR)/views_check
+VIEW_TIMING   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK)/netlist_$(corner).txt $(VIEWS_CHECK)/model_$(corner).txt)
+VIEWS_RUN      = commit $(shell git rev-parse --short HEAD), layout $(FINAL_DEF)
+
+check-views: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(FINAL_DEF) $(VIEW_TIMING) scripts/check_views.py
+	python3 scripts/check_views.py check --lef $< --def $(FINAL_DEF) --timing $(VIEWS_CHECK) \
+	    --corners $(VIEW_CORNERS) --run "$(VIEWS_RUN)" --report $(VIEWS_CHECK)/views.rpt
+
+$(VIEWS_CHECK)/wrapper.v: $(RESULTS_DIR)/6_final.v scripts/check_views.py
+	mkdir -p $(@D)
+	python3 scripts/check_views.py wrapper --netlist $< --out $@
+
+$(VIEWS_CHECK)/netlist_%.txt: $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef $(MODEL_SDC) scripts/port_timing.tcl
+	mkdir -p $(@D)
+	PORT_SOURCE=netlist PORT_TIMING=$@ VIEW_LIB_FILES="$(VIEW_LIBS_$*)" PORT_NETLIST=$(RESULTS_DIR)/6_final.v \
+	    PORT_SPEF=$(RESULTS_DIR)/6_final.spef sta -no_splash -threads $(LAYOUT_THREADS) -exit scripts/port_timing.tcl \
+	    > $(@D)/netlist_$*.log 2>&1 || { tail -20 $(@D)/netlist_$*.log; exit 1; }
+
+$(VIEWS_CHECK)/model_%.txt: $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_CHECK)/wrapper.v $(MODEL_SDC) scripts/port_timing.tcl
+	PORT_SOURCE=model PORT_TIMING=$@ PORT_MODEL=$< PORT_WRAPPER=$(VIEWS_CHECK)/wrapper.v \
+	    sta -no_splash -threads $(LAYOUT_THREADS) -exit scripts/port_timing.tcl \
+	    > $(@D)/model_$*.log 2>&1 || { tail -20 $(@D)/model_$*.log; exit 1; }
+
+# The generated abstract has one pin moved to the opposite edge, and the
+# check must fail on it.
+test-views-check: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(FINAL_DEF)
+	mkdir -p $(CASES_DIR)
+	python3 tests/cases/views_bad/generate.py $< $(CASES_DIR)/views_bad.lef
+	! python3 scripts/check_views.py check --lef $(CASES_DIR)/views_bad.lef --def $(FINAL_DEF) \
+	    --report $(CASES_DIR)/views_bad.rpt > $(LOGS_DIR)/views_bad.log 2>&1
+	python3 tests/cases/views_bad/generate.py --expect $(CASES_DIR)/views_bad.rpt
 
 # ============================================================================
 # Sign-off
