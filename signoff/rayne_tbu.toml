@@ -140,6 +140,27 @@ name  = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.v"]
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+# The abstract and the three models are committed, and each must equal the
+# one that make views builds from the layout.
+[[rebuilt]]
+committed = "views/rayne_tbu.lef"
+built     = "build/flow/views/rayne_tbu.lef"
+
+[[rebuilt]]
+committed = "views/rayne_tbu_SS.lib"
+built     = "build/flow/views/rayne_tbu_SS.lib"
+
+[[rebuilt]]
+committed = "views/rayne_tbu_TT.lib"
+built     = "build/flow/views/rayne_tbu_TT.lib"
+
+[[rebuilt]]
+committed = "views/rayne_tbu_FF.lib"
+built     = "build/flow/views/rayne_tbu_FF.lib"
+
+# ============================================================================
 # Scan
 # ============================================================================
 [[inserted]]
