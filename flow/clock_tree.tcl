@@ -95,6 +95,22 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
+# Root gate on the root buffer
+# ============================================================================
+# The tree builder hangs the root gate on a leaf buffer that it shares with
+# the few free-running registers, which puts a third buffer ahead of every
+# gated branch and the pin-to-gate segment over its 90 ps. The gate moves up
+# to the root buffer's output.
+set clock_input [$root findITerm CLK]
+set leaf [[driver_of [$clock_input getNet]] getInst]
+if {[string match clkbuf* [$leaf getName]]} {
+    set upper_net [[$leaf findITerm A] getNet]
+    $clock_input disconnect
+    $clock_input connect $upper_net
+    puts "root gate moved from [$leaf getName] to [$upper_net getName]"
+}
+
+# ============================================================================
 # Trunk
 # ============================================================================
 # The trunk is the buffer path from the clk_core pin to the root gate, the
