@@ -82,7 +82,7 @@ set root_gate_x       102.5
 set root_gate_cell    ICGx4_ASAP7_75t_L
 set clock_gate_cell   ICGx3_ASAP7_75t_L
 set wake_prefix       u_wake.
-# The tree takes no BUFx4. Its levels of it carried a few fF each at about
+# The tree takes no BUFx4. Levels of it carried a few fF each at about
 # 25 ps a level, so the balanced branches came out over 350 ps.
 set clock_buffers     {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
