@@ -330,5 +330,6 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 include mk/checks.mk
+include mk/analysis.mk
 include tools/unit.mk
 include mk/ci.mk

@@ -1,0 +1,70 @@
+# ============================================================================
+# analysis.mk  Closure, IR drop and pin reports of a signed-off layout
+# ============================================================================
+
+.PHONY: report-closure test-report-closure report-ir test-report-ir doc-pins analysis-inputs
+
+# A layout folder and the sign-off run made on it. Both may lie outside the
+# work tree, for a run kept elsewhere.
+ANALYSIS_LAYOUT  ?= $(RESULTS_DIR)
+ANALYSIS_SIGNOFF ?= build/signoff/$(DESIGN_TOP)
+ANALYSIS_DIR     := build/analysis
+ANALYSIS_DEF     := $(ANALYSIS_LAYOUT)/6_final.def
+ANALYSIS_RUN      = commit $(shell git rev-parse --short HEAD), layout $(ANALYSIS_DEF) \
+                    $(if $(wildcard $(ANALYSIS_DEF)),(md5 $(shell md5sum < $(ANALYSIS_DEF) | cut -c1-8)),(missing))
+
+# ============================================================================
+# Closure
+# ============================================================================
+# One timing session for each mode and corner, on sign-off's parasitics and
+# its constraints as read.
+CLOSURE_SESSIONS := func_SS func_TT func_FF shift_SS shift_FF
+CLOSURE_ITEMS_func_SS  := setup hold latency tree hold_buffers
+CLOSURE_ITEMS_func_TT  := hold latency
+CLOSURE_ITEMS_func_FF  := hold latency
+CLOSURE_ITEMS_shift_SS := setup_worst hold
+CLOSURE_ITEMS_shift_FF := hold
+CLOSURE_LIBS_SS  := $(LIB_FILES)
+CLOSURE_LIBS_TT  := $(TYPICAL_LIBS)
+CLOSURE_LIBS_FF  := $(FAST_LIBS)
+
+CLOSURE_FILES := $(foreach session,$(CLOSURE_SESSIONS),$(ANALYSIS_DIR)/closure_$(session).txt)
+
+report-closure: $(CLOSURE_FILES)
+	python3 scripts/assemble_closure.py --signoff $(ANALYSIS_SIGNOFF) --run "$(ANALYSIS_RUN)" \
+	    --out $(ANALYSIS_DIR)/closure.rpt $(CLOSURE_FILES) || { cat $(ANALYSIS_DIR)/closure.rpt 2>/dev/null; exit 1; }
+	cat $(ANALYSIS_DIR)/closure.rpt
+
+# Sign-off's setup slack is moved by 5 ps, and the report must fail on it.
+test-report-closure: $(CLOSURE_FILES)
+	mkdir -p $(ANALYSIS_DIR)/cases/signoff
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	    report["figures"]["setup_slack_func_SS_ns"] += 0.005; json.dump(report, open(sys.argv[2], "w"))' \
+	    $(ANALYSIS_SIGNOFF)/report.json $(ANALYSIS_DIR)/cases/signoff/report.json
+	! python3 scripts/assemble_closure.py --signoff $(ANALYSIS_DIR)/cases/signoff --run "moved setup slack" \
+	    --out $(ANALYSIS_DIR)/cases/closure.rpt $(CLOSURE_FILES)
+	grep "^setup_slack_func_SS .*DIFFERS" $(ANALYSIS_DIR)/cases/closure.rpt
+
+# The hold buffers of the routed database before the ECO stage
+$(ANALYSIS_DIR)/earlier.holds: analysis-inputs
+	mkdir -p $(ANALYSIS_DIR)
+	HOLD_DATABASE=$(ANALYSIS_LAYOUT)/5_2_route.odb HOLD_LIST=$@ \
+	    $(call run_check_tcl,scripts/list_hold_buffers.tcl,$(ANALYSIS_DIR)/earlier_holds.log) \
+	    || { tail -5 $(ANALYSIS_DIR)/earlier_holds.log; exit 1; }
+
+$(ANALYSIS_DIR)/closure_%.txt: $(ANALYSIS_DIR)/earlier.holds scripts/report_closure.tcl analysis-inputs
+	$(call closure_session,$*,$(subst _, ,$*))
+
+# $(1) session, $(2) mode and corner
+define closure_session
+CLOSURE_DEF=$(ANALYSIS_DEF) CLOSURE_SPEF=$(ANALYSIS_SIGNOFF)/parasitics/$(word 2,$(2)).spef \
+	    CLOSURE_SDC=$(ANALYSIS_SIGNOFF)/timing/$(word 1,$(2))/$(word 2,$(2))/effective.sdc \
+	    CLOSURE_LIBERTY_DIR=$(ANALYSIS_SIGNOFF)/liberty CLOSURE_LIBS="$(CLOSURE_LIBS_$(word 2,$(2)))" \
+	    CLOSURE_MODE=$(word 1,$(2)) CLOSURE_CORNER=$(word 2,$(2)) CLOSURE_ITEMS="$(CLOSURE_ITEMS_$(1))" \
+	    CLOSURE_EARLIER_HOLDS=$(ANALYSIS_DIR)/earlier.holds CLOSURE_REPORT=$(ANALYSIS_DIR)/closure_$(1).txt \
+	    $(call run_check_tcl,scripts/report_closure.tcl,$(ANALYSIS_DIR)/closure_$(1).log) \
+	    || { grep -h "Error" $(ANALYSIS_DIR)/closure_$(1).log | tail -5; exit 1; }
+endef
+
+# The layout and sign-off folders are read anew on every call.
+analysis-inputs:

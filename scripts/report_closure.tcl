@@ -1,0 +1,633 @@
+# ============================================================================
+# report_closure.tcl  Closure figures of one mode and corner
+# ============================================================================
+
+source flow/settings.tcl
+set_thread_count $thread_count
+
+set def_file    $::env(CLOSURE_DEF)
+set spef_file   $::env(CLOSURE_SPEF)
+set mode        $::env(CLOSURE_MODE)
+set corner      $::env(CLOSURE_CORNER)
+set items       $::env(CLOSURE_ITEMS)
+set report_file $::env(CLOSURE_REPORT)
+set liberty_dir $::env(CLOSURE_LIBERTY_DIR)
+
+set sdc_file    $::env(CLOSURE_SDC)
+
+foreach file [list $def_file $spef_file $sdc_file] {
+    if {![file readable $file]} {
+        error "missing input $file"
+    }
+}
+
+set report [open $report_file w]
+proc out {args} {
+    puts $::report [join $args]
+}
+
+out "=== $mode at $corner"
+out "read: $def_file"
+out "read: $spef_file"
+out "read: $sdc_file"
+
+# ============================================================================
+# Layout, libraries and parasitics
+# ============================================================================
+# Sign-off times the clock gates from its own copies of the sequential
+# libraries, without the enable conditions on their clock arcs. Those copies
+# are read where the sign-off folder holds them, so that the figures agree.
+foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+}
+foreach lib $::env(CLOSURE_LIBS) {
+    if {[file readable $liberty_dir$lib]} {
+        set lib $liberty_dir$lib
+        out "read: $lib"
+    }
+    read_liberty $lib
+}
+read_def $def_file
+read_spef $spef_file
+
+# The constraints are the ones that sign-off wrote out as it read them, in
+# ns. The port budgets then hang on the same reference registers as there,
+# where a session of its own could pick a neighbour a few ps apart.
+set_cmd_units -time ns
+read_sdc $sdc_file
+set_cmd_units -time ps
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set macro_names {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict set macro_names [string map {\\ {}} [$inst getName]] 1
+    }
+}
+if {[dict size $macro_names] != 9} {
+    error "expected 9 macros, found [dict size $macro_names]"
+}
+
+proc instance_of {pin} {
+    if {[get_property $pin is_port]} {
+        return ""
+    }
+    get_full_name [get_cells -of_objects $pin]
+}
+
+proc clock_pin_of {instance} {
+    foreach name {CLK clk} {
+        set pin [get_pins -quiet $instance/$name]
+        if {$pin ne ""} {
+            return $pin
+        }
+    }
+    error "no clock pin on $instance"
+}
+
+proc master_of {name} {
+    [[ord::get_db_block] findInst $name] getMaster
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc ps {seconds} {
+    expr {$seconds * 1e12}
+}
+
+proc late_arrival {pin} {
+    set value [get_property $pin arrival_max_rise]
+    if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+        error "no clock arrival at [get_full_name $pin]"
+    }
+    return $value
+}
+
+# ============================================================================
+# Delay of a path by part
+# ============================================================================
+# A cell after a macro output in the same cycle belongs to the ECC decode. A
+# cell whose fanin holds the RAM stage registers of one way slice belongs to
+# that slice's compare, and one that joins two or more slices to the select.
+set part_names {launch clock_to_output ecc_decode compare select wire hold_buffers other_cells}
+
+proc cell_part {pin} {
+    set instance [instance_of $pin]
+    if {[string match hold* $instance]} {
+        return hold_buffers
+    }
+    set ways {}
+    foreach start [get_fanin -to $pin -startpoints_only -flat] {
+        set name [instance_of $start]
+        if {[dict exists $::macro_names $name]} {
+            return ecc_decode
+        }
+        if {[regexp {^u_caches\.g_(tlb|config)_way\[(\d+)\]\.u_slice\.u_store\.read_} $name -> kind way]} {
+            dict set ways $kind$way 1
+        }
+    }
+    switch [dict size $ways] {
+        0       { return other_cells }
+        1       { return compare }
+        default { return select }
+    }
+}
+
+# Returns the parts of the data arrival in ps, with the capture side: clock
+# edge, capture clock latency, library check, and uncertainty with CRPR.
+proc path_parts {end delay} {
+    foreach part $::part_names {
+        dict set parts $part 0.0
+    }
+    set points [get_property $end points]
+    set first  [get_property [lindex $points 0] pin]
+    set start  [get_property [lindex $points 0] arrival]
+    # A bound set with -ignore_clock_latency counts from the launching clock
+    # pin, so its launch latency is zero.
+    set bound [$end is_path_delay]
+    if {[get_property $first is_port]} {
+        dict set parts launch $start
+    } elseif {$bound} {
+        dict set parts clock_to_output $start
+    } else {
+        set instance [instance_of $first]
+        set clock_pin [clock_pin_of $instance]
+        set latency [late_arrival $clock_pin]
+        if {$delay eq "min"} {
+            set latency [get_property $clock_pin arrival_min_rise]
+        }
+        dict set parts launch $latency
+        dict set parts clock_to_output [expr {$start - $latency}]
+    }
+    set previous $start
+    foreach point [lrange $points 1 end] {
+        set pin     [get_property $point pin]
+        set arrival [get_property $point arrival]
+        set step    [expr {$arrival - $previous}]
+        set previous $arrival
+        if {[get_property $pin direction] eq "input" || [get_property $pin is_port]} {
+            dict set parts wire [expr {[dict get $parts wire] + $step}]
+        } else {
+            set part [cell_part $pin]
+            dict set parts $part [expr {[dict get $parts $part] + $step}]
+        }
+    }
+    set total [tcl::mathop::+ {*}[dict values $parts]]
+    set arrival [ps [$end data_arrival_time]]
+    if {abs($total - $arrival) > 0.5} {
+        error "parts of the path to [get_full_name [get_property $end endpoint]] add to $total ps, arrival $arrival ps"
+    }
+
+    set clock  [$end target_clk]
+    set period [get_property $clock period]
+    set setup  [expr {$delay eq "max"}]
+    dict set parts edge    [expr {$setup ? $period : 0.0}]
+    dict set parts capture [ps [$end target_clk_delay]]
+    dict set parts check   [ps [$end margin]]
+    set required [ps [$end data_required_time]]
+    if {$bound} {
+        dict set parts edge   [expr {$required - [dict get $parts capture] + ($setup ? 1 : -1) * [dict get $parts check]}]
+        dict set parts margin 0.0
+    } elseif {$setup} {
+        dict set parts margin [expr {$required - [dict get $parts edge] - [dict get $parts capture] + [dict get $parts check]}]
+    } else {
+        dict set parts margin [expr {$required - [dict get $parts edge] - [dict get $parts capture] - [dict get $parts check]}]
+    }
+    dict set parts slack [ps [$end slack]]
+    return $parts
+}
+
+proc endpoint_kind {end} {
+    set pin [get_property $end endpoint]
+    if {[get_property $pin is_port]} {
+        return "output port"
+    }
+    set instance [instance_of $pin]
+    set port [get_property [get_property $pin liberty_port] name]
+    if {[dict exists $::macro_names $instance]} {
+        return "macro input $port"
+    }
+    if {[string match ICG* [[master_of $instance] getName]]} {
+        return "clock gate enable"
+    }
+    if {$port eq "SI"} {
+        return "scan input"
+    }
+    return "register $port"
+}
+
+proc path_table {title delay ends {figure ""}} {
+    if {$figure ne ""} {
+        out [format "figure %s %.2f" $figure [ps [[lindex $ends 0] slack]]]
+    }
+    out ""
+    out $title
+    set head [format "%-3s %8s %8s %8s %8s %8s %8s %8s %8s %8s %8s %8s %8s %8s" \
+        "" slack launch c-to-q ecc cmp select wire hold other edge capture check unc+crpr]
+    out $head
+    set number 0
+    set names {}
+    foreach end $ends {
+        incr number
+        set parts [path_parts $end $delay]
+        set row [format "%-3s %8.1f" $number [dict get $parts slack]]
+        set kind [endpoint_kind $end]
+        if {[$end is_path_delay]} {
+            append kind ", max delay bound in the edge column"
+        }
+        foreach part [concat $::part_names edge capture check margin] {
+            append row [format " %8.1f" [dict get $parts $part]]
+        }
+        out $row
+        lappend names [format "%-3s %s -> %s (%s)" $number \
+            [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]] $kind]
+    }
+    foreach line $names {
+        out $line
+    }
+}
+
+proc worst_ends {delay count args} {
+    set ends [find_timing_paths -path_delay $delay -group_path_count $count -sort_by_slack {*}$args]
+    if {![llength $ends]} {
+        error "no $delay path found for $args"
+    }
+    lrange $ends 0 [expr {$count - 1}]
+}
+
+# ============================================================================
+# Setup paths
+# ============================================================================
+if {"setup" in $items} {
+    out [format "figure setup_slack_%s_%s %.2f" $mode $corner [ps [[worst_ends max 1] slack]]]
+    path_table "Five worst clk_core setup paths (ps)" max [worst_ends max 5 -path_group clk_core]
+
+    set macro_clocks [lmap name [dict keys $macro_names] { get_pins $name/clk }]
+    set macro_inputs {}
+    foreach name [dict keys $macro_names] {
+        foreach pin [get_pins $name/*] {
+            if {[get_property $pin direction] eq "input" && ![get_property $pin is_register_clock]} {
+                lappend macro_inputs $pin
+            }
+        }
+    }
+    path_table "Worst RAM stage path, from a macro clock pin (ps)" max [worst_ends max 1 -from $macro_clocks]
+    path_table "Worst CMP stage path, from a RAM stage register (ps)" max \
+        [worst_ends max 1 -from [get_cells u_caches.*.u_store.read_*]]
+    path_table "Worst path into a macro input (ps)" max [worst_ends max 1 -to $macro_inputs]
+}
+
+if {"setup_worst" in $items} {
+    path_table "Worst setup path (ps)" max [worst_ends max 1] setup_slack_${mode}_$corner
+    path_table "Worst clk_core setup path (ps)" max [worst_ends max 1 -path_group clk_core]
+}
+
+# ============================================================================
+# Hold paths
+# ============================================================================
+if {"hold" in $items} {
+    path_table "Worst hold path (ps)" min [worst_ends min 1] hold_slack_${mode}_$corner
+}
+
+# ============================================================================
+# Clock latency
+# ============================================================================
+# Every register clock pin and every macro clock pin is a sink. The figures
+# are late arrivals of the rising edge, derates included.
+proc clock_sinks {clock} {
+    set sinks [all_registers -clock $clock -clock_pins]
+    if {$clock eq "clk_core"} {
+        foreach name [dict keys $::macro_names] {
+            set pin [get_pins $name/clk]
+            if {$pin ni $sinks} {
+                lappend sinks $pin
+            }
+        }
+    }
+    return $sinks
+}
+
+if {"latency" in $items} {
+    out ""
+    out "Clock latency at the sinks (ps), late arrivals and the mean of the midway arrivals of the registers"
+    out [format "%-12s %7s %8s %8s %8s %8s %8s" clock sinks earliest mean latest skew midway]
+    foreach clock {clk_core clk_fabric} {
+        set values {}
+        set midway {}
+        foreach pin [clock_sinks $clock] {
+            lappend values [late_arrival $pin]
+            if {![dict exists $::macro_names [instance_of $pin]]} {
+                lappend midway [expr {([late_arrival $pin] + [get_property $pin arrival_min_rise]) / 2}]
+            }
+        }
+        set low  [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        out [format "figure clock_arrival_%s_%s_%s %.2f" $clock $mode $corner [mean $midway]]
+        out [format "%-12s %7d %8.1f %8.1f %8.1f %8.1f %8.1f" $clock [llength $values] $low [mean $values] $high \
+            [expr {$high - $low}] [mean $midway]]
+    }
+}
+
+# ============================================================================
+# Clock tree segments
+# ============================================================================
+# The clock path of a sink is traced back through buffers and gates to the
+# clock port. The segments follow the insertion budget: pin to the output of
+# the block-level gate, on to the first gate below it, and from there to the
+# sink.
+proc clock_path {sink} {
+    set path [list $sink]
+    set pin $sink
+    while {1} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            error "clock path of [get_full_name $sink] breaks at [get_full_name $pin]"
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {$driver eq ""} {
+            set port [get_ports -quiet -of_objects $net]
+            if {$port eq ""} {
+                error "clock path of [get_full_name $sink] has no driver at [get_full_name $net]"
+            }
+            return [linsert $path 0 $port]
+        }
+        set driver [lindex $driver 0]
+        set cell   [get_cells -of_objects $driver]
+        set input  [get_pins -quiet -of_objects $cell -filter "name == A"]
+        if {$input eq ""} {
+            set input [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+        }
+        if {$input eq ""} {
+            error "clock path of [get_full_name $sink] passes [get_full_name $cell], which has no clock input"
+        }
+        set path [linsert $path 0 $driver]
+        set path [linsert $path 0 $input]
+        set pin $input
+    }
+}
+
+proc tree_segments {sink} {
+    set root [get_full_name [get_pins $::root_gate/GCLK]]
+    set path [clock_path $sink]
+    set names [lmap pin $path { get_full_name $pin }]
+    set at_root [lsearch -exact $names $root]
+    set total [late_arrival $sink]
+    set stages [expr {[llength $path] / 2 - 1}]
+    if {$at_root < 0} {
+        return [list free "" "" $total $stages]
+    }
+    set root_arrival [late_arrival [lindex $path $at_root]]
+    set gate ""
+    for {set index [expr {$at_root + 1}]} {$index < [llength $path]} {incr index} {
+        if {[string match */GCLK [lindex $names $index]]} {
+            set gate [expr {[late_arrival [lindex $path [expr {$index - 1}]]] - $root_arrival}]
+            break
+        }
+    }
+    list gated $root_arrival $gate $total $stages
+}
+
+proc show_clock_path {label sink} {
+    out ""
+    out "$label: clock path to [get_full_name $sink]"
+    foreach pin [clock_path $sink] {
+        if {[get_property $pin is_port] || [get_property $pin direction] eq "output" || $pin eq $sink} {
+            set instance [instance_of $pin]
+            set cell [expr {$instance eq "" ? "port" : [[master_of $instance] getName]}]
+            out [format "  %8.1f  %-24s %s" [late_arrival $pin] $cell [get_full_name $pin]]
+        }
+    }
+}
+
+if {"tree" in $items} {
+    set sinks [clock_sinks clk_core]
+    set latest {}
+    set latest_macro {}
+    set latest_flop {}
+    foreach pin $sinks {
+        set arrival [late_arrival $pin]
+        set instance [instance_of $pin]
+        if {$latest eq "" || $arrival > [lindex $latest 0]} {
+            set latest [list $arrival $pin]
+        }
+        if {[dict exists $macro_names $instance]} {
+            if {$latest_macro eq "" || $arrival > [lindex $latest_macro 0]} {
+                set latest_macro [list $arrival $pin]
+            }
+        } elseif {$latest_flop eq "" || $arrival > [lindex $latest_flop 0]} {
+            set latest_flop [list $arrival $pin]
+        }
+    }
+
+    out ""
+    out "clk_core insertion by segment (ps): pin to the block-level gate output, on to the first gate below it, total"
+    out [format "%-14s %8s %8s %8s %7s  %s" sink to_root to_gate total stages pin]
+    foreach {label entry} [list latest $latest "latest macro" $latest_macro "latest flop" $latest_flop] {
+        set pin [lindex $entry 1]
+        lassign [tree_segments $pin] kind root gate total stages
+        if {$kind eq "free"} {
+            set root "before"
+        } else {
+            set root [format %.1f $root]
+        }
+        if {$gate eq ""} {
+            set gate "none"
+        } else {
+            set gate [format %.1f $gate]
+        }
+        out [format "%-14s %8s %8s %8.1f %7d  %s" $label $root $gate $total $stages [get_full_name $pin]]
+    }
+
+    set spread {}
+    foreach pin $sinks {
+        lassign [tree_segments $pin] kind root gate total stages
+        if {[dict exists $macro_names [instance_of $pin]]} {
+            dict lappend spread macro $total
+        } else {
+            dict lappend spread register $total
+        }
+        if {$kind eq "free"} {
+            dict lappend spread free $total
+            continue
+        }
+        dict lappend spread to_root $root
+        dict lappend spread below_root [expr {$total - $root}]
+        if {$gate eq ""} {
+            dict lappend spread ungated [expr {$total - $root}]
+        } else {
+            dict lappend spread to_gate $gate
+            dict lappend spread from_gate [expr {$total - $root - $gate}]
+        }
+    }
+    out ""
+    out [format "%-36s %7s %8s %8s %8s" "segment (ps)" sinks least mean most]
+    foreach {key label} {
+        to_root    "pin to block-level gate output"
+        below_root "block-level gate to sink"
+        to_gate    "block-level gate to first gate"
+        from_gate  "first gate to sink"
+        ungated    "block-level gate to sink, no gate"
+        free       "pin to sink, before the block gate"
+        macro      "pin to macro clock pin"
+        register   "pin to register clock pin"
+    } {
+        if {[dict exists $spread $key]} {
+            set values [dict get $spread $key]
+            out [format "%-36s %7d %8.1f %8.1f %8.1f" $label [llength $values] [tcl::mathfunc::min {*}$values] \
+                [mean $values] [tcl::mathfunc::max {*}$values]]
+        }
+    }
+
+    show_clock_path "Latest sink" [lindex $latest 1]
+    show_clock_path "Latest macro clock pin" [lindex $latest_macro 1]
+}
+
+# ============================================================================
+# Hold buffers of the ECO stage
+# ============================================================================
+# The buffers that the ECO stage added are the hold buffers of the final
+# layout that the routed database before it lacks. Each is counted once, by
+# the loads at the end of its chain of buffers and by what drives its chain
+# of hold buffers.
+proc chain_loads {instance} {
+    set loads {}
+    set queue [list $instance]
+    set seen [dict create $instance 1]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        set output [get_pins -of_objects [get_cells $current] -filter "direction == output"]
+        set net [get_nets -quiet -of_objects $output]
+        if {$net eq ""} {
+            continue
+        }
+        foreach port [get_ports -quiet -of_objects $net] {
+            if {[get_property $port direction] eq "output"} {
+                lappend loads "output port"
+            }
+        }
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set name [instance_of $pin]
+            if {[string match hold* $name] || [string match BUF* [[master_of $name] getName]]} {
+                if {![dict exists $seen $name]} {
+                    dict set seen $name 1
+                    lappend queue $name
+                }
+                continue
+            }
+            set port [get_property [get_property $pin liberty_port] name]
+            set master [master_of $name]
+            if {[dict exists $::macro_names $name]} {
+                lappend loads "macro input"
+            } elseif {$port eq "SI"} {
+                lappend loads "scan input"
+            } elseif {[string match ICG* [$master getName]]} {
+                lappend loads "clock gate enable"
+            } elseif {[$master isSequential]} {
+                lappend loads "register data"
+            } else {
+                lappend loads "other logic"
+            }
+        }
+    }
+    return $loads
+}
+
+proc chain_source {instance} {
+    set current $instance
+    while {1} {
+        set input [get_pins -of_objects [get_cells $current] -filter "direction == input"]
+        set net [get_nets -quiet -of_objects [lindex $input 0]]
+        if {$net eq ""} {
+            return "unconnected"
+        }
+        set port [get_ports -quiet -of_objects $net]
+        if {$port ne ""} {
+            return "input port"
+        }
+        set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+        set name [instance_of $driver]
+        if {[string match hold* $name]} {
+            set current $name
+            continue
+        }
+        if {[dict exists $::macro_names $name]} {
+            return "macro"
+        }
+        set master [master_of $name]
+        if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+            return "register"
+        }
+        return "logic"
+    }
+}
+
+if {"hold_buffers" in $items} {
+    set list_file $::env(CLOSURE_EARLIER_HOLDS)
+    if {![file readable $list_file]} {
+        error "missing list of earlier hold buffers $list_file"
+    }
+    set earlier {}
+    set file [open $list_file]
+    foreach name [split [string trim [read $file]] \n] {
+        dict set earlier $name 1
+    }
+    close $file
+    if {![dict size $earlier]} {
+        error "$list_file names no hold buffer"
+    }
+    out "read: $list_file"
+
+    set all_holds 0
+    set added {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match hold* $name]} {
+            continue
+        }
+        incr all_holds
+        if {![dict exists $earlier $name]} {
+            lappend added $name
+        }
+    }
+
+    set load_kinds {"macro input" "output port" "scan input" "register data" "clock gate enable" "other logic"}
+    set source_kinds {"input port" "register" "macro" "logic"}
+    set table {}
+    set box_x {}
+    set box_y {}
+    foreach name $added {
+        set loads [chain_loads $name]
+        set kind "other logic"
+        foreach candidate $load_kinds {
+            if {$candidate in $loads} {
+                set kind $candidate
+                break
+            }
+        }
+        dict incr table [list $kind [chain_source $name]]
+        lassign [[$block findInst $name] getLocation] x y
+        lappend box_x [expr {double($x) / $dbu}]
+        lappend box_y [expr {double($y) / $dbu}]
+    }
+
+    out ""
+    out "Hold buffers: [llength $added] added by the ECO stage, $all_holds in the layout"
+    out [format "%-20s %7s %9s %9s %7s %7s" feeds all "from port" "from reg" macro logic]
+    foreach kind $load_kinds {
+        set row {}
+        foreach source $source_kinds {
+            lappend row [expr {[dict exists $table [list $kind $source]] ? [dict get $table [list $kind $source]] : 0}]
+        }
+        out [format "%-20s %7d %9d %9d %7d %7d" $kind [tcl::mathop::+ {*}$row] {*}$row]
+    }
+    if {[llength $added]} {
+        out [format "placed within x %.1f to %.1f um, y %.1f to %.1f um" [tcl::mathfunc::min {*}$box_x] \
+            [tcl::mathfunc::max {*}$box_x] [tcl::mathfunc::min {*}$box_y] [tcl::mathfunc::max {*}$box_y]]
+    }
+}
+
+close $report
