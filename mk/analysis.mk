@@ -66,5 +66,22 @@ CLOSURE_DEF=$(ANALYSIS_DEF) CLOSURE_SPEF=$(ANALYSIS_SIGNOFF)/parasitics/$(word 2
 	    || { grep -h "Error" $(ANALYSIS_DIR)/closure_$(1).log | tail -5; exit 1; }
 endef
 
+# ============================================================================
+# IR drop
+# ============================================================================
+IR_ARGS = --def $(ANALYSIS_DEF) --lef $(LEF_FILES) --config $(SIGNOFF_CFG) --limits signoff/rayne_tbu.limits.toml
+
+report-ir:
+	mkdir -p $(ANALYSIS_DIR)
+	python3 scripts/report_ir.py --signoff $(ANALYSIS_SIGNOFF) $(IR_ARGS) --out $(ANALYSIS_DIR)/ir.rpt
+
+# The generated results put VDD at 3.6%, and the report must fail on them.
+test-report-ir:
+	mkdir -p $(ANALYSIS_DIR)/cases
+	python3 tests/cases/ir_bad/generate.py $(ANALYSIS_DIR)/cases/ir_bad
+	! python3 scripts/report_ir.py --signoff $(ANALYSIS_DIR)/cases/ir_bad $(IR_ARGS) \
+	    --out $(ANALYSIS_DIR)/cases/ir_bad.rpt > /dev/null
+	grep "^FAIL VDD 3.57%" $(ANALYSIS_DIR)/cases/ir_bad.rpt
+
 # The layout and sign-off folders are read anew on every call.
 analysis-inputs:
