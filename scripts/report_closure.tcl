@@ -262,19 +262,20 @@ proc worst_ends {delay count args} {
 # ============================================================================
 # Setup paths
 # ============================================================================
+set macro_clocks [lmap name [dict keys $macro_names] { get_pins $name/clk }]
+set macro_inputs {}
+foreach name [dict keys $macro_names] {
+    foreach pin [get_pins $name/*] {
+        if {[get_property $pin direction] eq "input" && ![get_property $pin is_register_clock]} {
+            lappend macro_inputs $pin
+        }
+    }
+}
+
 if {"setup" in $items} {
     out [format "figure setup_slack_%s_%s %.2f" $mode $corner [ps [[worst_ends max 1] slack]]]
     path_table "Five worst clk_core setup paths (ps)" max [worst_ends max 5 -path_group clk_core]
 
-    set macro_clocks [lmap name [dict keys $macro_names] { get_pins $name/clk }]
-    set macro_inputs {}
-    foreach name [dict keys $macro_names] {
-        foreach pin [get_pins $name/*] {
-            if {[get_property $pin direction] eq "input" && ![get_property $pin is_register_clock]} {
-                lappend macro_inputs $pin
-            }
-        }
-    }
     path_table "Worst RAM stage path, from a macro clock pin (ps)" max [worst_ends max 1 -from $macro_clocks]
     path_table "Worst CMP stage path, from a RAM stage register (ps)" max \
         [worst_ends max 1 -from [get_cells u_caches.*.u_store.read_*]]
@@ -291,6 +292,7 @@ if {"setup_worst" in $items} {
 # ============================================================================
 if {"hold" in $items} {
     path_table "Worst hold path (ps)" min [worst_ends min 1] hold_slack_${mode}_$corner
+    path_table "Worst hold path into a macro input (ps)" min [worst_ends min 1 -to $macro_inputs]
 }
 
 # ============================================================================
