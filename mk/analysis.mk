@@ -83,5 +83,14 @@ test-report-ir:
 	    --out $(ANALYSIS_DIR)/cases/ir_bad.rpt > /dev/null
 	grep "^FAIL VDD 3.57%" $(ANALYSIS_DIR)/cases/ir_bad.rpt
 
+# ============================================================================
+# Pin tables of the integration notes
+# ============================================================================
+# The run that made the layout is named in the tables, as LAYOUT_RUN=r08.
+doc-pins:
+	test -n "$(LAYOUT_RUN)" || { echo "doc-pins: name the layout's run with LAYOUT_RUN"; exit 1; }
+	python3 scripts/pin_table.py --def $(ANALYSIS_DEF) --run $(LAYOUT_RUN) --doc doc/integration.rst
+	git diff --stat doc/integration.rst
+
 # The layout and sign-off folders are read anew on every call.
 analysis-inputs:
