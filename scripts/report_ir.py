@@ -55,7 +55,7 @@ def read_macros(def_path, lef_paths):
 
 
 def read_bumps(config_path):
-    """Bump centres of each net, from the feed points grouped under one pad."""
+    """Centres of the feed points of each net, grouped by the bump pad they lie under."""
     with open(config_path, "rb") as file:
         sources = tomllib.load(file).get("power", {}).get("sources", {})
     bumps = {}
@@ -137,7 +137,7 @@ def main():
         "Drops are those of the supply pins of the cells and macros, and the mean is over all of them.",
         "",
         f"{'rail':<5} {'worst mV':>9} {'worst %':>8} {'at 1.25x %':>11} {'mean mV':>8} {'x um':>7} {'y um':>7}"
-        f"  {'nearest own bump':>17}  place",
+        f"  {'nearest feed of its net':>24}  place",
     ]
     worst_mv = 0.0
     failed = False
@@ -153,7 +153,7 @@ def main():
         failed |= verdict == "FAIL"
         lines.append(
             f"{net:<5} {drop_mv:9.2f} {drop_pct:8.2f} {drop_pct * LOAD_FACTOR:11.2f} {mean_mv:8.2f} {x:7.1f} {y:7.1f}"
-            f"  {distance:5.1f} um at {bump[0]:.0f},{bump[1]:.0f}  {place_of(x, y, macros)}, node of {instance}"
+            f"  {distance:5.1f} um at {bump[0]:6.1f}, {bump[1]:5.1f}  {place_of(x, y, macros)}, node of {instance}"
         )
         lines.append(f"{verdict} {net} {drop_pct:.2f}% at full load, limit {limit_pct}%"
                      f" ({limit_pct * LOAD_FACTOR:.1f}% at 1.25x)")
