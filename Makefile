@@ -251,9 +251,14 @@ $(FINAL_GDS): $(FINAL_DEF) $(LAYOUT_TECH)
 	    || { tail -20 $(LOGS_DIR)/gds.log; exit 1; }
 	grep -h "ERROR\|All LEF cells\|orphan" $(LOGS_DIR)/gds.log || true
 
+# The picture is drawn by the GUI, offscreen, which exits with status 0
+# even after an error and which a hung session would keep open. The run is
+# therefore timed out and judged by the new picture.
 doc/layout.png: $(FINAL_DEF) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE=$@ openroad -no_splash -exit flow/picture.tcl \
-	    > $(LOGS_DIR)/picture.log 2>&1 || { tail -20 $(LOGS_DIR)/picture.log; exit 1; }
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@) timeout 600 openroad -no_splash -gui flow/picture.tcl \
+	    > $(LOGS_DIR)/picture.log 2>&1; test -s $@ || { tail -20 $(LOGS_DIR)/picture.log; exit 1; }
+	tail -1 $(LOGS_DIR)/picture.log
 
 # ============================================================================
 # Routed equivalence
