@@ -2,12 +2,9 @@
 # port_timing.tcl  Port setup, hold and clock-to-output at one corner
 # ============================================================================
 
-# PORT_SOURCE is "netlist" for the routed netlist with its SPEF, or "model"
-# for the block's Liberty model placed in a wrapper. Both are timed with
-# every port budget at zero and no clock uncertainty, so that the figures
-# belong to the block alone: setup = period - slack and hold = -slack at an
-# input, and clock-to-output = period - setup slack (latest) and hold slack
-# (earliest) at an output.
+# The routed netlist and the model in its wrapper are both timed with every
+# sampled port budget at zero and no clock uncertainty, so that the figures
+# belong to the block alone.
 set source   $::env(PORT_SOURCE)
 set out_file $::env(PORT_TIMING)
 
@@ -108,6 +105,12 @@ proc worst_slack_of {direction port delay} {
     return ""
 }
 
+# ============================================================================
+# Figures
+# ============================================================================
+# At an input, setup is the period less the setup slack and hold is the
+# hold slack negated. At an output, the latest clock-to-output is the period
+# less the setup slack and the earliest is the hold slack.
 set file [open $out_file w]
 foreach port $inputs {
     set period [get_property [get_clocks [port_clock $port]] period]
