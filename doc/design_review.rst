@@ -180,3 +180,54 @@ by a decision that the specification now states.
      - A BIST start stops issue, lets the pipeline empty and clears every valid bit of the four caches before the
        march, and issue resumes after it (10.3).
      - ``ahb_mbist``: MBIST under traffic, after which lookups that miss the micro-TLB must miss the caches.
+
+3 Later findings
+================
+
+The cases below were found after the RTL freeze, by reasoning about the checks and from the surviving mutants of
+run r09. None of them changes the architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C2
+     - Each macro's chip enable is the OR of its lookup, sweep, fill and BIST terms, and the wrapper assertion
+       ``a_ce_reason`` checks the same four terms. A term that enables a macro without an access, such as a lookup
+       enable that ignores the micro-TLB hit, passes the assertion and every functional check and shows only as
+       power, which the power runs do not see because their lookups miss the micro-TLB.
+     - Minor
+     - The testbench counts each macro's enables in the SRAM models, apart from the RTL, and compares them with the
+       accesses it caused: lookups that miss the micro-TLB, fills, sweep steps of each table and March C- steps.
+     - ``idle``: no enable in the window. ``full_load`` and ``load25``: sweep steps exactly, lookup reads equal in
+       all nine macros and bounded by the lookups. ``hit_rate``: none for 64 micro-TLB hits.
+       ``main_hit_latency``: one each. ``ahb_mbist``: 2,560 and 640 steps. Fault
+       ``utlb_hit_reads_macros``, caught in ``hit_rate``.
+   * - C3
+     - One lookup finds a corrected codeword in a macro and an uncorrectable one in a higher macro, or in a higher
+       codeword of the same macro. ``ERR_INFO`` names the first macro and codeword and gives their syndrome, but
+       bit 4 is the OR of the uncorrectable flags of every macro and codeword in the cycle, so the corrected error
+       is reported as uncorrectable.
+     - Minor
+     - Bit 4 is taken from the kind of the first error, the codeword whose macro, number and syndrome
+       ``ERR_INFO`` records, so it is set exactly when that codeword's error is uncorrectable (interface 6.1).
+     - ``ecc``: six lookups with two codewords in error, set through the SRAM probes. The four whose first error
+       is the corrected one fail on the frozen RTL.
+   * - C4
+     - Four mutants survived run r09: a correction term of the codeword 1 decoder of the STE macro inverted, the
+       ASID compare of micro-TLB entry 8 stuck at equal, the MBIST fail mask never loaded, and the ISS term of the
+       drain flag lost. ``ERR_INJECT`` reaches codeword 0 only, no test kept a micro-TLB entry through an
+       invalidation that did not match it, the memories never failed, and no lookup was issued on the edge of the
+       end point.
+     - Minor
+     - Tests only, through the SRAM probes and the enable counts. The interface now lists the micro-TLB entries
+       that each invalidation type clears (4.7).
+     - ``ecc``: six single and two double errors in every decoder of codewords 1 to 3. ``ahb_mbist``: a stuck bit
+       in macros 3 and 7. ``sweep``: sixteen micro-TLB entries through six invalidations that match none of them,
+       and a lookup at each delay after a one-set ``INVALIDATE``. The mutant run on commit 7ba530e, without the
+       four failing ``ERR_INFO`` cases, caught 30 of 30 and 20 of 20.
