@@ -378,8 +378,8 @@ check-clock-routed: $(FINAL_ODB)
 
 # The project's own checks run first, and the sign-off run decides the exit
 # status only after all of them have passed.
-signoff: views doc/layout.png check-clock-routed test-clock-check check-floorplan test-floorplan-check \
-         equivalence-routed check-project test-project-checks
+signoff: views check-views test-views-check doc/layout.png check-clock-routed test-clock-check check-floorplan \
+         test-floorplan-check equivalence-routed check-project test-project-checks
 	signoff run $(SIGNOFF_CFG) > $(LOGS_DIR)/signoff.log 2>&1; \
 	    status=$$?; grep -v "^ *note:" $(LOGS_DIR)/signoff.log | tail -40; exit $$status
 
