@@ -71,15 +71,17 @@ end
 // full_load and load25
 // ============================================================================
 
+`include "rayne_power_start.svh"
+
 task automatic run_full_load();
-  start_block(3, 1);
+  start_power_run(64);
   workload(3000, 1, 1);
 endtask
 
 // Lookups take every other slot while sweeps run, so full_load reaches half a
 // lookup a cycle and a quarter of it is one request every eight cycles.
 task automatic run_load25();
-  start_block(3, 1);
+  start_power_run(64);
   workload(3000, 8, 4);
 endtask
 
@@ -90,8 +92,7 @@ endtask
 task automatic run_idle();
   longint requests;
   longint outputs;
-  start_block(3, 1);
-  warm_load_pages(16);
+  start_power_run(16);
   wait_cycles(50);
   requests = req_valid_cycles;
   outputs  = out_valid_cycles;

@@ -618,8 +618,6 @@ module rayne_tbu_tb;
   // Lookups that miss the micro-TLB and hit the main TLB while sweeps run
   task automatic workload(int cycles, int divider, int spacing);
     longint start;
-    warm_load_pages(64);
-    note("warm-up done");
     sweeper_on      = 1;
     sweeper_spacing = spacing;
     sweeps_done     = 0;
