@@ -54,8 +54,8 @@ NETLIST_BENCH    = tb/bench.f $(wildcard tb/*.sv tb/*.svh model/*.sv tests/cases
 # ============================================================================
 # Activity is taken over the last 3,000 core cycles of each run, which lie in
 # the workload of full_load and load25 and in the quiet window of idle. A
-# first simulation of the whole run gives its length, and a window that would
-# start before the warm-up note of a run fails.
+# first simulation of the whole run gives its length. A run without the
+# warm-up note, or a window that would start before it, fails.
 POWER_DIR       := $(CHECKS_DIR)/power
 POWER_RUNS      := idle load25 full_load
 POWER_WINDOW_PS := 3528000
@@ -76,7 +76,8 @@ $(POWER_DIR)/%.saif: $(CHECK_NETLIST) $(CHECK_CELLS) $(NETLIST_BENCH)
 	    $(call check_verdict,$(@D)/$*.whole.log,BENCH PASS)
 	start=$$(awk '/^\(DURATION/ {print int($$2) - $(POWER_WINDOW_PS)}' $(@D)/$*.whole.saif); \
 	    warm=$$(awk '/warm-up done/ {print int($$1 * 1000)}' $(@D)/$*.whole.log); \
-	    test "$$start" -gt "$${warm:-0}" || { echo "$*: power window starts before the workload"; exit 1; }; \
+	    test -n "$$warm" || { echo "$*: no warm-up note"; exit 1; }; \
+	    test "$$start" -gt "$$warm" || { echo "$*: power window starts before the workload"; exit 1; }; \
 	    $(call run_check_sim,$(BENCH_TOP),$(NETLIST_SOURCES) -f tb/bench.f +test=$* +seed=1 \
 	    +period_ns=$(BENCH_PERIOD_NS) $(call activity_options,$@,$$start),$(@D)/$*.log); \
 	    $(call check_verdict,$(@D)/$*.log,BENCH PASS)

@@ -27,16 +27,144 @@ link_design rayne_tbu
 read_spef $spef
 read_sdc $::env(FLOW_SDC)
 
-# Connected pins of every cell
-set cell_pins {}
+# ============================================================================
+# Connectivity
+# ============================================================================
+# Every cell with a Liberty view, its connected pins, the driver of each net
+# and the data inputs of each cell. Clock pins are left out of the inputs so
+# that a search along the data paths never enters the clock tree.
+set cell_pins   {}
+set cells_list  {}
+set inst_of     [dict create]
+set driver_of   [dict create]
+set inputs_of   [dict create]
+set loads_of    [dict create]
+set outputs_of  [dict create]
+set clock_cells [dict create]
+set kind_of     [dict create]
 foreach inst [get_cells *] {
+    set lib_cell [get_property $inst liberty_cell]
+    if {$lib_cell in {"" NULL}} {
+        continue
+    }
+    set name [get_full_name $inst]
+    lappend cells_list $name
+    dict set inst_of $name $inst
+    if {[get_property $lib_cell is_memory]} {
+        dict set kind_of $name macro
+    } elseif {[get_property $lib_cell is_sequential]} {
+        dict set kind_of $name register
+    } else {
+        dict set kind_of $name logic
+    }
+    dict set inputs_of $name {}
+    dict set outputs_of $name {}
     foreach pin [get_pins -of_objects $inst] {
         set net [get_nets -quiet -of_objects $pin]
-        if {$net ni {"" NULL}} {
-            lappend cell_pins [get_full_name $inst] [get_property $pin name] [get_full_name $net]
+        if {$net in {"" NULL}} {
+            continue
+        }
+        set net_name [get_full_name $net]
+        lappend cell_pins $name [get_property $pin name] $net_name
+        if {[get_property $pin direction] eq "output"} {
+            dict set driver_of $net_name $name
+            dict lappend outputs_of $name $net_name
+            if {[sta::is_clock $pin]} {
+                dict set clock_cells $name 1
+            }
+        } elseif {![sta::is_clock $pin]} {
+            dict lappend inputs_of $name $net_name
+            dict lappend loads_of $net_name $name
         }
     }
 }
+
+# Macro read path: the read data of the macros and the logic that it feeds up
+# to the next register. The macro models drive their outputs to X after every
+# edge without a read, so this part of the netlist is unknown whenever its
+# macro is not read.
+set read_path [dict create]
+set pending {}
+foreach name $cells_list {
+    if {[dict get $kind_of $name] eq "macro"} {
+        lappend pending {*}[dict get $outputs_of $name]
+    }
+}
+while {[llength $pending] > 0} {
+    set next {}
+    foreach net $pending {
+        if {[dict exists $read_path $net]} {
+            continue
+        }
+        dict set read_path $net 1
+        if {![dict exists $loads_of $net]} {
+            continue
+        }
+        foreach load [dict get $loads_of $net] {
+            if {[dict get $kind_of $load] eq "logic"} {
+                lappend next {*}[dict get $outputs_of $load]
+            }
+        }
+    }
+    set pending $next
+}
+
+# ============================================================================
+# Units
+# ============================================================================
+# A cell belongs to the top-level instance (u_*) in its name. Cells that
+# synthesis and the layout named on their own take the unit of the nearest
+# named cell that they feed, and failing that of the cell that drives them.
+# Unnamed cells on the clock tree are reported as clock buffers.
+set unit_of [dict create]
+set pending {}
+foreach name [lsort $cells_list] {
+    if {[regexp {^(u_[^./]+)[./]} $name -> unit]} {
+        dict set unit_of $name $unit
+        lappend pending $name
+    }
+}
+if {[llength $pending] == 0} {
+    error "no cell of the netlist belongs to a u_* instance"
+}
+while {[llength $pending] > 0} {
+    set next {}
+    foreach name $pending {
+        foreach net [dict get $inputs_of $name] {
+            if {![dict exists $driver_of $net]} {
+                continue
+            }
+            set driver [dict get $driver_of $net]
+            if {![dict exists $unit_of $driver] && ![dict exists $clock_cells $driver]} {
+                dict set unit_of $driver [dict get $unit_of $name]
+                lappend next $driver
+            }
+        }
+    }
+    set pending $next
+}
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach name $cells_list {
+        if {[dict exists $unit_of $name] || [dict exists $clock_cells $name]} {
+            continue
+        }
+        foreach net [dict get $inputs_of $name] {
+            if {[dict exists $driver_of $net] && [dict exists $unit_of [dict get $driver_of $net]]} {
+                dict set unit_of $name [dict get $unit_of [dict get $driver_of $net]]
+                set changed 1
+                break
+            }
+        }
+    }
+}
+foreach name $cells_list {
+    if {![dict exists $unit_of $name]} {
+        dict set unit_of $name [expr {[dict exists $clock_cells $name] ? "clock buffers" : "top"}]
+    }
+}
+set units [lsort -unique [dict values $unit_of]]
 
 # ============================================================================
 # Activity
@@ -51,13 +179,14 @@ proc saif_name {name} {
 }
 
 proc expand_activity {source target} {
-    global cell_pins bench_dut
+    global cell_pins bench_dut read_path
     set in [open $source]
     set header {}
     set activity [dict create]
     set path {}
     set in_net 0
     set unknown_time 0
+    set read_unknown 0
     while {[gets $in line] >= 0} {
         set line [string trim $line]
         if {[regexp {^\((DURATION|TIMESCALE) ([^)]*)\)$} $line -> key value]} {
@@ -69,8 +198,12 @@ proc expand_activity {source target} {
         } elseif {$in_net && [regexp {^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\) \(TC (\d+)\)\)$} \
                               $line -> name t0 t1 tx tc]} {
             if {[join $path /] eq $bench_dut} {
-                dict set activity [string map {\\ {}} $name] [list $t0 $t1 $tx $tc]
+                set net [string map {\\ {}} $name]
+                dict set activity $net [list $t0 $t1 $tx $tc]
                 set unknown_time [expr {$unknown_time + $tx}]
+                if {[dict exists $read_path $net]} {
+                    set read_unknown [expr {$read_unknown + $tx}]
+                }
             }
         } elseif {$line eq ")"} {
             if {$in_net} {
@@ -125,7 +258,8 @@ proc expand_activity {source target} {
         error "[llength [lsort -unique $missing]] nets have no activity in $source, for example [lindex $missing 0]"
     }
     set duration [dict get $header DURATION]
-    return [list $duration [expr {100.0 * $unknown_time / ($duration * [dict size $activity])}]]
+    set net_time [expr {double($duration) * [dict size $activity]}]
+    return [list $duration [expr {100.0 * $unknown_time / $net_time}] [expr {100.0 * $read_unknown / $net_time}]]
 }
 
 # ============================================================================
@@ -152,10 +286,11 @@ foreach name {idle load25 full_load} {
 }
 
 set power [dict create]
+set corner [sta::cmd_corner]
 foreach name {idle load25 full_load} {
     set source   [dict get $runs $name]
     set expanded [file rootname $source].pins.saif
-    lassign [expand_activity $source $expanded] duration unknown_share
+    lassign [expand_activity $source $expanded] duration unknown_share read_share
     read_saif -scope $bench_dut $expanded
 
     sta::with_output_to_variable text { report_activity_annotation }
@@ -188,22 +323,86 @@ foreach name {idle load25 full_load} {
     if {abs($cells + $macro + [lindex [dict get $groups Pad] 3] - $total) > 1e-3 * $total} {
         error "the groups of the power report of $name do not add up to its total"
     }
-    dict set power $name [list $cells $leakage $macro $annotated [expr {$duration * 1e-3}] $unknown_share]
+
+    # Standard cells by unit
+    set by_unit [dict create]
+    foreach unit $units {
+        dict set by_unit $unit 0.0
+    }
+    foreach cell $cells_list {
+        if {[dict get $kind_of $cell] eq "macro"} {
+            continue
+        }
+        set unit [dict get $unit_of $cell]
+        dict set by_unit $unit [expr {[dict get $by_unit $unit] + [lindex [sta::instance_power [dict get $inst_of $cell] $corner] 3]}]
+    }
+    set unit_sum [tcl::mathop::+ {*}[dict values $by_unit]]
+    if {abs($unit_sum - $cells) > 1e-3 * $cells} {
+        error "the units of $name add up to [format %.4f [expr {$unit_sum * 1e3}]] mW, not to the\
+               [format %.4f [expr {$cells * 1e3}]] mW of its standard cells"
+    }
+
+    dict set power $name [dict create cells $cells leakage $leakage macro $macro annotated $annotated \
+        window [expr {$duration * 1e-3}] unknown $unknown_share read_unknown $read_share \
+        clock [lindex [dict get $groups Clock] 3] registers [lindex [dict get $groups Sequential] 3] \
+        logic [lindex [dict get $groups Combinational] 3] units $by_unit]
 }
 
 # ============================================================================
 # Report
 # ============================================================================
-set full [lindex [dict get $power full_load] 0]
+proc mw {value} {
+    return [format %.3f [expr {$value * 1e3}]]
+}
+
+set run_names {idle load25 full_load}
+set full [dict get $power full_load cells]
 set out [open $report w]
 set verdict PASS
 puts $out "Standard-cell power at the typical corner, routed netlist and extracted wires"
 puts $out "run: $run_label"
 puts $out ""
-puts $out [format "%-10s %10s %10s %10s %9s %8s %9s %8s  %s" \
-               Run "Cells mW" "Leak mW" "Macro mW" "Window ns" "Pins" "Unknown" "Share" "Verdict"]
+
+puts $out "Power by group (mW)"
+puts $out [format "%-10s %10s %10s %10s %10s %10s %10s %10s %8s" \
+               Run "Clock" "Registers" "Logic" "Cells" "Leakage" "Macros" "Window ns" "Pins"]
+foreach name $run_names {
+    set run [dict get $power $name]
+    puts $out [format "%-10s %10s %10s %10s %10s %10s %10s %10.1f %8d" $name \
+                   [mw [dict get $run clock]] [mw [dict get $run registers]] [mw [dict get $run logic]] \
+                   [mw [dict get $run cells]] [format %.4f [expr {[dict get $run leakage] * 1e3}]] \
+                   [mw [dict get $run macro]] [dict get $run window] [dict get $run annotated]]
+}
+puts $out ""
+
+puts $out "Net time at X in the window (% of all net time)"
+puts $out [format "%-10s %10s %12s %10s" Run "All nets" "Read path" "Elsewhere"]
+foreach name $run_names {
+    set run [dict get $power $name]
+    puts $out [format "%-10s %9.2f%% %11.2f%% %9.2f%%" $name [dict get $run unknown] [dict get $run read_unknown] \
+                   [expr {[dict get $run unknown] - [dict get $run read_unknown]}]]
+}
+puts $out ""
+
+puts $out "Standard-cell power by unit (mW)"
+puts $out [format "%-16s %10s %10s %10s %10s %10s" Unit idle load25 full_load "idle/full" "load25/full"]
+foreach unit $units {
+    set row {}
+    foreach name $run_names {
+        lappend row [dict get $power $name units $unit]
+    }
+    lassign $row idle load full_load
+    set idle_share [expr {$full_load > 0 ? [format %.1f%% [expr {100.0 * $idle / $full_load}]] : "-"}]
+    set load_share [expr {$full_load > 0 ? [format %.1f%% [expr {100.0 * $load / $full_load}]] : "-"}]
+    puts $out [format "%-16s %10s %10s %10s %10s %10s" $unit [mw $idle] [mw $load] [mw $full_load] \
+                   $idle_share $load_share]
+}
+puts $out ""
+
+puts $out "Ratios to full load"
+puts $out [format "%-10s %10s %10s  %s" Run "Cells mW" "Share" "Verdict"]
 foreach {name limit} [list idle $idle_limit load25 $load_limit full_load {}] {
-    lassign [dict get $power $name] cells leakage macro annotated window unknown_share
+    set cells [dict get $power $name cells]
     set share [expr {100.0 * $cells / $full}]
     if {$limit eq ""} {
         set judged "reference"
@@ -213,12 +412,11 @@ foreach {name limit} [list idle $idle_limit load25 $load_limit full_load {}] {
         set judged "FAIL > $limit%"
         set verdict FAIL
     }
-    puts $out [format "%-10s %10.3f %10.4f %10.3f %9.1f %8d %8.1f%% %7.1f%%  %s" \
-                   $name [expr {$cells * 1e3}] [expr {$leakage * 1e3}] [expr {$macro * 1e3}] \
-                   $window $annotated $unknown_share $share $judged]
+    puts $out [format "%-10s %10s %9.1f%%  %s" $name [mw $cells] $share $judged]
 }
 puts $out ""
-puts $out "Unknown is the share of net time that the simulation spent at X, which counts as no switching."
+puts $out "Nets at X count as not switching. The read path holds the macro outputs and the logic before the RAM"
+puts $out "stage registers, which the macro models drive to X after every edge without a read."
 puts $out ""
 puts $out "$verdict power ratios"
 close $out
