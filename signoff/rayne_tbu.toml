@@ -11,12 +11,15 @@ def   = "build/flow/layout/6_final.def"
 gds   = "build/flow/layout/6_final.gds"
 
 # ============================================================================
-# Supply bumps
+# Supply bumps and power window
 # ============================================================================
 # Bumps stand at 50 um pitch from the die origin, centred 25 um in, with VDD
 # and VSS alternating in both directions. A bump pad is taken as 16 um
 # across, and each feeds its own net at five points on the M9 strap under it.
+# The activity is taken from the start of the workload, after the MBIST and
+# fills that begin the full-load run.
 [power]
+from_ns = "workload_start_ns"
 sources.VDD = [
     ["M9", 26.0, 19.0], ["M9", 26.0, 22.0], ["M9", 26.0, 25.0], ["M9", 26.0, 28.0], ["M9", 26.0, 31.0],
     ["M9", 26.0, 119.0], ["M9", 26.0, 122.0], ["M9", 26.0, 125.0], ["M9", 26.0, 128.0], ["M9", 26.0, 131.0],
