@@ -605,14 +605,16 @@ module rayne_tbu_tb;
   int vmid_sweeps     = 0;
   int ste_sweeps      = 0;
 
-  // Sweeps that match no cached entry keep the sweep engine busy. With a
-  // spacing of n each sweep is followed by n - 1 times its own length idle.
+  // Sweeps that match no cached entry keep the sweep engine busy. At full
+  // load a sweep takes two cycles a set, since lookups take every other slot.
+  // With a spacing of n each sweep starts n times that length after the one
+  // before, so the sweep steps are 1/n of full load's whatever the traffic.
   task automatic sweeper();
     scope_t s;
     longint start;
     int     n = 0;
     while (sweeper_on) begin
-      s = '{kind: (n % 2) ? INV_STE : INV_VMID, vmid: VMID_UNUSED, sid: SID_UNUSED, default: '0};
+      s = '{kind: (n % 2) ? INV_VMID : INV_STE, vmid: VMID_UNUSED, sid: SID_UNUSED, default: '0};
       start = cycle;
       u_tcu.invalidate(s);
       u_tcu.wait_invalidation(4000);
@@ -622,8 +624,8 @@ module rayne_tbu_tb;
       else
         ste_sweeps++;
       n++;
-      if (sweeper_spacing > 1)
-        wait_cycles((sweeper_spacing - 1) * int'(cycle - start));
+      if (sweeper_spacing > 1 && cycle - start < sweeper_spacing * 2 * swept_sets(s))
+        wait_cycles(sweeper_spacing * 2 * swept_sets(s) - int'(cycle - start));
     end
   endtask
 
@@ -681,8 +683,6 @@ module rayne_tbu_tb;
     longint start;
     longint accepted;
     longint walks;
-    warm_load_pages(64);
-    note("warm-up done");
     mark_enables();
     accepted        = u_scoreboard.accepted_count[0] + u_scoreboard.accepted_count[1];
     walks           = u_tcu.translate_count;
