@@ -71,14 +71,14 @@ $(POWER_DIR)/runs.txt: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).saif)
 
 $(POWER_DIR)/%.saif: $(CHECK_NETLIST) $(CHECK_CELLS) $(NETLIST_BENCH)
 	mkdir -p $(@D)
-	$(call run_check_sim,$(BENCH_TOP),$(NETLIST_SOURCES) -f tb/bench.f +test=$* +seed=1 \
+	$(call run_check_sim,$(BENCH_TOP),$(NETLIST_SOURCES) -f tb/bench.f +test=$* +seed=1 +sram_hold_output \
 	    +period_ns=$(BENCH_PERIOD_NS) $(call activity_options,$(@D)/$*.whole.saif,0),$(@D)/$*.whole.log); \
 	    $(call check_verdict,$(@D)/$*.whole.log,BENCH PASS)
 	start=$$(awk '/^\(DURATION/ {print int($$2) - $(POWER_WINDOW_PS)}' $(@D)/$*.whole.saif); \
 	    warm=$$(awk '/warm-up done/ {print int($$1 * 1000)}' $(@D)/$*.whole.log); \
 	    test -n "$$warm" || { echo "$*: no warm-up note"; exit 1; }; \
 	    test "$$start" -gt "$$warm" || { echo "$*: power window starts before the workload"; exit 1; }; \
-	    $(call run_check_sim,$(BENCH_TOP),$(NETLIST_SOURCES) -f tb/bench.f +test=$* +seed=1 \
+	    $(call run_check_sim,$(BENCH_TOP),$(NETLIST_SOURCES) -f tb/bench.f +test=$* +seed=1 +sram_hold_output \
 	    +period_ns=$(BENCH_PERIOD_NS) $(call activity_options,$@,$$start),$(@D)/$*.log); \
 	    $(call check_verdict,$(@D)/$*.log,BENCH PASS)
 

@@ -21,15 +21,23 @@ module fakeram7_64x256 (
 
   initial probe_index = rayne_sram_probe_pkg::register($sformatf("%m"));
 
+  // The power runs of the project checks hold the output between reads, so
+  // that the read path switches on real reads only and is never counted at X.
+  reg hold_output;
+
+  initial hold_output = $test$plusargs("sram_hold_output");
+
   // A write replaces the word and the read port returns the old one. The
-  // output is unknown after any edge without a chip enable. An edge that
-  // may write with an unknown enable, write enable or address leaves the
-  // whole array unknown, as the word it wrote cannot be told.
+  // output is unknown after any edge without a chip enable, unless it is
+  // held. An edge that may write with an unknown enable, write enable or
+  // address leaves the whole array unknown, as the word it wrote cannot be
+  // told.
   always @(posedge clk) begin
     if (ce_in === 1'b1)
       rayne_sram_probe_pkg::enabled(probe_index);
     if (ce_in === 1'b0) begin
-      rd_out <= {256{1'bx}};
+      if (!hold_output)
+        rd_out <= {256{1'bx}};
     end else if (ce_in === 1'b1 && we_in === 1'b0 && !$isunknown(addr_in)) begin
       probed = rayne_sram_probe_pkg::seen(probe_index, addr_in, mem[addr_in]);
       rd_out <= probed[255:0];
