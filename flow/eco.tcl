@@ -78,6 +78,38 @@ check_placement -verbose
 global_connect
 
 # ============================================================================
+# Closing route
+# ============================================================================
+# The repair's own routing can leave a marker between two wide trunk nets,
+# which further passes over the same wires do not clear. The first net of
+# each marker loses its wires and is routed again around the others.
+set drc_report $reports_dir/5_3_eco.drc.rpt
+detailed_route -output_drc $drc_report -or_seed $route_seed
+
+for {set round 1} {$round <= 3} {incr round} {
+    set marked {}
+    set report [open $drc_report]
+    foreach line [split [read $report] "\n"] {
+        if {[regexp {^\s*srcs: net:(\S+)} $line -> name] && $name ni $marked} {
+            lappend marked $name
+        }
+    }
+    close $report
+    if {[llength $marked] == 0} break
+
+    puts "closing route, round $round: [join $marked { }]"
+    global_route -start_incremental
+    foreach name $marked {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -or_seed $route_seed
+}
+
+# ============================================================================
 # Reports and results
 # ============================================================================
 extract_for_timing $rules
