@@ -217,7 +217,7 @@ run r09. None of them changes the architecture.
      - Bit 4 is taken from the kind of the first error, the codeword whose macro, number and syndrome
        ``ERR_INFO`` records, so it is set exactly when that codeword's error is uncorrectable (interface 6.1).
      - ``ecc``: six lookups with two codewords in error, set through the SRAM probes. The four whose first error
-       is the corrected one fail on the frozen RTL.
+       is the corrected one failed on the frozen RTL and pass since commit 8ba0f44 (run r12).
    * - C4
      - Four mutants survived run r09: a correction term of the codeword 1 decoder of the STE macro inverted, the
        ASID compare of micro-TLB entry 8 stuck at equal, the MBIST fail mask never loaded, and the ISS term of the
@@ -229,5 +229,5 @@ run r09. None of them changes the architecture.
        that each invalidation type clears (4.7).
      - ``ecc``: six single and two double errors in every decoder of codewords 1 to 3. ``ahb_mbist``: a stuck bit
        in macros 3 and 7. ``sweep``: sixteen micro-TLB entries through six invalidations that match none of them,
-       and a lookup at each delay after a one-set ``INVALIDATE``. The mutant run on commit 7ba530e, without the
-       four failing ``ERR_INFO`` cases, caught 30 of 30 and 20 of 20.
+       and a lookup at each delay after a one-set ``INVALIDATE``. The mutant check of run r12 caught 30 of 30 and
+       20 of 20.

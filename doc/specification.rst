@@ -532,12 +532,13 @@ the registers and the MBIST controller are placed in the south-west corner.
 ---------
 
 Pins are grouped by channel in bit order, on M4 on the west and east edges and on M5 on the north and south edges,
-at least two tracks apart. The upstream pins stand on the west edge and the downstream pins on the east edge, AR
-above AW, from 50 um above the south edge up to the north macros, a span of about 62 um. The link request pins are
-placed in the west slot and the response and level pins in the east slot, so their wires reach the link interface
-without crossing a macro. The AHB pins, then the scan, reset and ``clk_fabric`` pins, are placed on the south edge of
-the south-west corner. The ``clk_core`` pin is placed on the south edge at the die centre, at the foot of the CD
-channel. The densest group, 132 response and level pins in a 29 um slot, is still more than four tracks apart.
+two tracks (0.096 um) apart. The upstream pins stand on the west edge and the downstream pins on the east edge, AR
+above AW, in one run of about 28 um each near the middle of the edge (y 66 to 95 um), level with the queues and
+output registers that they feed. The link request pins are placed in the west slot between the north macros and the
+response and level pins in the east slot, so their wires reach the link interface without crossing a macro. The AHB
+pins, then the scan, reset and ``clk_fabric`` pins, are placed on the south edge of the south-west corner. The
+``clk_core`` pin is placed on the south edge at the die centre, at the foot of the CD channel. The integration
+notes list the pins of the final layout by interface, side, layer and span.
 
 12.5 Routing layers
 -------------------
@@ -635,13 +636,28 @@ Idle standard-cell power                  At most 15% of full load   ``test=idle
 Standard-cell power at 25% request rate   At most 45% of full load   ``test=load25`` and ``test=full_load``
 Flops behind clock gates                  At least 90%               Final netlist
 SLVT cells                                At most 35% of cells       Final netlist
-SRAM enabled without an access            Never                      Wrapper assertion in every run
+SRAM enabled without an access            Never, and none in idle    Enable counts of the SRAM models
 ========================================  =========================  ======================================
 
 Idle means configured, with the caches filled and translation enabled, and no traffic. The block-level gate is then
 closed, so idle power is the clock tree up to the gates and the leakage. Leakage counts in the idle target, so
 standard cells use LVT and RVT, with SLVT only where a path needs it. The 25%-load run offers a quarter of the
 full-load run's lookups and sweep steps, with the same address mix.
+
+The SRAM models count each macro's enabled cycles apart from the RTL, and the testbench compares the counts with
+the accesses it caused: lookups that miss the micro-TLB, fills, sweep steps of each table and March C- steps.
+``idle`` must show no enable in its window, ``full_load`` and ``load25`` exactly their sweep steps and equal
+lookup reads in all nine macros, at most one for each lookup, and ``hit_rate`` none for its 64 micro-TLB hits. The results of run r12 are given below, with the
+power ratios of the same layout.
+
+========================================  =========================  ===================================
+Exit criterion                            Bound                      Run r12
+========================================  =========================  ===================================
+Idle standard-cell power                  At most 15% of full load   4.6% (0.295 of 6.415 mW)
+Standard-cell power at 25% request rate   At most 45% of full load   35.1% (2.250 of 6.415 mW)
+SRAM enabled without an access            Never                      Within bounds in seven runs, none in
+                                                                     ``idle``
+========================================  =========================  ===================================
 
 15.2 IR drop
 ------------
@@ -652,8 +668,32 @@ macros are taken at 4.0 mW per active 256x128, 3.5 mW per active 64x256 and 0.1 
 macro is active, which gives 6 x 4.0 + 3 x 3.5 = 34.5 mW of macro power, and the standard-cell power comes from
 ``test=full_load``. The 2.4% is the block's own share, and the drop in the SoC grid above the bumps adds to it.
 
+15.3 Power runs
+---------------
+
+Each power run starts from a configured state. MBIST writes every word of the nine macros, sixteen misses are
+held in the ingress queues by the downstream ports so that every queue and miss entry is written, an
+``INVALIDATE`` of an unused VMID loads the sweep registers, and each page of the workload is looked up twice,
+because a micro-TLB entry is filled only by a main-TLB hit. The run then prints ``FIGURE workload_start_ns`` and
+the note ``warm-up done``, and its workload follows. The project check takes the last 3,000 ``clk_core`` cycles of
+each run, which begin after the note, with the macro models holding their outputs between reads. Sign-off takes
+``full_load`` from the figure to the end of the run.
+
+The figures of run r12 are given below, at the typical corner on the routed netlist with extracted wires. No net
+was at X in any window. The clock tree above the block-level gate takes 0.250 of the 0.295 mW of idle, and the
+clock group half of the 25%-load power, because one lookup in eight cycles keeps the block-level gate open in most
+cycles.
+
+==============  ==========  ==============  ===========  ==========  ==========  ============
+Run             Clock (mW)  Registers (mW)  Logic (mW)   Cells (mW)  Share       X time
+==============  ==========  ==============  ===========  ==========  ==========  ============
+``idle``        0.265       0.021           0.008        0.295       4.6%        0.00%
+``load25``      1.126       0.750           0.374        2.250       35.1%       0.00%
+``full_load``   2.000       2.581           1.833        6.415       100%        0.00%
+==============  ==========  ==============  ===========  ==========  ==========  ============
+
 16 Verification
-===============
+================
 
 16.1 Reference model
 --------------------
@@ -682,7 +722,8 @@ Run                   Content
                       back-to-back sweeps so that lookups take every other slot. The power workload.
 ``idle``              Configuration, cache fills and translation enabled, then a window without traffic in which no
                       macro may be enabled.
-``load25``            A quarter of the full-load lookups and sweep steps, with the same address mix.
+``load25``            A quarter of the full-load lookups and sweep steps, with the same address mix. Each sweep
+                      starts four times a full-load sweep's length after the one before.
 ``hit_rate``          Back-to-back hits on one channel, then on the other. Sequential accesses into new pages, with
                       the micro-TLB checked for duplicate fills.
 ``main_hit_latency``  Single requests without contention: a micro-TLB hit, and a micro-TLB miss that hits the main
@@ -729,6 +770,9 @@ Line                                  Run                   Meaning             
 
 The hit rate counts from the first to the last downstream handshake, and the latency from the upstream to the
 downstream handshake without contention.
+
+``full_load`` prints one line of its own, ``FIGURE workload_start_ns``, the time at which its workload starts after
+the configured start of section 15.3. It has no bound, and sign-off's power window starts there.
 
 16.4 Protocol models
 --------------------

@@ -416,7 +416,7 @@ foreach {name limit} [list idle $idle_limit load25 $load_limit full_load {}] {
 }
 puts $out ""
 puts $out "Nets at X count as not switching. The read path holds the macro outputs and the logic before the RAM"
-puts $out "stage registers, which the macro models drive to X after every edge without a read."
+puts $out "stage registers. The macro models hold their outputs between reads in these runs."
 puts $out ""
 puts $out "$verdict power ratios"
 close $out
