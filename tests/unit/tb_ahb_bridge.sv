@@ -49,6 +49,7 @@ module tb_ahb_bridge;
   logic        error_uncorrectable;
   logic [3:0]  error_macro;
   logic [1:0]  error_codeword;
+  logic        error_first_uncorrectable;
   logic [7:0]  error_set;
   logic [7:0]  error_syndrome;
   logic        bist_start;
@@ -134,6 +135,7 @@ module tb_ahb_bridge;
     .error_uncorrectable (error_uncorrectable),
     .error_macro         (error_macro),
     .error_codeword      (error_codeword),
+    .error_first_uncorrectable (error_first_uncorrectable),
     .error_set           (error_set),
     .error_syndrome      (error_syndrome),
     .bist_start          (bist_start),
@@ -278,6 +280,7 @@ module tb_ahb_bridge;
     error_uncorrectable = uncorrectable;
     error_macro         = macro;
     error_codeword      = codeword;
+    error_first_uncorrectable = uncorrectable;
     error_set           = set;
     error_syndrome      = syndrome;
     @(negedge clk_core);
@@ -322,6 +325,7 @@ module tb_ahb_bridge;
     error_uncorrectable = 1'b0;
     error_macro         = '0;
     error_codeword      = '0;
+    error_first_uncorrectable = 1'b0;
     error_set           = '0;
     error_syndrome      = '0;
     bist_busy           = 1'b0;
