@@ -581,6 +581,11 @@ Unit and entry gates to the leaves              140 ps
 Total                                           350 ps
 ==============================================  =======================
 
+The root gate hangs directly on the root buffer at the pin, and the tree uses no buffer smaller than BUFx6f,
+because a shared leaf buffer ahead of the gate and levels of BUFx4 with a few fF each took the tree over 350 ps
+(runs r10 and r11). In run r12 the pin-to-gate segment took 80.1 ps, the gated sinks 191 to 222 ps after it, and the
+latest sink 325.1 ps at SS, with 53.8 ps of skew.
+
 The three segments add up to the limit, so each budget is a ceiling, not a target. With the pin away from the root
 and ordinary buffers, the same three levels of gates were estimated at about 400 ps, which is why the pin is placed
 under the root and the trunk is widened. The ``clk_fabric`` tree serves about 100 flops in the south-west corner and
@@ -667,6 +672,20 @@ the limit is 3% / 1.25 = 2.4% per rail at full-load power, which is the figure t
 macros are taken at 4.0 mW per active 256x128, 3.5 mW per active 64x256 and 0.1 mW when idle. At full load every
 macro is active, which gives 6 x 4.0 + 3 x 3.5 = 34.5 mW of macro power, and the standard-cell power comes from
 ``test=full_load``. The 2.4% is the block's own share, and the drop in the SoC grid above the bumps adds to it.
+
+The drop analysis of run r12 took 63.7 mW at full load, with the macros' own power views (56.6 mW of it in the
+macros). The worst drop of each rail is given below, with the figure at 1.25 times full-load power.
+
+=====  ==================  ==================  ================================================================
+Rail   At full load        At 1.25 times       Place
+=====  ==================  ==================  ================================================================
+VDD    15.70 mV (2.24%)    2.80%               (185.3, 24.4) um, on the STE cache macro in the south-east
+                                               corner, 51 um from the nearest VDD bump
+VSS    15.68 mV (2.24%)    2.80%               (183.6, 201.4) um, in the cells at the north edge beside
+                                               stage-2 way 1, 67 um from the nearest VSS bump
+=====  ==================  ==================  ================================================================
+
+Both worst points lie in corners whose nearest bump belongs to the other net.
 
 15.3 Power runs
 ---------------

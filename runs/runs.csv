@@ -8,3 +8,6 @@ r06,696ac04,16,6_final signoff,44451,58792,200.88,55.5,4.1,0,15.5,0,0,9115.6,r06
 r07,d4b1a38,16,6_final signoff,44354,58485,200.88,55.5,32.0,0,15.1,0,0,9111.3,r07_mesh_signoff.rst
 r08,4d4bc9d,16,6_final signoff,45229,59401,200.88,55.6,58.9,0,15.3,0,0,9145.3,r08_clean_rebuild_signoff.rst
 r09,a216c72,16,6_final signoff (r08 layout),45229,59401,200.88,55.6,58.9,0,15.3,0,0,9145.3,r09_final_signoff.rst
+r10,8ba0f44,16,6_final clock check,45314,,200.88,,89.1,0,16.0,0,,,r10_error_log_layout.rst
+r11,8ba0f44,16,6_final clock-tree variants A B C,45314,,200.88,,53.8,0,16.0,0,,,r11_clock_tree.rst
+r12,af6c028,16,6_final signoff,45305,60762,200.88,55.9,65.9,0,15.0,0,0,9284.2,r12_closure_signoff.rst
