@@ -17,7 +17,8 @@ and ended at 01:51, with the layout done at 01:07.
 The verdict was ``SIGNOFF PASS rayne_tbu: 31 passed; not applicable: frozen, antenna, levels``, and the target
 ended with status 0. The record check compared 19 figures with ``runs/signoff.csv`` of r12 and found every one
 within its tolerance. The rebuild reproduced the layout of r12 exactly (DEF md5 2d403896), and the four committed
-views equalled the rebuilt ones byte for byte, so every figure of r12 holds for this run.
+views equalled the rebuilt ones byte for byte, so every figure of r12 holds for this run, and the before-and-after
+table of ``runs/r12_closure_signoff.rst`` (r09 against r12) stands for it too.
 
 =================================  ==================  =================================
 Check                              r13                 Limit
