@@ -1,6 +1,6 @@
-=============================
+==============================
 r14 Release run of release 1.0
-=============================
+==============================
 
 1 Run
 =====
