@@ -468,7 +468,8 @@ Offset   Name             Access  Fields
 0x014    ``ERR_INFO``     RO      3:0 macro, 4 uncorrectable, 6:5 codeword, 15:8 set, 23:16 syndrome, 31 valid
 0x018    ``ERR_COUNT``    RW      15:0 corrected events, 31:16 uncorrectable events, saturating;
                                   any write clears both
-0x020    ``ERR_INJECT``   RW      0 ``SINGLE``, 1 ``DOUBLE``, 11:8 ``MACRO``, 21:16 ``BIT``
+0x020    ``ERR_INJECT``   RW      0 ``SINGLE``, 1 ``DOUBLE``, 11:8 ``MACRO``, 13:12 ``CODEWORD`` (release 1.1),
+                                  21:16 ``BIT``; every field resets to 0
 0x030    ``BIST_CTRL``    WO      0 ``START``: writing 1 starts MBIST (ignored while ``BIST_BUSY``)
 0x034    ``BIST_STATUS``  RO      0 ``BUSY``, 1 ``DONE``, 2 ``FAIL``, 24:16 ``FAIL_MASK`` (one bit per macro)
 =======  ===============  ======  ====================================================================
@@ -490,9 +491,35 @@ four ``clk_fabric`` cycles.
 6.2 Error injection
 -------------------
 
-With ``SINGLE`` set, the next fill written into macro ``MACRO`` has bit ``BIT`` of its codeword 0 inverted, and
-``SINGLE`` then clears. ``DOUBLE`` inverts bits ``BIT`` and (``BIT`` + 1) mod 64 in the same way. Codeword bits 55:0
-are data and 63:56 check bits. A later lookup of that entry then sees a single or a double error.
+With ``SINGLE`` set, the next fill written into macro ``MACRO`` has bit ``BIT`` of its codeword ``CODEWORD``
+inverted, and ``SINGLE`` then clears. ``DOUBLE`` inverts bits ``BIT`` and (``BIT`` + 1) mod 64 of that codeword in the
+same way. Codeword bits 55:0 are data and 63:56 check bits, and codeword k occupies word bits 64k + 63 to 64k. A later
+lookup or sweep step of that entry then sees a single or a double error in codeword ``CODEWORD``, which ``ERR_INFO``
+reports in bits 6:5.
+
+The outcome of each field value is listed below. The fill that uses the injection is the first fill into macro
+``MACRO`` after the write, whatever ``CODEWORD`` holds. With both ``SINGLE`` and ``DOUBLE`` written as 1, the injection
+is a double error.
+
+===================================  ==================================================================================
+Field values                         Outcome of the next fill into macro ``MACRO``
+===================================  ==================================================================================
+``SINGLE`` = ``DOUBLE`` = 0          Nothing is armed and the fill is written unchanged
+``MACRO`` 0 to 5, ``CODEWORD`` 0, 1  Bit ``BIT`` (and ``BIT`` + 1 for ``DOUBLE``) of that codeword is inverted;
+                                     ``SINGLE`` and ``DOUBLE`` clear
+``MACRO`` 0 to 5, ``CODEWORD`` 2, 3  The 128-bit word holds no such codeword: the fill is written unchanged, and
+                                     ``SINGLE`` and ``DOUBLE`` clear as for a legal codeword
+``MACRO`` 6 to 8, ``CODEWORD`` 0-3   Bit ``BIT`` (and ``BIT`` + 1 for ``DOUBLE``) of that codeword is inverted;
+                                     ``SINGLE`` and ``DOUBLE`` clear
+``MACRO`` 9 to 15                    No macro is selected: nothing is injected and the injection stays armed until
+                                     ``ERR_INJECT`` is written again
+===================================  ==================================================================================
+
+``CODEWORD`` reads back as written, all four values included. A write to ``ERR_INJECT`` in the cycle of the fill that
+uses the injection arms it again with the written fields. MBIST writes bypass the injection, and an armed injection
+waits through MBIST for the next fill.
+
+Release 1.0 has no ``CODEWORD`` field. Bits 13:12 read as zero there, and the injection always reaches codeword 0.
 
 6.3 MBIST
 ---------
