@@ -62,7 +62,8 @@ LEF_FILES     := $(LEF_DIR)/asap7_tech_1x_201209.lef \
 # ============================================================================
 # Design
 # ============================================================================
-RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON   ?= design.json
+RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 FUNC_SDC      := constraints/rayne_tbu_func.sdc
 SHIFT_SDC     := constraints/rayne_tbu_shift.sdc
 SDC_FILES     := $(FUNC_SDC) $(SHIFT_SDC) constraints/rayne_tbu_interfaces.sdc
@@ -214,10 +215,28 @@ $(ROUTE_ODB): export FAST_LIB_FILES := $(FAST_LIBS)
 $(ROUTE_ODB): $(GRT_ODB) flow/route.tcl $(FLOW_COMMON)
 	$(call run_layout,route)
 
-# The last violations are repaired on the routed database.
+# The last violations are repaired on the routed database. A functional
+# ECO starts instead from the routed database that ECO_START names, and its
+# edits are written from that layout's netlist.
+ECO_START     ?=
+
+ifeq ($(ECO_START),)
 $(ECO_ODB): export FAST_LIB_FILES := $(FAST_LIBS)
 $(ECO_ODB): $(ROUTE_ODB) flow/eco.tcl $(FLOW_COMMON)
 	$(call run_layout,eco)
+else
+ECO_EDITS     := $(RESULTS_DIR)/eco_edits.tcl
+
+$(ECO_EDITS): $(ECO_START:.odb=.v) scripts/eco_codeword.py | $(LOGS_DIR)
+	python3 scripts/eco_codeword.py --netlist $< --edits $@ --summary $(RESULTS_DIR)/eco_edits.txt
+	cat $(RESULTS_DIR)/eco_edits.txt
+
+$(ECO_ODB): export FAST_LIB_FILES := $(FAST_LIBS)
+$(ECO_ODB): export ECO_START := $(ECO_START)
+$(ECO_ODB): export ECO_EDITS := $(ECO_EDITS)
+$(ECO_ODB): $(ECO_START) $(ECO_EDITS) flow/eco_function.tcl $(FLOW_COMMON)
+	$(call run_layout,eco_function)
+endif
 
 # ============================================================================
 # Final layout, GDS and picture

@@ -493,9 +493,15 @@ four ``clk_fabric`` cycles.
 
 With ``SINGLE`` set, the next fill written into macro ``MACRO`` has bit ``BIT`` of its codeword ``CODEWORD``
 inverted, and ``SINGLE`` then clears. ``DOUBLE`` inverts bits ``BIT`` and (``BIT`` + 1) mod 64 of that codeword in the
-same way. Codeword bits 55:0 are data and 63:56 check bits, and codeword k occupies word bits 64k + 63 to 64k. A later
-lookup or sweep step of that entry then sees a single or a double error in codeword ``CODEWORD``, which ``ERR_INFO``
-reports in bits 6:5.
+same way. Codeword bits 55:0 are data and 63:56 check bits, and codeword k occupies word bits 64k + 63 to 64k, so a
+double error never spills into the next codeword. The table below gives the codewords that each macro holds.
+
+The error stays in the macro until that word is filled again or MBIST runs, because a corrected word is not written
+back. Every lookup that misses the micro-TLB and reads that set, and every sweep step that reads it, therefore finds
+the error again and counts it in ``ERR_COUNT`` (section 6.1). A lookup that hits the micro-TLB reads no macro. A double
+error drops the entry at the CMP stage, and its refill writes a clean word. ``ERR_INFO`` reports the codeword in bits
+6:5 when the injected error is the only one in that cycle, since it records the lowest-numbered macro in error.
+Software therefore clears ``ERR_STATUS`` and leaves no other error in the sets that its test lookup reads.
 
 The outcome of each field value is listed below. The fill that uses the injection is the first fill into macro
 ``MACRO`` after the write, whatever ``CODEWORD`` holds. With both ``SINGLE`` and ``DOUBLE`` written as 1, the injection
@@ -516,10 +522,13 @@ Field values                         Outcome of the next fill into macro ``MACRO
 ===================================  ==================================================================================
 
 ``CODEWORD`` reads back as written, all four values included. A write to ``ERR_INJECT`` in the cycle of the fill that
-uses the injection arms it again with the written fields. MBIST writes bypass the injection, and an armed injection
-waits through MBIST for the next fill.
+uses the injection arms it again with the written fields. MBIST writes bypass the injection. A fill issued before
+``BIST_CTRL.START`` completes before MBIST begins and can use the injection, which March C- then overwrites, so
+software arms an injection only while ``BIST_BUSY`` is low and no fill for that macro is outstanding. An injection that
+is still armed when MBIST begins waits for the first fill after it.
 
-Release 1.0 has no ``CODEWORD`` field. Bits 13:12 read as zero there, and the injection always reaches codeword 0.
+Release 1.0 has no ``CODEWORD`` field: bits 13:12 read as zero and the injection always reaches codeword 0. Software
+tells the releases apart by writing ``CODEWORD`` = 1 with ``SINGLE`` and ``DOUBLE`` clear and reading it back.
 
 6.3 MBIST
 ---------
