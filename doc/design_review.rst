@@ -231,3 +231,108 @@ run r09. None of them changes the architecture.
        in macros 3 and 7. ``sweep``: sixteen micro-TLB entries through six invalidations that match none of them,
        and a lookup at each delay after a one-set ``INVALIDATE``. The mutant check of run r12 caught 30 of 30 and
        20 of 20.
+
+4 Plan review of release 1.1
+============================
+
+The codeword ECO of release 1.1 had a plan review before its RTL and gate-level change were written. The review
+read only the requirements, the specification change (Interface and register map, section 6.2 and the register
+table) and the ECO plan (``eco/README.rst``), and looked for faults between the change and the rest of the design.
+Its findings are listed below with the fix taken and the test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The specification did not say that an injected error stays in the macro, is found again by every lookup
+       that misses the micro-TLB and reads the set, and counts each time, nor that a micro-TLB hit reads no macro.
+       An in-system test that looks up the same page repeatedly sees ``ERR_COUNT`` climb.
+     - Major
+     - Specification: section 6.2 states that a corrected word is not written back, that each macro read of the
+       set finds the error again, that a micro-TLB hit reads no macro, and that a double error's refill writes a
+       clean word. RTL unchanged, as in release 1.0.
+     - ``ecc_inject``: ``ERR_COUNT`` checked after each corrected lookup and after each double error and refetch.
+   * - R2
+     - An error left in a lower-numbered macro hides the injected one in ``ERR_INFO``, which records the lowest
+       macro in error, so bits 6:5 do not show the injected codeword.
+     - Minor
+     - Specification: section 6.2 says ``ERR_INFO`` shows the injected codeword when it is the only error in that
+       cycle, and that software clears ``ERR_STATUS`` and leaves no other error in the sets that it reads.
+     - ``ecc_inject``: each case starts from clean sets and checks ``ERR_INFO``. The masking rule itself is the
+       release 1.0 rule of section 6.1, covered by ``ecc`` (finding C3).
+   * - R3
+     - ``CODEWORD`` 2 or 3 on macros 0 to 5 uses up the injection and injects nothing, which software cannot tell
+       from a fault in the injection path, while ``MACRO`` 9 to 15 keeps it armed.
+     - Minor
+     - Specification: the outcome table of section 6.2 lists the legal pairs and is the reference; the first
+       paragraph defers to it. The RTL keeps the release 1.0 arm logic, so the fill into ``MACRO`` clears the arm
+       whatever ``CODEWORD`` holds. An ERROR response for such a write, as the review proposed, would change the
+       AHB slave and its crossing for a case that software controls, and was not taken.
+     - ``ecc_inject``: the illegal-codeword case on macros 0 to 5 (clean fill, no event, arm cleared, field read
+       back as written).
+   * - R4
+     - A fill issued before ``BIST_CTRL.START`` uses the injection, and March C- then overwrites it, so the
+       injection is lost although the specification said that an armed injection waits through MBIST.
+     - Minor
+     - Specification: section 6.2 now says that a fill issued before ``START`` can use the injection and that
+       software arms an injection only while ``BIST_BUSY`` is low and no fill for that macro is outstanding. The
+       gate-level change gates codewords 1 to 3 with ``NOT active`` because it acts after the BIST multiplexer;
+       the equivalence proof shows this equal to the RTL, in which the multiplexer precedes every codeword.
+     - Equivalence proof of the ECO netlist against the patched RTL. No test arms an injection across MBIST.
+   * - R5
+     - The plan gave no timing budget for the fill data into the macro pins, where an AND and an XOR are added at
+       960 pins behind enables that carry the per-cycle fill term.
+     - Minor
+     - Plan: the ECO stage repairs the new nets at both corners and the run record gives the setup and hold of the
+       macro data paths before and after. The enables keep the fill term, because the macro pins are compare
+       points of the equivalence proof and a static mask would change them outside fills.
+     - Sign-off timing on the ECO layout (run record).
+   * - R6
+     - The read side of codewords 1 to 3 was never reached by ``ERR_INJECT`` in release 1.0, so a fault there
+       would need read-side gate changes that the plan does not bound.
+     - Minor
+     - None needed: release 1.0's ``ecc`` run already reaches every decoder of codewords 1 to 3 through the SRAM
+       model probes (finding C4), on the RTL and in sign-off's gate-level simulation.
+     - ``ecc`` (release 1.0 and patched copy).
+   * - R7
+     - The plan did not list the test cases of the testbench patch: every legal macro and codeword with SINGLE
+       and DOUBLE, bits 55, 56 and 63 (the wrap of DOUBLE within the codeword), the arm clearing for codewords 1 to
+       3, ``MACRO`` 9 to 15, read-back of every ``CODEWORD`` value, and reset of the field.
+     - Minor
+     - Test: the ``ecc_inject`` run and the register checks of ``ahb_mbist`` (section 5.3 of the run record lists
+       what they cover and what they leave out).
+     - ``ecc_inject``, ``ahb_mbist``.
+   * - R8
+     - The new field registers add crossing paths from the fabric-domain write data to the core domain, which
+       could be unconstrained if the exceptions named their endpoints.
+     - Minor
+     - None needed: the crossing constraints are written between the clocks, and the write-data registers are
+       named by prefix in the qualified crossing. The read-back OR sits ahead of the core-domain read data
+       register.
+     - Sign-off ``crossings`` and ``constrained`` on the ECO layout.
+   * - R9
+     - The plan reran no scan or project checks after the ECO, although two core and two fabric flops join the
+       scan chains.
+     - Minor
+     - Plan: ``make signoff`` runs the project's checks (power, gating, cells, scan shift and capture, reset,
+       views, clock) on both layouts.
+     - Project checks on the ECO layout.
+   * - R10
+     - The cell bounds of the ECO were circular and left out repair buffers and fill.
+     - Minor
+     - Plan: the bounds are fixed in the ECO configuration from the edit count of ``scripts/eco_codeword.py``
+       (2,119 cells) with a stated allowance for repair buffers. Fill is not counted by the frozen check.
+     - Sign-off ``frozen`` and ``goals`` on the ECO layout.
+   * - R11
+     - Software cannot tell release 1.0 from release 1.1, and could claim coverage of codewords 1 to 3 on a
+       release 1.0 part.
+     - Minor
+     - Specification: section 6.2 gives the test (write ``CODEWORD`` = 1 with ``SINGLE`` and ``DOUBLE`` clear and
+       read it back).
+     - Register checks of ``ahb_mbist`` on the patched copy.

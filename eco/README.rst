@@ -42,6 +42,8 @@ RTL then checks it.
 ============================  ====================================================================================
 Logic                         Cells
 ============================  ====================================================================================
+Write data capture            2 scan flops capturing ``ahb_hwdata`` bits 12 and 13 beside bit 8, with an input
+                              buffer each; release 1.0 read neither bit, so synthesis left both out
 Field registers               2 scan flops and 2 gates on their data inputs, stitched into the chain that holds
                               ``inject_macro_q``
 Codeword 0                    The per-macro injection enable (macro selected and fill) is ANDed with
@@ -53,8 +55,9 @@ Read-back                     Bits 12 and 13 of the read data register ORed with
 ============================  ====================================================================================
 
 The XORs act after the BIST multiplexer at the macro pin, so each codeword enable also carries ``NOT BIST_ACTIVE``.
-There are 6 x 64 + 3 x 192 = 960 data pins in codewords 1 to 3, so the change adds about 2,100 cells, counted
-exactly in the run record.
+There are 6 x 64 + 3 x 192 = 960 data pins in codewords 1 to 3. The edits add 2,119 cells: 960 XORs, 960 ANDs,
+151 mask decoder cells, 22 enable, codeword select and arm cells, 9 codeword-0 gates, 4 flops, 2 input buffers,
+2 field data gates and 9 read-back cells. The edit script prints this count from the release netlist.
 
 4 Layout stage
 ==============
@@ -76,6 +79,8 @@ new flops, on the leaf net of the injection field gate.
 ==========
 
 ``signoff/rayne_tbu_eco.toml`` includes the locked limits unchanged. Its ``[frozen]`` table starts from release 1.0's
-routed DEF and keeps the ports, pins, pin order, outline and placement; the netlist, logic, clock tree and layers
-change by design. Its goals bound ``cells_moved`` at 0 and ``cells_added`` and ``cells_removed`` by the counts of
-section 3, and it records ``nets_rerouted``.
+routed DEF and keeps the ports, pins, pin order, outline, placement and clock tree, with the four new flops
+excepted from the clock tree. The netlist, logic, base layers and metal layers change by design. Its goals bound
+``cells_moved`` and ``cells_removed`` at 0 and ``cells_added`` at the 2,119 cells of the edits and an allowance of
+15% (318 cells) for the buffers and hold cells that repair adds on the new nets, 2,437 in all, and record
+``nets_rerouted``. Fill is laid again but is not counted by the frozen check.
