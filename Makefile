@@ -69,6 +69,8 @@ SHIFT_SDC     := constraints/rayne_tbu_shift.sdc
 SDC_FILES     := $(FUNC_SDC) $(SHIFT_SDC) constraints/rayne_tbu_interfaces.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 PLACED_DEF    := $(RESULTS_DIR)/3_3_place.def
+FLOORPLAN_DEF ?= $(PLACED_DEF)
+LAYOUT_PICTURE ?= doc/layout.png
 
 # Stage that the timing report and the layout check read
 export STAGE  := 3_3_place
@@ -82,7 +84,7 @@ FLOW_COMMON   := flow/settings.tcl flow/setup.tcl $(SDC_FILES)
 include tools/flow.mk
 -include tools/sim.mk
 
-.PHONY: all check-tools synth count floorplan place timing check-layout check-floorplan \
+.PHONY: all check-tools synth count floorplan place timing check-layout check-floorplan signoff-layout \
         test-floorplan-check equivalence early ci-flow model \
         cts check-clock test-clock-check route finish equivalence-routed views update-views \
         check-views test-views-check check-clock-routed signoff clean-flow
@@ -151,8 +153,8 @@ check-layout: $(RESULTS_DIR)/3_3_place.odb
 	$(call run_layout,check_layout)
 	tail -1 $(LOGS_DIR)/check_layout.log
 
-check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --lef $(LEF_FILES)
+check-floorplan: $(FLOORPLAN_DEF)
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --lef $(LEF_FILES)
 
 # The generated case breaks every rule of the check, which must fail on it.
 test-floorplan-check: | $(LOGS_DIR)
@@ -247,7 +249,7 @@ FINAL_GDS     := $(RESULTS_DIR)/6_final.gds
 CELL_GDS      := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT_TAG_$(vt))_220121a.gds)
 LAYOUT_TECH   := $(RESULTS_DIR)/klayout.lyt
 
-finish: $(FINAL_GDS) doc/layout.png
+finish: $(FINAL_GDS) $(LAYOUT_PICTURE)
 
 $(FINAL_ODB): export FAST_LIB_FILES := $(FAST_LIBS)
 $(FINAL_ODB): $(ECO_ODB) flow/finish.tcl $(FLOW_COMMON)
@@ -273,7 +275,7 @@ $(FINAL_GDS): $(FINAL_DEF) $(LAYOUT_TECH)
 # The picture is drawn by the GUI, offscreen, which exits with status 0
 # even after an error and which a hung session would keep open. The run is
 # therefore timed out and judged by the new picture.
-doc/layout.png: $(FINAL_DEF) flow/picture.tcl
+$(LAYOUT_PICTURE): $(FINAL_DEF) flow/picture.tcl
 	rm -f $@
 	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@) timeout 600 openroad -no_splash -gui flow/picture.tcl \
 	    > $(LOGS_DIR)/picture.log 2>&1; test -s $@ || { tail -20 $(LOGS_DIR)/picture.log; exit 1; }
@@ -396,11 +398,24 @@ check-clock-routed: $(FINAL_ODB)
 	$(call run_check_clock,6_final)
 
 # The project's own checks run first, and the sign-off run decides the exit
-# status only after all of them have passed.
-signoff: views check-views test-views-check doc/layout.png check-clock-routed test-clock-check check-floorplan \
-         test-floorplan-check equivalence-routed check-project test-project-checks
-	signoff run $(SIGNOFF_CFG) > $(LOGS_DIR)/signoff.log 2>&1; \
+# status only after all of them have passed. The tests of the clock and
+# floorplan checks read the stages before routing, which only the release
+# layout has.
+SIGNOFF_ARGS  ?=
+SIGNOFF_TESTS ?= test-clock-check test-floorplan-check
+
+signoff-layout: views check-views test-views-check $(LAYOUT_PICTURE) check-clock-routed check-floorplan \
+                equivalence-routed check-project test-project-checks $(SIGNOFF_TESTS)
+	signoff run $(SIGNOFF_CFG) $(SIGNOFF_ARGS) > $(LOGS_DIR)/signoff.log 2>&1; \
 	    status=$$?; grep -v "^ *note:" $(LOGS_DIR)/signoff.log | tail -40; exit $$status
+
+# Both layouts are signed off, release 1.0 and its ECO, and a failure of the
+# first does not stop the second.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-layout || status=1; \
+	$(MAKE) --no-print-directory eco-signoff-layout || status=1; \
+	exit $$status
 
 # ============================================================================
 # Models and housekeeping
@@ -418,3 +433,4 @@ include mk/checks.mk
 include mk/analysis.mk
 include tools/unit.mk
 include mk/ci.mk
+include mk/eco_layout.mk
