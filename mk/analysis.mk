@@ -2,13 +2,13 @@
 # analysis.mk  Closure, IR drop and pin reports of a signed-off layout
 # ============================================================================
 
-.PHONY: report-closure test-report-closure report-ir test-report-ir doc-pins analysis-inputs
+.PHONY: report-closure test-report-closure test-closure-reference report-ir test-report-ir doc-pins analysis-inputs
 
 # A layout folder and the sign-off run made on it. Both may lie outside the
 # work tree, for a run kept elsewhere.
 ANALYSIS_LAYOUT  ?= $(RESULTS_DIR)
 ANALYSIS_SIGNOFF ?= build/signoff/$(DESIGN_TOP)
-ANALYSIS_DIR     := build/analysis
+ANALYSIS_DIR     ?= build/analysis
 ANALYSIS_DEF     := $(ANALYSIS_LAYOUT)/6_final.def
 ANALYSIS_RUN      = commit $(shell git rev-parse --short HEAD), layout $(ANALYSIS_DEF) \
                     $(if $(wildcard $(ANALYSIS_DEF)),(md5 $(shell md5sum < $(ANALYSIS_DEF) | cut -c1-8)),(missing))
@@ -53,18 +53,34 @@ $(ANALYSIS_DIR)/earlier.holds: analysis-inputs
 	    || { tail -5 $(ANALYSIS_DIR)/earlier_holds.log; exit 1; }
 
 $(ANALYSIS_DIR)/closure_%.txt: $(ANALYSIS_DIR)/earlier.holds scripts/report_closure.tcl analysis-inputs
-	$(call closure_session,$*,$(subst _, ,$*))
+	$(call closure_session,$(subst _, ,$*),$(call signoff_sdc,$(subst _, ,$*)),$(CLOSURE_ITEMS_$*),$@)
 
-# $(1) session, $(2) mode and corner
+signoff_sdc = $(ANALYSIS_SIGNOFF)/timing/$(word 1,$(1))/$(word 2,$(1))/effective.sdc
+
+# $(1) mode and corner, $(2) constraints, $(3) items, $(4) section
 define closure_session
-CLOSURE_DEF=$(ANALYSIS_DEF) CLOSURE_SPEF=$(ANALYSIS_SIGNOFF)/parasitics/$(word 2,$(2)).spef \
-	    CLOSURE_SDC=$(ANALYSIS_SIGNOFF)/timing/$(word 1,$(2))/$(word 2,$(2))/effective.sdc \
-	    CLOSURE_LIBERTY_DIR=$(ANALYSIS_SIGNOFF)/liberty CLOSURE_LIBS="$(CLOSURE_LIBS_$(word 2,$(2)))" \
-	    CLOSURE_MODE=$(word 1,$(2)) CLOSURE_CORNER=$(word 2,$(2)) CLOSURE_ITEMS="$(CLOSURE_ITEMS_$(1))" \
-	    CLOSURE_EARLIER_HOLDS=$(ANALYSIS_DIR)/earlier.holds CLOSURE_REPORT=$(ANALYSIS_DIR)/closure_$(1).txt \
-	    $(call run_check_tcl,scripts/report_closure.tcl,$(ANALYSIS_DIR)/closure_$(1).log) \
-	    || { grep -h "Error" $(ANALYSIS_DIR)/closure_$(1).log | tail -5; exit 1; }
+CLOSURE_DEF=$(ANALYSIS_DEF) CLOSURE_SPEF=$(ANALYSIS_SIGNOFF)/parasitics/$(word 2,$(1)).spef \
+	    CLOSURE_SDC=$(2) CLOSURE_LIBERTY_DIR=$(ANALYSIS_SIGNOFF)/liberty CLOSURE_LIBS="$(CLOSURE_LIBS_$(word 2,$(1)))" \
+	    CLOSURE_MODE=$(word 1,$(1)) CLOSURE_CORNER=$(word 2,$(1)) CLOSURE_ITEMS="$(3)" \
+	    CLOSURE_EARLIER_HOLDS=$(ANALYSIS_DIR)/earlier.holds CLOSURE_REPORT=$(4) \
+	    $(call run_check_tcl,scripts/report_closure.tcl,$(basename $(4)).log) \
+	    || { grep -h "Error" $(basename $(4)).log | tail -5; exit 1; }
 endef
+
+# Sign-off's constraints lose the reference registers of the port budgets,
+# which then count from the clock edge at the port, and the report must fail
+# on the setup slack of func at SS.
+REFERENCE_CASE := $(ANALYSIS_DIR)/cases/reference
+
+test-closure-reference: $(ANALYSIS_DIR)/earlier.holds scripts/report_closure.tcl analysis-inputs
+	mkdir -p $(REFERENCE_CASE)
+	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(call signoff_sdc,func SS) > $(REFERENCE_CASE)/effective.sdc
+	! grep -q reference_pin $(REFERENCE_CASE)/effective.sdc
+	! cmp -s $(call signoff_sdc,func SS) $(REFERENCE_CASE)/effective.sdc
+	$(call closure_session,func SS,$(REFERENCE_CASE)/effective.sdc,setup,$(REFERENCE_CASE)/closure_func_SS.txt)
+	! python3 scripts/assemble_closure.py --signoff $(ANALYSIS_SIGNOFF) --run "budgets without reference registers" \
+	    --out $(REFERENCE_CASE)/closure.rpt $(REFERENCE_CASE)/closure_func_SS.txt
+	grep "^setup_slack_func_SS .*DIFFERS" $(REFERENCE_CASE)/closure.rpt
 
 # ============================================================================
 # IR drop

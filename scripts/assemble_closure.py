@@ -64,10 +64,10 @@ def main():
         *compared,
         "",
         "Path columns: launch is the clock latency at the launching pin, or the arrival at an input port",
-        "(mean clock arrival plus budget). The data parts follow: clock to output of the register or macro,",
-        "ECC decode after a macro, compare within one way slice, select across slices, wire, hold buffers",
-        "and other cells. Edge, capture latency, library check (or output budget) and the uncertainty with",
-        "CRPR make up the required time.",
+        "(late arrival at the budget's reference register plus budget). The data parts follow: clock to",
+        "output of the register or macro, ECC decode after a macro, compare within one way slice, select",
+        "across slices, wire, hold buffers and other cells. Edge, capture latency, library check (or output",
+        "budget) and the uncertainty with CRPR make up the required time.",
         "",
     ]
     with open(args.out, "w") as file:

@@ -3,7 +3,13 @@
 # ============================================================================
 
 source flow/settings.tcl
+source $::env(LAYOUT_STEPS)
 set_thread_count $thread_count
+
+# Sign-off's timer switches the inputs of a gate one at a time. The layout
+# tool switches inputs that carry one signal together unless told, which put
+# 5 ps more on an AO33 of the worst func path at SS and 5.7 ps less slack.
+time_inputs_one_by_one
 
 set def_file    $::env(CLOSURE_DEF)
 set spef_file   $::env(CLOSURE_SPEF)
@@ -56,6 +62,15 @@ read_spef $spef_file
 set_cmd_units -time ns
 read_sdc $sdc_file
 set_cmd_units -time ps
+
+set file [open $sdc_file]
+set references {}
+foreach {line clock pin} [regexp -all -inline \
+        {set_input_delay [^\n]*-clock \[get_clocks \{(\S+)\}\][^\n]* -reference_pin \[get_pins \{([^\}]+)\}\]} \
+        [read $file]] {
+    dict set references $clock $pin 1
+}
+close $file
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -315,8 +330,9 @@ proc clock_sinks {clock} {
 
 if {"latency" in $items} {
     out ""
-    out "Clock latency at the sinks (ps), late arrivals and the mean of the midway arrivals of the registers"
-    out [format "%-12s %7s %8s %8s %8s %8s %8s" clock sinks earliest mean latest skew midway]
+    out "Clock latency at the sinks (ps): late arrivals, the mean of the midway arrivals of the registers,"
+    out "and the midway arrival of the register that the port budgets of sign-off's constraints hang on"
+    out [format "%-12s %7s %8s %8s %8s %8s %8s  %s" clock sinks earliest mean latest skew midway "budget reference"]
     foreach clock {clk_core clk_fabric} {
         set values {}
         set midway {}
@@ -329,8 +345,13 @@ if {"latency" in $items} {
         set low  [tcl::mathfunc::min {*}$values]
         set high [tcl::mathfunc::max {*}$values]
         out [format "figure clock_arrival_%s_%s_%s %.2f" $clock $mode $corner [mean $midway]]
-        out [format "%-12s %7d %8.1f %8.1f %8.1f %8.1f %8.1f" $clock [llength $values] $low [mean $values] $high \
-            [expr {$high - $low}] [mean $midway]]
+        if {![dict exists $references $clock] || [dict size [dict get $references $clock]] != 1} {
+            error "the port budgets of $clock hang on no single register in $sdc_file"
+        }
+        set reference [get_pins [dict keys [dict get $references $clock]]]
+        set reference_midway [expr {([late_arrival $reference] + [get_property $reference arrival_min_rise]) / 2}]
+        out [format "%-12s %7d %8.1f %8.1f %8.1f %8.1f %8.1f  %.1f at %s" $clock [llength $values] $low [mean $values] \
+            $high [expr {$high - $low}] [mean $midway] $reference_midway [get_full_name $reference]]
     }
 }
 
