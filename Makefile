@@ -279,13 +279,17 @@ $(ROUTED_EQUIV)/passed: $(FINAL_ODB) $(SYNTH_NETLIST) $(EQUIV_FILES) | $(LOGS_DI
 # ============================================================================
 VIEWS_DIR     := $(FLOW_DIR)/views
 VIEW_CORNERS  := SS TT FF
+SHIFT_CORNERS := SS FF
 VIEW_MODES    := func shift
 VIEW_FILES    := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v .spef) \
                  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib) \
+                 $(foreach corner,$(SHIFT_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_shift_$(corner).lib) \
                  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc)
-MODEL_SDC     := $(FLOW_DIR)/model_sdc/rayne_tbu_func.sdc
+MODEL_SDC_DIR := $(FLOW_DIR)/model_sdc
+MODEL_SDC     := $(MODEL_SDC_DIR)/rayne_tbu_func.sdc
+MODEL_SHIFT_SDC := $(MODEL_SDC_DIR)/rayne_tbu_shift.sdc
 
-export VIEWS_DIR MODEL_SDC
+export VIEWS_DIR
 
 views: $(VIEW_FILES)
 
@@ -302,22 +306,38 @@ $(VIEWS_DIR)/$(DESIGN_TOP).lef: $(FINAL_ODB) flow/abstract.tcl $(LAYOUT_STEPS)
 	mkdir -p $(VIEWS_DIR)
 	$(call run_layout,abstract)
 
-# The models are timed without the input driver of the functional
-# constraints, since the top supplies its own.
-$(MODEL_SDC): $(SDC_FILES)
+# The models are timed without the input driver of the constraints, since
+# the top supplies its own.
+$(MODEL_SDC_DIR)/rayne_tbu_interfaces.sdc: constraints/rayne_tbu_interfaces.sdc
 	mkdir -p $(@D)
-	sed '/set_driving_cell/d' constraints/rayne_tbu_interfaces.sdc > $(@D)/rayne_tbu_interfaces.sdc
-	sed 's|constraints/rayne_tbu_interfaces.sdc|$(@D)/rayne_tbu_interfaces.sdc|' $(FUNC_SDC) > $@
+	sed '/set_driving_cell/d' $< > $@
+
+$(MODEL_SDC) $(MODEL_SHIFT_SDC): $(MODEL_SDC_DIR)/rayne_tbu_%.sdc: constraints/rayne_tbu_%.sdc \
+                                   $(MODEL_SDC_DIR)/rayne_tbu_interfaces.sdc
+	sed 's|constraints/rayne_tbu_interfaces.sdc|$(@D)/rayne_tbu_interfaces.sdc|' $< > $@
 
 VIEW_LIBS_SS  := $(LIB_FILES)
 VIEW_LIBS_TT  := $(TYPICAL_LIBS)
 VIEW_LIBS_FF  := $(FAST_LIBS)
 
+# One session for each model, with that corner's libraries alone
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: export VIEW_MODE = func
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: export VIEW_SDC = $(MODEL_SDC)
 $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: export VIEW_CORNER = $*
 $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: export VIEW_LIB_FILES = $(VIEW_LIBS_$*)
 $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(FINAL_ODB) $(RESULTS_DIR)/6_final.spef flow/views.tcl $(LAYOUT_STEPS) $(MODEL_SDC)
 	mkdir -p $(VIEWS_DIR)
 	$(call run_layout,views,views_$*)
+
+# The shift models let the top time its scan stitching.
+$(VIEWS_DIR)/$(DESIGN_TOP)_shift_%.lib: export VIEW_MODE = shift
+$(VIEWS_DIR)/$(DESIGN_TOP)_shift_%.lib: export VIEW_SDC = $(MODEL_SHIFT_SDC)
+$(VIEWS_DIR)/$(DESIGN_TOP)_shift_%.lib: export VIEW_CORNER = $*
+$(VIEWS_DIR)/$(DESIGN_TOP)_shift_%.lib: export VIEW_LIB_FILES = $(VIEW_LIBS_$*)
+$(VIEWS_DIR)/$(DESIGN_TOP)_shift_%.lib: $(FINAL_ODB) $(RESULTS_DIR)/6_final.spef flow/views.tcl $(LAYOUT_STEPS) \
+                                        $(MODEL_SHIFT_SDC)
+	mkdir -p $(VIEWS_DIR)
+	$(call run_layout,views,views_shift_$*)
 
 $(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: export VIEW_MODE = $*
 $(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(FINAL_ODB) $(RESULTS_DIR)/6_final.spef flow/constraints_view.tcl $(LAYOUT_STEPS) $(SDC_FILES)
@@ -326,7 +346,8 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(FINAL_ODB) $(RESULTS_DIR)/6_final.spef flow/
 
 # The abstract and the models are committed in views/, and sign-off
 # compares them with the ones just built.
-COMMITTED_VIEWS := $(addprefix views/$(DESIGN_TOP),.lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
+COMMITTED_VIEWS := $(addprefix views/$(DESIGN_TOP),.lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) \
+                   $(foreach corner,$(SHIFT_CORNERS),_shift_$(corner).lib))
 
 update-views: $(VIEW_FILES)
 	mkdir -p views
@@ -336,30 +357,69 @@ update-views: $(VIEW_FILES)
 # Views against the layout
 # ============================================================================
 # The LEF pins must equal the DEF pins, and each model must give the port
-# timing of the routed netlist at its corner. Both are timed by the open
-# timer, one session a corner and source.
+# timing of the netlist view on the SPEF view at its corner and mode. Both
+# are timed by the open timer, one session a model and source.
 VIEWS_CHECK   := $(FLOW_DIR)/views_check
-VIEW_TIMING   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK)/netlist_$(corner).txt $(VIEWS_CHECK)/model_$(corner).txt)
-VIEWS_RUN      = commit $(shell git rev-parse --short HEAD), layout $(FINAL_DEF)
+VIEW_NETLIST  := $(VIEWS_DIR)/$(DESIGN_TOP).v
+VIEW_SPEF     := $(VIEWS_DIR)/$(DESIGN_TOP).spef
+VIEW_TIMING   := $(foreach view,$(VIEW_CORNERS) $(addprefix shift_,$(SHIFT_CORNERS)), \
+                     $(VIEWS_CHECK)/netlist_$(view).txt $(VIEWS_CHECK)/model_$(view).txt)
+VIEWS_RUN      = commit $(shell git rev-parse --short HEAD), layout $(FINAL_DEF) \
+                 $(if $(wildcard $(FINAL_DEF)),(md5 $(shell md5sum < $(FINAL_DEF) | cut -c1-8)),(missing))
 
 check-views: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(FINAL_DEF) $(VIEW_TIMING) scripts/check_views.py
 	python3 scripts/check_views.py check --lef $< --def $(FINAL_DEF) --timing $(VIEWS_CHECK) \
-	    --corners $(VIEW_CORNERS) --run "$(VIEWS_RUN)" --report $(VIEWS_CHECK)/views.rpt
+	    --corners $(VIEW_CORNERS) --shift-corners $(SHIFT_CORNERS) \
+	    --same $(VIEW_NETLIST) $(RESULTS_DIR)/6_final.v --same $(VIEW_SPEF) $(RESULTS_DIR)/6_final.spef \
+	    --run "$(VIEWS_RUN)" --report $(VIEWS_CHECK)/views.rpt
 
-$(VIEWS_CHECK)/wrapper.v: $(RESULTS_DIR)/6_final.v scripts/check_views.py
+$(VIEWS_CHECK)/wrapper.v: $(VIEW_NETLIST) scripts/check_views.py
 	mkdir -p $(@D)
 	python3 scripts/check_views.py wrapper --netlist $< --out $@
 
-$(VIEWS_CHECK)/netlist_%.txt: $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef $(MODEL_SDC) scripts/port_timing.tcl
+# The kit's clock gates pass the falling clock edge under the condition
+# ENA + !ENA * SE, which the open timer cannot resolve while shift holds SE
+# at 1, and it then clocks no register behind a gate. The netlist is timed
+# on copies of the sequential libraries without that condition, as in
+# sign-off, and the layout tool wrote the models without the fault.
+GATE_LIB_DIR  := $(VIEWS_CHECK)/liberty
+gate_libs      = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(GATE_LIB_DIR)/$(notdir $(lib)),$(lib)))
+
+$(GATE_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
 	mkdir -p $(@D)
-	PORT_SOURCE=netlist PORT_TIMING=$@ VIEW_LIB_FILES="$(VIEW_LIBS_$*)" PORT_NETLIST=$(RESULTS_DIR)/6_final.v \
-	    PORT_SPEF=$(RESULTS_DIR)/6_final.spef sta -no_splash -threads $(LAYOUT_THREADS) -exit scripts/port_timing.tcl \
-	    > $(@D)/netlist_$*.log 2>&1 || { tail -20 $(@D)/netlist_$*.log; exit 1; }
+	awk '/when : "\(ENA\) \+ \(!ENA \* SE\)";/ && previous ~ /timing_type : combinational_fall;/ {next} \
+	    {print; previous = $$0}' $< > $@
+	test $$(($$(wc -l < $<) - $$(wc -l < $@))) -gt 0 || { echo "$@: no gate condition taken out"; exit 1; }
+
+# The netlist and SPEF views are timed, not the layout's own files.
+$(VIEWS_CHECK)/netlist_%.txt: $(VIEW_NETLIST) $(VIEW_SPEF) $(MODEL_SDC) scripts/port_timing.tcl \
+                              $(call gate_libs,$(LIB_FILES) $(TYPICAL_LIBS) $(FAST_LIBS))
+	$(call netlist_port_timing,$*,$(MODEL_SDC),$(call gate_libs,$(VIEW_LIBS_$*)))
+
+$(VIEWS_CHECK)/netlist_shift_%.txt: $(VIEW_NETLIST) $(VIEW_SPEF) $(MODEL_SHIFT_SDC) scripts/port_timing.tcl \
+                                    $(call gate_libs,$(LIB_FILES) $(FAST_LIBS))
+	$(call netlist_port_timing,shift_$*,$(MODEL_SHIFT_SDC),$(call gate_libs,$(VIEW_LIBS_$*)))
 
 $(VIEWS_CHECK)/model_%.txt: $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_CHECK)/wrapper.v $(MODEL_SDC) scripts/port_timing.tcl
-	PORT_SOURCE=model PORT_TIMING=$@ PORT_MODEL=$< PORT_WRAPPER=$(VIEWS_CHECK)/wrapper.v \
-	    sta -no_splash -threads $(LAYOUT_THREADS) -exit scripts/port_timing.tcl \
-	    > $(@D)/model_$*.log 2>&1 || { tail -20 $(@D)/model_$*.log; exit 1; }
+	$(call model_port_timing,$*,$(MODEL_SDC),$<)
+
+$(VIEWS_CHECK)/model_shift_%.txt: $(VIEWS_DIR)/$(DESIGN_TOP)_shift_%.lib $(VIEWS_CHECK)/wrapper.v $(MODEL_SHIFT_SDC) \
+                                  scripts/port_timing.tcl
+	$(call model_port_timing,shift_$*,$(MODEL_SHIFT_SDC),$<)
+
+# $(1) view, $(2) constraints, $(3) cell libraries or model
+define netlist_port_timing
+mkdir -p $(VIEWS_CHECK)
+PORT_SOURCE=netlist PORT_TIMING=$(VIEWS_CHECK)/netlist_$(1).txt PORT_SDC=$(2) VIEW_LIB_FILES="$(3)" \
+	    PORT_NETLIST=$(VIEW_NETLIST) PORT_SPEF=$(VIEW_SPEF) sta -no_splash -threads $(LAYOUT_THREADS) -exit \
+	    scripts/port_timing.tcl > $(VIEWS_CHECK)/netlist_$(1).log 2>&1 || { tail -20 $(VIEWS_CHECK)/netlist_$(1).log; exit 1; }
+endef
+
+define model_port_timing
+PORT_SOURCE=model PORT_TIMING=$(VIEWS_CHECK)/model_$(1).txt PORT_SDC=$(2) PORT_MODEL=$(3) \
+	    PORT_WRAPPER=$(VIEWS_CHECK)/wrapper.v sta -no_splash -threads $(LAYOUT_THREADS) -exit scripts/port_timing.tcl \
+	    > $(VIEWS_CHECK)/model_$(1).log 2>&1 || { tail -20 $(VIEWS_CHECK)/model_$(1).log; exit 1; }
+endef
 
 # The generated abstract has one pin moved to the opposite edge, and the
 # check must fail on it.

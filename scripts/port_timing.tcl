@@ -37,21 +37,26 @@ if {$source eq "netlist"} {
     # The model's own constraints, derates included, with the budgets of the
     # sampled ports replaced below.
     set ::clock_tree_built 1
-    read_sdc $::env(MODEL_SDC)
+    read_sdc $::env(PORT_SDC)
     set_propagated_clock [all_clocks]
 } else {
     read_liberty $::env(PORT_MODEL)
     read_verilog $::env(PORT_WRAPPER)
     link_design rayne_tbu_wrapper
 
-    # The clocks are propagated so that the model's clock tree arcs give
-    # the insertion delay inside the block.
-    set text ""
-    foreach path [glob [file dirname $::env(MODEL_SDC)]/*.sdc] {
+    # The mode's constraints and the files that they source give the
+    # clocks, the load and the derates.
+    set file [open $::env(PORT_SDC)]
+    set text [read $file]
+    close $file
+    foreach {line path} [regexp -all -inline -line {^source (\S+\.sdc)$} $text] {
         set file [open $path]
-        append text [read $file] \n
+        append text \n [read $file]
         close $file
     }
+
+    # The clocks are propagated so that the model's clock tree arcs give
+    # the insertion delay inside the block.
     foreach {line name period} [regexp -all -inline -line {^create_clock -name (\S+)\s+-period (\S+)} $text] {
         create_clock -name $name -period $period [get_ports $name]
     }

@@ -145,8 +145,9 @@ model = ["sim/rayne_sram_probe_pkg.sv", "sim/fakeram7_64x256.v"]
 # ============================================================================
 # Hand-off views
 # ============================================================================
-# The abstract and the three models are committed, and each must equal the
-# one that make views builds from the layout.
+# The abstract, the three functional models and the two shift models are
+# committed, and each must equal the one that make views builds from the
+# layout.
 [[rebuilt]]
 committed = "views/rayne_tbu.lef"
 built     = "build/flow/views/rayne_tbu.lef"
@@ -162,6 +163,14 @@ built     = "build/flow/views/rayne_tbu_TT.lib"
 [[rebuilt]]
 committed = "views/rayne_tbu_FF.lib"
 built     = "build/flow/views/rayne_tbu_FF.lib"
+
+[[rebuilt]]
+committed = "views/rayne_tbu_shift_SS.lib"
+built     = "build/flow/views/rayne_tbu_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/rayne_tbu_shift_FF.lib"
+built     = "build/flow/views/rayne_tbu_shift_FF.lib"
 
 # ============================================================================
 # Scan
