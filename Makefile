@@ -84,7 +84,7 @@ include tools/flow.mk
 .PHONY: all check-tools synth count floorplan place timing check-layout check-floorplan \
         test-floorplan-check equivalence early ci-flow model \
         cts check-clock test-clock-check route finish equivalence-routed views update-views \
-        check-views test-views-check check-clock-routed signoff clean-flow
+        check-views test-views-check check-sdc-views test-sdc-views-check check-clock-routed signoff clean-flow
 
 all: place
 
@@ -431,6 +431,60 @@ test-views-check: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(FINAL_DEF)
 	python3 tests/cases/views_bad/generate.py --expect $(CASES_DIR)/views_bad.rpt
 
 # ============================================================================
+# SDC views read back
+# ============================================================================
+# Each SDC view is read in a fresh session of the open timer on the netlist
+# and SPEF views, at each corner, and its worst slack is held to sign-off's.
+# Sign-off's figures come from a timing run of its own on this layout, made
+# here before the whole run, or from the run that SDC_SIGNOFF names.
+SDC_CHECK        := $(FLOW_DIR)/sdc_check
+SDC_SIGNOFF      ?= $(SDC_CHECK)/signoff
+READBACK_CORNERS := SS TT FF
+READBACK_FILES   := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(READBACK_CORNERS),$(SDC_CHECK)/$(mode)_$(corner).txt))
+READBACK_LIBS    := $(call gate_libs,$(LIB_FILES) $(TYPICAL_LIBS) $(FAST_LIBS))
+
+check-sdc-views: $(READBACK_FILES) $(SDC_SIGNOFF)/report.json scripts/check_sdc_views.py
+	python3 scripts/check_sdc_views.py --signoff $(SDC_SIGNOFF) --def $(FINAL_DEF) --run "$(VIEWS_RUN)" \
+	    --report $(SDC_CHECK)/sdc_views.rpt $(READBACK_FILES)
+
+$(SDC_CHECK)/signoff/report.json: $(FINAL_DEF) $(SDC_FILES) $(SIGNOFF_CFG)
+	mkdir -p $(SDC_CHECK)
+	signoff run $(SIGNOFF_CFG) --only slack -j $(LAYOUT_THREADS) --out $(@D) > $(SDC_CHECK)/signoff.log 2>&1 \
+	    || { tail -20 $(SDC_CHECK)/signoff.log; exit 1; }
+	tail -1 $(SDC_CHECK)/signoff.log
+
+$(SDC_CHECK)/func_%.txt: $(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc $(VIEW_NETLIST) $(VIEW_SPEF) scripts/sdc_readback.tcl \
+                         $(READBACK_LIBS)
+	$(call sdc_readback,func,$*,$<,$@)
+
+$(SDC_CHECK)/shift_%.txt: $(VIEWS_DIR)/$(DESIGN_TOP)_shift.sdc $(VIEW_NETLIST) $(VIEW_SPEF) scripts/sdc_readback.tcl \
+                          $(READBACK_LIBS)
+	$(call sdc_readback,shift,$*,$<,$@)
+
+# $(1) mode, $(2) corner, $(3) SDC view, $(4) result
+define sdc_readback
+mkdir -p $(dir $(4))
+READBACK_MODE=$(1) READBACK_CORNER=$(2) READBACK_SDC=$(3) READBACK_RESULT=$(4) \
+	    READBACK_LIB_FILES="$(call gate_libs,$(VIEW_LIBS_$(2)))" READBACK_NETLIST=$(VIEW_NETLIST) READBACK_SPEF=$(VIEW_SPEF) \
+	    sta -no_splash -threads $(LAYOUT_THREADS) -exit scripts/sdc_readback.tcl > $(basename $(4)).log 2>&1 \
+	    || { tail -20 $(basename $(4)).log; exit 1; }
+endef
+
+# The generated view names s_axi_arid_renamed[4] for s_axi_arid[4], and the
+# check must fail on the name that matches nothing.
+SDC_CASE := $(SDC_CHECK)/cases
+
+test-sdc-views-check: $(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc $(SDC_SIGNOFF)/report.json scripts/check_sdc_views.py \
+                      scripts/sdc_readback.tcl $(READBACK_LIBS)
+	mkdir -p $(SDC_CASE)
+	sed 's/get_ports {s_axi_arid\[4\]}/get_ports {s_axi_arid_renamed[4]}/' $< > $(SDC_CASE)/rayne_tbu_func.sdc
+	! cmp -s $< $(SDC_CASE)/rayne_tbu_func.sdc
+	$(call sdc_readback,func,SS,$(SDC_CASE)/rayne_tbu_func.sdc,$(SDC_CASE)/func_SS.txt)
+	! python3 scripts/check_sdc_views.py --signoff $(SDC_SIGNOFF) --def $(FINAL_DEF) --run "renamed port" \
+	    --report $(SDC_CASE)/sdc_views.rpt $(SDC_CASE)/func_SS.txt > /dev/null
+	grep "^FAIL func_SS.txt: .*s_axi_arid_renamed\[4\]" $(SDC_CASE)/sdc_views.rpt
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 check-clock-routed: $(FINAL_ODB)
@@ -438,7 +492,7 @@ check-clock-routed: $(FINAL_ODB)
 
 # The project's own checks run first, and the sign-off run decides the exit
 # status only after all of them have passed.
-signoff: views check-views test-views-check doc/layout.png check-clock-routed test-clock-check check-floorplan \
+signoff: views check-views test-views-check check-sdc-views test-sdc-views-check doc/layout.png check-clock-routed test-clock-check check-floorplan \
          test-floorplan-check equivalence-routed check-project test-project-checks
 	signoff run $(SIGNOFF_CFG) > $(LOGS_DIR)/signoff.log 2>&1; \
 	    status=$$?; grep -v "^ *note:" $(LOGS_DIR)/signoff.log | tail -40; exit $$status
