@@ -66,6 +66,7 @@ DESIGN_JSON   ?= design.json
 RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 FUNC_SDC      := constraints/rayne_tbu_func.sdc
 SHIFT_SDC     := constraints/rayne_tbu_shift.sdc
+CAPTURE_SDC   := constraints/rayne_tbu_capture.sdc
 SDC_FILES     := $(FUNC_SDC) $(SHIFT_SDC) constraints/rayne_tbu_interfaces.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 PLACED_DEF    := $(RESULTS_DIR)/3_3_place.def
@@ -236,7 +237,8 @@ $(ECO_EDITS): $(ECO_START:.odb=.v) scripts/eco_codeword.py | $(LOGS_DIR)
 $(ECO_ODB): export FAST_LIB_FILES := $(FAST_LIBS)
 $(ECO_ODB): export ECO_START := $(ECO_START)
 $(ECO_ODB): export ECO_EDITS := $(ECO_EDITS)
-$(ECO_ODB): $(ECO_START) $(ECO_EDITS) flow/eco_function.tcl $(FLOW_COMMON)
+$(ECO_ODB): export CAPTURE_SDC := $(CAPTURE_SDC)
+$(ECO_ODB): $(ECO_START) $(ECO_EDITS) flow/eco_function.tcl $(FLOW_COMMON) $(CAPTURE_SDC)
 	$(call run_layout,eco_function)
 endif
 

@@ -183,6 +183,45 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# ============================================================================
+# Capture mode hold
+# ============================================================================
+# Release 1.0 misses hold and removal in capture, where both clocks share the
+# tester's edge and the fabric domain's insertion is 200 ps below the core's.
+# The nets into every endpoint that misses, at either corner, are opened to
+# repair, which then delays them with new cells. The margin leaves room for
+# the difference between estimated and extracted wires.
+proc open_capture_endpoints {margin} {
+    set opened 0
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
+                          -group_path_count 10000 -endpoint_path_count 1] {
+            set pin [get_property $path endpoint]
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            if {$net ne "NULL" && [$net isDoNotTouch]} {
+                $net setDoNotTouch 0
+                dict set ::touched [$net getName] 1
+                incr opened
+            }
+        }
+    }
+    return $opened
+}
+
+set capture_hold_margin 20
+
+read_sdc $::env(CAPTURE_SDC)
+set_propagated_clock [all_clocks]
+report_worst_slack -min -digits 1
+puts "capture endpoints opened to repair: [open_capture_endpoints $capture_hold_margin]"
+repair_timing -hold -hold_margin $capture_hold_margin
+report_worst_slack -min -digits 1
+
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 1
+
 detailed_placement
 check_placement -verbose
 
@@ -243,6 +282,20 @@ repair_on_routed_wires \
     -setup_margin $eco_setup_margin \
     -hold_margin  $hold_margin \
     -seed         $route_seed
+
+read_sdc $::env(CAPTURE_SDC)
+set_propagated_clock [all_clocks]
+report_worst_slack -min -digits 1
+puts "capture endpoints opened to repair: [open_capture_endpoints $capture_hold_margin]"
+repair_on_routed_wires \
+    -rules        $rules \
+    -setup_margin $eco_setup_margin \
+    -hold_margin  $capture_hold_margin \
+    -seed         $route_seed
+report_worst_slack -min -digits 1
+
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 # ============================================================================
 # Fill and results
