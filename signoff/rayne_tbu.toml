@@ -52,6 +52,26 @@ sdc  = ["constraints/rayne_tbu_func.sdc"]
 name = "shift"
 sdc  = ["constraints/rayne_tbu_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/rayne_tbu_capture.sdc"]
+
+# ============================================================================
+# Capture clocks
+# ============================================================================
+# Capture runs on the shift clocks, with the functional uncertainties.
+[[timing.clock]]
+name           = "clk_core"
+modes          = ["capture"]
+period_ns      = 10.0
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name           = "clk_fabric"
+modes          = ["capture"]
+period_ns      = 10.0
+uncertainty_ns = [0.010, 0.075]
+
 # ============================================================================
 # Port budgets beside the specification's
 # ============================================================================
@@ -109,6 +129,58 @@ load_ff   = 10
 [[timing.port]]
 name      = "ahb_*"
 modes     = ["shift"]
+input_ns  = [0.0, 1.125]
+output_ns = [0.0, 1.125]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# Capture keeps the functional budgets of shift. The tester drives the scan
+# ports and the resets up to 2 ns into the 10 ns period.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["capture"]
+input_ns  = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["capture"]
+output_ns = [0.0, 2.0]
+load_ff   = 10
+
+[[timing.port]]
+name      = "rst_*"
+modes     = ["capture"]
+input_ns  = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "s_axi_*"
+modes     = ["capture"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "m_axi_*"
+modes     = ["capture"]
+input_ns  = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "tcu_*"
+modes     = ["capture"]
+input_ns  = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "ahb_*"
+modes     = ["capture"]
 input_ns  = [0.0, 1.125]
 output_ns = [0.0, 1.125]
 driver    = "BUFx2_ASAP7_75t_R"
@@ -180,6 +252,12 @@ scheme = "reset"
 from   = ["rst_core_n", "rst_fabric_n"]
 modes  = ["func"]
 reason = "both resets are asserted asynchronously and released through a two-flop synchronizer in every domain that uses them"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_fabric_n"]
+modes  = ["capture"]
+reason = "in capture scan_mode carries both reset pins past the synchronizers into the reset terms of both domains, and the capture constraints time them as tester inputs on the edge that both clocks share"
 
 [[crossing]]
 scheme = "static"
