@@ -4,9 +4,9 @@
 
 include tools/checks.mk
 
-.PHONY: check-project check-power check-clock-gating check-cells check-scan-shift check-reset-outputs \
-        test-project-checks test-power-check test-clock-gating-check test-cells-check test-scan-trace \
-        test-scan-shift-check test-reset-outputs-check
+.PHONY: check-project check-power check-clock-gating check-cells check-scan-shift check-scan-capture \
+        check-reset-outputs test-project-checks test-power-check test-clock-gating-check test-cells-check \
+        test-scan-trace test-scan-shift-check test-scan-capture-check test-reset-outputs-check
 
 CHECKS_DIR      := build/checks
 CHECK_CASES     := $(CHECKS_DIR)/cases
@@ -23,10 +23,10 @@ CHECK_RUN        = commit $(shell git rev-parse --short HEAD), layout $(CHECK_DE
 
 export CHECK_RUN TYPICAL_LIBS
 
-check-project: check-power check-clock-gating check-cells check-scan-shift check-reset-outputs
+check-project: check-power check-clock-gating check-cells check-scan-shift check-scan-capture check-reset-outputs
 
 test-project-checks: test-power-check test-clock-gating-check test-cells-check test-scan-trace \
-                     test-scan-shift-check test-reset-outputs-check
+                     test-scan-shift-check test-scan-capture-check test-reset-outputs-check
 
 # ============================================================================
 # Cell models
@@ -152,9 +152,12 @@ check-scan-shift: $(SCAN_DIR)/scan_chains.svh scripts/scan_shift_tb.sv $(CHECK_C
 
 $(SCAN_DIR)/scan_chains.svh: $(CHECK_NETLIST) scripts/trace_scan_chains.tcl
 	mkdir -p $(@D)
-	SCAN_NETLIST=$< SCAN_TABLE=$@ $(call run_check_tcl,scripts/trace_scan_chains.tcl,$(SCAN_DIR)/trace.log) \
+	SCAN_NETLIST=$< SCAN_TABLE=$@ SCAN_FLOPS=$(SCAN_DIR)/scan_flops.svh \
+	    $(call run_check_tcl,scripts/trace_scan_chains.tcl,$(SCAN_DIR)/trace.log) \
 	    || { grep -h "Error\|FAIL" $(SCAN_DIR)/trace.log | tail -5; exit 1; }
-	grep "^chain" $(SCAN_DIR)/trace.log
+	grep "^chain\|^flops" $(SCAN_DIR)/trace.log
+
+$(SCAN_DIR)/scan_flops.svh: $(SCAN_DIR)/scan_chains.svh
 
 # The generated netlist has no scan chain, and the tracer must fail on it.
 test-scan-trace: $(CASE_GENERATOR)
@@ -172,6 +175,27 @@ test-scan-shift-check: $(SCAN_DIR)/scan_chains.svh $(CASE_GENERATOR) $(CHECK_CEL
 	! ( $(call run_check_sim,scan_shift_tb,+incdir+$(CHECK_CASES)/scan_shift scripts/scan_shift_tb.sv \
 	    $(NETLIST_SOURCES),$(CHECK_CASES)/scan_shift/shift.log); $(call check_verdict,$(CHECK_CASES)/scan_shift/shift.log,SCAN PASS) )
 	grep "^chain 3: " $(CHECK_CASES)/scan_shift/shift.log | head -3
+
+# ============================================================================
+# Scan capture
+# ============================================================================
+# The testbench loads a pattern, gives one capture edge with the scan enable
+# low and unloads. Every unloaded bit must equal what its flop's D pin held
+# before the edge, or its load where the clock gate stayed shut.
+check-scan-capture: $(SCAN_DIR)/scan_chains.svh $(SCAN_DIR)/scan_flops.svh scripts/scan_capture_tb.sv $(CHECK_CELLS)
+	$(call run_check_sim,scan_capture_tb,+incdir+$(SCAN_DIR) scripts/scan_capture_tb.sv $(NETLIST_SOURCES),$(SCAN_DIR)/capture.log); \
+	    $(call check_verdict,$(SCAN_DIR)/capture.log,CAPTURE PASS)
+	grep "^scan_capture_tb:\|^chain\|CAPTURE PASS" $(SCAN_DIR)/capture.log
+
+# In the generated netlist every flop of chain 3 has its scan enable tied
+# high, so it shifts on the capture edge, and the check must fail on it.
+test-scan-capture-check: $(SCAN_DIR)/scan_chains.svh $(SCAN_DIR)/scan_flops.svh $(CASE_GENERATOR) $(CHECK_CELLS)
+	mkdir -p $(CHECK_CASES)/scan_capture
+	python3 $(CASE_GENERATOR) capture $(CHECK_NETLIST) $(CHECK_CASES)/scan_capture/netlist.v --flops $(SCAN_DIR)/scan_flops.svh
+	! ( $(call run_check_sim,scan_capture_tb,+incdir+$(SCAN_DIR) scripts/scan_capture_tb.sv $(BENCH_MODELS) \
+	    $(CHECK_CASES)/scan_capture/netlist.v $(CHECK_CELLS),$(CHECK_CASES)/scan_capture/capture.log); \
+	    $(call check_verdict,$(CHECK_CASES)/scan_capture/capture.log,CAPTURE PASS) )
+	grep -m 3 "chain 3: place" $(CHECK_CASES)/scan_capture/capture.log
 
 # ============================================================================
 # Control outputs after reset

@@ -62,6 +62,7 @@ proc chain_loads {net} {
 # ============================================================================
 # Every SDFH flop inverts, because it has only a QN output.
 set rows {}
+set flops {}
 set problems {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set port [get_ports -quiet "scan_in\[$chain\]"]
@@ -87,6 +88,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             break
         }
         incr length
+        lappend flops [list $chain $length [expr {$inversions % 2}] [get_full_name $object]]
         incr inversions
         set clock_net [get_nets -of_objects [get_pins -of_objects $object -filter "name == CLK"]]
         dict set clocks [get_full_name $clock_net] 1
@@ -132,3 +134,39 @@ foreach row $rows {
 puts $out "localparam int CHAIN_LENGTH \[CHAIN_COUNT\] = '{[join $lengths {, }]};"
 puts $out "localparam bit CHAIN_INVERTS \[CHAIN_COUNT\] = '{[join $inverts {, }]};"
 close $out
+
+# ============================================================================
+# Flop table for the capture testbench
+# ============================================================================
+# Each flop gets its chain, its place counted from the scan input, the
+# inversions between the scan input and its SI pin, and probes of its D, QN
+# and CLK pins. Instance names become escaped identifiers.
+if {[info exists ::env(SCAN_FLOPS)]} {
+    set out [open $::env(SCAN_FLOPS) w]
+    puts $out "// Scan flops of $netlist"
+    puts $out "// run: $run_label"
+    puts $out "localparam string SCAN_RUN = \"$run_label\";"
+    puts $out "localparam int FLOP_COUNT = [llength $flops];"
+    foreach {name column} {FLOP_CHAIN 0 FLOP_PLACE 1 FLOP_INVERTS_IN 2} {
+        set type [expr {$name eq "FLOP_INVERTS_IN" ? "bit" : "int"}]
+        set values [lmap flop $flops {lindex $flop $column}]
+        set lines {}
+        for {set first 0} {$first < [llength $values]} {incr first 32} {
+            lappend lines "  [join [lrange $values $first [expr {$first + 31}]] {, }]"
+        }
+        puts $out "localparam $type $name \[FLOP_COUNT\] = '\{\n[join $lines ",\n"]\n\};"
+    }
+    puts $out "wire \[FLOP_COUNT-1:0\] flop_d;"
+    puts $out "wire \[FLOP_COUNT-1:0\] flop_qn;"
+    puts $out "wire \[FLOP_COUNT-1:0\] flop_clk;"
+    set index 0
+    foreach flop $flops {
+        set instance "dut.\\[string map {\\ {}} [lindex $flop 3]] "
+        puts $out "assign flop_d\[$index\]   = $instance.D;"
+        puts $out "assign flop_qn\[$index\]  = $instance.QN;"
+        puts $out "assign flop_clk\[$index\] = $instance.CLK;"
+        incr index
+    }
+    close $out
+    puts "flops [llength $flops] written to $::env(SCAN_FLOPS)"
+}

@@ -11,6 +11,9 @@ def DEF NETLIST      a small placed layout with two SLVT cells of three, on a
                      core far larger than its cells, and its netlist
 chains TABLE OUT     the traced chain table with chain 3 one flop longer
 runs RUNS OUT        the power run list with the full-load activity for idle
+capture ROUTED OUT --flops TABLE
+                     the routed netlist with the scan enable of every flop of
+                     chain 3 in the traced flop table tied high
 """
 
 import argparse
@@ -113,11 +116,40 @@ def write_runs(runs, out):
             target.write(f"{name} {files['full_load' if name == 'idle' else name]}\n")
 
 
+def write_capture(routed, out, table):
+    with open(table) as source:
+        text = source.read()
+    found = re.search(r"FLOP_CHAIN \[FLOP_COUNT\] = '\{([^}]*)\}", text)
+    if not found:
+        sys.exit(f"no flop chains in {table}")
+    chains = [int(value) for value in found.group(1).split(",")]
+    names = dict((int(index), name) for index, name in
+                 re.findall(r"assign flop_d\[(\d+)\]\s*= dut\.\\(\S+) \.D;", text))
+    chosen = {names[index] for index, chain in enumerate(chains) if chain == 3}
+    if not chosen:
+        sys.exit(f"no flop of chain 3 in {table}")
+    tied = 0
+    inside = False
+    with open(routed) as source, open(out, "w") as target:
+        for line in source:
+            start = re.match(r"\s*\w+_ASAP7_75t_\w+\s+\\(\S+)\s", line)
+            if start:
+                inside = start.group(1) in chosen
+            if inside and ".SE(" in line:
+                line = re.sub(r"\.SE\([^)]*\)", ".SE(1'b1)", line)
+                tied += 1
+                inside = False
+            target.write(line)
+    if tied != len(chosen):
+        sys.exit(f"tied {tied} scan enables of {len(chosen)} flops of chain 3")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("case", choices=["netlist", "def", "chains", "runs"])
+    parser.add_argument("case", choices=["netlist", "def", "chains", "runs", "capture"])
     parser.add_argument("source")
     parser.add_argument("out")
+    parser.add_argument("--flops")
     args = parser.parse_args()
     if args.case == "netlist":
         write_netlist(args.source, args.out)
@@ -125,6 +157,10 @@ def main():
         write_def(args.source, args.out)
     elif args.case == "chains":
         write_chains(args.source, args.out)
+    elif args.case == "capture":
+        if not args.flops:
+            parser.error("capture needs --flops")
+        write_capture(args.source, args.out, args.flops)
     else:
         write_runs(args.source, args.out)
 
