@@ -179,9 +179,10 @@ test-scan-shift-check: $(SCAN_DIR)/scan_chains.svh $(CASE_GENERATOR) $(CHECK_CEL
 # ============================================================================
 # Scan capture
 # ============================================================================
-# The testbench loads a pattern, gives one capture edge with the scan enable
-# low and unloads. Every unloaded bit must equal what its flop's D pin held
-# before the edge, or its load where the clock gate stayed shut.
+# The testbench gives each of its patterns one capture edge with the scan
+# enable low, and unloads it while the next one loads. Every unloaded bit
+# must equal what its flop's D pin held before the edge, or its load where
+# the clock gate stayed shut.
 check-scan-capture: $(SCAN_DIR)/scan_chains.svh $(SCAN_DIR)/scan_flops.svh scripts/scan_capture_tb.sv $(CHECK_CELLS)
 	$(call run_check_sim,scan_capture_tb,+incdir+$(SCAN_DIR) scripts/scan_capture_tb.sv $(NETLIST_SOURCES),$(SCAN_DIR)/capture.log); \
 	    $(call check_verdict,$(SCAN_DIR)/capture.log,CAPTURE PASS)

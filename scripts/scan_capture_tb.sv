@@ -152,12 +152,7 @@ module scan_capture_tb;
   // longest - p + 1, inverted where the path to its SI pin inverts.
   int load_errors = 0;
 
-  task automatic load(int pattern);
-    for (int cycle = 1; cycle <= longest; cycle++) begin
-      for (int chain = 0; chain < CHAIN_COUNT; chain++)
-        scan_in[chain] = load_bit[chain][cycle];
-      pulse();
-    end
+  task automatic check_load(int pattern);
     for (int flop = 0; flop < FLOP_COUNT; flop++) begin
       logic loaded = load_bit[FLOP_CHAIN[flop]][longest - FLOP_PLACE[flop] + 1] ^ FLOP_INVERTS_IN[flop];
       if (flop_qn[flop] !== ~loaded) begin
@@ -210,24 +205,29 @@ module scan_capture_tb;
   endtask
 
   // ==========================================================================
-  // Unload
+  // Shift
   // ==========================================================================
-  // After the capture the flop at place p reaches the scan output after
-  // length - p shift edges, inverted by the rest of the chain.
+  // The next pattern is loaded while the last capture is unloaded. After the
+  // capture the flop at place p reaches the scan output after length - p
+  // shift edges, inverted by the rest of the chain.
   logic unload_bit [CHAIN_COUNT][];
   int   flop_at [CHAIN_COUNT][];
   int   capture_errors = 0;
   int   checked [CHAIN_COUNT];
 
-  task automatic unload(int pattern);
+  task automatic predict_unload();
     for (int flop = 0; flop < FLOP_COUNT; flop++) begin
       int chain = FLOP_CHAIN[flop];
       unload_bit[chain][FLOP_PLACE[flop]] = expected_state[flop] ^ FLOP_INVERTS_IN[flop] ^ CHAIN_INVERTS[chain];
     end
+  endtask
+
+  task automatic shift(int pattern);
     for (int step = 0; step < longest; step++) begin
       for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
         int place = CHAIN_LENGTH[chain] - step;
-        if (place < 1)
+        scan_in[chain] = load_bit[chain][step + 1];
+        if (pattern == 0 || place < 1)
           continue;
         if (scan_out[chain] === unload_bit[chain][place]) begin
           checked[chain]++;
@@ -262,11 +262,14 @@ module scan_capture_tb;
     $display("scan_capture_tb: %0d chains, %0d flops, longest %0d, %0d patterns", CHAIN_COUNT, FLOP_COUNT,
              longest, PATTERNS);
 
+    make_pattern();
+    shift(0);
     for (int pattern = 1; pattern <= PATTERNS; pattern++) begin
-      make_pattern();
-      load(pattern);
+      check_load(pattern);
       capture();
-      unload(pattern);
+      predict_unload();
+      make_pattern();
+      shift(pattern);
     end
 
     for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
