@@ -13,3 +13,4 @@ r11,8ba0f44,16,6_final clock-tree variants A B C,45314,,200.88,,53.8,0,16.0,0,,,
 r12,af6c028,16,6_final signoff,45305,60762,200.88,55.9,65.9,0,15.0,0,0,9284.2,r12_closure_signoff.rst
 r13,85b5889,16,6_final make signoff (clean clone),45305,60762,200.88,55.9,65.9,0,15.0,0,0,9284.2,r13_clean_signoff.rst
 r14,85b5889,16,release run on the r13 build,45305,60762,200.88,55.9,65.9,0,15.0,0,0,9284.2,r14_release.rst
+r15,85b5889,16,6_final capture timing and scan capture,,,,,65.9,0,15.0,,,,r15_capture.rst
