@@ -51,10 +51,10 @@ alone. The ``reset`` entry stays with ``func`` and the ``static`` entry holds in
 ===============
 
 The run took 25 min. Its verdict was ``SIGNOFF FAIL`` with ``slack`` failed and ``crossings``, ``parasitics``,
-``electrical``, ``corners``, ``exceptions``, ``constrained``, ``clocks`` and ``sdc`` passed. An earlier run of
-the same constraints, before the ``other`` crossing entry, gave the same slacks to the last digit. Only the capture mode fails. The
-``func`` and ``shift`` figures equal r13's (setup +65.9 ps and hold +15.0 ps in ``func``, setup +517.8 ps in
-``shift``). The table gives the worst capture slack of each check at each corner.
+``electrical``, ``corners``, ``exceptions``, ``constrained``, ``clocks`` and ``sdc`` passed. An earlier run of the
+same constraints, before the ``other`` crossing entry, gave the same slacks to the last digit. Only the capture mode
+fails. The ``func`` and ``shift`` figures equal r13's (setup +65.9 ps and hold +15.0 ps in ``func``, setup +517.8 ps
+in ``shift``). The table gives the worst capture slack of each check at each corner.
 
 =========  ===========  ==========  ===========  ===========
 Corner     Setup        Hold        Recovery     Removal
@@ -116,9 +116,9 @@ their load. The unknown captures are the read stage registers of the macro store
 flags), whose D pins follow the SRAM outputs, unknown before a read. They were listed in a separate run of the
 first two patterns. An unknown capture must unload as unknown.
 
-Both versions of the testbench gave the same bits and counts but for the unknown captures (3,826 in the first),
-since the macros' contents depend on what the shifts wrote. The failing case, with the scan enable of every
-chain 3 flop tied high, failed as it must, with 253 wrong bits from place 751 of chain 3 in pattern 1 on::
+Both versions of the testbench gave the same counts but for the unknown captures (3,826 in the first), since the
+macros' contents depend on what the shifts wrote. The failing case, with the scan enable of every chain 3 flop tied
+high, failed as it must, with 253 wrong bits from place 751 of chain 3 in pattern 1 on::
 
     pattern 1, chain 3: place 751 unloaded 1, expected 0 from its D pin
     ERROR: scripts/scan_capture_tb.sv:289: 0 flops wrong after the loads, 253 bits wrong after the captures
@@ -129,8 +129,7 @@ The failing cases of the trace and shift checks failed as before.
 =============
 
 The capture mode moves four figures that ``runs/signoff.csv`` records from r12: ``hold_slack_ns`` (0.015036 to
--0.21672), ``timed_endpoints`` (49,231 to 73,850), ``exceptions`` (11 to 13, the two case analyses of capture)
-and ``excepted_endpoints`` (562 to 6,514). A whole run's record check would fail on them until they are recorded
-again. The hand-off views
-hold no capture SDC. The capture simulation has no timing, so it does not see the hold failures above, and its
-patterns are pseudo-random, not ATPG patterns.
+-0.21672), ``timed_endpoints`` (49,231 to 73,850), ``exceptions`` (11 to 13, the two case analyses of capture) and
+``excepted_endpoints`` (562 to 6,514). A whole run's record check would fail on them until they are recorded again.
+The hand-off views hold no capture SDC. The capture simulation has no timing, so it does not see the hold failures
+above, and its patterns are pseudo-random, not ATPG patterns.
