@@ -190,8 +190,9 @@ repair_timing -hold -hold_margin $hold_margin
 # Release 1.0 misses hold and removal in capture, where both clocks share the
 # tester's edge and the fabric domain's insertion is 200 ps below the core's.
 # The nets into every endpoint that misses, at either corner, are opened to
-# repair, which then delays them with new cells. The margin leaves room for
-# the difference between estimated and extracted wires.
+# repair, which then delays them with new cells. Endpoints that meet hold
+# stay closed, and the margin of the repair leaves room for the difference
+# between estimated and extracted wires.
 proc open_capture_endpoints {margin} {
     set opened 0
     foreach corner {slow fast} {
@@ -214,7 +215,7 @@ set capture_hold_margin 20
 read_sdc $::env(CAPTURE_SDC)
 set_propagated_clock [all_clocks]
 report_worst_slack -min -digits 1
-puts "capture endpoints opened to repair: [open_capture_endpoints $capture_hold_margin]"
+puts "capture endpoints opened to repair: [open_capture_endpoints 0]"
 repair_timing -hold -hold_margin $capture_hold_margin
 report_worst_slack -min -digits 1
 
@@ -286,7 +287,7 @@ repair_on_routed_wires \
 read_sdc $::env(CAPTURE_SDC)
 set_propagated_clock [all_clocks]
 report_worst_slack -min -digits 1
-puts "capture endpoints opened to repair: [open_capture_endpoints $capture_hold_margin]"
+puts "capture endpoints opened to repair: [open_capture_endpoints 0]"
 repair_on_routed_wires \
     -rules        $rules \
     -setup_margin $eco_setup_margin \
