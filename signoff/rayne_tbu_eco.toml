@@ -30,7 +30,8 @@ reason = "the four new flops of the ERR_INJECT codeword field and of its write d
 # The edits add 2,119 cells (eco/README.rst, section 3). Repair of the new
 # nets may add up to a tenth of that, 212 cells, and the capture hold repair
 # up to eight delay cells for each of the 61 endpoints that miss capture hold
-# or removal on release 1.0, 488 cells.
+# or removal on release 1.0, 488 cells. The frozen check records the nets
+# that were routed again as its figure nets_rerouted.
 [[goal]]
 figure = "cells_moved"
 max    = 0
@@ -42,10 +43,6 @@ max    = 0
 [[goal]]
 figure = "cells_added"
 max    = 2819
-
-[[goal]]
-figure = "nets_rerouted"
-value  = "nets_rerouted"
 
 # ============================================================================
 # Hand-off views
