@@ -513,21 +513,24 @@ test-sdc-views-check: $(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc $(SDC_SIGNOFF)/report.
 check-clock-routed: $(FINAL_ODB)
 	$(call run_check_clock,6_final)
 
-# The project's own checks run first, and the sign-off run decides the exit
-# status only after all of them have passed. The SDC views are read back
-# after the sign-off run, against its figures. The tests of the clock and
-# floorplan checks read the stages before routing, which only the release
-# layout has.
+# The project's own checks run first and all of them run to the end, then
+# the sign-off run, and then the read-back of the SDC views against that
+# run's figures. A failure anywhere fails the target, but stops none of the
+# others. The tests of the clock and floorplan checks read the stages before
+# routing, which only the release layout has.
 SIGNOFF_ARGS  ?=
 SIGNOFF_TESTS ?= test-clock-check test-floorplan-check
 SIGNOFF_OUT   := build/signoff/$(basename $(notdir $(SIGNOFF_CFG)))
+SIGNOFF_CHECKS = views check-views test-views-check $(LAYOUT_PICTURE) check-clock-routed check-floorplan \
+                 equivalence-routed check-project test-project-checks $(SIGNOFF_TESTS)
 
-signoff-layout: views check-views test-views-check $(LAYOUT_PICTURE) check-clock-routed check-floorplan \
-                equivalence-routed check-project test-project-checks $(SIGNOFF_TESTS)
-	signoff run $(SIGNOFF_CFG) $(SIGNOFF_ARGS) > $(LOGS_DIR)/signoff.log 2>&1; \
-	    status=$$?; grep -v "^ *note:" $(LOGS_DIR)/signoff.log | tail -40; \
-	    $(MAKE) --no-print-directory check-sdc-views test-sdc-views-check SDC_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
-	    exit $$status
+signoff-layout:
+	status=0; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || { status=1; echo "signoff-layout: a project check failed"; }; \
+	signoff run $(SIGNOFF_CFG) $(SIGNOFF_ARGS) > $(LOGS_DIR)/signoff.log 2>&1 || status=1; \
+	grep -v "^ *note:" $(LOGS_DIR)/signoff.log | tail -40; \
+	$(MAKE) --no-print-directory check-sdc-views test-sdc-views-check SDC_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
+	exit $$status
 
 # Both layouts are signed off, release 1.0 and its ECO, and a failure of the
 # first does not stop the second.
