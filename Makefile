@@ -399,3 +399,4 @@ include mk/checks.mk
 include mk/analysis.mk
 include tools/unit.mk
 include mk/ci.mk
+include mk/eco.mk
