@@ -6,8 +6,7 @@
 
 ECO_DIR        ?= build/eco
 ECO_SRC        := $(ECO_DIR)/src
-ECO_PATCHES    := eco/rtl.patch
-ECO_RUNS       :=
+ECO_PATCHES    := eco/rtl.patch eco/tb.patch
 ECO_DESIGN     := $(ECO_SRC)/design.json
 
 # Release sources that the bench and synthesis read
@@ -28,6 +27,5 @@ $(ECO_DESIGN): design.json $(ECO_COPIED) $(ECO_PATCHES) scripts/eco_design.py mk
 	    patch -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(ECO_SRC) \
 	        -i $(CURDIR)/$$patch_file || exit 1; \
 	done
-	python3 scripts/eco_design.py --design design.json --copy $(ECO_SRC) \
-	    $(addprefix --run ,$(ECO_RUNS)) --out $@.new
+	python3 scripts/eco_design.py --design design.json --copy $(ECO_SRC) --out $@.new
 	mv $@.new $@

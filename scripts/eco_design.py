@@ -18,7 +18,6 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", required=True, help="release design.json")
     parser.add_argument("--copy", required=True, help="folder of the patched copy, from the project root")
-    parser.add_argument("--run", action="append", default=[], help="bench run to add, by its +test name")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -40,12 +39,6 @@ def main():
     bench["files"] = [moved(path) for path in bench["files"]]
     bench["inc"] = [moved(path) for path in bench["inc"]]
     bench["data"] = [moved(path) for path in bench["data"]]
-
-    for run in args.run:
-        plusarg = f"+test={run}"
-        if plusarg in bench["plusargs"]:
-            sys.exit(f"eco_design: the release bench already has {plusarg}")
-        bench["plusargs"].append(plusarg)
 
     if missing:
         sys.exit("eco_design: not in the copy: " + " ".join(missing))
