@@ -36,6 +36,14 @@ step unit-benches make unit
 # Flow through placement, its checks, equivalence and early sign-off
 step flow-through-placement make ci-flow
 
+# Patched sources of release 1.1 and their bench. The ecc_inject run is an
+# extra bench, which sign-off runs in coverage and not in bench.
+eco_function() {
+    make --no-print-directory eco-sources &&
+        signoff run signoff/rayne_tbu_eco.toml --only lock,design,bench,coverage --out build/signoff-eco-ci
+}
+step eco-function eco_function
+
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
