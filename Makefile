@@ -556,4 +556,5 @@ include mk/checks.mk
 include mk/analysis.mk
 include tools/unit.mk
 include mk/ci.mk
+include mk/eco.mk
 include mk/eco_layout.mk
