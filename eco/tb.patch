@@ -109,7 +109,17 @@
  // errors, one of each syndrome class, are corrected in turn on one entry,
  // and two double errors each drop it and make the page walk again.
  task automatic ecc_decoder(int macro, int codeword);
-@@ -953,6 +965,58 @@
+@@ -945,6 +957,9 @@
+     for (int codeword = 1; codeword < ((macro < 6) ? 2 : 4); codeword++)
+       ecc_decoder(macro, codeword);
+ 
++  note("ERR_INJECT codeword select");
++  ecc_inject_cases();
++
+   set_control(1, 0, 0);
+   ecc_step(0, 0, 9, 0);
+   set_control(1, 1, 0);
+@@ -953,6 +968,63 @@
  endtask
  
  // ============================================================================
@@ -138,9 +148,9 @@
 +  reg_write(REG_ERR_INJECT, 32'h0);
 +endtask
 +
-+task automatic run_ecc_inject();
-+  start_block(3, 1);
-+  set_control(1, 0, 1);
++// Every codeword of every macro through ERR_INJECT alone, the codewords that
++// the two-codeword macros lack, and MACRO values beyond the last macro
++task automatic ecc_inject_cases();
 +  for (int macro = 0; macro < 9; macro++)
 +    for (int codeword = 0; codeword < macro_codewords(macro); codeword++) begin
 +      ecc_step(macro, 0, (macro * 13 + codeword * 17 + 5) % 64, 1, codeword);
@@ -158,7 +168,12 @@
 +  note("MACRO beyond the last macro");
 +  ecc_no_macro(9, 0);
 +  ecc_no_macro(15, 1);
++endtask
 +
++task automatic run_ecc_inject();
++  start_block(3, 1);
++  set_control(1, 0, 1);
++  ecc_inject_cases();
 +  set_control(1, 1, 0);
 +  for (int i = 0; i < 16; i++)
 +    request_and_wait(i % 2, 8'(i), SID_MAIN, 0, 20'h0, page_of(28'h0005000, 8'h10), "after ECC injection");
@@ -168,7 +183,7 @@
  // resets
  // ============================================================================
  
-@@ -1139,7 +1203,7 @@
+@@ -1139,7 +1211,7 @@
    reg_expect(REG_CTRL, 32'h0000_0007, 32'hFFFF_FFFF, "CTRL fields");
    trans_enable = 1;
    reg_write(REG_ERR_INJECT, 32'hFFFF_FFFF);
