@@ -369,12 +369,13 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(FINAL_ODB) $(RESULTS_DIR)/6_final.spef flow/
 
 # The abstract and the models are committed in views/, and sign-off
 # compares them with the ones just built.
-COMMITTED_VIEWS := $(addprefix views/$(DESIGN_TOP),.lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) \
+COMMITTED_DIR ?= views
+COMMITTED_VIEWS := $(addprefix $(COMMITTED_DIR)/$(DESIGN_TOP),.lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) \
                    $(foreach corner,$(SHIFT_CORNERS),_shift_$(corner).lib))
 
 update-views: $(VIEW_FILES)
-	mkdir -p views
-	cp $(addprefix $(VIEWS_DIR)/,$(notdir $(COMMITTED_VIEWS))) views/
+	mkdir -p $(COMMITTED_DIR)
+	cp $(addprefix $(VIEWS_DIR)/,$(notdir $(COMMITTED_VIEWS))) $(COMMITTED_DIR)/
 
 # ============================================================================
 # Views against the layout

@@ -14,7 +14,7 @@ ECO_CONFIG    := signoff/rayne_tbu_eco.toml
 ECO_MAKE       = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) DESIGN_JSON=$(ECO_DESIGN) \
                  ECO_START=$(FINAL_ODB) CHECKS_DIR=build/eco/checks SIGNOFF_CFG=$(ECO_CONFIG) \
                  LAYOUT_PICTURE=doc/layout_eco.png FLOORPLAN_DEF=$(ECO_FLOW_DIR)/layout/6_final.def \
-                 CHECK_SYNTH=$(SYNTH_NETLIST) SIGNOFF_TESTS=
+                 CHECK_SYNTH=$(SYNTH_NETLIST) COMMITTED_DIR=views/eco SIGNOFF_TESTS=
 
 eco-layout: $(FINAL_ODB) $(ECO_DESIGN)
 	$(ECO_MAKE) finish

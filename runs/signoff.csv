@@ -6,13 +6,13 @@ rayne_tbu,bench_workload_start_ns,4314
 rayne_tbu,cell_area_um2,9284.21
 rayne_tbu,core_area_um2,40352.8
 rayne_tbu,die_area_um2,41225.2
-rayne_tbu,excepted_endpoints,562
-rayne_tbu,exceptions,11
-rayne_tbu,hold_slack_ns,0.015036
+rayne_tbu,excepted_endpoints,6514
+rayne_tbu,exceptions,13
+rayne_tbu,hold_slack_ns,-0.216724
 rayne_tbu,max_delays_ns,1.176
 rayne_tbu,period_ns,1.176
 rayne_tbu,power_mw,63.7336
 rayne_tbu,setup_slack_ns,0.065873
 rayne_tbu,synth_cells,45305
-rayne_tbu,timed_endpoints,49231
+rayne_tbu,timed_endpoints,73850
 rayne_tbu,wire_length_um,565868
