@@ -257,15 +257,16 @@ Its findings are listed below with the fix taken and the test that covers it.
      - Specification: section 6.2 states that a corrected word is not written back, that each macro read of the
        set finds the error again, that a micro-TLB hit reads no macro, and that a double error's refill writes a
        clean word. RTL unchanged, as in release 1.0.
-     - ``ecc_inject``: ``ERR_COUNT`` checked after each corrected lookup and after each double error and refetch.
+     - ``ecc``, its ``ERR_INJECT`` cases (also run alone as ``ecc_inject``): ``ERR_COUNT`` checked after each
+       corrected lookup and after each double error and its refetch.
    * - R2
      - An error left in a lower-numbered macro hides the injected one in ``ERR_INFO``, which records the lowest
        macro in error, so bits 6:5 do not show the injected codeword.
      - Minor
      - Specification: section 6.2 says ``ERR_INFO`` shows the injected codeword when it is the only error in that
        cycle, and that software clears ``ERR_STATUS`` and leaves no other error in the sets that it reads.
-     - ``ecc_inject``: each case starts from clean sets and checks ``ERR_INFO``. The masking rule itself is the
-       release 1.0 rule of section 6.1, covered by ``ecc`` (finding C3).
+     - ``ecc``: each ``ERR_INJECT`` case starts from clean sets and checks ``ERR_INFO``. The masking rule itself
+       is the release 1.0 rule of section 6.1, covered by ``ecc`` (finding C3).
    * - R3
      - ``CODEWORD`` 2 or 3 on macros 0 to 5 uses up the injection and injects nothing, which software cannot tell
        from a fault in the injection path, while ``MACRO`` 9 to 15 keeps it armed.
@@ -274,8 +275,8 @@ Its findings are listed below with the fix taken and the test that covers it.
        paragraph defers to it. The RTL keeps the release 1.0 arm logic, so the fill into ``MACRO`` clears the arm
        whatever ``CODEWORD`` holds. An ERROR response for such a write, as the review proposed, would change the
        AHB slave and its crossing for a case that software controls, and was not taken.
-     - ``ecc_inject``: the illegal-codeword case on macros 0 to 5 (clean fill, no event, arm cleared, field read
-       back as written).
+     - ``ecc``: codewords 2 and 3 on each of macros 0 to 5 (fill written unchanged, no event and no interrupt, the
+       entry used without a second page walk, arm cleared, field read back as written).
    * - R4
      - A fill issued before ``BIST_CTRL.START`` uses the injection, and March C- then overwrites it, so the
        injection is lost although the specification said that an armed injection waits through MBIST.
@@ -305,9 +306,11 @@ Its findings are listed below with the fix taken and the test that covers it.
        and DOUBLE, bits 55, 56 and 63 (the wrap of DOUBLE within the codeword), the arm clearing for codewords 1 to
        3, ``MACRO`` 9 to 15, read-back of every ``CODEWORD`` value, and reset of the field.
      - Minor
-     - Test: the ``ecc_inject`` run and the register checks of ``ahb_mbist`` (section 5.3 of the run record lists
-       what they cover and what they leave out).
-     - ``ecc_inject``, ``ahb_mbist``.
+     - Test: the ``ERR_INJECT`` cases of ``ecc`` and the register checks of ``ahb_mbist``.
+     - ``ecc``: every macro and codeword with SINGLE and DOUBLE, DOUBLE at bit 63 in codewords 1 and 3, bits 55
+       and 56 of codeword 0 (release cases), ``MACRO`` 9 and 15 staying armed. ``ahb_mbist``: all fields read back
+       (0x003F_3F03) and the reset value. Not covered: a write in the cycle of the consuming fill, a reset during
+       an ``ERR_INJECT`` write, and a fill discarded after a global invalidate.
    * - R8
      - The new field registers add crossing paths from the fabric-domain write data to the core domain, which
        could be unconstrained if the exceptions named their endpoints.
@@ -335,4 +338,4 @@ Its findings are listed below with the fix taken and the test that covers it.
      - Minor
      - Specification: section 6.2 gives the test (write ``CODEWORD`` = 1 with ``SINGLE`` and ``DOUBLE`` clear and
        read it back).
-     - Register checks of ``ahb_mbist`` on the patched copy.
+     - ``ahb_mbist`` on the patched copy: ``CODEWORD`` reads back as written.

@@ -29,6 +29,13 @@ Way store           The injection mask is shifted to codeword ``inject_codeword`
 The arm logic is unchanged, so the fill into macro ``MACRO`` clears ``SINGLE`` and ``DOUBLE`` whatever ``CODEWORD``
 holds.
 
+The testbench patch teaches the reference model the field and adds the ``ERR_INJECT`` cases to the end of the
+``ecc`` run, which can also run them alone as ``ecc_inject``. Through ``ERR_INJECT`` alone, without the SRAM model
+probes, they inject a single and a double error into every codeword of every macro and check the corrected
+translation, ``ERR_INFO``, ``ERR_COUNT`` and the page walk after a double error, then codewords 2 and 3 of the
+two-codeword macros and ``MACRO`` values 9 and 15. The register checks of ``ahb_mbist`` read the new field back.
+Sign-off takes twelve testbench runs at most, so the cases join ``ecc`` rather than a run of their own.
+
 3 Gate-level change
 ===================
 
@@ -71,6 +78,10 @@ The stage starts from release 1.0's ``6_final.odb`` and runs in this order:
 4. The touched nets lose their wires and are routed again by incremental global and detailed routing, followed by
    the closing route of the release flow.
 5. Timing repair runs on the touched nets only, and fill is laid again.
+
+Release 1.0 misses capture-mode hold and removal where the fabric domain meets the core domain. The stage therefore
+also loads the capture constraints, opens the nets of the endpoints that miss to repair, and delays them with new
+cells, both after placement and after routing.
 
 Ports, pin shapes and order, the outline and the power grid are not touched. The clock tree gains only the two
 new flops, on the leaf net of the injection field gate.
