@@ -92,6 +92,7 @@ new flops, on the leaf net of the injection field gate.
 ``signoff/rayne_tbu_eco.toml`` includes the locked limits unchanged. Its ``[frozen]`` table starts from release 1.0's
 routed DEF and keeps the ports, pins, pin order, outline, placement and clock tree, with the four new flops
 excepted from the clock tree. The netlist, logic, base layers and metal layers change by design. Its goals bound
-``cells_moved`` and ``cells_removed`` at 0 and ``cells_added`` at the 2,119 cells of the edits and an allowance of
-15% (318 cells) for the buffers and hold cells that repair adds on the new nets, 2,437 in all, and record
-``nets_rerouted``. Fill is laid again but is not counted by the frozen check.
+``cells_moved`` and ``cells_removed`` at 0 and ``cells_added`` at 2,819: the 2,119 cells of the edits, a tenth of
+that (212 cells) for the buffers and hold cells that repair adds on the new nets, and eight delay cells for each of
+the 61 endpoints that miss capture hold or removal on release 1.0 (488 cells). ``nets_rerouted`` is a figure of the
+frozen check and is recorded with the others. Fill is laid again but is not counted by the frozen check.

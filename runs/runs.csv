@@ -14,3 +14,6 @@ r12,af6c028,16,6_final signoff,45305,60762,200.88,55.9,65.9,0,15.0,0,0,9284.2,r1
 r13,85b5889,16,6_final make signoff (clean clone),45305,60762,200.88,55.9,65.9,0,15.0,0,0,9284.2,r13_clean_signoff.rst
 r14,85b5889,16,release run on the r13 build,45305,60762,200.88,55.9,65.9,0,15.0,0,0,9284.2,r14_release.rst
 r15,85b5889,16,6_final capture timing and scan capture,,,,,65.9,0,15.0,,,,r15_capture.rst
+r16,f2ad582,16,6_final signoff in func shift and capture (release 1.0),45305,60762,200.88,55.9,65.9,0,-216.7,0,0,9284.2,r16_release_1_0_three_modes.rst
+r17,f2ad582,16,codeword ECO 6_final signoff (release 1.1),48830,63370,200.88,56.7,64.7,0,0.4,0,0,9599.1,r17_codeword_eco.rst
+r18,e195d91,16,clean clone make signoff-layout and eco-signoff-layout --release,48830,63370,200.88,56.7,64.7,0,0.4,0,0,9599.1,r18_clean_release.rst
