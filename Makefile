@@ -218,29 +218,10 @@ $(ROUTE_ODB): export FAST_LIB_FILES := $(FAST_LIBS)
 $(ROUTE_ODB): $(GRT_ODB) flow/route.tcl $(FLOW_COMMON)
 	$(call run_layout,route)
 
-# The last violations are repaired on the routed database. A functional
-# ECO starts instead from the routed database that ECO_START names, and its
-# edits are written from that layout's netlist.
-ECO_START     ?=
-
-ifeq ($(ECO_START),)
+# The last violations are repaired on the routed database.
 $(ECO_ODB): export FAST_LIB_FILES := $(FAST_LIBS)
 $(ECO_ODB): $(ROUTE_ODB) flow/eco.tcl $(FLOW_COMMON)
 	$(call run_layout,eco)
-else
-ECO_EDITS     := $(RESULTS_DIR)/eco_edits.tcl
-
-$(ECO_EDITS): $(ECO_START:.odb=.v) scripts/eco_codeword.py | $(LOGS_DIR)
-	python3 scripts/eco_codeword.py --netlist $< --edits $@ --summary $(RESULTS_DIR)/eco_edits.txt
-	cat $(RESULTS_DIR)/eco_edits.txt
-
-$(ECO_ODB): export FAST_LIB_FILES := $(FAST_LIBS)
-$(ECO_ODB): export ECO_START := $(ECO_START)
-$(ECO_ODB): export ECO_EDITS := $(ECO_EDITS)
-$(ECO_ODB): export CAPTURE_SDC := $(CAPTURE_SDC)
-$(ECO_ODB): $(ECO_START) $(ECO_EDITS) flow/eco_function.tcl $(FLOW_COMMON) $(CAPTURE_SDC)
-	$(call run_layout,eco_function)
-endif
 
 # ============================================================================
 # Final layout, GDS and picture
@@ -533,13 +514,7 @@ signoff-layout:
 	$(MAKE) --no-print-directory check-sdc-views test-sdc-views-check SDC_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
 	exit $$status
 
-# Both layouts are signed off, release 1.0 and its ECO, and a failure of the
-# first does not stop the second.
-signoff:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-layout || status=1; \
-	$(MAKE) --no-print-directory eco-signoff-layout || status=1; \
-	exit $$status
+signoff: signoff-layout
 
 # ============================================================================
 # Models and housekeeping
@@ -557,5 +532,3 @@ include mk/checks.mk
 include mk/analysis.mk
 include tools/unit.mk
 include mk/ci.mk
-include mk/eco.mk
-include mk/eco_layout.mk

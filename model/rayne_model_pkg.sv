@@ -698,4 +698,41 @@ package rayne_model_pkg;
     return 8'h0;
   endfunction
 
+  // ==========================================================================
+  // Error injection
+  // ==========================================================================
+
+  localparam bit [31:0] ERR_INJECT_FIELDS = 32'h003F_3F03;
+
+  function automatic int macro_codewords(int macro);
+    if (macro < 6)
+      return 2;
+    if (macro < 9)
+      return 4;
+    return 0;
+  endfunction
+
+  function automatic bit [31:0] inject_value(int macro, int codeword, bit double_error, int position);
+    return {10'h0, 6'(position), 2'h0, 2'(codeword), 4'(macro), 6'h0, double_error, !double_error};
+  endfunction
+
+  // ERR_INJECT after a fill into a macro: every field reads as written, and
+  // SINGLE and DOUBLE clear unless MACRO selects no macro
+  function automatic bit [31:0] inject_after_fill(bit [31:0] written);
+    if (written[11:8] > 4'd8)
+      return written & ERR_INJECT_FIELDS;
+    return written & ERR_INJECT_FIELDS & ~32'h3;
+  endfunction
+
+  // Syndrome that the armed injection leaves in its codeword, zero where the
+  // fill is written unchanged. DOUBLE wins over SINGLE.
+  function automatic bit [7:0] inject_syndrome(bit [31:0] written);
+    int position = int'(written[21:16]);
+    if (!(written[0] | written[1]) || int'(written[13:12]) >= macro_codewords(int'(written[11:8])))
+      return 8'h0;
+    if (written[1])
+      return hsiao_column(position) ^ hsiao_column((position + 1) % 64);
+    return hsiao_column(position);
+  endfunction
+
 endpackage

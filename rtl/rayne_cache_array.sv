@@ -24,6 +24,7 @@ module rayne_cache_array
   input  logic                  inject_double,
   input  logic [3:0]            inject_macro,
   input  logic [5:0]            inject_bit,
+  input  logic [1:0]            inject_codeword,
   output logic                  inject_used,
 
   // Memory test
@@ -181,6 +182,7 @@ module rayne_cache_array
       .inject_single      (macro_inject[w] & inject_single),
       .inject_double      (macro_inject[w] & inject_double),
       .inject_bit         (inject_bit),
+      .inject_codeword    (inject_codeword),
       .bist_active        (bist_active),
       .bist_ce            (bist_ce_large),
       .bist_we            (bist_we),
@@ -260,6 +262,7 @@ module rayne_cache_array
       .inject_single      (macro_inject[MACRO] & inject_single),
       .inject_double      (macro_inject[MACRO] & inject_double),
       .inject_bit         (inject_bit),
+      .inject_codeword    (inject_codeword),
       .bist_active        (bist_active),
       .bist_ce            (bist_ce_small),
       .bist_we            (bist_we),

@@ -20,6 +20,7 @@ module rayne_config_slice
   input  logic                  inject_single,
   input  logic                  inject_double,
   input  logic [5:0]            inject_bit,
+  input  logic [1:0]            inject_codeword,
 
   // Memory test
   input  logic                  bist_active,
@@ -69,6 +70,7 @@ module rayne_config_slice
     .inject_single      (inject_single),
     .inject_double      (inject_double),
     .inject_bit         (inject_bit),
+    .inject_codeword    (inject_codeword),
     .read_data          (entry),
     .read_corrected     (read_corrected),
     .read_uncorrectable (read_uncorrectable),

@@ -28,6 +28,7 @@ module rayne_regs (
   output logic        inject_double,
   output logic [3:0]  inject_macro,
   output logic [5:0]  inject_bit,
+  output logic [1:0]  inject_codeword,
   input  logic        inject_used,
 
   // Status
@@ -293,6 +294,7 @@ module rayne_regs (
   logic       inject_double_q;
   logic [3:0] inject_macro_q;
   logic [5:0] inject_bit_q;
+  logic [1:0] inject_codeword_q;
 
   rayne_clock_gate u_inject_field_gate (
     .clk         (clk),
@@ -303,11 +305,13 @@ module rayne_regs (
 
   always_ff @(posedge inject_field_clk) begin
     if (rst) begin
-      inject_macro_q <= '0;
-      inject_bit_q   <= '0;
+      inject_macro_q    <= '0;
+      inject_bit_q      <= '0;
+      inject_codeword_q <= '0;
     end else begin
-      inject_macro_q <= reg_wdata[11:8];
-      inject_bit_q   <= reg_wdata[21:16];
+      inject_macro_q    <= reg_wdata[11:8];
+      inject_bit_q      <= reg_wdata[21:16];
+      inject_codeword_q <= reg_wdata[13:12];
     end
   end
 
@@ -373,6 +377,7 @@ module rayne_regs (
         read_value[0]     = inject_single_q;
         read_value[1]     = inject_double_q;
         read_value[11:8]  = inject_macro_q;
+        read_value[13:12] = inject_codeword_q;
         read_value[21:16] = inject_bit_q;
       end
       BIST_STATUS: begin
@@ -408,15 +413,16 @@ module rayne_regs (
   // Outputs
   // ==========================================================================
 
-  assign reg_done      = done_q;
-  assign irq_level     = irq_q;
-  assign trans_enable  = trans_enable_q;
-  assign utlb_enable   = utlb_enable_q;
-  assign ginv_start    = ginv_start_q;
-  assign bist_start    = bist_start_q;
-  assign inject_single = inject_single_q;
-  assign inject_double = inject_double_q;
-  assign inject_macro  = inject_macro_q;
-  assign inject_bit    = inject_bit_q;
+  assign reg_done        = done_q;
+  assign irq_level       = irq_q;
+  assign trans_enable    = trans_enable_q;
+  assign utlb_enable     = utlb_enable_q;
+  assign ginv_start      = ginv_start_q;
+  assign bist_start      = bist_start_q;
+  assign inject_single   = inject_single_q;
+  assign inject_double   = inject_double_q;
+  assign inject_macro    = inject_macro_q;
+  assign inject_bit      = inject_bit_q;
+  assign inject_codeword = inject_codeword_q;
 
 endmodule

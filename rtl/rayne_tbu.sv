@@ -387,6 +387,7 @@ module rayne_tbu
   logic        inject_double;
   logic [3:0]  inject_macro;
   logic [5:0]  inject_bit;
+  logic [1:0]  inject_codeword;
   logic        inject_used;
   logic        ginv_busy;
   logic        inval_busy;
@@ -449,6 +450,7 @@ module rayne_tbu
     .inject_double       (inject_double),
     .inject_macro        (inject_macro),
     .inject_bit          (inject_bit),
+    .inject_codeword     (inject_codeword),
     .inject_used         (inject_used),
     .ginv_busy           (ginv_busy),
     .inval_busy          (inval_busy),
@@ -894,6 +896,7 @@ module rayne_tbu
     .inject_double       (inject_double),
     .inject_macro        (inject_macro),
     .inject_bit          (inject_bit),
+    .inject_codeword     (inject_codeword),
     .inject_used         (inject_used),
     .bist_active         (bist_active),
     .bist_ce_large       (bist_ce_large),

@@ -23,6 +23,7 @@ module rayne_way_store #(
   input  logic                  inject_single,
   input  logic                  inject_double,
   input  logic [5:0]            inject_bit,
+  input  logic [1:0]            inject_codeword,
 
   // RAM stage register
   output logic [DATA_WIDTH-1:0] read_data,
@@ -49,6 +50,7 @@ module rayne_way_store #(
 
   logic [WORD_WIDTH-1:0] fill_word;
   logic [63:0]           inject_mask;
+  logic [WORD_WIDTH-1:0] inject_word;
 
   for (genvar k = 0; k < CODEWORDS; k++) begin : g_encode
     rayne_ecc_encode u_encode (
@@ -62,6 +64,15 @@ module rayne_way_store #(
     inject_mask = '0;
     inject_mask[inject_bit] = inject_single | inject_double;
     inject_mask[6'(inject_bit + 6'd1)] = inject_double;
+  end
+
+  // Codewords 2 and 3 select nothing in a two-codeword word, so that fill
+  // is written unchanged
+  always_comb begin
+    inject_word = '0;
+    for (int k = 0; k < CODEWORDS; k++)
+      if (inject_codeword == 2'(k))
+        inject_word[64*k +: 64] = inject_mask;
   end
 
   // ==========================================================================
@@ -78,7 +89,7 @@ module rayne_way_store #(
   assign ram_we    = bist_active ? bist_we : fill_write;
   assign ram_addr  = bist_active ? bist_addr : addr;
   assign ram_wdata = bist_active ? {WORD_WIDTH{bist_pattern}}
-                                 : fill_word ^ {{(WORD_WIDTH-64){1'b0}}, inject_mask};
+                                 : fill_word ^ inject_word;
 
   if (KIND == 0) begin : g_macro_256x128
     rayne_sram_256x128 u_sram (

@@ -36,14 +36,6 @@ step unit-benches make unit
 # Flow through placement, its checks, equivalence and early sign-off
 step flow-through-placement make ci-flow
 
-# Patched sources of release 1.1 and their bench, whose ecc run also takes
-# every codeword of every macro through ERR_INJECT
-eco_function() {
-    make --no-print-directory eco-sources &&
-        signoff run signoff/rayne_tbu_eco.toml --only lock,design,bench --out build/signoff-eco-ci
-}
-step eco-function eco_function
-
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,5 +1,5 @@
 # ============================================================================
-# rayne_tbu.toml  Sign-off configuration of release 1.0
+# rayne_tbu.toml  Sign-off configuration of rayne_tbu
 # ============================================================================
 
 include = ["signoff/rayne_tbu.limits.toml", "signoff/rayne_tbu.common.toml"]
@@ -47,7 +47,7 @@ built     = "build/flow/views/rayne_tbu_shift_FF.lib"
 what   = "unread_input"
 names  = ["ahb_htrans[0]",
           "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]",
-          "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]",
+          "ahb_hwdata[14]", "ahb_hwdata[15]",
           "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
           "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]",
           "tcu_rsp_data[122]", "tcu_rsp_data[123]", "tcu_rsp_data[124]", "tcu_rsp_data[125]",

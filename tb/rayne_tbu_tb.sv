@@ -789,6 +789,7 @@ module rayne_tbu_tb;
       "ordering":         run_ordering();
       "misses":           run_misses();
       "ecc":              run_ecc();
+      "ecc_inject":       run_ecc_inject();
       "resets":           run_resets();
       "ahb_mbist":        run_ahb_mbist();
       "link":             run_link();
