@@ -235,10 +235,13 @@ run r09. None of them changes the architecture.
 4 Plan review of release 1.1
 ============================
 
-The codeword ECO of release 1.1 had a plan review before its RTL and gate-level change were written. The review
-read only the requirements, the specification change (Interface and register map, section 6.2 and the register
-table) and the ECO plan (``eco/README.rst``), and looked for faults between the change and the rest of the design.
-Its findings are listed below with the fix taken and the test that covers it.
+The ``CODEWORD`` field of release 1.1 had a plan review before its RTL and gate-level change were written. Release
+1.1 implemented the field as a change of release 1.0's routed layout, and its plan is kept at commit e195d91. The
+review read only the requirements, the specification change (Interface and register map, section 6.2 and the
+register table) and that plan, and looked for faults between the change and the rest of the design. Its findings
+are listed below with the fix taken and the test that covers it. The field now stands in the RTL and is
+synthesized with the rest of the block, so the findings on the gate-level change (R4, R5 and R10) concern release
+1.1 only.
 
 .. list-table::
    :header-rows: 1
@@ -285,24 +288,24 @@ Its findings are listed below with the fix taken and the test that covers it.
        software arms an injection only while ``BIST_BUSY`` is low and no fill for that macro is outstanding. The
        gate-level change gates codewords 1 to 3 with ``NOT active`` because it acts after the BIST multiplexer;
        the equivalence proof shows this equal to the RTL, in which the multiplexer precedes every codeword.
-     - Equivalence proof of the ECO netlist against the patched RTL. No test arms an injection across MBIST.
+     - Equivalence proof of release 1.1's netlist against its RTL. No test arms an injection across MBIST.
    * - R5
      - The plan gave no timing budget for the fill data into the macro pins, where an AND and an XOR are added at
        960 pins behind enables that carry the per-cycle fill term.
      - Minor
-     - Plan: the ECO stage repairs the new nets at both corners and the run record gives the setup and hold of the
-       macro data paths before and after. The enables keep the fill term, because the macro pins are compare
+     - Plan: the layout change repairs the new nets at both corners and the run record gives the setup and hold of
+       the macro data paths before and after. The enables keep the fill term, because the macro pins are compare
        points of the equivalence proof and a static mask would change them outside fills.
-     - Sign-off timing on the ECO layout (run record).
+     - Sign-off timing on the release 1.1 layout (run r17).
    * - R6
      - The read side of codewords 1 to 3 was never reached by ``ERR_INJECT`` in release 1.0, so a fault there
        would need read-side gate changes that the plan does not bound.
      - Minor
      - None needed: release 1.0's ``ecc`` run already reaches every decoder of codewords 1 to 3 through the SRAM
        model probes (finding C4), on the RTL and in sign-off's gate-level simulation.
-     - ``ecc`` (release 1.0 and patched copy).
+     - ``ecc`` (releases 1.0 and 1.1).
    * - R7
-     - The plan did not list the test cases of the testbench patch: every legal macro and codeword with SINGLE
+     - The plan did not list the test cases of the testbench change: every legal macro and codeword with SINGLE
        and DOUBLE, bits 55, 56 and 63 (the wrap of DOUBLE within the codeword), the arm clearing for codewords 1 to
        3, ``MACRO`` 9 to 15, read-back of every ``CODEWORD`` value, and reset of the field.
      - Minor
@@ -318,24 +321,24 @@ Its findings are listed below with the fix taken and the test that covers it.
      - None needed: the crossing constraints are written between the clocks, and the write-data registers are
        named by prefix in the qualified crossing. The read-back OR sits ahead of the core-domain read data
        register.
-     - Sign-off ``crossings`` and ``constrained`` on the ECO layout.
+     - Sign-off ``crossings`` and ``constrained`` on the release 1.1 layout.
    * - R9
-     - The plan reran no scan or project checks after the ECO, although two core and two fabric flops join the
+     - The plan reran no scan or project checks after the change, although two core and two fabric flops join the
        scan chains.
      - Minor
      - Plan: ``make signoff`` runs the project's checks (power, gating, cells, scan shift and capture, reset,
        views, clock) on both layouts.
-     - Project checks on the ECO layout.
+     - Project checks on the release 1.1 layout.
    * - R10
-     - The cell bounds of the ECO were circular and left out repair buffers and fill.
+     - The cell bounds of the layout change were circular and left out repair buffers and fill.
      - Minor
-     - Plan: the bounds are fixed in the ECO configuration from the edit count of ``scripts/eco_codeword.py``
+     - Plan: the bounds are fixed in release 1.1's sign-off configuration from the edit count of its edit script
        (2,119 cells) with a stated allowance for repair buffers. Fill is not counted by the frozen check.
-     - Sign-off ``frozen`` and ``goals`` on the ECO layout.
+     - Sign-off ``frozen`` and ``goals`` on the release 1.1 layout.
    * - R11
      - Software cannot tell release 1.0 from release 1.1, and could claim coverage of codewords 1 to 3 on a
        release 1.0 part.
      - Minor
      - Specification: section 6.2 gives the test (write ``CODEWORD`` = 1 with ``SINGLE`` and ``DOUBLE`` clear and
        read it back).
-     - ``ahb_mbist`` on the patched copy: ``CODEWORD`` reads back as written.
+     - ``ahb_mbist``: ``CODEWORD`` reads back as written.

@@ -468,8 +468,8 @@ Offset   Name             Access  Fields
 0x014    ``ERR_INFO``     RO      3:0 macro, 4 uncorrectable, 6:5 codeword, 15:8 set, 23:16 syndrome, 31 valid
 0x018    ``ERR_COUNT``    RW      15:0 corrected events, 31:16 uncorrectable events, saturating;
                                   any write clears both
-0x020    ``ERR_INJECT``   RW      0 ``SINGLE``, 1 ``DOUBLE``, 11:8 ``MACRO``, 13:12 ``CODEWORD`` (release 1.1),
-                                  21:16 ``BIT``; every field resets to 0
+0x020    ``ERR_INJECT``   RW      0 ``SINGLE``, 1 ``DOUBLE``, 11:8 ``MACRO``, 13:12 ``CODEWORD``, 21:16 ``BIT``;
+                                  every field resets to 0
 0x030    ``BIST_CTRL``    WO      0 ``START``: writing 1 starts MBIST (ignored while ``BIST_BUSY``)
 0x034    ``BIST_STATUS``  RO      0 ``BUSY``, 1 ``DONE``, 2 ``FAIL``, 24:16 ``FAIL_MASK`` (one bit per macro)
 =======  ===============  ======  ====================================================================
@@ -527,8 +527,9 @@ uses the injection arms it again with the written fields. MBIST writes bypass th
 software arms an injection only while ``BIST_BUSY`` is low and no fill for that macro is outstanding. An injection that
 is still armed when MBIST begins waits for the first fill after it.
 
-Release 1.0 has no ``CODEWORD`` field: bits 13:12 read as zero and the injection always reaches codeword 0. Software
-tells the releases apart by writing ``CODEWORD`` = 1 with ``SINGLE`` and ``DOUBLE`` clear and reading it back.
+``CODEWORD`` was added in release 1.1. On release 1.0 bits 13:12 read as zero and the injection always reaches
+codeword 0, so software recognizes a release 1.0 part by writing ``CODEWORD`` = 1 with ``SINGLE`` and ``DOUBLE``
+clear and reading back zero.
 
 6.3 MBIST
 ---------

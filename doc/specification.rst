@@ -379,8 +379,12 @@ ECC therefore accepts both kinds of word that MBIST leaves behind, and only the 
 ----------
 
 A single-bit error is corrected, the corrected data is used, and the event is logged. A double-bit error clears that
-entry's valid bit at the CMP edge, the lookup continues as a miss for that entry, and the event is logged. The log
-and the injection registers are specified in Interface and register map, sections 6.1 and 6.2.
+entry's valid bit at the CMP edge, the lookup continues as a miss for that entry, and the event is logged.
+
+Software tests the decoders in system through ``ERR_INJECT``, which inverts one bit, or two neighbouring bits, of
+the codeword that its ``CODEWORD`` field selects in the next fill written into the macro that ``MACRO`` selects.
+Each of the 24 codewords that a lookup reads can be reached this way. The log and the injection register are
+specified in Interface and register map, sections 6.1 and 6.2.
 
 9.5 Simulation models
 ---------------------
