@@ -1052,7 +1052,7 @@ Fewer hold cells in ``func``, 1,062 to     -0.055 to        52 nW a cell, releas
 1,562 of release 1.1's 1,752               -0.081 mW        over its 51,146 combinational cells
 One buffer fewer at the head of the        -0.004 mW        One BUFx8 at 850 MHz, about 4.5 fJ a cycle
 free-running branch                                         with its load, from the kit's TT view
-At least 1,406 fewer synthesized cells     -0.010 mW        7 nW a cell: release 1.1's 2,608 added cells
+At least 1,406 fewer synthesized cells     -0.010 mW        7 nW a cell, as release 1.1's 2,608 added cells
                                                             raised cell power by 0.019 mW, since the write
                                                             path switches only on fills and MBIST
 Five fabric delay stages                   +0.006 mW        BUFx6f at 400 MHz, about 3 fJ a cycle with a
