@@ -2,7 +2,8 @@
 # analysis.mk  Closure, IR drop and pin reports of a signed-off layout
 # ============================================================================
 
-.PHONY: report-closure test-report-closure test-closure-reference report-ir test-report-ir doc-pins analysis-inputs
+.PHONY: report-closure test-report-closure test-closure-reference test-closure-checks report-ir test-report-ir \
+        doc-pins analysis-inputs
 
 # A layout folder and the sign-off run made on it. Both may lie outside the
 # work tree, for a run kept elsewhere.
@@ -18,20 +19,29 @@ ANALYSIS_RUN      = commit $(shell git rev-parse --short HEAD), layout $(ANALYSI
 # ============================================================================
 # One timing session for each mode and corner, on sign-off's parasitics and
 # its constraints as read.
-CLOSURE_SESSIONS := func_SS func_TT func_FF shift_SS shift_FF
-CLOSURE_ITEMS_func_SS  := setup hold latency tree hold_buffers
-CLOSURE_ITEMS_func_TT  := hold latency
-CLOSURE_ITEMS_func_FF  := hold latency
-CLOSURE_ITEMS_shift_SS := setup_worst hold
-CLOSURE_ITEMS_shift_FF := hold
+CLOSURE_SESSIONS := func_SS func_TT func_FF shift_SS shift_FF capture_SS capture_FF
+CLOSURE_ITEMS_func_SS    := setup stem hold latency tree hold_cells
+CLOSURE_ITEMS_func_TT    := hold latency
+CLOSURE_ITEMS_func_FF    := hold latency
+CLOSURE_ITEMS_shift_SS   := setup_worst hold
+CLOSURE_ITEMS_shift_FF   := hold
+CLOSURE_ITEMS_capture_SS := hold
+CLOSURE_ITEMS_capture_FF := hold
 CLOSURE_LIBS_SS  := $(LIB_FILES)
 CLOSURE_LIBS_TT  := $(TYPICAL_LIBS)
 CLOSURE_LIBS_FF  := $(FAST_LIBS)
 
 CLOSURE_FILES := $(foreach session,$(CLOSURE_SESSIONS),$(ANALYSIS_DIR)/closure_$(session).txt)
 
+# Closure bounds of release 1.2: hold and delay cells of every stage and
+# mode, the latest clk_core sink at SS, and hold cells on the worst func path.
+HOLD_CELL_LIMIT       := 690
+LATEST_SINK_LIMIT_PS  := 300
+CLOSURE_LIMITS         = --limit hold_cells=$(HOLD_CELL_LIMIT) --limit latest_clk_core_sink_ps=$(LATEST_SINK_LIMIT_PS) \
+                         --limit worst_path_hold_cells=0
+
 report-closure: $(CLOSURE_FILES)
-	python3 scripts/assemble_closure.py --signoff $(ANALYSIS_SIGNOFF) --run "$(ANALYSIS_RUN)" \
+	python3 scripts/assemble_closure.py --signoff $(ANALYSIS_SIGNOFF) --run "$(ANALYSIS_RUN)" $(CLOSURE_LIMITS) \
 	    --out $(ANALYSIS_DIR)/closure.rpt $(CLOSURE_FILES) || { cat $(ANALYSIS_DIR)/closure.rpt 2>/dev/null; exit 1; }
 	cat $(ANALYSIS_DIR)/closure.rpt
 
@@ -42,27 +52,36 @@ test-report-closure: $(CLOSURE_FILES)
 	    report["figures"]["setup_slack_func_SS_ns"] += 0.005; json.dump(report, open(sys.argv[2], "w"))' \
 	    $(ANALYSIS_SIGNOFF)/report.json $(ANALYSIS_DIR)/cases/signoff/report.json
 	! python3 scripts/assemble_closure.py --signoff $(ANALYSIS_DIR)/cases/signoff --run "moved setup slack" \
-	    --out $(ANALYSIS_DIR)/cases/closure.rpt $(CLOSURE_FILES)
+	    $(CLOSURE_LIMITS) --out $(ANALYSIS_DIR)/cases/closure.rpt $(CLOSURE_FILES)
 	grep "^setup_slack_func_SS .*DIFFERS" $(ANALYSIS_DIR)/cases/closure.rpt
 
-# The hold buffers of the routed database before the ECO stage
-$(ANALYSIS_DIR)/earlier.holds: analysis-inputs
-	mkdir -p $(ANALYSIS_DIR)
-	HOLD_DATABASE=$(ANALYSIS_LAYOUT)/5_2_route.odb HOLD_LIST=$@ \
-	    $(call run_check_tcl,scripts/list_hold_buffers.tcl,$(ANALYSIS_DIR)/earlier_holds.log) \
-	    || { tail -5 $(ANALYSIS_DIR)/earlier_holds.log; exit 1; }
+# The hold cells of each stage's database, named stage:database in flow
+# order. A layout made from another layout's stages names them all.
+ANALYSIS_STAGES ?= clock_tree:$(ANALYSIS_LAYOUT)/4_1_cts.odb global_route:$(ANALYSIS_LAYOUT)/5_1_grt.odb \
+                   routed_eco:$(ANALYSIS_LAYOUT)/5_3_eco.odb
+STAGE_NAMES      = $(foreach entry,$(ANALYSIS_STAGES),$(firstword $(subst :, ,$(entry))))
+STAGE_LISTS      = $(foreach stage,$(STAGE_NAMES),$(ANALYSIS_DIR)/holds_$(stage).txt)
+stage_database   = $(patsubst $(1):%,%,$(filter $(1):%,$(ANALYSIS_STAGES)))
 
-$(ANALYSIS_DIR)/closure_%.txt: $(ANALYSIS_DIR)/earlier.holds scripts/report_closure.tcl analysis-inputs
+$(ANALYSIS_DIR)/holds_%.txt: analysis-inputs
+	mkdir -p $(ANALYSIS_DIR)
+	HOLD_DATABASE=$(call stage_database,$*) HOLD_LIST=$@ \
+	    $(call run_check_tcl,scripts/list_hold_buffers.tcl,$(ANALYSIS_DIR)/holds_$*.log) \
+	    || { tail -5 $(ANALYSIS_DIR)/holds_$*.log; exit 1; }
+
+$(ANALYSIS_DIR)/closure_%.txt: $(STAGE_LISTS) scripts/report_closure.tcl analysis-inputs
 	$(call closure_session,$(subst _, ,$*),$(call signoff_sdc,$(subst _, ,$*)),$(CLOSURE_ITEMS_$*),$@)
 
 signoff_sdc = $(ANALYSIS_SIGNOFF)/timing/$(word 1,$(1))/$(word 2,$(1))/effective.sdc
 
-# $(1) mode and corner, $(2) constraints, $(3) items, $(4) section
+# $(1) mode and corner, $(2) constraints, $(3) items, $(4) section, and in a
+# test $(5) layout and $(6) parasitics
 define closure_session
-CLOSURE_DEF=$(ANALYSIS_DEF) CLOSURE_SPEF=$(ANALYSIS_SIGNOFF)/parasitics/$(word 2,$(1)).spef \
+CLOSURE_DEF=$(or $(5),$(ANALYSIS_DEF)) CLOSURE_SPEF=$(or $(6),$(ANALYSIS_SIGNOFF)/parasitics/$(word 2,$(1)).spef) \
 	    CLOSURE_SDC=$(2) CLOSURE_LIBERTY_DIR=$(ANALYSIS_SIGNOFF)/liberty CLOSURE_LIBS="$(CLOSURE_LIBS_$(word 2,$(1)))" \
 	    CLOSURE_MODE=$(word 1,$(1)) CLOSURE_CORNER=$(word 2,$(1)) CLOSURE_ITEMS="$(3)" \
-	    CLOSURE_EARLIER_HOLDS=$(ANALYSIS_DIR)/earlier.holds CLOSURE_REPORT=$(4) \
+	    CLOSURE_STAGE_HOLDS="$(foreach stage,$(STAGE_NAMES),$(stage) $(ANALYSIS_DIR)/holds_$(stage).txt)" \
+	    CLOSURE_REPORT=$(4) \
 	    $(call run_check_tcl,scripts/report_closure.tcl,$(basename $(4)).log) \
 	    || { grep -h "Error" $(basename $(4)).log | tail -5; exit 1; }
 endef
@@ -72,7 +91,7 @@ endef
 # on the setup slack of func at SS.
 REFERENCE_CASE := $(ANALYSIS_DIR)/cases/reference
 
-test-closure-reference: $(ANALYSIS_DIR)/earlier.holds scripts/report_closure.tcl analysis-inputs
+test-closure-reference: scripts/report_closure.tcl analysis-inputs
 	mkdir -p $(REFERENCE_CASE)
 	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(call signoff_sdc,func SS) > $(REFERENCE_CASE)/effective.sdc
 	! grep -q reference_pin $(REFERENCE_CASE)/effective.sdc
@@ -81,6 +100,27 @@ test-closure-reference: $(ANALYSIS_DIR)/earlier.holds scripts/report_closure.tcl
 	! python3 scripts/assemble_closure.py --signoff $(ANALYSIS_SIGNOFF) --run "budgets without reference registers" \
 	    --out $(REFERENCE_CASE)/closure.rpt $(REFERENCE_CASE)/closure_func_SS.txt
 	grep "^setup_slack_func_SS .*DIFFERS" $(REFERENCE_CASE)/closure.rpt
+
+# The bounds of the hold cells and the latest sink drop to 0, and a cell of
+# the worst func path at SS is renamed as a hold cell in a copy of the layout
+# and of its parasitics. The report must fail on all three.
+CHECKS_CASE := $(ANALYSIS_DIR)/cases/checks
+
+test-closure-checks: $(CLOSURE_FILES) tests/cases/closure_bad/generate.py
+	mkdir -p $(CHECKS_CASE)
+	! python3 scripts/assemble_closure.py --signoff $(ANALYSIS_SIGNOFF) --run "bounds of 0" \
+	    --limit hold_cells=0 --limit latest_clk_core_sink_ps=0 --limit worst_path_hold_cells=0 \
+	    --out $(CHECKS_CASE)/bounds.rpt $(CLOSURE_FILES)
+	grep "^FAIL hold_cells " $(CHECKS_CASE)/bounds.rpt
+	grep "^FAIL latest_clk_core_sink_ps " $(CHECKS_CASE)/bounds.rpt
+	python3 tests/cases/closure_bad/generate.py --section $(ANALYSIS_DIR)/closure_func_SS.txt \
+	    --def $(ANALYSIS_DEF) --spef $(ANALYSIS_SIGNOFF)/parasitics/SS.spef --sdc $(call signoff_sdc,func SS) \
+	    --out $(CHECKS_CASE)
+	$(call closure_session,func SS,$(call signoff_sdc,func SS),setup_worst stem,$(CHECKS_CASE)/closure_func_SS.txt,$\
+	    $(CHECKS_CASE)/6_final.def,$(CHECKS_CASE)/SS.spef)
+	! python3 scripts/assemble_closure.py --signoff $(ANALYSIS_SIGNOFF) --run "path cell renamed as a hold cell" \
+	    --limit worst_path_hold_cells=0 --out $(CHECKS_CASE)/stem.rpt $(CHECKS_CASE)/closure_func_SS.txt
+	grep "^FAIL worst_path_hold_cells " $(CHECKS_CASE)/stem.rpt
 
 # ============================================================================
 # IR drop

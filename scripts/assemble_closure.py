@@ -2,15 +2,23 @@
 # ============================================================================
 # assemble_closure.py  Closure report from its sections and sign-off
 # ============================================================================
-"""Join the closure sections into one report and hold their slacks and clock
+"""Join the closure sections into one report, hold their slacks and clock
 arrivals to the figures of the sign-off run that the sections were timed
-against."""
+against, and judge the project's closure checks against their bounds."""
 
 import argparse
 import json
 import sys
 
 TOLERANCE_PS = 0.5
+SPLIT_COLUMNS = ["slack", "launch", "hold", "logic", "wire", "edge", "capture", "check", "unc+crpr"]
+
+
+def limit(text):
+    name, _, value = text.partition("=")
+    if not name or not value:
+        raise argparse.ArgumentTypeError(f"expected NAME=MAX, got {text}")
+    return name, float(value)
 
 
 def main():
@@ -18,8 +26,11 @@ def main():
     parser.add_argument("--signoff", required=True, help="sign-off output folder")
     parser.add_argument("--run", required=True, help="line naming the layout and commit")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--limit", type=limit, action="append", default=[],
+                        help="NAME=MAX, upper bound of a project check of the sections")
     parser.add_argument("sections", nargs="+")
     args = parser.parse_args()
+    limits = dict(args.limit)
 
     with open(f"{args.signoff}/report.json") as file:
         signoff = json.load(file)
@@ -30,6 +41,8 @@ def main():
 
     body = []
     compared = []
+    splits = []
+    checks = {}
     failed = 0
     for path in args.sections:
         with open(path) as file:
@@ -37,6 +50,18 @@ def main():
         if not lines or not lines[0].startswith("=== "):
             sys.exit(f"{path} is not a closure section")
         for line in lines:
+            if line.startswith("split "):
+                fields = line.split()
+                if len(fields) != 2 + len(SPLIT_COLUMNS):
+                    sys.exit(f"{path}: unparsed line: {line}")
+                splits.append(f"{fields[1]:<28}" + "".join(f" {float(v):8.1f}" for v in fields[2:]))
+                continue
+            if line.startswith("check "):
+                fields = line.split()
+                if len(fields) != 3 or fields[1] in checks:
+                    sys.exit(f"{path}: unparsed or repeated check: {line}")
+                checks[fields[1]] = float(fields[2])
+                continue
             if not line.startswith("figure "):
                 body.append(line)
                 continue
@@ -53,6 +78,17 @@ def main():
 
     if not compared:
         sys.exit("no figure to compare with sign-off")
+    unbounded = sorted(set(checks) - set(limits))
+    unmeasured = sorted(set(limits) - set(checks))
+    if unbounded or unmeasured:
+        sys.exit(f"checks without a bound: {unbounded}; bounds without a check in the sections: {unmeasured}")
+
+    verdicts = []
+    check_failures = 0
+    for name, value in checks.items():
+        passed = value <= limits[name]
+        check_failures += not passed
+        verdicts.append(f"{'PASS' if passed else 'FAIL'} {name:<32} {value:9g}  at most {limits[name]:g}")
 
     head = [
         "Closure report",
@@ -63,17 +99,38 @@ def main():
         f"{'figure':<36} {'here':>9} {'sign-off':>9}",
         *compared,
         "",
+    ]
+    if verdicts:
+        head += [
+            "Project checks",
+            *verdicts,
+            "",
+        ]
+    if splits:
+        head += [
+            "Worst paths by part (ps)",
+            f"{'path':<28}" + "".join(f" {column:>8}" for column in SPLIT_COLUMNS),
+            *splits,
+            "",
+        ]
+    head += [
         "Path columns: launch is the clock latency at the launching pin, or the arrival at an input port",
         "(late arrival at the budget's reference register plus budget). The data parts follow: clock to",
         "output of the register or macro, ECC decode after a macro, compare within one way slice, select",
         "across slices, wire, hold buffers and other cells. Edge, capture latency, library check (or output",
-        "budget) and the uncertainty with CRPR make up the required time.",
+        "budget) and the uncertainty with CRPR make up the required time. In the worst paths by part,",
+        "logic holds the clock to output and every cell but the hold cells.",
         "",
     ]
     with open(args.out, "w") as file:
         file.write("\n".join(head + body).rstrip() + "\n")
+    problems = []
     if failed:
-        sys.exit(f"{failed} figures differ from sign-off's")
+        problems.append(f"{failed} figures differ from sign-off's")
+    if check_failures:
+        problems.append(f"{check_failures} project checks failed")
+    if problems:
+        sys.exit(", ".join(problems))
 
 
 if __name__ == "__main__":

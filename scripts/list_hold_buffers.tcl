@@ -1,5 +1,5 @@
 # ============================================================================
-# list_hold_buffers.tcl  Hold buffers of one stage's database
+# list_hold_buffers.tcl  Hold cells of one stage's database
 # ============================================================================
 
 set database $::env(HOLD_DATABASE)
@@ -10,17 +10,15 @@ if {![file readable $database]} {
 }
 read_db $database
 
+# A stage may add no hold cell, so an empty list is written too.
 set names {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match hold* [$inst getName]]} {
+    if {[regexp {^hold\d+$} [$inst getName]]} {
         lappend names [$inst getName]
     }
-}
-if {![llength $names]} {
-    error "$database holds no hold buffer"
 }
 
 set file [open $list_file w]
 puts $file [join [lsort $names] \n]
 close $file
-puts "[llength $names] hold buffers in $database"
+puts "[llength $names] hold cells in $database"

@@ -114,6 +114,13 @@ proc ps {seconds} {
     expr {$seconds * 1e12}
 }
 
+# Hold repair names every cell that it adds holdN, in every stage and mode,
+# and so does the hold pass inside setup repair. On release 1.1 the cells of
+# that name in each stage's database match the counts of the stage logs.
+proc is_hold_cell {name} {
+    regexp {^hold\d+$} $name
+}
+
 proc late_arrival {pin} {
     set value [get_property $pin arrival_max_rise]
     if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
@@ -132,7 +139,7 @@ set part_names {launch clock_to_output ecc_decode compare select wire hold_buffe
 
 proc cell_part {pin} {
     set instance [instance_of $pin]
-    if {[string match hold* $instance]} {
+    if {[is_hold_cell $instance]} {
         return hold_buffers
     }
     set ways {}
@@ -235,9 +242,24 @@ proc endpoint_kind {end} {
     return "register $port"
 }
 
+# The path behind a figure is also given in the parts of the closure
+# summary: launch, hold cells, other cells with clock to output, wire, edge,
+# capture latency, check and uncertainty with CRPR.
+proc figure_path {figure delay end} {
+    out [format "figure %s %.2f" $figure [ps [$end slack]]]
+    set parts [path_parts $end $delay]
+    set logic 0.0
+    foreach part {clock_to_output ecc_decode compare select other_cells} {
+        set logic [expr {$logic + [dict get $parts $part]}]
+    }
+    out [format "split %s %.1f %.1f %.1f %.1f %.1f %.1f %.1f %.1f %.1f" $figure [dict get $parts slack] \
+        [dict get $parts launch] [dict get $parts hold_buffers] $logic [dict get $parts wire] \
+        [dict get $parts edge] [dict get $parts capture] [dict get $parts check] [dict get $parts margin]]
+}
+
 proc path_table {title delay ends {figure ""}} {
     if {$figure ne ""} {
-        out [format "figure %s %.2f" $figure [ps [[lindex $ends 0] slack]]]
+        figure_path $figure $delay [lindex $ends 0]
     }
     out ""
     out $title
@@ -288,7 +310,7 @@ foreach name [dict keys $macro_names] {
 }
 
 if {"setup" in $items} {
-    out [format "figure setup_slack_%s_%s %.2f" $mode $corner [ps [[worst_ends max 1] slack]]]
+    figure_path setup_slack_${mode}_$corner max [worst_ends max 1]
     path_table "Five worst clk_core setup paths (ps)" max [worst_ends max 5 -path_group clk_core]
 
     path_table "Worst RAM stage path, from a macro clock pin (ps)" max [worst_ends max 1 -from $macro_clocks]
@@ -300,6 +322,35 @@ if {"setup" in $items} {
 if {"setup_worst" in $items} {
     path_table "Worst setup path (ps)" max [worst_ends max 1] setup_slack_${mode}_$corner
     path_table "Worst clk_core setup path (ps)" max [worst_ends max 1 -path_group clk_core]
+}
+
+# ============================================================================
+# Hold cells on the worst setup path
+# ============================================================================
+# A hold cell on the worst path delays its setup-critical registers, most
+# often from a stem that they share with early registers that needed the
+# delay. Every cell of the path is listed, and its hold cells are counted.
+if {"stem" in $items} {
+    set end [worst_ends max 1]
+    set stem_holds {}
+    out ""
+    out "Cells of the worst setup path, from [get_full_name [get_property $end startpoint]]\
+        to [get_full_name [get_property $end endpoint]] (ps)"
+    out [format "%-10s %8s  %-24s %s" "" arrival cell instance]
+    foreach point [lrange [get_property $end points] 1 end] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        set instance [instance_of $pin]
+        set kind "path cell"
+        if {[is_hold_cell $instance]} {
+            set kind "hold cell"
+            lappend stem_holds $instance
+        }
+        out [format "%-10s %8.1f  %-24s %s" $kind [get_property $point arrival] [[master_of $instance] getName] $instance]
+    }
+    out [format "check worst_path_hold_cells %d" [llength $stem_holds]]
 }
 
 # ============================================================================
@@ -429,6 +480,7 @@ proc show_clock_path {label sink} {
 if {"tree" in $items} {
     set sinks [clock_sinks clk_core]
     set latest {}
+    set earliest {}
     set latest_macro {}
     set latest_flop {}
     foreach pin $sinks {
@@ -436,6 +488,9 @@ if {"tree" in $items} {
         set instance [instance_of $pin]
         if {$latest eq "" || $arrival > [lindex $latest 0]} {
             set latest [list $arrival $pin]
+        }
+        if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
+            set earliest [list $arrival $pin]
         }
         if {[dict exists $macro_names $instance]} {
             if {$latest_macro eq "" || $arrival > [lindex $latest_macro 0]} {
@@ -445,6 +500,12 @@ if {"tree" in $items} {
             set latest_flop [list $arrival $pin]
         }
     }
+
+    out ""
+    lassign [list [lindex $latest 0] [lindex $earliest 0]] late early
+    out [format "clk_core sinks at %s: latest %.1f ps, earliest %.1f ps, skew %.1f ps (latest less earliest)" \
+        $corner $late $early [expr {$late - $early}]]
+    out [format "check latest_clk_core_sink_ps %.1f" $late]
 
     out ""
     out "clk_core insertion by segment (ps): pin to the block-level gate output, on to the first gate below it, total"
@@ -510,12 +571,34 @@ if {"tree" in $items} {
 }
 
 # ============================================================================
-# Hold buffers of the ECO stage
+# Hold and delay cells
 # ============================================================================
-# The buffers that the ECO stage added are the hold buffers of the final
-# layout that the routed database before it lacks. Each is counted once, by
-# the loads at the end of its chain of buffers and by what drives its chain
-# of hold buffers.
+# Each hold cell is counted once: by the loads at the end of its chain of
+# hold cells and buffers, by what drives that chain, and by the first stage
+# whose database holds it. The stages are listed in flow order.
+set load_kinds {"macro input" "output port" "scan input" "register data" "clock-gate enable"
+                "asynchronous set/reset" "other"}
+set source_kinds {"input port" "register" "macro" "logic"}
+
+proc load_kind {pin} {
+    set name [instance_of $pin]
+    if {[dict exists $::macro_names $name]} {
+        return "macro input"
+    }
+    set master [master_of $name]
+    if {[string match ICG* [$master getName]]} {
+        return "clock-gate enable"
+    }
+    if {[$master isSequential]} {
+        switch -- [get_property [get_property $pin liberty_port] name] {
+            SI            { return "scan input" }
+            D             { return "register data" }
+            SETN - RESETN { return "asynchronous set/reset" }
+        }
+    }
+    return "other"
+}
+
 proc chain_loads {instance} {
     set loads {}
     set queue [list $instance]
@@ -534,26 +617,14 @@ proc chain_loads {instance} {
         }
         foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
             set name [instance_of $pin]
-            if {[string match hold* $name] || [string match BUF* [[master_of $name] getName]]} {
+            if {[is_hold_cell $name] || [string match BUF* [[master_of $name] getName]]} {
                 if {![dict exists $seen $name]} {
                     dict set seen $name 1
                     lappend queue $name
                 }
                 continue
             }
-            set port [get_property [get_property $pin liberty_port] name]
-            set master [master_of $name]
-            if {[dict exists $::macro_names $name]} {
-                lappend loads "macro input"
-            } elseif {$port eq "SI"} {
-                lappend loads "scan input"
-            } elseif {[string match ICG* [$master getName]]} {
-                lappend loads "clock gate enable"
-            } elseif {[$master isSequential]} {
-                lappend loads "register data"
-            } else {
-                lappend loads "other logic"
-            }
+            lappend loads [load_kind $pin]
         }
     }
     return $loads
@@ -567,13 +638,12 @@ proc chain_source {instance} {
         if {$net eq ""} {
             return "unconnected"
         }
-        set port [get_ports -quiet -of_objects $net]
-        if {$port ne ""} {
+        if {[get_ports -quiet -of_objects $net] ne ""} {
             return "input port"
         }
         set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
         set name [instance_of $driver]
-        if {[string match hold* $name]} {
+        if {[is_hold_cell $name]} {
             set current $name
             continue
         }
@@ -588,69 +658,123 @@ proc chain_source {instance} {
     }
 }
 
-if {"hold_buffers" in $items} {
-    set list_file $::env(CLOSURE_EARLIER_HOLDS)
-    if {![file readable $list_file]} {
-        error "missing list of earlier hold buffers $list_file"
+proc count_row {table kinds key} {
+    lmap kind $kinds {
+        expr {[dict exists $table [list $key $kind]] ? [dict get $table [list $key $kind]] : 0}
     }
-    set earlier {}
-    set file [open $list_file]
-    foreach name [split [string trim [read $file]] \n] {
-        dict set earlier $name 1
-    }
-    close $file
-    if {![dict size $earlier]} {
-        error "$list_file names no hold buffer"
-    }
-    out "read: $list_file"
+}
 
-    set all_holds 0
-    set added {}
+if {"hold_cells" in $items} {
+    set holds {}
+    set masters {}
     foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![string match hold* $name]} {
-            continue
-        }
-        incr all_holds
-        if {![dict exists $earlier $name]} {
-            lappend added $name
+        if {[is_hold_cell [$inst getName]]} {
+            lappend holds [$inst getName]
+            dict incr masters [[$inst getMaster] getName]
         }
     }
+    set in_layout [dict create]
+    foreach name $holds {
+        dict set in_layout $name 1
+    }
 
-    set load_kinds {"macro input" "output port" "scan input" "register data" "clock gate enable" "other logic"}
-    set source_kinds {"input port" "register" "macro" "logic"}
+    set stages {}
+    set stage_of {}
+    set stage_notes {}
+    foreach {stage list_file} $::env(CLOSURE_STAGE_HOLDS) {
+        if {![file readable $list_file]} {
+            error "missing list of hold cells $list_file"
+        }
+        out "read: $list_file"
+        set file [open $list_file]
+        set names [split [string trim [read $file]] \n]
+        close $file
+        set gone 0
+        set listed 0
+        foreach name $names {
+            if {$name eq ""} {
+                continue
+            }
+            incr listed
+            if {![dict exists $in_layout $name]} {
+                incr gone
+            } elseif {![dict exists $stage_of $name]} {
+                dict set stage_of $name $stage
+            }
+        }
+        lappend stages $stage
+        lappend stage_notes [format "%-16s %7d %7d" $stage $listed $gone]
+    }
+    if {![llength $stages]} {
+        error "no stage database was listed for the hold cells"
+    }
+    lappend stages unlisted
+
     set table {}
     set box_x {}
     set box_y {}
-    foreach name $added {
+    foreach name $holds {
         set loads [chain_loads $name]
-        set kind "other logic"
+        set kind "other"
         foreach candidate $load_kinds {
             if {$candidate in $loads} {
                 set kind $candidate
                 break
             }
         }
-        dict incr table [list $kind [chain_source $name]]
+        set stage [expr {[dict exists $stage_of $name] ? [dict get $stage_of $name] : "unlisted"}]
+        set source [chain_source $name]
+        foreach row [list $kind all] {
+            dict incr table [list $row $stage]
+            dict incr table [list $row $source]
+        }
         lassign [[$block findInst $name] getLocation] x y
         lappend box_x [expr {double($x) / $dbu}]
         lappend box_y [expr {double($y) / $dbu}]
     }
 
-    out ""
-    out "Hold buffers: [llength $added] added by the ECO stage, $all_holds in the layout"
-    out [format "%-20s %7s %9s %9s %7s %7s" feeds all "from port" "from reg" macro logic]
-    foreach kind $load_kinds {
-        set row {}
-        foreach source $source_kinds {
-            lappend row [expr {[dict exists $table [list $kind $source]] ? [dict get $table [list $kind $source]] : 0}]
+    foreach kinds [list $stages $source_kinds] {
+        if {[tcl::mathop::+ 0 {*}[count_row $table $kinds all]] != [llength $holds]} {
+            error "the hold cells by [join $kinds /] do not add up to the [llength $holds] in the layout"
         }
-        out [format "%-20s %7d %9d %9d %7d %7d" $kind [tcl::mathop::+ {*}$row] {*}$row]
     }
-    if {[llength $added]} {
+
+    out ""
+    out "Hold and delay cells: [llength $holds] in the layout ([join [lmap {master count} $masters {format "%s %d" $master $count}] {, }])"
+    out [format "%-16s %7s %7s" "stage database" "holds" "gone"]
+    foreach line $stage_notes {
+        out $line
+    }
+
+    out ""
+    out "Hold and delay cells by pin fed and by the stage that added them"
+    set head [format "%-24s %7s" feeds all]
+    foreach stage $stages {
+        append head [format " %14s" $stage]
+    }
+    out $head
+    foreach kind [concat $load_kinds all] {
+        set row [count_row $table $stages $kind]
+        set line [format "%-24s %7d" [expr {$kind eq "all" ? "total" : $kind}] [tcl::mathop::+ 0 {*}$row]]
+        foreach value $row {
+            append line [format " %14d" $value]
+        }
+        out $line
+    }
+
+    out ""
+    out "Hold and delay cells by pin fed and by the driver of their chain"
+    out [format "%-24s %7s %10s %10s %7s %7s" feeds all "from port" "from reg" macro logic]
+    foreach kind [concat $load_kinds all] {
+        set row [count_row $table $source_kinds $kind]
+        out [format "%-24s %7d %10d %10d %7d %7d" [expr {$kind eq "all" ? "total" : $kind}] \
+            [tcl::mathop::+ 0 {*}$row] {*}$row]
+    }
+    if {[llength $holds]} {
         out [format "placed within x %.1f to %.1f um, y %.1f to %.1f um" [tcl::mathfunc::min {*}$box_x] \
             [tcl::mathfunc::max {*}$box_x] [tcl::mathfunc::min {*}$box_y] [tcl::mathfunc::max {*}$box_y]]
     }
+    out [format "check hold_cells %d" [llength $holds]]
 }
 
 close $report
