@@ -2,8 +2,8 @@
 # analysis.mk  Closure, IR drop and pin reports of a signed-off layout
 # ============================================================================
 
-.PHONY: report-closure test-report-closure test-closure-reference test-closure-checks report-ir test-report-ir \
-        doc-pins analysis-inputs
+.PHONY: report-closure test-report-closure test-closure-reference test-closure-checks report-power \
+        test-report-power report-ir test-report-ir doc-pins analysis-inputs
 
 # A layout folder and the sign-off run made on it. Both may lie outside the
 # work tree, for a run kept elsewhere.
@@ -121,6 +121,40 @@ test-closure-checks: $(CLOSURE_FILES) tests/cases/closure_bad/generate.py
 	! python3 scripts/assemble_closure.py --signoff $(ANALYSIS_SIGNOFF) --run "path cell renamed as a hold cell" \
 	    --limit worst_path_hold_cells=0 --out $(CHECKS_CASE)/stem.rpt $(CHECKS_CASE)/closure_func_SS.txt
 	grep "^FAIL worst_path_hold_cells " $(CHECKS_CASE)/stem.rpt
+
+# ============================================================================
+# Power by part
+# ============================================================================
+# Sign-off's own power of each cell, and the full-load activity that the
+# power check writes on the same layout. The power check runs first where
+# its activity is missing.
+BREAKDOWN_SAIF ?= $(POWER_DIR)/full_load.pins.saif
+
+$(POWER_DIR)/full_load.pins.saif: $(POWER_DIR)/runs.txt scripts/check_power.tcl
+	$(MAKE) --no-print-directory check-power
+
+report-power: $(BREAKDOWN_SAIF) scripts/power_breakdown.tcl analysis-inputs
+	mkdir -p $(ANALYSIS_DIR)
+	BREAKDOWN_NETLIST=$(ANALYSIS_LAYOUT)/6_final.v BREAKDOWN_SPEF=$(ANALYSIS_LAYOUT)/6_final.spef \
+	    BREAKDOWN_SAIF=$(BREAKDOWN_SAIF) BREAKDOWN_SIGNOFF=$(ANALYSIS_SIGNOFF) BREAKDOWN_REPORT=$(ANALYSIS_DIR)/power.rpt \
+	    BREAKDOWN_RUN="$(ANALYSIS_RUN)" $(call run_check_tcl,scripts/power_breakdown.tcl,$(ANALYSIS_DIR)/power.log) \
+	    || { grep -h "Error" $(ANALYSIS_DIR)/power.log | tail -5; exit 1; }
+	cat $(ANALYSIS_DIR)/power.rpt
+
+# Sign-off's power figure is raised by 0.1 mW in a copy of its report, and
+# the parts of its table must then fail to add up to the cell power.
+POWER_CASE := $(ANALYSIS_DIR)/cases/power
+
+test-report-power: $(BREAKDOWN_SAIF) scripts/power_breakdown.tcl analysis-inputs
+	mkdir -p $(POWER_CASE)/signoff
+	ln -sfn $(abspath $(ANALYSIS_SIGNOFF))/power $(POWER_CASE)/signoff/power
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	    report["figures"]["power_mw"] += 0.1; json.dump(report, open(sys.argv[2], "w"))' \
+	    $(ANALYSIS_SIGNOFF)/report.json $(POWER_CASE)/signoff/report.json
+	! BREAKDOWN_NETLIST=$(ANALYSIS_LAYOUT)/6_final.v BREAKDOWN_SPEF=$(ANALYSIS_LAYOUT)/6_final.spef \
+	    BREAKDOWN_SAIF=$(BREAKDOWN_SAIF) BREAKDOWN_SIGNOFF=$(POWER_CASE)/signoff BREAKDOWN_REPORT=$(POWER_CASE)/power.rpt \
+	    BREAKDOWN_RUN="raised power figure" $(call run_check_tcl,scripts/power_breakdown.tcl,$(POWER_CASE)/power.log)
+	grep "the parts add up to .*, sign-off's cell power is" $(POWER_CASE)/power.log
 
 # ============================================================================
 # IR drop
