@@ -41,6 +41,40 @@ committed = "views/rayne_tbu_shift_FF.lib"
 built     = "build/flow/views/rayne_tbu_shift_FF.lib"
 
 # ============================================================================
+# Goals of release 1.2
+# ============================================================================
+# The cell power is the full-load power without the macros, and must stay
+# below release 1.1's 7.1398 mW.
+[[goal]]
+figure = "synth_cells"
+max    = 47424
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.050
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min    = 0.005
+
+[[goal]]
+figure = "hold_slack_capture_FF_ns"
+min    = 0.005
+
+[[goal]]
+figure = "clock_skew_ns"
+max    = 0.080
+
+[[goal]]
+figure = "cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 7.139
+
+# ============================================================================
 # Inputs that the function does not read
 # ============================================================================
 [[allow]]
