@@ -79,8 +79,9 @@ export STAGE  := 3_3_place
 export DESIGN_TOP PLATFORM_DIR RESULTS_DIR REPORTS_DIR SYNTH_DIR SYNTH_NETLIST EQUIV_DIR
 export LIB_FILES LEF_FILES RTL_FILES
 export FLOW_SDC := $(FUNC_SDC)
+export CAPTURE_SDC
 
-FLOW_COMMON   := flow/settings.tcl flow/setup.tcl $(SDC_FILES)
+FLOW_COMMON   := flow/settings.tcl flow/setup.tcl $(SDC_FILES) $(CAPTURE_SDC)
 
 include tools/flow.mk
 -include tools/sim.mk

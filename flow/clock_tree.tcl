@@ -111,6 +111,72 @@ if {[string match clkbuf* [$leaf getName]]} {
 }
 
 # ============================================================================
+# Free-running branch
+# ============================================================================
+# The leaf that the gate left, and the buffer below it, each drive one
+# buffer beside the root gate. They pad the free-running branch, which
+# carries the queues' entry gates, a stage behind the gated branches, and
+# they go.
+proc single_buffer_load {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0} {
+        set load [lindex $loads 0]
+        if {[string match clkbuf* [[$load getInst] getName]] && [[$load getMTerm] getName] eq "A"} {
+            return $load
+        }
+    }
+    return NULL
+}
+
+set free_net   [[[$block findInst [$leaf getName]] findITerm A] getNet]
+set bypassed   0
+set free_input [single_buffer_load [[$leaf findITerm Y] getNet]]
+while {$free_input ne "NULL" && $bypassed < $free_branch_bypass} {
+    set padding [$leaf getName]
+    set padded_net [[$leaf findITerm Y] getNet]
+    $free_input disconnect
+    $free_input connect $free_net
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $padded_net
+    incr bypassed
+    puts "free-running branch: $padding taken out"
+    set leaf [$free_input getInst]
+    set free_input [single_buffer_load [[$leaf findITerm Y] getNet]]
+}
+
+# ============================================================================
+# Root gate on the trunk
+# ============================================================================
+# The tree builder puts one large buffer behind the root gate, which then
+# drives nothing else. The gate takes its largest size and drives the
+# buffer's loads itself, which takes a stage out of every gated branch.
+set root_net [[$root findITerm GCLK] getNet]
+set gate_buffer_input [single_buffer_load $root_net]
+if {$gate_buffer_input ne "NULL"} {
+    set gate_buffer [$gate_buffer_input getInst]
+    set gate_buffer_net [[$gate_buffer findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$gate_buffer_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    $root swapMaster [$db findMaster $root_trunk_gate_cell]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $root_net
+    }
+    puts "root gate drives [llength $loads] loads of [$gate_buffer getName], which is taken out"
+    odb::dbInst_destroy $gate_buffer
+    odb::dbNet_destroy $gate_buffer_net
+}
+
+# ============================================================================
 # Trunk
 # ============================================================================
 # The trunk is the buffer path from the clk_core pin to the root gate, the
@@ -145,6 +211,63 @@ keep_nets_on_layers $trunk_names $trunk_layers
 puts "trunk nets: [llength $trunk_names]"
 
 # ============================================================================
+# Fabric clock delay
+# ============================================================================
+# In capture mode both clocks take the tester's edge, and the crossings and
+# the fabric reset's clears through the scan bypass are timed between them.
+# The fabric tree is delayed at its root until its mean arrival reaches the
+# core tree's, so that those paths need no delay cells.
+proc late_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    if {[regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        return $late
+    }
+    error "no clock arrival at [get_full_name $pin]"
+}
+
+proc mean_arrival {clock step} {
+    set sum   0.0
+    set count 0
+    set index 0
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        if {$index % $step == 0} {
+            set sum [expr {$sum + [late_arrival $pin]}]
+            incr count
+        }
+        incr index
+    }
+    expr {$sum / $count}
+}
+
+estimate_parasitics -placement
+set core_mean   [mean_arrival clk_core 10]
+set fabric_mean [mean_arrival clk_fabric 1]
+set fabric_port [$block findBTerm clk_fabric]
+lassign [[[lindex [[$fabric_port getNet] getITerms] 0] getInst] getLocation] delay_x delay_y
+set stage_delay 0.0
+set stages      0
+while {$core_mean - $fabric_mean > $stage_delay / 2} {
+    if {$stages == $fabric_delay_max} {
+        error "fabric clock still [format %.1f [expr {$core_mean - $fabric_mean}]] ps ahead after $stages delay stages"
+    }
+    insert_buffer -buffer_cell $fabric_delay_cell -net [get_nets [[$fabric_port getNet] getName]] \
+        -buffer_name fabric_delay -net_name fabric_delay_net \
+        -location [list [expr {double($delay_x) / $dbu}] [expr {double($delay_y) / $dbu}]]
+    estimate_parasitics -placement
+    set last_mean   $fabric_mean
+    set fabric_mean [mean_arrival clk_fabric 1]
+    set stage_delay [expr {$fabric_mean - $last_mean}]
+    incr stages
+}
+puts [format "fabric clock delay: %d stages, mean arrival %.1f ps against %.1f ps of clk_core" \
+          $stages $fabric_mean $core_mean]
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+source flow/scan_restitch.tcl
+
+# ============================================================================
 # Timing repair on the built tree
 # ============================================================================
 # Port budgets follow the mean clock arrival once the tree stands, so the
@@ -160,7 +283,6 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -37,7 +37,7 @@ foreach bterm [$block getBTerms] {
     set buffers {}
     foreach iterm [$net getITerms] {
         set master [[[$iterm getInst] getMaster] getName]
-        if {[string match BUF* $master] || [string match INV* $master]} {
+        if {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]} {
             lappend buffers [[$iterm getInst] getName]
         }
     }
@@ -65,14 +65,41 @@ puts "port buffers restored: $restored"
 # functional mode, which hides its buffer tree from the slew repair, so the
 # case is lifted for that repair only.
 remove_fillers
+detailed_placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+# The scan inputs are set aside in the first round and take their own margin
+# in the last, as in the earlier stages. Capture mode adds the crossings and
+# the fabric reset.
+set scan_inputs [get_pins */SI]
+allow_hold_cells 1
+set_false_path -hold -to $scan_inputs
 repair_on_routed_wires \
     -rules        $rules \
     -setup_margin $eco_setup_margin \
     -hold_margin  $hold_margin \
     -seed         $route_seed
+
+read_sdc $::env(CAPTURE_SDC)
+set_propagated_clock [all_clocks]
+set_false_path -hold -to $scan_inputs
+report_worst_slack -min -digits 1
+repair_on_routed_wires \
+    -rules        $rules \
+    -setup_margin $eco_setup_margin \
+    -hold_margin  $hold_margin \
+    -seed         $route_seed
+
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+report_worst_slack -min -digits 1
+repair_on_routed_wires \
+    -rules        $rules \
+    -setup_margin $eco_setup_margin \
+    -hold_margin  $scan_hold_margin \
+    -seed         $route_seed
+allow_hold_cells 0
 filler_placement $fill_cells
 check_placement -verbose
 global_connect

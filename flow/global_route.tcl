@@ -23,7 +23,17 @@ global_route \
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+
+# Hold is left to the routed repair, where the wires are known, but for the
+# input ports, whose own buffers take the delay here in both modes that time
+# them. Capture times the fabric reset against the core tree.
+source flow/port_delay.tcl
+delay_input_ports $port_hold_target $port_setup_guard
+read_sdc $::env(CAPTURE_SDC)
+set_propagated_clock [all_clocks]
+delay_input_ports $port_hold_target $port_setup_guard rst_*
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 detailed_placement
 check_placement -verbose
 

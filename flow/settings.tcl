@@ -81,6 +81,7 @@ set root_gate         u_wake.u_block_gate.u_icg
 set root_gate_x       102.5
 set root_gate_cell    ICGx4_ASAP7_75t_L
 set clock_gate_cell   ICGx3_ASAP7_75t_L
+set root_trunk_gate_cell ICGx8DC_ASAP7_75t_L
 set wake_prefix       u_wake.
 # The tree takes no BUFx4. Levels of it carried a few fF each at about
 # 25 ps a level, so the balanced branches came out over 350 ps.
@@ -93,7 +94,21 @@ set trunk_layers      M6-M7
 # so the trunk takes the first wide step, at the spacing that wide wires need.
 set trunk_width       {M6 0.160 M7 0.160}
 set trunk_spacing     {M6 0.072 M7 0.072}
-set hold_margin       15
+# Hold is repaired on the extracted routed layout, to a margin that covers
+# the difference to sign-off's extraction. Scan inputs take their own.
+# Input port buffers may be sized up to these for hold, while the port's
+# setup slack stays above the guard (ps).
+set port_delay_cells  {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set port_hold_target  10
+set port_setup_guard  150
+set hold_cells        {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}
+set hold_margin       8
+set scan_hold_margin  8
+# Single-buffer stages taken out of the free-running branch's head
+set free_branch_bypass 1
+# The fabric tree's root delay, one buffer a stage
+set fabric_delay_cell BUFx4_ASAP7_75t_L
+set fabric_delay_max  12
 
 # ============================================================================
 # Routing

@@ -41,3 +41,15 @@ proc read_design {database} {
     source $::platform_dir/setRC.tcl
     set_dont_use $::dont_use_cells
 }
+
+# The platform's pattern list bars the kit's hold buffers with the other
+# weak cells. Hold repair may use them, since one of them does the work of
+# several plain buffers.
+proc allow_hold_cells {allowed} {
+    set cells [get_lib_cells $::hold_cells]
+    if {$allowed} {
+        unset_dont_use $cells
+    } else {
+        set_dont_use $cells
+    }
+}
