@@ -855,10 +855,10 @@ Figure                                          Release 1.1             Release 
 Latest ``clk_core`` sink at SS, sign-off's      325.1 ps (r12)          at most 300 ps            18.2
 parasitics
 ``clk_core`` skew (sign-off)                    47.9 ps                 at most 80 ps             18.2
-``clk_fabric`` mean arrival against             173.6 ps earlier        5 to 15 ps later          18.3
+``clk_fabric`` mean arrival against             173.6 ps earlier        within about 12 ps        18.3
 ``clk_core``'s, SS
-Scan-input hold cells of the routed repair      1,586 (r12)             about 16                  18.4
-Hold and delay cells of hold repair, by pin     2,062                   at most 690               18.6
+Scan-input hold cells, every stage              7,496 (r18)             a few tens                18.4
+Hold and delay cells of hold repair, by pin     10,427 (r18)            at most 690               18.6
 fed, every mode
 Hold slack at FF, every mode                    +0.4 ps (capture)       at least +5 ps            18.6
 Synthesized cells                               48,830                  at most 47,424            18.7
@@ -873,148 +873,82 @@ so the LEF abstract keeps release 1.0's pins.
 18.2 Core clock tree
 --------------------
 
-The branch that leaves the ``clk_core`` trunk ahead of the block-level gate carries the queues' entry gates and the
-units that must see the clock while the block gate is closed: the link interface, the core half of the AHB crossing,
-the core reset synchronizers and the wake logic. In the routed netlist of release 1.0 it starts with three single
-buffers in series (BUFx8, BUFx8 and BUFx12f, DEF md5 2d403896), one stage more than its own wiring needs, because
-the tree builder padded it to balance the gated branches. Its sinks therefore end 23 ps after the gated ones. The
-segments of run r12 are given below with the plan, as insertion from the pin at SS.
+Every gated branch of ``clk_core`` passes the block-level gate, a unit gate and, in the queues, the micro-TLB, the
+miss queue and the invalidation engine, an entry gate. The tree builder puts one large buffer behind each gate, so a
+gate level costs about 60 ps at SS, and it balances every other branch to the deepest one. The free-running branch,
+which leaves the trunk ahead of the block-level gate, starts with two single buffers in series beside the root gate
+(DEF md5 2d403896), which only pad it. Two stages therefore go once the tree is built:
 
-============================================  =====  ============================  ==========================
-Sinks                                         Count  r12: least, mean, most        Release 1.2
-============================================  =====  ============================  ==========================
-Behind the block-level gate, macros included  7,710  271.3, 289.0, 302.1 ps        at most 300 ps
-Macro clock pins (part of the above)          9      271.3, 282.6, 292.0 ps        unchanged
-Free-running branch                           3,563  298.2, 312.2, 325.1 ps        about 258 to 295 ps
-============================================  =====  ============================  ==========================
+1. The first single buffer of the free-running branch is taken out, so that branch moves one stage (about 25 ps)
+   earlier.
+2. The large buffer behind the root gate is taken out, and the root gate takes the largest size of the kit's clock
+   gates (``ICGx8DC``) and drives the trunk's second level itself. Every gated sink moves about 20 ps earlier.
 
-The free-running branch loses the padded stage, and its first levels are fed from the trunk's second level, so its
-sinks move one stage (30 to 40 ps) earlier and end within the range of the gated sinks. The latest sink is then a
-gated one, at 302.1 ps in r12, so the buffers of the latest gated leaves are sized up by at least 2.1 ps as well.
-The earliest sinks remain the macro clock pins at about 271 ps, which leaves about 30 ps between the earliest and
-the latest sink, against the build target of 40 ps and the limit of 80 ps. The macros stay on the register tree.
-
-The mean arrival, on which the port budgets hang, averages every register. With 3,563 of the 11,264 registers one
-stage earlier, it falls by about 10 ps, to about 265 ps at SS and 164 ps at FF (release 1.1: 274.9 ps and
-170.2 ps).
+The two moves keep the free-running and the gated sinks together, so that the paths between them, such as the queue
+entries into the pipeline, keep their hold. Taking the second single buffer out of the free-running branch as well
+moves it 25 ps ahead of the gated sinks, and a trial layout then needed over 700 hold cells on the paths from the
+queues into the pipeline and the output registers (run r19). The macros stay on the register tree. The target is a
+latest sink of at most 300 ps at SS on sign-off's parasitics, with the skew within 80 ps and a build target of 40 ps.
 
 18.3 Fabric clock delay
 -----------------------
 
-The ``clk_fabric`` tree serves the 74 flops of the AHB side in the south-west corner. Its mean arrival in release
-1.1 is 101.3 ps at SS and 59.0 ps at FF, 173.6 ps and 111.2 ps ahead of ``clk_core``'s. In capture both clocks take
-the tester's edge together, and this offset is the cause of release 1.0's capture misses (Integration notes,
-section 6.1). A chain of BUFx6f stages at the fabric root, ahead of the existing tree, delays every fabric sink and
-the mean arrival alike. Its length follows from the gap left after section 18.2, as below.
+The ``clk_fabric`` tree serves the 74 flops of the AHB side. In release 1.1 its mean arrival was 101.3 ps at SS,
+173.6 ps ahead of ``clk_core``'s, which caused release 1.0's capture misses (Integration notes, section 6.1). Once
+both trees stand, the flow inserts BUFx4 stages at the fabric root, one at a time, and times the mean arrival of the
+fabric registers against that of the core registers at SS after each, until the gap is below half a stage. A stage
+adds 13 to 15 ps at FF and 22 to 28 ps at SS, so six or seven stages are inserted and the fabric mean lands within
+about 12 ps of the core's. The FF arrivals follow, because the same cells make up both trees. The capture-mode
+crossings then meet hold as same-clock paths do, and the AHB port arcs of the timing models move by the added delay.
 
-==================================  ==================  ==================
-Quantity                            SS                  FF
-==================================  ==================  ==================
-``clk_core`` mean after 18.2        about 265 ps        about 164 ps
-``clk_fabric`` mean, release 1.1    101.3 ps            59.0 ps
-Gap                                 about 164 ps        about 105 ps
-Delay of one stage                  30 to 40 ps         0.62 of SS
-Stages                              5                   5
-Added delay at 35 ps a stage        175 ps              about 109 ps
-Fabric mean against the core's      about 11 ps later   about 3 ps later
-==================================  ==================  ==================
-
-The FF column scales the SS one by 0.62, the ratio of ``clk_core``'s mean arrivals at FF and SS in release 1.1
-(170.2 / 274.9). The fabric mean must land 5 to 15 ps after the core's at SS, because the crossings into the block
-clock below reach +5 ps of hold at FF only with the fabric somewhat later. Five stages meet this for a stage delay
-of 33.7 to 35.7 ps, and a stage outside that range is made up by the size of the last buffer rather than by a change
-of the stage count. The latest fabric sink then lies near 118.5 + 1.05 x 175 = 302 ps at SS, within the 350 ps
-limit, and the fabric skew does not change. The AHB port arcs of the timing models move by the added delay, since
-the models hold the insertion.
-
-The capture misses of release 1.0 (run r15), which release 1.1 repaired with 310 delay cells, change as listed
-below. A launch from the fabric gains the added delay at its early derate, 0.95 x 175 = 166 ps at SS and 103 ps at
-FF. Every core endpoint in the table but the register unit's lies on the free-running branch, which gains one stage
-as well, about 35 ps at SS and 22 ps at FF.
-
-============================================  =================  ==========  ==================
-Paths                                         r15, SS and FF     Gain        Release 1.2
-============================================  =================  ==========  ==================
-Hold, fabric to ``u_request_sync``            -118.5, -92.2 ps   201, 125    +82, +32 ps
-Hold, fabric to the register unit (block      -118.5, -92.2 ps   166, 103    at least +47, +10 ps
-clock), taking the worst path as a bound
-Hold, ``rst_fabric_n`` to core reset terms    -67.3, -65.9 ps    201, 125    +133, +59 ps
-Removal, ``u_crossing_reset_sync`` clears     -216.7, -138.1 ps  201, 125    -16, -13 ps
-Removal, ``u_fabric_reset_sync`` clears       -23.7 ps at SS     none        -23.7 ps at SS
-Removal, ``u_core_reset``, ``u_port_reset``   -2.8 ps at SS      about 25    about +22 ps at SS
-============================================  =================  ==========  ==================
-
-The 56 hold paths of the crossings and the reset terms therefore need no delay cell. The clears of the two
-synchronizers that ``rst_fabric_n`` reaches still miss removal. The kit's ``DFFASRHQNx1`` needs 30 to 46 ps of
-removal on RESETN at SS and 17 to 30 ps at FF at slews up to 40 ps, and the clear arrives through a single buffer,
-so the miss remains for any offset within the window above. For ``u_fabric_reset_sync`` the root delay moves the
-budget and the clock together. The two clear nets take a few delay cells each in the routed repair (section 18.6).
-The paths from the core to the fabric lose what these gain, and r15 does not list them because it lists only misses,
-so they are checked in capture once the tree stands.
+The fabric reset reaches the clears of ``u_crossing_reset_sync`` and ``u_fabric_reset_sync`` through the
+``scan_mode`` bypass, a single buffer, against removal times of 30 to 46 ps at SS. These clears still miss removal
+in capture after the delay, and they are repaired as in section 18.6.
 
 18.4 Scan stitching
 -------------------
 
-The chain plan of section 10.2 stays, with 15 core chains of equal length and chain 15 on ``clk_fabric``. With the
-11,260 core flops and 70 fabric flops of release 1.1's netlist, ten core chains hold 751 flops and five hold 750.
-The stitching by location after placement is replaced by the rules below.
+The chain plan of section 10.2 stays, with 15 core chains of equal length and chain 15 on ``clk_fabric``. The
+placement stitch by location is kept for the floorplan and scan check and the early sign-off run, and the chains are
+stitched again once the clock tree stands, by the rules below.
 
-1. The chains are stitched again after the clock tree, before its hold repair, once the leaf clock net and the
-   arrival of every flop are known.
-2. Flops are grouped by leaf clock net. Each core chain takes the whole leaves of one stretch of the die, and the
-   15 stretches hold about 751 core flops each.
-3. Within a chain the leaves follow in order of falling clock arrival at SS, so that every hop runs from a launch
-   later than or equal to its capture. Within a leaf the flops follow by location.
-4. The two stages of a synchronizer stay next to each other, and no chain ends on a first stage.
+1. Flops are grouped by their leaf clock net, and the leaves are taken in a serpentine through bands of 10 um by the
+   centre of their flops. The sequence is cut into 15 core chains of equal length, so each chain keeps one stretch of
+   the die.
+2. Within a chain, flops follow in order of falling clock arrival at SS, in buckets of 5 ps, and by their place in
+   the stretch inside a bucket. A hop then never captures more than 5 ps after it launches.
+3. The two stages of a synchronizer stay next to each other, and no chain ends on a first stage.
+4. The buffers that repair put on the placement chains are removed, and the port buffers of ``scan_in`` and
+   ``scan_out`` are kept.
 
-A hop within a leaf, or from a later leaf to an earlier one, needs no hold cell. The kit's ``SDFHx1`` takes at
-least 34.6 ps from clock to QN at FF and needs at most about 11 ps of hold on SI at slews up to 40 ps, which leaves
-about +12 ps after the early derate and the 10 ps hold uncertainty, before any wire. In r12, 1,572 of the 1,586
-scan-input hold buffers of the routed repair lay between neighbouring flops of a chain. Only the chain heads, where
-``scan_in`` meets the latest leaf of a chain, may still take one, so about 16 scan-input hold cells are expected.
-Ordering by arrival adds roughly one long hop for each of the 608 leaves of the core tree, at most about 60,000 um
-of wire in all (an estimate).
+The kit's ``SDFHx1`` takes about 30 ps from clock to QN at FF and needs about 5 ps of hold on SI, so a hop on one
+leaf meets hold with about 15 ps before the derate. In the trial layouts under 150 of 11,314 hops go to a later leaf,
+by at most 4 ps (run r19).
 
 18.5 Hold at the input ports
 ----------------------------
 
-The registers at the ports are the queue and link entries on the free-running branch. In release 1.1 the latest of
-them lay 25.8 ps after the mean arrival at SS (``u_link.g_entry[2].entry_q[62]`` at 300.7 ps against 274.9 ps, in
-sign-off's port check of r17). With the branch one stage earlier and the mean about 10 ps earlier, it lies within
-about 3 ps of the mean. The input ports therefore gain about 23 ps of hold at these registers and lose as much
-setup, and the outputs launched from them gain the setup.
-
-Hold repair runs with a setup margin of 50 ps (``repair_timing -setup_margin``), so that it puts no delay on a path
-whose setup would fall below the target of section 18.9. In r12 it put five buffers, 153 ps, on the port
-``s_axi_arid[4]`` for the hold of early order-ID registers of the AR queue, and so on the five worst setup paths of
-the block, which start at that port. The layout tool's extraction read the worst path 7.5 to 15.0 ps below
-sign-off's (r16 and r17), so the margin holds on sign-off's figures too.
+The input budgets hang on the register nearest the mean arrival, and every input bit fans out to the entries of its
+queue or link. At FF the early derate on that register's clock path and the late derate on the entry's leave about
+17 ps between them, and the 10 ps hold uncertainty comes on top, so a port path that is only the port buffer misses
+hold at most entries. Repair would put one hold cell at each entry, eight for each bit. The flow instead sizes the
+port's own buffer up to the kit's hold buffers (``HB1xp67`` to ``HB4xp67``) on the global routes, until the port meets
+10 ps of hold, as long as the port's worst setup slack stays above 150 ps. No delay therefore lands on the stem of a
+setup-critical port such as ``s_axi_arid``. In capture the same sizing applies to the reset ports alone.
 
 18.6 Hold repair
 ----------------
 
-Hold is repaired in every mode. The flow repairs ``func`` and ``shift`` after the clock tree, after global routing
-and on the routed database, and the scan-input checks are timed in ``func``. Capture is timed on the routed database,
-and whatever still misses there is repaired in the routed repair stage with the capture constraints loaded. That
-repair keeps a hold margin of 25 ps, because sign-off's extraction read capture hold 19.6 ps below the layout tool's
-20 ps target in r17. The cells expected by pin fed, as ``make report-closure`` counts them, are given below.
+Hold is repaired once, on the extracted routed layout, to a margin of 8 ps at FF. Sign-off's extraction read hold at
+FF 1.0 ps (r12) to 3.0 ps (r17) below the layout tool's, so the margin leaves at least +5 ps at sign-off. The repair
+runs three rounds: ``func`` with the scan inputs set aside, capture with the crossings and the fabric reset, and the
+scan inputs in ``func``. The kit's hold buffers are allowed in these rounds only, since one of them does the work of
+several plain buffers. The setup repair of the earlier stages also adds a few hold cells where it would break hold.
 
-=====================================  ===========  ======================
-Pin fed                                Release 1.1  Release 1.2, expected
-=====================================  ===========  ======================
-Scan input                             1,586        about 16
-Register data                          160          about 160
-Macro input                            6            about 6
-Output port and clock-gate enable      0            0
-Capture (clears and crossings)         310          about 6
-Total                                  2,062        about 190
-=====================================  ===========  ======================
-
-The bound is 690 cells, a third of release 1.1's total, and hold at FF must be at least +5 ps in every mode. The
-count is that of the routed repair and the capture repair. Release 1.0's clock-tree and global-routing stages added
-8,360 further hold buffers (5,961 and 2,399 in the logs of run r18's rebuild), which the closure report does not
-count and whose pins were not recorded. Those that fed scan inputs should go with the restitching before the tree's
-hold repair, and the closure report should give the count of those stages beside the bound.
+The closure report counts every hold cell of the layout by stage and pin fed. Release 1.1 holds 10,427 of them
+(run r18): 5,961 of the clock-tree stage, 2,399 of the global-route repair, 1,752 of the routed repair and 315 of
+the ECO. The figure of 2,062 given for release 1.1 elsewhere counted only the last two stages, so the bound of 690
+cells, a third of it, is a fifteenth of the real count. It stays the target.
 
 18.7 Area
 ---------
@@ -1041,27 +975,22 @@ some 1,750 cells of that size, so the cell target alone does not secure it.
 18.8 Power
 ----------
 
-Standard-cell power at full load in release 1.1 was 7.14 mW of 63.76 mW (r17, typical corner): 1.972 mW in the
-clock network, 2.517 mW in the registers and 2.651 mW in the other cells. The changes of release 1.2 are estimated
-below.
+Standard-cell power at full load in release 1.1 was 7.140 mW of 63.756 mW (r17, typical corner): 1.972 mW in the
+clock network, 2.517 mW in the registers, 2.496 mW in the other logic and 0.155 mW in its 10,427 hold cells
+(``make report-power``, run r18). The changes of release 1.2 are estimated below.
 
 =========================================  ===============  ================================================
 Change                                     Estimate at TT   Basis
 =========================================  ===============  ================================================
-Fewer hold cells in ``func``, 1,062 to     -0.055 to        52 nW a cell, release 1.1's combinational power
-1,562 of release 1.1's 1,752               -0.081 mW        over its 51,146 combinational cells
-One buffer fewer at the head of the        -0.004 mW        One BUFx8 at 850 MHz, about 4.5 fJ a cycle
-free-running branch                                         with its load, from the kit's TT view
-At least 1,406 fewer synthesized cells     -0.010 mW        7 nW a cell, as release 1.1's 2,608 added cells
-                                                            raised cell power by 0.019 mW, since the write
-                                                            path switches only on fills and MBIST
-Five fabric delay stages                   +0.006 mW        BUFx6f at 400 MHz, about 3 fJ a cycle with a
-                                                            2.5 fF load
-Total                                      about 7.06 mW    0.06 to 0.09 mW below release 1.1
+About 1,000 hold cells against 10,427      -0.14 mW         15 nW a cell, release 1.1's hold-cell power
+                                                            over its count
+Two clock buffers fewer at the head of     -0.01 mW         One BUFx8 and one BUFx24 at 850 MHz, about
+the tree                                                    4.5 and 9 fJ a cycle with their loads
+At least 1,406 fewer synthesized cells     -0.01 mW         7 nW a cell, as release 1.1's 2,608 added cells
+                                                            raised cell power by 0.019 mW
+Six or seven fabric delay stages           +0.01 mW         BUFx4 at 400 MHz, about 3 fJ a cycle each
+Total                                      about 7.0 mW     about 0.15 mW below release 1.1
 =========================================  ===============  ================================================
-
-The 310 capture cells of release 1.1 do not switch at full load and are left out. The estimate counts none of the
-8,360 hold buffers of the earlier stages, and each of them that the restitching removes saves about 52 nW more.
 
 18.9 Setup timing
 -----------------
