@@ -507,12 +507,18 @@ SIGNOFF_OUT   := build/signoff/$(basename $(notdir $(SIGNOFF_CFG)))
 SIGNOFF_CHECKS = views check-views test-views-check $(LAYOUT_PICTURE) check-clock-routed check-floorplan \
                  equivalence-routed check-project test-project-checks $(SIGNOFF_TESTS)
 
+# The closure and power reports read the sign-off run's parasitics and
+# power, and hold the bounds that sign-off does not compute.
+SIGNOFF_REPORTS = report-closure report-power test-report-closure test-closure-reference test-closure-checks \
+                  test-report-power
+
 signoff-layout:
 	status=0; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || { status=1; echo "signoff-layout: a project check failed"; }; \
 	signoff run $(SIGNOFF_CFG) $(SIGNOFF_ARGS) > $(LOGS_DIR)/signoff.log 2>&1 || status=1; \
 	grep -v "^ *note:" $(LOGS_DIR)/signoff.log | tail -40; \
 	$(MAKE) --no-print-directory check-sdc-views test-sdc-views-check SDC_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_REPORTS) ANALYSIS_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
 	exit $$status
 
 signoff: signoff-layout

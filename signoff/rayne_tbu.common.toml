@@ -1,5 +1,5 @@
 # ============================================================================
-# rayne_tbu.common.toml  Sign-off settings shared by both layouts
+# rayne_tbu.common.toml  Supplies, modes and checks of the layout
 # ============================================================================
 
 # ============================================================================
