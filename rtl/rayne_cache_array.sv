@@ -107,6 +107,7 @@ module rayne_cache_array
 
   logic [MACRO_COUNT-1:0] macro_fill;
   logic [MACRO_COUNT-1:0] macro_inject;
+  logic                   inject_armed;
   logic [MACRO_COUNT-1:0] macro_lookup;
   logic [MACRO_COUNT-1:0] macro_sweep;
   logic [MACRO_COUNT-1:0] read_corrected;
@@ -140,7 +141,28 @@ module rayne_cache_array
     assign macro_inject[m] = macro_fill[m] & (inject_macro == 4'(m));
   end
 
-  assign inject_used = |macro_inject & (inject_single | inject_double);
+  assign inject_armed = inject_single | inject_double;
+  assign inject_used  = |macro_inject & inject_armed;
+
+  // ==========================================================================
+  // Injection mask
+  // ==========================================================================
+
+  // One decode serves every way, and a 128-bit way takes the lower half. The
+  // second bit of a double error wraps from 63 to 0 of the same codeword, and
+  // codewords 2 and 3 select nothing in a 128-bit way.
+  logic [63:0]           inject_bits;
+  logic [CFG_WORD_W-1:0] inject_mask;
+
+  always_comb begin
+    inject_bits = '0;
+    inject_bits[inject_bit] = 1'b1;
+    inject_bits[6'(inject_bit + 6'd1)] = inject_double;
+  end
+
+  for (genvar k = 0; k < CFG_WORD_W / 64; k++) begin : g_inject_codeword
+    assign inject_mask[64*k +: 64] = (inject_codeword == 2'(k)) ? inject_bits : '0;
+  end
 
   // ==========================================================================
   // Main TLB and stage-2 TLB ways
@@ -179,10 +201,8 @@ module rayne_cache_array
       .fill_write         (macro_fill[w]),
       .addr               (tlb_addr),
       .fill_data          (fill_word[TLB_DATA_W-1:0]),
-      .inject_single      (macro_inject[w] & inject_single),
-      .inject_double      (macro_inject[w] & inject_double),
-      .inject_bit         (inject_bit),
-      .inject_codeword    (inject_codeword),
+      .inject_enable      (macro_inject[w] & inject_armed),
+      .inject_mask        (inject_mask[TLB_WORD_W-1:0]),
       .bist_active        (bist_active),
       .bist_ce            (bist_ce_large),
       .bist_we            (bist_we),
@@ -259,10 +279,8 @@ module rayne_cache_array
       .fill_write         (macro_fill[MACRO]),
       .addr               (IS_CD ? cd_addr : ste_addr),
       .fill_data          (fill_word),
-      .inject_single      (macro_inject[MACRO] & inject_single),
-      .inject_double      (macro_inject[MACRO] & inject_double),
-      .inject_bit         (inject_bit),
-      .inject_codeword    (inject_codeword),
+      .inject_enable      (macro_inject[MACRO] & inject_armed),
+      .inject_mask        (inject_mask),
       .bist_active        (bist_active),
       .bist_ce            (bist_ce_small),
       .bist_we            (bist_we),

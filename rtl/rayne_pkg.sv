@@ -30,6 +30,8 @@ package rayne_pkg;
   localparam int CFG_SET_W     = 6;
   localparam int TLB_DATA_W    = 112;
   localparam int CFG_DATA_W    = 224;
+  localparam int TLB_WORD_W    = 128;
+  localparam int CFG_WORD_W    = 256;
 
   // ==========================================================================
   // Lookup key: StreamID, SubstreamID-valid, SubstreamID, VA page

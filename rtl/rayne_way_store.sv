@@ -20,10 +20,8 @@ module rayne_way_store #(
   input  logic                  fill_write,
   input  logic [ADDR_WIDTH-1:0] addr,
   input  logic [DATA_WIDTH-1:0] fill_data,
-  input  logic                  inject_single,
-  input  logic                  inject_double,
-  input  logic [5:0]            inject_bit,
-  input  logic [1:0]            inject_codeword,
+  input  logic                  inject_enable,
+  input  logic [WORD_WIDTH-1:0] inject_mask,
 
   // RAM stage register
   output logic [DATA_WIDTH-1:0] read_data,
@@ -49,30 +47,12 @@ module rayne_way_store #(
   // ==========================================================================
 
   logic [WORD_WIDTH-1:0] fill_word;
-  logic [63:0]           inject_mask;
-  logic [WORD_WIDTH-1:0] inject_word;
 
   for (genvar k = 0; k < CODEWORDS; k++) begin : g_encode
     rayne_ecc_encode u_encode (
       .data     (fill_data[56*k +: 56]),
       .codeword (fill_word[64*k +: 64])
     );
-  end
-
-  // The second bit of a double error wraps from 63 to 0
-  always_comb begin
-    inject_mask = '0;
-    inject_mask[inject_bit] = inject_single | inject_double;
-    inject_mask[6'(inject_bit + 6'd1)] = inject_double;
-  end
-
-  // Codewords 2 and 3 select nothing in a two-codeword word, so that fill
-  // is written unchanged
-  always_comb begin
-    inject_word = '0;
-    for (int k = 0; k < CODEWORDS; k++)
-      if (inject_codeword == 2'(k))
-        inject_word[64*k +: 64] = inject_mask;
   end
 
   // ==========================================================================
@@ -84,12 +64,17 @@ module rayne_way_store #(
   logic [ADDR_WIDTH-1:0] ram_addr;
   logic [WORD_WIDTH-1:0] ram_wdata;
   logic [WORD_WIDTH-1:0] ram_rdata;
+  logic [WORD_WIDTH-1:0] write_word;
 
   assign ram_ce    = lookup_read | sweep_read | fill_write | bist_ce;
   assign ram_we    = bist_active ? bist_we : fill_write;
   assign ram_addr  = bist_active ? bist_addr : addr;
-  assign ram_wdata = bist_active ? {WORD_WIDTH{bist_pattern}}
-                                 : fill_word ^ inject_word;
+  assign write_word = bist_active ? {WORD_WIDTH{bist_pattern}} : fill_word;
+
+  // The flip comes after the memory test select, so that the flipped word
+  // is the same in every way and is built once, leaving one select for each
+  // data pin. Memory test writes bypass the injection.
+  assign ram_wdata = (inject_enable & ~bist_active) ? write_word ^ inject_mask : write_word;
 
   if (KIND == 0) begin : g_macro_256x128
     rayne_sram_256x128 u_sram (

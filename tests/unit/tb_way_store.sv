@@ -8,6 +8,7 @@ module way_store_check #(
   parameter  int KIND       = 0,
   localparam int CODEWORDS  = (KIND == 0) ? 2 : 4,
   localparam int DATA_WIDTH = 56 * CODEWORDS,
+  localparam int WORD_WIDTH = 64 * CODEWORDS,
   localparam int ADDR_WIDTH = (KIND == 0) ? 8 : 6
 ) (
   input  logic clk,
@@ -22,9 +23,8 @@ module way_store_check #(
   logic                  fill_write;
   logic [ADDR_WIDTH-1:0] addr;
   logic [DATA_WIDTH-1:0] fill_data;
-  logic                  inject_single;
-  logic                  inject_double;
-  logic [5:0]            inject_bit;
+  logic                  inject_enable;
+  logic [WORD_WIDTH-1:0] inject_mask;
   logic [DATA_WIDTH-1:0] read_data;
   logic                  read_corrected;
   logic                  read_uncorrectable;
@@ -48,9 +48,8 @@ module way_store_check #(
     .fill_write         (fill_write),
     .addr               (addr),
     .fill_data          (fill_data),
-    .inject_single      (inject_single),
-    .inject_double      (inject_double),
-    .inject_bit         (inject_bit),
+    .inject_enable      (inject_enable),
+    .inject_mask        (inject_mask),
     .read_data          (read_data),
     .read_corrected     (read_corrected),
     .read_uncorrectable (read_uncorrectable),
@@ -103,30 +102,33 @@ module way_store_check #(
     lookup_read   = 1'b0;
     sweep_read    = 1'b0;
     fill_write    = 1'b0;
-    inject_single = 1'b0;
-    inject_double = 1'b0;
+    inject_enable = 1'b0;
     bist_ce       = 1'b0;
     bist_we       = 1'b0;
     bist_compare  = 1'b0;
     bist_clear    = 1'b0;
   endtask
 
-  task automatic fill(int slot, logic [DATA_WIDTH-1:0] value, bit single, bit double, int bit_index);
+  // Mask as the cache array decodes it
+  task automatic fill(int slot, logic [DATA_WIDTH-1:0] value, bit single, bit double, int bit_index,
+                      int codeword = 0);
     @(negedge clk);
     idle();
     fill_write    = 1'b1;
     addr          = ADDR_WIDTH'(slot * 3);
     fill_data     = value;
-    inject_single = single;
-    inject_double = double;
-    inject_bit    = 6'(bit_index);
+    inject_enable = single | double;
+    inject_mask   = '0;
+    inject_mask[64 * codeword + bit_index % 64] = 1'b1;
+    inject_mask[64 * codeword + (bit_index + 1) % 64] = double;
     @(negedge clk);
     idle();
   endtask
 
   // The RAM edge ends the cycle with the read, and the result is in the RAM
   // stage register after the next edge
-  task automatic read_expect(int slot, logic [DATA_WIDTH-1:0] value, bit corr, bit unc, logic [7:0] syndrome, bit sweep);
+  task automatic read_expect(int slot, logic [DATA_WIDTH-1:0] value, bit corr, bit unc, logic [7:0] syndrome, bit sweep,
+                             int codeword = 0);
     @(negedge clk);
     idle();
     lookup_read = ~sweep;
@@ -140,11 +142,12 @@ module way_store_check #(
     if (!unc)
       expect_true(read_data == value, $sformatf("slot %0d data mismatch", slot));
     if (corr || unc)
-      expect_true(read_codeword == 2'd0 && read_syndrome == syndrome,
-                  $sformatf("slot %0d codeword %0d syndrome %02h, expected 0 and %02h", slot, read_codeword, read_syndrome, syndrome));
+      expect_true(read_codeword == 2'(codeword) && read_syndrome == syndrome,
+                  $sformatf("slot %0d codeword %0d syndrome %02h, expected %0d and %02h", slot, read_codeword,
+                            read_syndrome, codeword, syndrome));
   endtask
 
-  // Read faults on codewords above 0, which injection cannot reach. The
+  // Read faults on codewords above 0, forced at the macro output. The
   // 256x128 store gets one flipped bit in codeword 1. The 64x256 store gets
   // a check bit in codeword 2 and two bits in codeword 3, so codeword 2 is
   // the lowest in error while the word is uncorrectable.
@@ -177,7 +180,7 @@ module way_store_check #(
     rst           = 1'b1;
     addr          = '0;
     fill_data     = '0;
-    inject_bit    = '0;
+    inject_mask   = '0;
     bist_active   = 1'b0;
     bist_addr     = '0;
     bist_pattern  = 1'b0;
@@ -236,6 +239,14 @@ module way_store_check #(
     fill(3, written[3], 1'b0, 1'b1, 20);
     read_expect(3, written[3], 1'b0, 1'b1, column(20) ^ column(21), 1'b1);
 
+    // Injected errors in the top codeword
+    written[5] = random_data();
+    fill(5, written[5], 1'b1, 1'b0, 41, CODEWORDS - 1);
+    read_expect(5, written[5], 1'b1, 1'b0, column(41), 1'b0, CODEWORDS - 1);
+    written[6] = random_data();
+    fill(6, written[6], 1'b0, 1'b1, 63, CODEWORDS - 1);
+    read_expect(6, written[6], 1'b0, 1'b1, column(63) ^ column(0), 1'b0, CODEWORDS - 1);
+
     // Errors above codeword 0
     fill(4, '0, 1'b0, 1'b0, 0);
     g_fault.apply(1'b1);
@@ -259,6 +270,8 @@ module way_store_check #(
     bist_active = 1'b1;
     @(negedge clk);
     bist_ce = 1'b1; bist_we = 1'b1; bist_addr = ADDR_WIDTH'(5); bist_pattern = 1'b1;
+    // Memory test writes bypass an armed injection
+    inject_enable = 1'b1; inject_mask = '1;
     @(negedge clk);
     idle();
     bist_ce = 1'b1; bist_compare = 1'b1; bist_pattern = 1'b1;
