@@ -40,6 +40,7 @@ module tb_ahb_bridge;
   logic        inject_double;
   logic [3:0]  inject_macro;
   logic [5:0]  inject_bit;
+  logic [1:0]  inject_codeword;
   logic        inject_used;
   logic        ginv_busy;
   logic        inval_busy;
@@ -126,6 +127,7 @@ module tb_ahb_bridge;
     .inject_double       (inject_double),
     .inject_macro        (inject_macro),
     .inject_bit          (inject_bit),
+    .inject_codeword     (inject_codeword),
     .inject_used         (inject_used),
     .ginv_busy           (ginv_busy),
     .inval_busy          (inval_busy),
@@ -407,14 +409,15 @@ module tb_ahb_bridge;
 
     // Error injection
     write_ok(12'h020, 32'hFFFF_FFFF);
-    read_expect(12'h020, 32'h003F_0F03);
-    write_ok(12'h020, 32'h0021_0501);
-    expect_true(inject_single && !inject_double && inject_macro == 4'd5 && inject_bit == 6'd33, "injection outputs");
+    read_expect(12'h020, 32'h003F_3F03);
+    write_ok(12'h020, 32'h0021_2501);
+    expect_true(inject_single && !inject_double && inject_macro == 4'd5 && inject_bit == 6'd33
+                && inject_codeword == 2'd2, "injection outputs");
     @(negedge clk_core);
     inject_used = 1'b1;
     @(negedge clk_core);
     inject_used = 1'b0;
-    read_expect(12'h020, 32'h0021_0500);
+    read_expect(12'h020, 32'h0021_2500);
 
     // Error log and interrupt
     write_ok(12'h000, 32'h0000_0007);
