@@ -46,10 +46,15 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 # ============================================================================
 # Build
 # ============================================================================
+# Three builds at high effort, of which the estimate keeps the best. The
+# worst path, three cells from the port reset synchronizer to the handshake
+# outputs, moves by up to 19 ps between draws of the cells. The unit count
+# takes the same settings so that its cells match the flat build.
+set build_options {-effort high -tries 3}
 if {$by_unit} {
-    synthesize
+    synthesize {*}$build_options
 } else {
-    synthesize -stages $out_dir/stages
+    synthesize {*}$build_options -stages $out_dir/stages
     write_hints $out_dir/hints
 }
 
