@@ -282,7 +282,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin
+repair_setup_only $setup_margin
 detailed_placement
 check_placement -verbose
 

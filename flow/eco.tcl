@@ -81,15 +81,38 @@ repair_on_routed_wires \
     -hold_margin  $hold_margin \
     -seed         $route_seed
 
+# Capture mode times the func paths at its own slow clocks, and its hold
+# repair would pad them. The nets of every func path within the guard of the
+# setup target are kept from change in that round.
+set guarded {}
+foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $capture_setup_guard \
+                  -group_path_count 10000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+        set net [get_nets -quiet -of_objects [get_property $point pin]]
+        if {$net ne ""} {
+            dict set guarded [get_full_name $net] $net
+        }
+    }
+}
+set guarded_nets [dict values $guarded]
+puts "func nets kept from the capture round: [llength $guarded_nets]"
+
 read_sdc $::env(CAPTURE_SDC)
 set_propagated_clock [all_clocks]
 set_false_path -hold -to $scan_inputs
+if {[llength $guarded_nets]} {
+    set_dont_touch $guarded_nets
+}
 report_worst_slack -min -digits 1
 repair_on_routed_wires \
     -rules        $rules \
     -setup_margin $eco_setup_margin \
     -hold_margin  $hold_margin \
     -seed         $route_seed
+
+if {[llength $guarded_nets]} {
+    unset_dont_touch $guarded_nets
+}
 
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

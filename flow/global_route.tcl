@@ -22,7 +22,7 @@ global_route \
 # ============================================================================
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup_only $setup_margin
 
 # Hold is left to the routed repair, where the wires are known, but for the
 # input ports, whose own buffers take the delay here in both modes that time

@@ -115,6 +115,8 @@ set fabric_delay_max  12
 # ============================================================================
 set route_seed        1
 set eco_setup_margin  10
+# Func setup slack (ps) under which the capture hold round leaves a path alone
+set capture_setup_guard 70
 set port_buffer_cell  BUFx4_ASAP7_75t_R
 # Each gap takes fill of the implant of its neighbours, so both flavours are
 # listed.

@@ -53,3 +53,13 @@ proc allow_hold_cells {allowed} {
         set_dont_use $cells
     }
 }
+
+# Hold waits for the routed repair. Setup repair on estimated wires would
+# otherwise pad the hold misses that it sees, most of which the extracted
+# wires do not confirm.
+proc repair_setup_only {margin} {
+    set endpoints [concat [all_registers] [all_outputs]]
+    set_false_path -hold -to $endpoints
+    repair_timing -setup -setup_margin $margin
+    unset_path_exceptions -hold -to $endpoints
+}
