@@ -25,6 +25,55 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
+time_inputs_one_by_one
+
+# ============================================================================
+# Slews behind constant inputs
+# ============================================================================
+# The top times the model in OpenSTA, which carries slews through the arcs
+# that case analysis holds still and keeps the worst of them at a gate's
+# output, while the layout tool counts the live arcs alone. In shift mode
+# tcu_link_up then left the model 7 ps earlier than the netlist at SS. Such
+# outputs and the inputs that they drive take the slews of a pass without
+# case analysis. The inputs are set too, because a slew set at the output
+# alone reaches them without the wire's degradation.
+set driven {}
+foreach edge [sta::disabled_edges_sorted] {
+    if {[$edge role] eq "wire" || ![$edge is_disabled_constant]} continue
+    set pin [$edge to_pin]
+    if {[get_property $pin direction] ne "output" || [sta::pin_sim_logic_value $pin] ne "X"} continue
+    foreach net_pin [concat $pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]] {
+        dict set driven [get_full_name $net_pin] $net_pin
+    }
+}
+
+set cases {}
+foreach port [all_inputs] {
+    with_output_to_variable line { report_constant $port }
+    if {[regexp {case=(\S+)} $line -> value]} {
+        lappend cases $port $value
+    }
+}
+
+set slew_kinds {slew_max_rise slew_max_fall slew_min_rise slew_min_fall}
+foreach {port value} $cases {
+    unset_case_analysis $port
+}
+set free_slews [dict map {name pin} $driven {
+    lmap kind $slew_kinds { get_property $pin $kind }
+}]
+foreach {port value} $cases {
+    set_case_analysis $value $port
+}
+
+dict for {name slews} $free_slews {
+    set pin [dict get $driven $name]
+    foreach kind $slew_kinds slew $slews {
+        lassign [split $kind _] - side edge
+        set_assigned_transition -$edge -$side $slew $pin
+    }
+}
+puts "slews of [dict size $driven] pins behind constant inputs taken without case analysis"
 
 # ============================================================================
 # Model
@@ -38,7 +87,6 @@ if {$mode eq "func"} {
     set title "timing model of $mode mode at $corner"
 }
 set model $views_dir/rayne_tbu_$name.lib
-time_inputs_one_by_one
 write_timing_model -library_name rayne_tbu_$name $model
 strip_tool_marks $model
 

@@ -9,13 +9,6 @@ import re
 import sys
 
 TOLERANCE_PS = 5.0
-
-# In shift mode the AOI21 ahead of tcu_link_up has side inputs under case
-# analysis, and its B input has three arcs with conditions on them. The open
-# timer gives its output a slew 14 ps above the layout tool's, so the model's
-# latest clock-to-output at SS is 6.3 ps earlier than the netlist's. That
-# figure is held to a bound of its own.
-KNOWN_PS = {("shift_SS", "tcu_link_up", "clock_to_output_max"): 7.0}
 SIDES = ("west", "east", "south", "north")
 
 
@@ -188,10 +181,7 @@ def check_timing(timing_dir, corners, prefix=""):
                 rows.append((corner, port, figure, str(block), str(view), "", "FAIL"))
                 continue
             difference = view - block
-            bound = KNOWN_PS.get((f"{prefix}{corner}", port, figure), TOLERANCE_PS)
-            verdict = "PASS" if abs(difference) <= bound else "FAIL"
-            if verdict == "PASS" and abs(difference) > TOLERANCE_PS:
-                verdict = f"PASS within the known {bound} ps"
+            verdict = "PASS" if abs(difference) <= TOLERANCE_PS else "FAIL"
             if verdict == "FAIL":
                 faults.append(f"{prefix}{corner} {port} {figure}: model {view:.2f} ps, netlist {block:.2f} ps")
             timed.setdefault(interface_of(port), 0)
