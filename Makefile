@@ -288,7 +288,7 @@ VIEW_MODES    := func shift
 VIEW_FILES    := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v .spef) \
                  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib) \
                  $(foreach corner,$(SHIFT_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_shift_$(corner).lib) \
-                 $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc)
+                 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).sdc))
 MODEL_SDC_DIR := $(FLOW_DIR)/model_sdc
 MODEL_SDC     := $(MODEL_SDC_DIR)/rayne_tbu_func.sdc
 MODEL_SHIFT_SDC := $(MODEL_SDC_DIR)/rayne_tbu_shift.sdc
@@ -343,10 +343,34 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_shift_%.lib: $(FINAL_ODB) $(RESULTS_DIR)/6_final.spef
 	mkdir -p $(VIEWS_DIR)
 	$(call run_layout,views,views_shift_$*)
 
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: export VIEW_MODE = $*
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(FINAL_ODB) $(RESULTS_DIR)/6_final.spef flow/constraints_view.tcl $(LAYOUT_STEPS) $(SDC_FILES)
+# The kit's clock gates pass the falling clock edge under the condition
+# ENA + !ENA * SE, which the open timer cannot resolve while shift holds SE
+# at 1, and it then clocks no register behind a gate. The open timer reads
+# copies of the sequential libraries without that condition, as in sign-off.
+GATE_LIB_DIR  := $(FLOW_DIR)/views_check/liberty
+gate_libs      = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(GATE_LIB_DIR)/$(notdir $(lib)),$(lib)))
+
+$(GATE_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
+	mkdir -p $(@D)
+	awk '/when : "\(ENA\) \+ \(!ENA \* SE\)";/ && previous ~ /timing_type : combinational_fall;/ {next} \
+	    {print; previous = $$0}' $< > $@
+	test $$(($$(wc -l < $<) - $$(wc -l < $@))) -gt 0 || { echo "$@: no gate condition taken out"; exit 1; }
+
+# One SDC view for each mode and corner, named MODE_CORNER. The views are
+# written by the open timer, as sign-off times the sources: the layout
+# tool's copy of the mean-arrival procedures took other reference registers
+# at TT and FF, which cost 0.7 ps of func setup slack against the sources.
+SDC_VIEW_LOG   = $(LOGS_DIR)/constraints_view_$*.log
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: export VIEW_MODE = $(word 1,$(subst _, ,$*))
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: export VIEW_CORNER = $(word 2,$(subst _, ,$*))
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: export VIEW_LIB_FILES = $(call gate_libs,$(VIEW_LIBS_$(word 2,$(subst _, ,$*))))
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef flow/constraints_view.tcl \
+                                  $(SDC_FILES) $(CAPTURE_SDC) $(call gate_libs,$(LIB_FILES) $(TYPICAL_LIBS) $(FAST_LIBS))
 	mkdir -p $(VIEWS_DIR)
-	$(call run_layout,constraints_view,constraints_view_$*)
+	@echo "SDC view $*"
+	@sta -no_splash -threads $(LAYOUT_THREADS) -exit flow/constraints_view.tcl > $(SDC_VIEW_LOG) 2>&1 \
+	    || { tail -20 $(SDC_VIEW_LOG); exit 1; }
 
 # The abstract and the models are committed in views/, and sign-off
 # compares them with the ones just built.
@@ -382,21 +406,9 @@ $(VIEWS_CHECK)/wrapper.v: $(VIEW_NETLIST) scripts/check_views.py
 	mkdir -p $(@D)
 	python3 scripts/check_views.py wrapper --netlist $< --out $@
 
-# The kit's clock gates pass the falling clock edge under the condition
-# ENA + !ENA * SE, which the open timer cannot resolve while shift holds SE
-# at 1, and it then clocks no register behind a gate. The netlist is timed
-# on copies of the sequential libraries without that condition, as in
-# sign-off, and the layout tool wrote the models without the fault.
-GATE_LIB_DIR  := $(VIEWS_CHECK)/liberty
-gate_libs      = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(GATE_LIB_DIR)/$(notdir $(lib)),$(lib)))
-
-$(GATE_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
-	mkdir -p $(@D)
-	awk '/when : "\(ENA\) \+ \(!ENA \* SE\)";/ && previous ~ /timing_type : combinational_fall;/ {next} \
-	    {print; previous = $$0}' $< > $@
-	test $$(($$(wc -l < $<) - $$(wc -l < $@))) -gt 0 || { echo "$@: no gate condition taken out"; exit 1; }
-
-# The netlist and SPEF views are timed, not the layout's own files.
+# The netlist and SPEF views are timed, not the layout's own files, on the
+# copies of the sequential libraries. The layout tool wrote the models
+# without the clock gates' fault.
 $(VIEWS_CHECK)/netlist_%.txt: $(VIEW_NETLIST) $(VIEW_SPEF) $(MODEL_SDC) scripts/port_timing.tcl \
                               $(call gate_libs,$(LIB_FILES) $(TYPICAL_LIBS) $(FAST_LIBS))
 	$(call netlist_port_timing,$*,$(MODEL_SDC),$(call gate_libs,$(VIEW_LIBS_$*)))
@@ -438,56 +450,77 @@ test-views-check: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(FINAL_DEF)
 # ============================================================================
 # SDC views read back
 # ============================================================================
-# Each SDC view is read in a fresh session of the open timer on the netlist
-# and SPEF views, at each corner, and its worst slack is held to sign-off's.
-# Sign-off's figures come from a timing run of its own on this layout, made
-# here before the whole run, or from the run that SDC_SIGNOFF names.
+# Each mode is timed at each corner on the netlist and SPEF views in two
+# fresh sessions of the open timer, once with its SDC view and once with the
+# constraint sources, and both must give the same worst slack and endpoints.
+# The SPEF view's slack is also held to sign-off's, which comes from its own
+# extraction, in a timing run of its own on this layout made here before the
+# whole run, or in the run that SDC_SIGNOFF names.
 SDC_CHECK        := $(FLOW_DIR)/sdc_check
 SDC_SIGNOFF      ?= $(SDC_CHECK)/signoff
 READBACK_CORNERS := SS TT FF
-READBACK_FILES   := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(READBACK_CORNERS),$(SDC_CHECK)/$(mode)_$(corner).txt))
+READBACK_FILES   := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(READBACK_CORNERS), \
+                        $(SDC_CHECK)/$(mode)_$(corner)_view.txt $(SDC_CHECK)/$(mode)_$(corner)_sources.txt))
 READBACK_LIBS    := $(call gate_libs,$(LIB_FILES) $(TYPICAL_LIBS) $(FAST_LIBS))
+READBACK_INPUTS  := $(VIEW_NETLIST) $(VIEW_SPEF) scripts/sdc_readback.tcl $(READBACK_LIBS)
 
 check-sdc-views: $(READBACK_FILES) $(SDC_SIGNOFF)/report.json scripts/check_sdc_views.py
 	python3 scripts/check_sdc_views.py --signoff $(SDC_SIGNOFF) --def $(FINAL_DEF) --run "$(VIEWS_RUN)" \
 	    --report $(SDC_CHECK)/sdc_views.rpt $(READBACK_FILES)
 
-$(SDC_CHECK)/signoff/report.json: $(FINAL_DEF) $(SDC_FILES) $(SIGNOFF_CFG)
+# Only the run's figures are read, so a failed slack check still serves,
+# but a run that writes no report fails the target.
+$(SDC_CHECK)/signoff/report.json: $(FINAL_DEF) $(SDC_FILES) $(CAPTURE_SDC) $(SIGNOFF_CFG)
 	mkdir -p $(SDC_CHECK)
-	signoff run $(SIGNOFF_CFG) --only slack -j $(LAYOUT_THREADS) --out $(@D) > $(SDC_CHECK)/signoff.log 2>&1 \
-	    || { tail -20 $(SDC_CHECK)/signoff.log; exit 1; }
+	rm -f $@
+	-signoff run $(SIGNOFF_CFG) --only slack -j $(LAYOUT_THREADS) --out $(@D) > $(SDC_CHECK)/signoff.log 2>&1
+	test -s $@ || { tail -20 $(SDC_CHECK)/signoff.log; exit 1; }
 	tail -1 $(SDC_CHECK)/signoff.log
 
-$(SDC_CHECK)/func_%.txt: $(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc $(VIEW_NETLIST) $(VIEW_SPEF) scripts/sdc_readback.tcl \
-                         $(READBACK_LIBS)
-	$(call sdc_readback,func,$*,$<,$@)
+# $(1) mode
+define readback_rules
+$(SDC_CHECK)/$(1)_%_view.txt: $(VIEWS_DIR)/$(DESIGN_TOP)_$(1)_%.sdc $(READBACK_INPUTS)
+	$$(call sdc_readback,$(1),$$*,view,$$<,$$@)
 
-$(SDC_CHECK)/shift_%.txt: $(VIEWS_DIR)/$(DESIGN_TOP)_shift.sdc $(VIEW_NETLIST) $(VIEW_SPEF) scripts/sdc_readback.tcl \
-                          $(READBACK_LIBS)
-	$(call sdc_readback,shift,$*,$<,$@)
-
-# $(1) mode, $(2) corner, $(3) SDC view, $(4) result
-define sdc_readback
-mkdir -p $(dir $(4))
-READBACK_MODE=$(1) READBACK_CORNER=$(2) READBACK_SDC=$(3) READBACK_RESULT=$(4) \
-	    READBACK_LIB_FILES="$(call gate_libs,$(VIEW_LIBS_$(2)))" READBACK_NETLIST=$(VIEW_NETLIST) READBACK_SPEF=$(VIEW_SPEF) \
-	    sta -no_splash -threads $(LAYOUT_THREADS) -exit scripts/sdc_readback.tcl > $(basename $(4)).log 2>&1 \
-	    || { tail -20 $(basename $(4)).log; exit 1; }
+$(SDC_CHECK)/$(1)_%_sources.txt: constraints/rayne_tbu_$(1).sdc constraints/rayne_tbu_interfaces.sdc $(READBACK_INPUTS)
+	$$(call sdc_readback,$(1),$$*,sources,$$<,$$@)
 endef
 
-# The generated view names s_axi_arid_renamed[4] for s_axi_arid[4], and the
-# check must fail on the name that matches nothing.
+$(foreach mode,$(VIEW_MODES),$(eval $(call readback_rules,$(mode))))
+
+# $(1) mode, $(2) corner, $(3) view or sources, $(4) constraints, $(5) result
+define sdc_readback
+mkdir -p $(dir $(5))
+READBACK_MODE=$(1) READBACK_CORNER=$(2) READBACK_SOURCE=$(3) READBACK_SDC=$(4) READBACK_RESULT=$(5) \
+	    READBACK_LIB_FILES="$(call gate_libs,$(VIEW_LIBS_$(2)))" READBACK_NETLIST=$(VIEW_NETLIST) READBACK_SPEF=$(VIEW_SPEF) \
+	    sta -no_splash -threads $(LAYOUT_THREADS) -exit scripts/sdc_readback.tcl > $(basename $(5)).log 2>&1 \
+	    || { tail -20 $(basename $(5)).log; exit 1; }
+endef
+
+# One generated view names s_axi_arid_renamed[4] for s_axi_arid[4], and the
+# check must fail on the name that matches nothing. Another loses the setup
+# uncertainty of clk_core, which the timer reads without a message, and the
+# check must fail on its setup slack against the sources.
 SDC_CASE := $(SDC_CHECK)/cases
 
-test-sdc-views-check: $(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc $(SDC_SIGNOFF)/report.json scripts/check_sdc_views.py \
-                      scripts/sdc_readback.tcl $(READBACK_LIBS)
+test-sdc-views-check: $(VIEWS_DIR)/$(DESIGN_TOP)_func_SS.sdc $(SDC_CHECK)/func_SS_sources.txt $(SDC_SIGNOFF)/report.json \
+                      scripts/check_sdc_views.py $(READBACK_INPUTS)
 	mkdir -p $(SDC_CASE)
 	sed 's/get_ports {s_axi_arid\[4\]}/get_ports {s_axi_arid_renamed[4]}/' $< > $(SDC_CASE)/rayne_tbu_func.sdc
 	! cmp -s $< $(SDC_CASE)/rayne_tbu_func.sdc
-	$(call sdc_readback,func,SS,$(SDC_CASE)/rayne_tbu_func.sdc,$(SDC_CASE)/func_SS.txt)
+	$(call sdc_readback,func,SS,view,$(SDC_CASE)/rayne_tbu_func.sdc,$(SDC_CASE)/func_SS_view.txt)
 	! python3 scripts/check_sdc_views.py --signoff $(SDC_SIGNOFF) --def $(FINAL_DEF) --run "renamed port" \
-	    --report $(SDC_CASE)/sdc_views.rpt $(SDC_CASE)/func_SS.txt > /dev/null
-	grep "^FAIL func_SS.txt: .*s_axi_arid_renamed\[4\]" $(SDC_CASE)/sdc_views.rpt
+	    --report $(SDC_CASE)/sdc_views.rpt $(SDC_CASE)/func_SS_view.txt $(SDC_CHECK)/func_SS_sources.txt > /dev/null
+	grep "^FAIL func_SS_view.txt: .*s_axi_arid_renamed\[4\]" $(SDC_CASE)/sdc_views.rpt
+	mkdir -p $(SDC_CASE)/uncertainty
+	sed '/^set_clock_uncertainty -setup .* clk_core$$/d' $< > $(SDC_CASE)/uncertainty/rayne_tbu_func.sdc
+	! cmp -s $< $(SDC_CASE)/uncertainty/rayne_tbu_func.sdc
+	$(call sdc_readback,func,SS,view,$(SDC_CASE)/uncertainty/rayne_tbu_func.sdc,$(SDC_CASE)/uncertainty/func_SS_view.txt)
+	! python3 scripts/check_sdc_views.py --signoff $(SDC_SIGNOFF) --def $(FINAL_DEF) --run "lost uncertainty" \
+	    --report $(SDC_CASE)/uncertainty/sdc_views.rpt $(SDC_CASE)/uncertainty/func_SS_view.txt \
+	    $(SDC_CHECK)/func_SS_sources.txt > /dev/null
+	grep "^FAIL setup func SS: view" $(SDC_CASE)/uncertainty/sdc_views.rpt
+	! grep "^FAIL .*: Warning" $(SDC_CASE)/uncertainty/sdc_views.rpt
 
 # ============================================================================
 # Sign-off
