@@ -284,7 +284,7 @@ $(ROUTED_EQUIV)/passed: $(FINAL_ODB) $(SYNTH_NETLIST) $(EQUIV_FILES) | $(LOGS_DI
 VIEWS_DIR     := $(FLOW_DIR)/views
 VIEW_CORNERS  := SS TT FF
 SHIFT_CORNERS := SS FF
-VIEW_MODES    := func shift
+VIEW_MODES    := func shift capture
 VIEW_FILES    := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v .spef) \
                  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib) \
                  $(foreach corner,$(SHIFT_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_shift_$(corner).lib) \
