@@ -122,6 +122,19 @@ repair_on_routed_wires \
     -setup_margin $eco_setup_margin \
     -hold_margin  $scan_hold_margin \
     -seed         $route_seed
+
+# The layout tool and sign-off hang the input budgets on different
+# reference registers, which moved the hold of port paths by up to 8 ps
+# between them (run r20). Paths from the ports take a margin of their own.
+set_false_path -hold -from [all_registers]
+report_worst_slack -min -digits 1
+repair_on_routed_wires \
+    -rules        $rules \
+    -setup_margin $eco_setup_margin \
+    -hold_margin  $port_hold_margin \
+    -seed         $route_seed
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 allow_hold_cells 0
 filler_placement $fill_cells
 check_placement -verbose

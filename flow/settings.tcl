@@ -95,15 +95,17 @@ set trunk_layers      M6-M7
 set trunk_width       {M6 0.160 M7 0.160}
 set trunk_spacing     {M6 0.072 M7 0.072}
 # Hold is repaired on the extracted routed layout, to a margin that covers
-# the difference to sign-off's extraction. Scan inputs take their own.
+# the difference to sign-off's extraction, which read the worst register
+# path 6 ps lower (run r20). Scan inputs and input ports take their own.
 # Input port buffers may be sized up to these for hold, while the port's
 # setup slack stays above the guard (ps).
 set port_delay_cells  {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set port_hold_target  10
 set port_setup_guard  150
 set hold_cells        {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}
-set hold_margin       8
-set scan_hold_margin  8
+set hold_margin       11
+set scan_hold_margin  10
+set port_hold_margin  20
 # Single-buffer stages taken out of the free-running branch's head
 set free_branch_bypass 1
 # The fabric tree's root delay, one buffer a stage
@@ -116,7 +118,7 @@ set fabric_delay_max  12
 set route_seed        1
 set eco_setup_margin  10
 # Func setup slack (ps) under which the capture hold round leaves a path alone
-set capture_setup_guard 70
+set capture_setup_guard 150
 set port_buffer_cell  BUFx4_ASAP7_75t_R
 # Each gap takes fill of the implant of its neighbours, so both flavours are
 # listed.

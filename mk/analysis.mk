@@ -42,7 +42,8 @@ CLOSURE_LIMITS         = --limit hold_cells=$(HOLD_CELL_LIMIT) --limit latest_cl
 
 report-closure: $(CLOSURE_FILES)
 	python3 scripts/assemble_closure.py --signoff $(ANALYSIS_SIGNOFF) --run "$(ANALYSIS_RUN)" $(CLOSURE_LIMITS) \
-	    --out $(ANALYSIS_DIR)/closure.rpt $(CLOSURE_FILES) || { cat $(ANALYSIS_DIR)/closure.rpt 2>/dev/null; exit 1; }
+	    --pending signoff/pending --out $(ANALYSIS_DIR)/closure.rpt $(CLOSURE_FILES) \
+	    || { cat $(ANALYSIS_DIR)/closure.rpt 2>/dev/null; exit 1; }
 	cat $(ANALYSIS_DIR)/closure.rpt
 
 # Sign-off's setup slack is moved by 5 ps, and the report must fail on it.
@@ -103,7 +104,8 @@ test-closure-reference: scripts/report_closure.tcl analysis-inputs
 
 # The bounds of the hold cells and the latest sink drop to 0, and a cell of
 # the worst func path at SS is renamed as a hold cell in a copy of the layout
-# and of its parasitics. The report must fail on all three.
+# and of its parasitics. The report must fail on all three, and on an open
+# row whose check meets its bound.
 CHECKS_CASE := $(ANALYSIS_DIR)/cases/checks
 
 test-closure-checks: $(CLOSURE_FILES) tests/cases/closure_bad/generate.py
@@ -113,6 +115,11 @@ test-closure-checks: $(CLOSURE_FILES) tests/cases/closure_bad/generate.py
 	    --out $(CHECKS_CASE)/bounds.rpt $(CLOSURE_FILES)
 	grep "^FAIL hold_cells " $(CHECKS_CASE)/bounds.rpt
 	grep "^FAIL latest_clk_core_sink_ps " $(CHECKS_CASE)/bounds.rpt
+	printf 'closure:hold_cells   listed with a bound that it meets\n' > $(CHECKS_CASE)/pending
+	! python3 scripts/assemble_closure.py --signoff $(ANALYSIS_SIGNOFF) --run "open row under a met bound" \
+	    --limit hold_cells=1000000 --limit latest_clk_core_sink_ps=1000 --limit worst_path_hold_cells=1000 \
+	    --pending $(CHECKS_CASE)/pending --out $(CHECKS_CASE)/pending.rpt $(CLOSURE_FILES)
+	grep "^FAIL hold_cells .*remove the row" $(CHECKS_CASE)/pending.rpt
 	python3 tests/cases/closure_bad/generate.py --section $(ANALYSIS_DIR)/closure_func_SS.txt \
 	    --def $(ANALYSIS_DEF) --spef $(ANALYSIS_SIGNOFF)/parasitics/SS.spef --sdc $(call signoff_sdc,func SS) \
 	    --out $(CHECKS_CASE)

@@ -28,6 +28,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--limit", type=limit, action="append", default=[],
                         help="NAME=MAX, upper bound of a project check of the sections")
+    parser.add_argument("--pending", help="open-item list whose closure:NAME rows mark a check as open")
     parser.add_argument("sections", nargs="+")
     args = parser.parse_args()
     limits = dict(args.limit)
@@ -83,12 +84,33 @@ def main():
     if unbounded or unmeasured:
         sys.exit(f"checks without a bound: {unbounded}; bounds without a check in the sections: {unmeasured}")
 
+    # A listed check that misses is open and reported as such. A listed
+    # check that meets its bound fails, because its row must go.
+    listed = {}
+    if args.pending:
+        with open(args.pending) as file:
+            for line in file:
+                fields = line.split(None, 1)
+                if fields and fields[0].startswith("closure:"):
+                    listed[fields[0][len("closure:"):]] = fields[1].strip() if len(fields) > 1 else ""
+    unknown = sorted(set(listed) - set(checks))
+    if unknown:
+        sys.exit(f"{args.pending} lists closure checks that the sections do not make: {unknown}")
+
     verdicts = []
     check_failures = 0
     for name, value in checks.items():
         passed = value <= limits[name]
-        check_failures += not passed
-        verdicts.append(f"{'PASS' if passed else 'FAIL'} {name:<32} {value:9g}  at most {limits[name]:g}")
+        if name in listed:
+            word = "FAIL" if passed else "OPEN"
+            check_failures += passed
+        else:
+            word = "PASS" if passed else "FAIL"
+            check_failures += not passed
+        line = f"{word} {name:<32} {value:9g}  at most {limits[name]:g}"
+        if name in listed:
+            line += "  (listed open)" if not passed else "  (listed open, but met: remove the row)"
+        verdicts.append(line)
 
     head = [
         "Closure report",
