@@ -86,7 +86,7 @@ FLOW_COMMON   := flow/settings.tcl flow/setup.tcl $(SDC_FILES) $(CAPTURE_SDC)
 include tools/flow.mk
 -include tools/sim.mk
 
-.PHONY: all check-tools synth count floorplan place timing check-layout check-floorplan signoff-layout \
+.PHONY: all check-tools synth count floorplan pin-positions place timing check-layout check-floorplan signoff-layout \
         test-floorplan-check equivalence early ci-flow model \
         cts check-clock test-clock-check route finish equivalence-routed views update-views \
         check-views test-views-check check-sdc-views test-sdc-views-check check-clock-routed signoff clean-flow
@@ -117,7 +117,15 @@ $(COUNT_DIR)/units.rpt: $(RTL_FILES) $(SDC_FILES) $(COUNT_SCRIPT) | $(LOGS_DIR)
 # ============================================================================
 floorplan: $(RESULTS_DIR)/2_3_scan.odb
 
-$(RESULTS_DIR)/2_1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON) | $(LOGS_DIR)
+# The pins stay where release 1.1's LEF view (e195d91, equal to release 1.0's)
+# has them. This target writes them again from that commit's view.
+PIN_RELEASE ?= e195d91
+pin-positions:
+	git show $(PIN_RELEASE):views/rayne_tbu.lef | \
+	    python3 scripts/pin_positions.py - --source "views/rayne_tbu.lef of release 1.1 ($(PIN_RELEASE))" \
+	    > flow/pin_positions.tcl
+
+$(RESULTS_DIR)/2_1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl flow/pin_positions.tcl $(FLOW_COMMON) | $(LOGS_DIR)
 	$(call run_layout,floorplan)
 
 $(RESULTS_DIR)/2_2_power.odb: $(RESULTS_DIR)/2_1_floorplan.odb flow/power_grid.tcl $(FLOW_COMMON)

@@ -179,55 +179,33 @@ tapcell \
 # ============================================================================
 # Pins
 # ============================================================================
-proc ports_like {pattern} {
-    set found {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        if {[string match $pattern [$bterm getName]]} {
-            lappend found [$bterm getName]
+# The pins are frozen at the positions of release 1.0, which release 1.1
+# kept, so that a revision drops into the SoC unchanged. The pin placer
+# placed them first (upstream AXI on the west edge, downstream AXI on the
+# east, the TCU link in the two north slots, AHB, scan, resets and the fabric
+# clock in the south-west corner, clk_core south of the die centre); since
+# its result follows the netlist, each pin is now placed where the released
+# LEF view has it (flow/pin_positions.tcl, written by scripts/pin_positions.py).
+source flow/pin_positions.tcl
+
+set unplaced {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set placed 0
+    foreach bpin [$bterm getBPins] {
+        if {[$bpin getPlacementStatus] ne "NONE"} {
+            set placed 1
         }
     }
-    lsort -dictionary $found
+    if {!$placed} {
+        lappend unplaced [$bterm getName]
+    }
 }
-
-proc pin_group {edge from to ports} {
-    set_io_pin_constraint -region $edge:[format %.3f $from]-[format %.3f $to] -pin_names $ports
-    set_io_pin_constraint -group -order -pin_names $ports
+if {[llength $unplaced] > 0} {
+    error "pins without a released position: [lrange $unplaced 0 9] ([llength $unplaced] in all)"
 }
-
-# Side pins stay clear of the macros in the corners.
-set side_low  [expr {$core_lly + $cfg_h + $pin_clearance}]
-set side_high [expr {$tlb_y - $pin_clearance}]
-set side_mid  [expr {($side_low + $side_high) / 2}]
-
-# Upstream AXI on the west edge, AR above AW
-pin_group left  $side_mid $side_high [ports_like s_axi_ar*]
-pin_group left  $side_low $side_mid  [ports_like s_axi_aw*]
-
-# Downstream AXI on the east edge, AR above AW
-pin_group right $side_mid $side_high [ports_like m_axi_ar*]
-pin_group right $side_low $side_mid  [ports_like m_axi_aw*]
-
-# TCU link on the north edge, requests and responses in the two slots
-set slot_west [list [lindex $north_pairs 0 1] [lindex $north_pairs 1 0]]
-set slot_east [list [lindex $north_pairs 1 1] [lindex $north_pairs 2 0]]
-pin_group top {*}$slot_west [ports_like tcu_req_*]
-pin_group top {*}$slot_east [concat [ports_like tcu_rsp_*] tcu_link_up tcu_peer_up]
-
-# AHB, scan, fabric clock and resets in the south-west corner
-set south_low  [expr {$core_llx + $pin_clearance}]
-set south_high [expr {$ahb_corner_x - $pin_clearance}]
-set south_mid  [expr {($south_low + $south_high) / 2}]
-pin_group bottom $south_low $south_mid [ports_like ahb_*]
-pin_group bottom $south_mid $south_high \
-    [concat clk_fabric rst_fabric_n rst_core_n scan_mode scan_en [ports_like scan_in*] [ports_like scan_out*]]
-
-# The core clock enters directly south of the die centre.
-place_pin -pin_name clk_core -layer $pin_layer_end -location [list $centre_x 0] -force_to_die_boundary
-
-place_pins \
-    -hor_layers   $pin_layer_side \
-    -ver_layers   $pin_layer_end \
-    -min_distance $pin_spacing -min_distance_in_tracks
 
 # ============================================================================
 # M7 reservation

@@ -37,11 +37,8 @@ set macro_clock_pin   clk
 set north_macros      {{g_tlb_way\[0\]} {g_tlb_way\[1\]} {g_tlb_way\[2\]} {g_tlb_way\[3\]} {g_tlb_way\[4\]} {g_tlb_way\[5\]}}
 set south_macros      {{g_config_way\[1\]} {g_config_way\[2\]} {g_config_way\[0\]}}
 
-# Pins by side, each interface grouped in bit order
-set pin_layer_side    M4
-set pin_layer_end     M5
-set pin_spacing       2
-set pin_clearance     4.0
+# Pins: frozen at release 1.0's positions (flow/pin_positions.tcl), side
+# pins on M4 and north and south pins on M5.
 
 # A third of the M7 tracks is left to the top level, in bands of this pitch.
 set m7_band_pitch     12.5
