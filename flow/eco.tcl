@@ -74,6 +74,7 @@ set_case_analysis 0 [get_ports scan_en]
 # the fabric reset.
 set scan_inputs [get_pins */SI]
 allow_hold_cells 1
+set_dont_use [get_lib_cells $routed_hold_barred]
 set_false_path -hold -to $scan_inputs
 repair_on_routed_wires \
     -rules        $rules \
@@ -114,8 +115,11 @@ if {[llength $guarded_nets]} {
     unset_dont_touch $guarded_nets
 }
 
+# Reading the constraints again keeps the exceptions set here before, so
+# the scan inputs are released by hand (run r21 repaired none of them).
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+unset_path_exceptions -hold -to $scan_inputs
 report_worst_slack -min -digits 1
 repair_on_routed_wires \
     -rules        $rules \
@@ -133,9 +137,11 @@ repair_on_routed_wires \
     -setup_margin $eco_setup_margin \
     -hold_margin  $port_hold_margin \
     -seed         $route_seed
+unset_path_exceptions -hold -from [all_registers]
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 allow_hold_cells 0
+unset_dont_use [get_lib_cells $plain_buffers]
 filler_placement $fill_cells
 check_placement -verbose
 global_connect

@@ -93,15 +93,23 @@ set trunk_width       {M6 0.160 M7 0.160}
 set trunk_spacing     {M6 0.072 M7 0.072}
 # Hold is repaired on the extracted routed layout, to a margin that covers
 # the difference to sign-off's extraction, which read the worst register
-# path 6 ps lower (run r20). Scan inputs and input ports take their own.
+# path 6 ps lower (run r20). Scan inputs and input ports take their own,
+# since sign-off read a chain head 4.6 ps lower than the layout tool and
+# hangs the port budgets on another register (run r21).
 # Input port buffers may be sized up to these for hold, while the port's
 # setup slack stays above the guard (ps).
 set port_delay_cells  {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set port_hold_target  10
 set port_setup_guard  150
 set hold_cells        {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}
+# Routed hold repair takes the cell with the most delay for its area, which
+# is the weakest delay cell or a plain BUFx2 at about 10 ps a cell at FF, and
+# strung 1,986 of them (run r21). Barred there, the two largest delay cells
+# mend most misses with one cell (1,253 cells on the same routed database).
+set routed_hold_barred {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_* */BUFx4_ASAP7_75t_*}
+set plain_buffers     {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_* */BUFx4_ASAP7_75t_*}
 set hold_margin       11
-set scan_hold_margin  10
+set scan_hold_margin  12
 set port_hold_margin  20
 # Single-buffer stages taken out of the free-running branch's head
 set free_branch_bypass 1
