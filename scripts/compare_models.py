@@ -66,7 +66,16 @@ def read_model(path):
                 if numbers:
                     worst = max(numbers) if worst is None else max(worst, max(numbers))
             if worst is not None:
-                key = (name, kind.group(1) if kind else "combinational", related.group(1) if related else "")
+                # Each output has a second arc from its clock, with an
+                # sdf_cond, for its early times; a repeat gets a number.
+                figure = kind.group(1) if kind else "combinational"
+                if re.search(r"sdf_cond\s*:", timing):
+                    figure += "/cond"
+                key = (name, figure, related.group(1) if related else "")
+                count = 2
+                while key in arcs:
+                    key = (name, f"{figure}#{count}", key[2])
+                    count += 1
                 arcs[key] = worst
     return arcs
 
