@@ -28,7 +28,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--limit", type=limit, action="append", default=[],
                         help="NAME=MAX, upper bound of a project check of the sections")
-    parser.add_argument("--pending", help="open-item list whose closure:NAME rows mark a check as open")
+    parser.add_argument("--pending", help="open-item list whose closure:NAME rows mark a check or figure as open")
     parser.add_argument("sections", nargs="+")
     args = parser.parse_args()
     limits = dict(args.limit)
@@ -40,8 +40,20 @@ def main():
     if not verdict or not figures:
         sys.exit(f"{args.signoff}/report.json has no verdict or no figures")
 
+    # A listed check that misses, or a listed figure that differs from
+    # sign-off's, is open and reported as such. One that meets its bound or
+    # agrees fails, because its row must go.
+    listed = {}
+    if args.pending:
+        with open(args.pending) as file:
+            for line in file:
+                fields = line.split(None, 1)
+                if fields and fields[0].startswith("closure:"):
+                    listed[fields[0][len("closure:"):]] = fields[1].strip() if len(fields) > 1 else ""
+
     body = []
     compared = []
+    figure_names = set()
     splits = []
     checks = {}
     failed = 0
@@ -72,8 +84,14 @@ def main():
                 sys.exit(f"sign-off has no figure {key}")
             ours = float(value)
             theirs = figures[key] * 1000.0
-            verdict_line = "agrees" if abs(ours - theirs) <= TOLERANCE_PS else "DIFFERS"
-            failed += verdict_line != "agrees"
+            figure_names.add(name)
+            agrees = abs(ours - theirs) <= TOLERANCE_PS
+            if name in listed:
+                verdict_line = "agrees  (listed open, but met: remove the row)" if agrees else "DIFFERS  (listed open)"
+                failed += agrees
+            else:
+                verdict_line = "agrees" if agrees else "DIFFERS"
+                failed += not agrees
             compared.append(f"{name:<36} {ours:9.1f} {theirs:9.1f}  {verdict_line}")
         body.append("")
 
@@ -84,16 +102,7 @@ def main():
     if unbounded or unmeasured:
         sys.exit(f"checks without a bound: {unbounded}; bounds without a check in the sections: {unmeasured}")
 
-    # A listed check that misses is open and reported as such. A listed
-    # check that meets its bound fails, because its row must go.
-    listed = {}
-    if args.pending:
-        with open(args.pending) as file:
-            for line in file:
-                fields = line.split(None, 1)
-                if fields and fields[0].startswith("closure:"):
-                    listed[fields[0][len("closure:"):]] = fields[1].strip() if len(fields) > 1 else ""
-    unknown = sorted(set(listed) - set(checks))
+    unknown = sorted(set(listed) - set(checks) - set(figure_names))
     if unknown:
         sys.exit(f"{args.pending} lists closure checks that the sections do not make: {unknown}")
 
