@@ -56,8 +56,15 @@ def read_macros(def_path, lef_paths):
 
 def read_bumps(config_path):
     """Centres of the feed points of each net, grouped by the bump pad they lie under."""
-    with open(config_path, "rb") as file:
-        sources = tomllib.load(file).get("power", {}).get("sources", {})
+    # The feed points may stand in a file that the configuration includes.
+    sources = {}
+    pending = [config_path]
+    while pending:
+        with open(pending.pop(0), "rb") as file:
+            config = tomllib.load(file)
+        for net, points in config.get("power", {}).get("sources", {}).items():
+            sources.setdefault(net, []).extend(points)
+        pending.extend(path for path in config.get("include", []) if path != config_path)
     bumps = {}
     for net in NETS:
         points = sorted((x, y) for _, x, y in sources.get(net, []))
