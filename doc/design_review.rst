@@ -342,3 +342,114 @@ synthesized with the rest of the block, so the findings on the gate-level change
      - Specification: section 6.2 gives the test (write ``CODEWORD`` = 1 with ``SINGLE`` and ``DOUBLE`` clear and
        read it back).
      - ``ahb_mbist``: ``CODEWORD`` reads back as written.
+
+5 Plan review of release 1.2
+============================
+
+The implementation plan of release 1.2 (Specification, section 18, with sections 10.2 and 13) had a review that read
+only the requirements and the plan, checked cell figures against the kit's Liberty files and worked concrete cases
+through it. Its findings are listed below with the fix taken and the run that covers each. Run r19 holds the trial
+layouts, runs r20 and r21 the first sign-off runs of the folded RTL's layouts, and run r22 the whole sign-off run of
+the release 1.2 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The plan did not name the latest sink. The free-running branch gains about 25 ps from its stage, so a
+       latest sink there lands near 300 ps, and a latest gated sink or macro pin gains nothing from it.
+     - Major
+     - Plan: section 18.2 names the deepest gated branches (three gate levels, micro-TLB, miss queue and
+       invalidation engine entries) as the ones the tree builder balances to, and takes the buffer behind the
+       root gate out to speed them. The target stays 300 ps and is listed as missed where the layout misses it.
+     - r19 (latest sink of each trial), r22 closure report (latest sink on sign-off's parasitics).
+   * - P2
+     - The root gate's largest size, ``ICGx8DC``, allows 92 fF at GCLK, and driving the trunk's second level
+       directly could exceed it or slow its edge. Its enable needs 35.6 ps more setup at SS than ``ICGx2``.
+     - Major
+     - Flow: the gate drives the loads of the removed buffer (four in the release 1.2 layout), and the routed
+       repair and sign-off's limit checks judge the net. The enable path is timed with the rest of ``func``.
+     - r22 sign-off ``electrical`` and ``slack``.
+   * - P3
+     - Free-running to gated register paths lose hold at FF when the free-running branch moves by more than the
+       gated ones.
+     - Major
+     - Plan: one padding stage, not two, leaves the free-running branch, which keeps it within the gated
+       branches' range (trial 2 of r19 took both and needed about 700 hold cells on these paths).
+     - r19 trials 2, 5 and 14; r22 closure report (hold cells by pin fed).
+   * - P4
+     - A scan hop between leaves under different gates carries the derates of the unshared clock paths, which the
+       5 ps arrival bucket at SS does not cover, so such hops can miss hold at FF.
+     - Major
+     - Accepted: the routed repair mends those hops under their own margin of 12 ps, and the closure report
+       counts the scan-input hold cells. Run r21 found that this round had mended none, because an exception of
+       the first round stayed set, and failed hold at FF by 5.0 ps on a chain head. Ordering by tree topology was
+       not tried.
+     - r21 (the miss), r22 sign-off ``slack`` and closure report (scan-input hold cells).
+   * - P5
+     - A port buffer sized to a kit hold buffer drives the whole port net. The hold buffers allow 23 fF and pass
+       the 320 ps transition limit only below about 18 fF.
+     - Major
+     - Flow: the sizing stops at the first cell that meets the hold target, and the repair on the global and
+       routed wires and sign-off's limit checks judge the nets.
+     - r22 sign-off ``electrical``.
+   * - P6
+     - 47,424 cells at the average size of the added cells would still take 52.4% of the frozen core and fail
+       the utilization check.
+     - Major
+     - RTL and synthesis: one injection mask decoded in the cache array and the flip after the memory-test
+       select, and three synthesis builds at high effort, give 44,613 cells and 51.95% at the floorplan.
+     - Synthesis and the floorplan check of the release 1.2 netlist; ``check-cells`` in r22.
+   * - P7
+     - The fill data into the macro data pins had +48.3 ps on the layout tool's extraction in release 1.1, below
+       the +50 ps target.
+     - Major
+     - The fill path is synthesized anew with the shared mask; sign-off's setup at SS in ``func`` is a goal.
+     - r22 sign-off ``slack`` and goals.
+   * - P8
+     - The setup table of section 18.9 followed the rejected variant and left out path classes.
+     - Minor
+     - Plan: the table is replaced by the measured figures of the layout.
+     - r22 closure report (worst paths split by part).
+   * - P9
+     - The stage delay of BUFx4 at the fabric root was misquoted, and matching the means ignores where the
+       crossing endpoints sit, so crossings can still miss capture hold at FF.
+     - Minor
+     - Flow: the stage count comes from the timed mean arrivals, and the capture round of the routed repair mends
+       what misses.
+     - r22 sign-off ``slack`` in capture; closure report (capture hold cells).
+   * - P10
+     - The bound of 690 hold cells was not derived from the sources of hold misses, and the plan's own sources
+       exceed it.
+     - Major
+     - Accepted: the bound stays the target. The closure report counts every hold cell by stage and pin fed, and
+       a miss is listed in ``signoff/pending`` with its count and causes.
+     - r22 closure report.
+   * - P11
+     - The repair rounds leave out shift mode and check hold at FF only.
+     - Minor
+     - Accepted: the scan-input round times the shift hops in ``func``, and sign-off times hold in ``func``,
+       ``shift`` and capture at SS, TT and FF.
+     - r22 sign-off ``slack``.
+   * - P12
+     - The restitched chains are not checked by the floorplan and scan check, which reads the placed DEF.
+     - Minor
+     - Checks: the scan shift and capture simulations trace the chains of the routed netlist. The hop count
+       (11,314) is the scan flop count less the 16 chains.
+     - r22 ``check-scan-shift`` and ``check-scan-capture``.
+   * - P13
+     - The power estimate left out the longer scan wires and the larger root gate.
+     - Minor
+     - Power is measured on the layout rather than estimated.
+     - r22 sign-off ``power`` and ``make report-power``.
+   * - P14
+     - Several figures of the plan disagreed with each other.
+     - Note
+     - Plan: the figures are corrected and name their run.
+     - Specification, section 18.

@@ -868,7 +868,8 @@ Setup slack at SS, ``func``                     +64.7 ps                at least
 
 Release 1.1 took 56.7% of the core after routing, with 63,370 placed cells and 624,542 um of wire, and its hold
 slack at FF was +12.4 ps in ``func`` and ``shift``. The outline, the macros, the pins and the M7 bands do not change,
-so the LEF abstract keeps release 1.0's pins.
+so the LEF abstract keeps release 1.0's pins. Since the pin placer's result follows the netlist, the floorplan
+places each pin from a list written from release 1.1's LEF view (``flow/pin_positions.tcl``).
 
 18.2 Core clock tree
 --------------------
@@ -939,11 +940,18 @@ setup-critical port such as ``s_axi_arid``. In capture the same sizing applies t
 18.6 Hold repair
 ----------------
 
-Hold is repaired once, on the extracted routed layout, to a margin of 8 ps at FF. Sign-off's extraction read hold at
-FF 1.0 ps (r12) to 3.0 ps (r17) below the layout tool's, so the margin leaves at least +5 ps at sign-off. The repair
-runs three rounds: ``func`` with the scan inputs set aside, capture with the crossings and the fabric reset, and the
-scan inputs in ``func``. The kit's hold buffers are allowed in these rounds only, since one of them does the work of
-several plain buffers. The setup repair of the earlier stages also adds a few hold cells where it would break hold.
+Hold is repaired once, on the extracted routed layout, in four rounds: ``func`` with the scan inputs set aside, to
+11 ps at FF, capture with the crossings and the fabric reset, to 11 ps, the scan inputs in ``func``, to 12 ps, and
+the paths from the input ports alone, to 20 ps. Sign-off's extraction read the worst register path 6 ps below the
+layout tool's (r20), and a chain head 4.6 ps below it, since the two hang the input budgets on different registers
+at the mean arrival (r21). The margins therefore leave at least +5 ps at sign-off. Each round's exceptions are
+lifted when it ends, because reading the constraints again keeps them.
+
+The repair takes the cell with the most delay for its area, which is ``HB1xp67`` or a plain ``BUFx2`` at about
+10 ps a cell at FF, and strung 1,986 of them on the layout of r21. In these rounds only ``HB3xp67`` and ``HB4xp67``
+are allowed, with ``BUFx2`` to ``BUFx4`` barred, so that one cell mends most misses: 1,253 cells at the same
+slacks (r21). ``HB4xp67`` alone gave 1,080 cells but took 4.5 ps of setup. The setup repair of the earlier stages
+runs with hold set aside and adds no hold cell.
 
 The closure report counts every hold cell of the layout by stage and pin fed. Release 1.1 holds 10,427 of them
 (run r18): 5,961 of the clock-tree stage, 2,399 of the global-route repair, 1,752 of the routed repair and 315 of

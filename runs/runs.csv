@@ -17,3 +17,7 @@ r15,85b5889,16,6_final capture timing and scan capture,,,,,65.9,0,15.0,,,,r15_ca
 r16,f2ad582,16,6_final signoff in func shift and capture (release 1.0),45305,60762,200.88,55.9,65.9,0,-216.7,0,0,9284.2,r16_release_1_0_three_modes.rst
 r17,f2ad582,16,codeword ECO 6_final signoff (release 1.1),48830,63370,200.88,56.7,64.7,0,0.4,0,0,9599.1,r17_codeword_eco.rst
 r18,e195d91,16,clean clone make signoff-layout and eco-signoff-layout --release,48830,63370,200.88,56.7,64.7,0,0.4,0,0,9599.1,r18_clean_release.rst
+r19,e9256c6,16,trial layouts to the routed repair (folded RTL),48839,,200.88,,,,,,,,r19_release_1_2_trials.rst
+r20,495d223,16,6_final signoff of the folded RTL before area recovery,48830,55798,200.88,54.9,79.9,0,0.5,0,0,,r20_first_release_1_2_layout.rst
+r21,812446a,16,6_final signoff slack electrical clocks and hold-cell trials,44613,,200.88,,62.9,0,-5.0,0,,,r21_scan_hold_and_hold_cells.rst
+r22,e8b7a24,16,6_final make signoff --record (release 1.2),44604,51342,200.88,54.2,68.1,0,13.5,0,0,8611.0,r22_release_1_2_signoff.rst
