@@ -112,6 +112,14 @@ aside. By the pin at the end of their chain they feed register data (594), scan 
 asynchronous resets (2) and other logic inputs (398), against release 1.1's 2,741, 7,496, 8, 29 and 152 with one
 clock-gate enable.
 
+The fabric root delay brings the mean ``clk_fabric`` arrival at SS to 262.1 ps against ``clk_core``'s 265.8 ps,
+and capture hold on the crossings needs far fewer delay cells than release 1.1's 310, but not none. Before the
+capture round of the routed repair, seven endpoints missed hold on the layout tool's extraction, the worst the clear
+of ``u_ahb.u_crossing_reset_sync.stage1_q`` at -13.8 ps, and the round added 40 cells, on the clears of the reset
+synchronizers, the request synchronizer and the core registers that take AHB write data (``u_regs.inject_*``). The
+delay matches the two clocks' mean arrivals, not the arrivals at each crossing's pair of registers, which were
+not compared one by one.
+
 Next on these paths: keep the routed repair off the nets of paths within about 150 ps of the setup target in the
 ``func`` and port rounds, as the capture round does, so that the worst path carries no hold cell; order the chains
 by tree topology as well as arrival, since the scan hops between leaves under different gates take most of the 248
