@@ -677,19 +677,20 @@ macros are taken at 4.0 mW per active 256x128, 3.5 mW per active 64x256 and 0.1 
 macro is active, which gives 6 x 4.0 + 3 x 3.5 = 34.5 mW of macro power, and the standard-cell power comes from
 ``test=full_load``. The 2.4% is the block's own share, and the drop in the SoC grid above the bumps adds to it.
 
-The drop analysis of run r12 took 63.7 mW at full load, with the macros' own power views (56.6 mW of it in the
-macros). The worst drop of each rail is given below, with the figure at 1.25 times full-load power.
+The drop analysis of run r22 (release 1.2) took 63.7 mW at full load, with the macros' own power views (56.7 mW of
+it in the macros). The worst drop of each rail is given below, with the figure at 1.25 times full-load power.
 
 =====  ==================  ==================  ================================================================
 Rail   At full load        At 1.25 times       Place
 =====  ==================  ==================  ================================================================
-VDD    15.70 mV (2.24%)    2.80%               (185.3, 24.4) um, on the STE cache macro in the south-east
+VDD    15.81 mV (2.26%)    2.82%               (185.3, 24.4) um, on the STE cache macro in the south-east
                                                corner, 51 um from the nearest VDD bump
-VSS    15.68 mV (2.24%)    2.80%               (183.6, 201.4) um, in the cells at the north edge beside
-                                               stage-2 way 1, 67 um from the nearest VSS bump
+VSS    14.39 mV (2.06%)    2.57%               (193.6, 159.8) um, on stage-2 way 1 at the east edge, 41 um
+                                               from the nearest VSS bump
 =====  ==================  ==================  ================================================================
 
-Both worst points lie in corners whose nearest bump belongs to the other net.
+Both worst points lie where the nearest bump belongs to the other net. Release 1.0 gave 2.24% on both rails
+(run r12).
 
 15.3 Power runs
 ---------------
