@@ -21,3 +21,4 @@ r19,e9256c6,16,trial layouts to the routed repair (folded RTL),48839,,200.88,,,,
 r20,495d223,16,6_final signoff of the folded RTL before area recovery,48830,55798,200.88,54.9,79.9,0,0.5,0,0,,r20_first_release_1_2_layout.rst
 r21,812446a,16,6_final signoff slack electrical clocks and hold-cell trials,44613,,200.88,,62.9,0,-5.0,0,,,r21_scan_hold_and_hold_cells.rst
 r22,e8b7a24,16,6_final make signoff --record (release 1.2),44604,51342,200.88,54.2,68.1,0,13.5,0,0,8611.0,r22_release_1_2_signoff.rst
+r23,e7918e1,16,fresh clone make signoff --release (release 1.2),44604,51342,200.88,54.2,68.1,0,13.5,0,0,8611.0,r23_release_1_2_release_run.rst
