@@ -67,11 +67,18 @@ RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open(
 FUNC_SDC      := constraints/rayne_tbu_func.sdc
 SHIFT_SDC     := constraints/rayne_tbu_shift.sdc
 CAPTURE_SDC   := constraints/rayne_tbu_capture.sdc
-SDC_FILES     := $(FUNC_SDC) $(SHIFT_SDC) constraints/rayne_tbu_interfaces.sdc
+SDC_FILES     := $(FUNC_SDC) $(SHIFT_SDC) constraints/rayne_tbu_interfaces.sdc constraints/rayne_tbu_period.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 PLACED_DEF    := $(RESULTS_DIR)/3_3_place.def
 FLOORPLAN_DEF ?= $(PLACED_DEF)
 LAYOUT_PICTURE ?= doc/layout.png
+
+# Speed grade that synthesis and the layout are built against: clk_core's
+# period in ps (constraints/rayne_tbu_period.sdc). Release 1.3 builds one
+# layout for the 1.0 GHz grade and signs it off at that grade and at the
+# specification's 850 MHz (1176).
+CLK_CORE_PERIOD ?= 1000
+export CLK_CORE_PERIOD
 
 # Stage that the timing report and the layout check read
 export STAGE  := 3_3_place

@@ -5,7 +5,10 @@
 # ============================================================================
 # Clocks
 # ============================================================================
-create_clock -name clk_core   -period 1176 [get_ports clk_core]
+# The core period is the grade's (rayne_tbu_period.sdc), 1,176 ps unless a
+# faster grade names its own.
+source constraints/rayne_tbu_period.sdc
+create_clock -name clk_core   -period $clk_core_period [get_ports clk_core]
 create_clock -name clk_fabric -period 2500 [get_ports clk_fabric]
 
 set_clock_uncertainty -setup 35 [get_clocks clk_core]
@@ -29,7 +32,8 @@ source constraints/rayne_tbu_interfaces.sdc
 # Scan ports
 # ============================================================================
 # The chains are idle in this mode. Their ports keep a budget of a fifth of
-# the period so that no scan path is left untimed.
+# the specification's period (235 ps) at every grade, so that no scan path
+# is left untimed.
 set core_scan_in  {}
 set core_scan_out {}
 for {set chain 0} {$chain < 15} {incr chain} {

@@ -75,11 +75,12 @@ set_output_delay {*}$outside_fabric -min 0    $register_out
 # ============================================================================
 # Both resets are asserted asynchronously. They reach the reset synchronizers
 # and the gates that force the handshake outputs low, so each path is bounded
-# to one core period instead of a cycle of either clock. The zero input
-# delays only give each reset a clock of its own domain.
+# to one core period of the grade instead of a cycle of either clock. The
+# zero input delays only give each reset a clock of its own domain.
+source constraints/rayne_tbu_period.sdc
 set_input_delay {*}$outside_core   0 [get_ports rst_core_n]
 set_input_delay {*}$outside_fabric 0 [get_ports rst_fabric_n]
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
 # Release is synchronized in each domain, so no hold relation exists.
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
 
@@ -88,9 +89,9 @@ set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
 # ============================================================================
 # clk_core and clk_fabric are asynchronous. Every crossing ends in a
 # synchronizer or a register that a synchronized handshake qualifies, so the
-# data path is bounded to one core period.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_core]   -to [get_clocks clk_fabric]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+# data path is bounded to one core period of the grade.
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_clocks clk_core]   -to [get_clocks clk_fabric]
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 # Hold has no meaning between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_core]   -to [get_clocks clk_fabric]
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]

@@ -2,7 +2,7 @@
 # analysis.mk  Closure, IR drop and pin reports of a signed-off layout
 # ============================================================================
 
-.PHONY: report-closure test-report-closure test-closure-reference test-closure-checks report-power \
+.PHONY: classify report-closure test-report-closure test-closure-reference test-closure-checks report-power \
         test-report-power report-ir test-report-ir doc-pins analysis-inputs
 
 # A layout folder and the sign-off run made on it. Both may lie outside the
@@ -196,3 +196,23 @@ doc-pins:
 
 # The layout and sign-off folders are read anew on every call.
 analysis-inputs:
+
+# ============================================================================
+# Setup endpoints by class
+# ============================================================================
+# The setup endpoints at SS under a slack threshold (ps), counted by class of
+# their worst path (ports by interface, RAM stages, macro inputs, clock-gate
+# enables, register to register), on one stage's database. The placed
+# stages are timed on estimated wires with ideal clocks, the later ones with
+# the tree propagated.
+CLASSIFY_STAGE     ?= 3_3_place
+CLASSIFY_THRESHOLD ?= 0
+CLASSIFY_REPORT    ?= $(REPORTS_DIR)/$(CLASSIFY_STAGE).classes.rpt
+
+classify: $(RESULTS_DIR)/$(CLASSIFY_STAGE).odb scripts/classify_endpoints.tcl
+	CLASSIFY_DATABASE=$< CLASSIFY_REPORT=$(CLASSIFY_REPORT) CLASSIFY_THRESHOLD=$(CLASSIFY_THRESHOLD) \
+	CLASSIFY_PROPAGATED=$(if $(filter 2_% 3_%,$(CLASSIFY_STAGE)),0,1) \
+	CLASSIFY_WIRES=$(if $(filter 5_1_%,$(CLASSIFY_STAGE)),global,placement) \
+	    $(call run_check_tcl,scripts/classify_endpoints.tcl,$(LOGS_DIR)/classify_$(CLASSIFY_STAGE).log) \
+	    || { tail -20 $(LOGS_DIR)/classify_$(CLASSIFY_STAGE).log; exit 1; }
+	sed -n '1,/^$$/p' $(CLASSIFY_REPORT)

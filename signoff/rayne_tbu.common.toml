@@ -36,17 +36,23 @@ sources.VSS = [
 # ============================================================================
 # Modes
 # ============================================================================
+# The configuration of each speed grade sets clk_core_period in ps under
+# [vars]: the func clock and the crossings' bound of every mode follow it
+# (constraints/rayne_tbu_period.sdc).
 [[mode]]
 name = "func"
 sdc  = ["constraints/rayne_tbu_func.sdc"]
+vars = { CLK_CORE_PERIOD = "$clk_core_period" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/rayne_tbu_shift.sdc"]
+vars = { CLK_CORE_PERIOD = "$clk_core_period" }
 
 [[mode]]
 name = "capture"
 sdc  = ["constraints/rayne_tbu_capture.sdc"]
+vars = { CLK_CORE_PERIOD = "$clk_core_period" }
 
 # ============================================================================
 # Capture clocks
@@ -245,3 +251,17 @@ scheme = "qualified"
 from   = ["u_ahb.u_slave.access_write", "u_ahb.u_slave.access_word", "u_ahb.u_slave.access_wdata",
           "u_ahb.u_crossing.reply_rdata", "u_ahb.u_crossing.reply_error"]
 reason = "register access and reply words, held while the handshake level is up and read only after its synchronized edge"
+
+# ============================================================================
+# Inputs that the function does not read
+# ============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]",
+          "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]",
+          "ahb_hwdata[14]", "ahb_hwdata[15]",
+          "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
+          "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]",
+          "tcu_rsp_data[122]", "tcu_rsp_data[123]", "tcu_rsp_data[124]", "tcu_rsp_data[125]",
+          "tcu_rsp_data[126]", "tcu_rsp_data[127]"]
+reason = "NONSEQ and SEQ transfers are served alike, no writable register field lies in these write-data bits, and response bits 127:122 are reserved in every message"

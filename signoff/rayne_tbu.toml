@@ -5,6 +5,10 @@
 include = ["signoff/rayne_tbu.limits.toml", "signoff/rayne_tbu.common.toml"]
 design  = "design.json"
 
+# The specification's grade: clk_core at 850 MHz.
+[vars]
+clk_core_period = "1176"
+
 [files]
 synth = "build/flow/synth/rayne_tbu.v"
 def   = "build/flow/layout/6_final.def"
@@ -73,20 +77,6 @@ max    = 0.080
 figure = "cell_power_mw"
 value  = "power_mw - macro_power_mw"
 max    = 7.139
-
-# ============================================================================
-# Inputs that the function does not read
-# ============================================================================
-[[allow]]
-what   = "unread_input"
-names  = ["ahb_htrans[0]",
-          "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]",
-          "ahb_hwdata[14]", "ahb_hwdata[15]",
-          "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
-          "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]",
-          "tcu_rsp_data[122]", "tcu_rsp_data[123]", "tcu_rsp_data[124]", "tcu_rsp_data[125]",
-          "tcu_rsp_data[126]", "tcu_rsp_data[127]"]
-reason = "NONSEQ and SEQ transfers are served alike, no writable register field lies in these write-data bits, and response bits 127:122 are reserved in every message"
 
 # ============================================================================
 # Faults
