@@ -25,8 +25,10 @@ PYTHON_EXE    ?= python3
 LIB_DIR       := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR       := $(PLATFORM_DIR)/lef
 
-# Threshold flavours in use; SLVT is added only where a path needs it.
-VT_FLAVOURS   := LVT RVT
+# Threshold flavours in use. Synthesis maps to LVT and RVT; the layout adds
+# SLVT for the clock tree and for repair where a path needs it.
+VT_FLAVOURS   := LVT RVT SLVT
+SYNTH_VT_FLAVOURS := LVT RVT
 VT_TAG_LVT    := L
 VT_TAG_RVT    := R
 VT_TAG_SLVT   := SL
@@ -53,6 +55,7 @@ MACROS        := fakeram_256x128 fakeram7_64x256
 CELL_LIBS     := $(foreach vt,$(VT_FLAVOURS),$(call slow_libs,$(vt)))
 MACRO_LIBS    := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 LIB_FILES     := $(CELL_LIBS) $(MACRO_LIBS)
+SYNTH_LIB_FILES := $(foreach vt,$(SYNTH_VT_FLAVOURS),$(call slow_libs,$(vt))) $(MACRO_LIBS)
 FAST_LIBS     := $(foreach vt,$(VT_FLAVOURS),$(call fast_libs,$(vt))) $(MACRO_LIBS)
 TYPICAL_LIBS  := $(foreach vt,$(VT_FLAVOURS),$(call typical_libs,$(vt))) $(MACRO_LIBS)
 LEF_FILES     := $(LEF_DIR)/asap7_tech_1x_201209.lef \
@@ -80,11 +83,21 @@ LAYOUT_PICTURE ?= doc/layout.png
 CLK_CORE_PERIOD ?= 1000
 export CLK_CORE_PERIOD
 
+# The two grades that sign off the layout: clk_core's period in ps, the
+# sign-off configuration and the prefix of the grade's SDC views.
+GRADES            := 850 1000
+GRADE_PERIOD_850  := 1176
+GRADE_PERIOD_1000 := 1000
+GRADE_CFG_850     := signoff/rayne_tbu.toml
+GRADE_CFG_1000    := signoff/rayne_tbu_1000.toml
+GRADE_NAME_850    := rayne_tbu
+GRADE_NAME_1000   := rayne_tbu_1000
+
 # Stage that the timing report and the layout check read
 export STAGE  := 3_3_place
 
 export DESIGN_TOP PLATFORM_DIR RESULTS_DIR REPORTS_DIR SYNTH_DIR SYNTH_NETLIST EQUIV_DIR
-export LIB_FILES LEF_FILES RTL_FILES
+export LIB_FILES SYNTH_LIB_FILES LEF_FILES RTL_FILES
 export FLOW_SDC := $(FUNC_SDC)
 export CAPTURE_SDC
 
@@ -187,8 +200,10 @@ $(EQUIV_DIR)/passed: export EQUIV_STAGE := 3_3_place
 $(EQUIV_DIR)/passed: $(RESULTS_DIR)/3_3_place.odb $(SYNTH_NETLIST) $(EQUIV_FILES) | $(LOGS_DIR)
 	$(run_equivalence)
 
+# The layout is built against the 1.0 GHz grade, so its early run takes
+# that grade's configuration.
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CFG) --early $(PLACED_DEF) > $(LOGS_DIR)/early.log 2>&1; \
+	signoff run $(GRADE_CFG_1000) --early $(PLACED_DEF) > $(LOGS_DIR)/early.log 2>&1; \
 	    status=$$?; tail -5 $(LOGS_DIR)/early.log; exit $$status
 
 # One make run takes every target from the same netlist, in this order.
@@ -304,7 +319,8 @@ VIEW_MODES    := func shift capture
 VIEW_FILES    := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v .spef) \
                  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib) \
                  $(foreach corner,$(SHIFT_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_shift_$(corner).lib) \
-                 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).sdc))
+                 $(foreach grade,$(GRADES),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+                     $(VIEWS_DIR)/$(GRADE_NAME_$(grade))_$(mode)_$(corner).sdc)))
 MODEL_SDC_DIR := $(FLOW_DIR)/model_sdc
 MODEL_SDC     := $(MODEL_SDC_DIR)/rayne_tbu_func.sdc
 MODEL_SHIFT_SDC := $(MODEL_SDC_DIR)/rayne_tbu_shift.sdc
@@ -372,21 +388,27 @@ $(GATE_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
 	    {print; previous = $$0}' $< > $@
 	test $$(($$(wc -l < $<) - $$(wc -l < $@))) -gt 0 || { echo "$@: no gate condition taken out"; exit 1; }
 
-# One SDC view for each mode and corner, named MODE_CORNER. The views are
-# written by the open timer, as sign-off times the sources: the layout
-# tool's copy of the mean-arrival procedures took other reference registers
-# at TT and FF, which cost 0.7 ps of func setup slack against the sources.
-SDC_VIEW_LOG   = $(LOGS_DIR)/constraints_view_$*.log
-
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: export VIEW_MODE = $(word 1,$(subst _, ,$*))
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: export VIEW_CORNER = $(word 2,$(subst _, ,$*))
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: export VIEW_LIB_FILES = $(call gate_libs,$(VIEW_LIBS_$(word 2,$(subst _, ,$*))))
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef flow/constraints_view.tcl \
-                                  $(SDC_FILES) $(CAPTURE_SDC) $(call gate_libs,$(LIB_FILES) $(TYPICAL_LIBS) $(FAST_LIBS))
+# One SDC view for each grade, mode and corner, named GRADE_MODE_CORNER with
+# the grade's prefix. The views are written by the open timer, as sign-off
+# times the sources: the layout tool's copy of the mean-arrival procedures
+# took other reference registers at TT and FF, which cost 0.7 ps of func
+# setup slack against the sources.
+# $(1) grade
+define sdc_view_rules
+$(VIEWS_DIR)/$(GRADE_NAME_$(1))_%.sdc: export VIEW_MODE = $$(word 1,$$(subst _, ,$$*))
+$(VIEWS_DIR)/$(GRADE_NAME_$(1))_%.sdc: export VIEW_CORNER = $$(word 2,$$(subst _, ,$$*))
+$(VIEWS_DIR)/$(GRADE_NAME_$(1))_%.sdc: export VIEW_LIB_FILES = $$(call gate_libs,$$(VIEW_LIBS_$$(word 2,$$(subst _, ,$$*))))
+$(VIEWS_DIR)/$(GRADE_NAME_$(1))_%.sdc: export VIEW_SDC_FILE = $$@
+$(VIEWS_DIR)/$(GRADE_NAME_$(1))_%.sdc: $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef flow/constraints_view.tcl \
+                                  $(SDC_FILES) $(CAPTURE_SDC) $$(call gate_libs,$(LIB_FILES) $(TYPICAL_LIBS) $(FAST_LIBS))
 	mkdir -p $(VIEWS_DIR)
-	@echo "SDC view $*"
-	@sta -no_splash -threads $(LAYOUT_THREADS) -exit flow/constraints_view.tcl > $(SDC_VIEW_LOG) 2>&1 \
-	    || { tail -20 $(SDC_VIEW_LOG); exit 1; }
+	@echo "SDC view $(1) $$*"
+	@CLK_CORE_PERIOD=$(GRADE_PERIOD_$(1)) sta -no_splash -threads $(LAYOUT_THREADS) -exit flow/constraints_view.tcl \
+	    > $(LOGS_DIR)/constraints_view_$(1)_$$*.log 2>&1 \
+	    || { tail -20 $(LOGS_DIR)/constraints_view_$(1)_$$*.log; exit 1; }
+endef
+
+$(foreach grade,$(GRADES),$(eval $(call sdc_view_rules,$(grade))))
 
 # The abstract and the models are committed in views/, and sign-off
 # compares them with the ones just built.
@@ -473,41 +495,54 @@ test-views-check: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(FINAL_DEF)
 # extraction, in a timing run of its own on this layout made here before the
 # whole run, or in the run that SDC_SIGNOFF names.
 SDC_CHECK        := $(FLOW_DIR)/sdc_check
-SDC_SIGNOFF      ?= $(SDC_CHECK)/signoff
 READBACK_CORNERS := SS TT FF
-READBACK_FILES   := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(READBACK_CORNERS), \
-                        $(SDC_CHECK)/$(mode)_$(corner)_view.txt $(SDC_CHECK)/$(mode)_$(corner)_sources.txt))
 READBACK_LIBS    := $(call gate_libs,$(LIB_FILES) $(TYPICAL_LIBS) $(FAST_LIBS))
 READBACK_INPUTS  := $(VIEW_NETLIST) $(VIEW_SPEF) scripts/sdc_readback.tcl $(READBACK_LIBS)
+readback_files    = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(READBACK_CORNERS), \
+                        $(SDC_CHECK)/$(1)/$(mode)_$(corner)_view.txt $(SDC_CHECK)/$(1)/$(mode)_$(corner)_sources.txt))
 
-check-sdc-views: $(READBACK_FILES) $(SDC_SIGNOFF)/report.json scripts/check_sdc_views.py
-	python3 scripts/check_sdc_views.py --signoff $(SDC_SIGNOFF) --def $(FINAL_DEF) --run "$(VIEWS_RUN)" \
-	    --report $(SDC_CHECK)/sdc_views.rpt $(READBACK_FILES)
+# Each grade is read back on its own, against its own sign-off run.
+check-sdc-views: $(addprefix check-sdc-views-,$(GRADES))
+
+# $(1) grade
+define grade_readback_rules
+SDC_SIGNOFF_$(1) ?= $(SDC_CHECK)/$(1)/signoff
+
+check-sdc-views-$(1): $(call readback_files,$(1)) $$(SDC_SIGNOFF_$(1))/report.json scripts/check_sdc_views.py
+	python3 scripts/check_sdc_views.py --signoff $$(SDC_SIGNOFF_$(1)) --def $(FINAL_DEF) \
+	    --run "$$(VIEWS_RUN), $(GRADE_PERIOD_$(1)) ps grade" \
+	    --report $(SDC_CHECK)/$(1)/sdc_views.rpt $(call readback_files,$(1))
 
 # Only the run's figures are read, so a failed slack check still serves,
 # but a run that writes no report fails the target.
-$(SDC_CHECK)/signoff/report.json: $(FINAL_DEF) $(SDC_FILES) $(CAPTURE_SDC) $(SIGNOFF_CFG)
-	mkdir -p $(SDC_CHECK)
-	rm -f $@
-	-signoff run $(SIGNOFF_CFG) --only slack -j $(LAYOUT_THREADS) --out $(@D) > $(SDC_CHECK)/signoff.log 2>&1
-	test -s $@ || { tail -20 $(SDC_CHECK)/signoff.log; exit 1; }
-	tail -1 $(SDC_CHECK)/signoff.log
+$(SDC_CHECK)/$(1)/signoff/report.json: $(FINAL_DEF) $(SDC_FILES) $(CAPTURE_SDC) $(GRADE_CFG_$(1))
+	mkdir -p $(SDC_CHECK)/$(1)
+	rm -f $$@
+	-signoff run $(GRADE_CFG_$(1)) --only slack -j $(LAYOUT_THREADS) --out $$(@D) > $(SDC_CHECK)/$(1)/signoff.log 2>&1
+	test -s $$@ || { tail -20 $(SDC_CHECK)/$(1)/signoff.log; exit 1; }
+	tail -1 $(SDC_CHECK)/$(1)/signoff.log
 
-# $(1) mode
-define readback_rules
-$(SDC_CHECK)/$(1)_%_view.txt: $(VIEWS_DIR)/$(DESIGN_TOP)_$(1)_%.sdc $(READBACK_INPUTS)
-	$$(call sdc_readback,$(1),$$*,view,$$<,$$@)
-
-$(SDC_CHECK)/$(1)_%_sources.txt: constraints/rayne_tbu_$(1).sdc constraints/rayne_tbu_interfaces.sdc $(READBACK_INPUTS)
-	$$(call sdc_readback,$(1),$$*,sources,$$<,$$@)
 endef
 
-$(foreach mode,$(VIEW_MODES),$(eval $(call readback_rules,$(mode))))
+$(foreach grade,$(GRADES),$(eval $(call grade_readback_rules,$(grade))))
 
-# $(1) mode, $(2) corner, $(3) view or sources, $(4) constraints, $(5) result
+# $(1) grade, $(2) mode
+define readback_rules
+$(SDC_CHECK)/$(1)/$(2)_%_view.txt: $(VIEWS_DIR)/$(GRADE_NAME_$(1))_$(2)_%.sdc $(READBACK_INPUTS)
+	$$(call sdc_readback,$(2),$$*,view,$$<,$$@,$(GRADE_PERIOD_$(1)))
+
+$(SDC_CHECK)/$(1)/$(2)_%_sources.txt: constraints/rayne_tbu_$(2).sdc constraints/rayne_tbu_interfaces.sdc \
+                                      constraints/rayne_tbu_period.sdc $(READBACK_INPUTS)
+	$$(call sdc_readback,$(2),$$*,sources,$$<,$$@,$(GRADE_PERIOD_$(1)))
+endef
+
+$(foreach grade,$(GRADES),$(foreach mode,$(VIEW_MODES),$(eval $(call readback_rules,$(grade),$(mode)))))
+
+# $(1) mode, $(2) corner, $(3) view or sources, $(4) constraints, $(5) result,
+# $(6) clk_core period of the grade (ps)
 define sdc_readback
 mkdir -p $(dir $(5))
-READBACK_MODE=$(1) READBACK_CORNER=$(2) READBACK_SOURCE=$(3) READBACK_SDC=$(4) READBACK_RESULT=$(5) \
+CLK_CORE_PERIOD=$(or $(6),$(GRADE_PERIOD_850)) READBACK_MODE=$(1) READBACK_CORNER=$(2) READBACK_SOURCE=$(3) READBACK_SDC=$(4) READBACK_RESULT=$(5) \
 	    READBACK_LIB_FILES="$(call gate_libs,$(VIEW_LIBS_$(2)))" READBACK_NETLIST=$(VIEW_NETLIST) READBACK_SPEF=$(VIEW_SPEF) \
 	    sta -no_splash -threads $(LAYOUT_THREADS) -exit scripts/sdc_readback.tcl > $(basename $(5)).log 2>&1 \
 	    || { tail -20 $(basename $(5)).log; exit 1; }
@@ -519,22 +554,22 @@ endef
 # check must fail on its setup slack against the sources.
 SDC_CASE := $(SDC_CHECK)/cases
 
-test-sdc-views-check: $(VIEWS_DIR)/$(DESIGN_TOP)_func_SS.sdc $(SDC_CHECK)/func_SS_sources.txt $(SDC_SIGNOFF)/report.json \
+test-sdc-views-check: $(VIEWS_DIR)/$(GRADE_NAME_850)_func_SS.sdc $(SDC_CHECK)/850/func_SS_sources.txt $(SDC_SIGNOFF_850)/report.json \
                       scripts/check_sdc_views.py $(READBACK_INPUTS)
 	mkdir -p $(SDC_CASE)
 	sed 's/get_ports {s_axi_arid\[4\]}/get_ports {s_axi_arid_renamed[4]}/' $< > $(SDC_CASE)/rayne_tbu_func.sdc
 	! cmp -s $< $(SDC_CASE)/rayne_tbu_func.sdc
 	$(call sdc_readback,func,SS,view,$(SDC_CASE)/rayne_tbu_func.sdc,$(SDC_CASE)/func_SS_view.txt)
-	! python3 scripts/check_sdc_views.py --signoff $(SDC_SIGNOFF) --def $(FINAL_DEF) --run "renamed port" \
-	    --report $(SDC_CASE)/sdc_views.rpt $(SDC_CASE)/func_SS_view.txt $(SDC_CHECK)/func_SS_sources.txt > /dev/null
+	! python3 scripts/check_sdc_views.py --signoff $(SDC_SIGNOFF_850) --def $(FINAL_DEF) --run "renamed port" \
+	    --report $(SDC_CASE)/sdc_views.rpt $(SDC_CASE)/func_SS_view.txt $(SDC_CHECK)/850/func_SS_sources.txt > /dev/null
 	grep "^FAIL func_SS_view.txt: .*s_axi_arid_renamed\[4\]" $(SDC_CASE)/sdc_views.rpt
 	mkdir -p $(SDC_CASE)/uncertainty
 	sed '/^set_clock_uncertainty -setup .* clk_core$$/d' $< > $(SDC_CASE)/uncertainty/rayne_tbu_func.sdc
 	! cmp -s $< $(SDC_CASE)/uncertainty/rayne_tbu_func.sdc
 	$(call sdc_readback,func,SS,view,$(SDC_CASE)/uncertainty/rayne_tbu_func.sdc,$(SDC_CASE)/uncertainty/func_SS_view.txt)
-	! python3 scripts/check_sdc_views.py --signoff $(SDC_SIGNOFF) --def $(FINAL_DEF) --run "lost uncertainty" \
+	! python3 scripts/check_sdc_views.py --signoff $(SDC_SIGNOFF_850) --def $(FINAL_DEF) --run "lost uncertainty" \
 	    --report $(SDC_CASE)/uncertainty/sdc_views.rpt $(SDC_CASE)/uncertainty/func_SS_view.txt \
-	    $(SDC_CHECK)/func_SS_sources.txt > /dev/null
+	    $(SDC_CHECK)/850/func_SS_sources.txt > /dev/null
 	grep "^FAIL setup func SS: view" $(SDC_CASE)/uncertainty/sdc_views.rpt
 	! grep "^FAIL .*: Warning" $(SDC_CASE)/uncertainty/sdc_views.rpt
 
@@ -545,13 +580,16 @@ check-clock-routed: $(FINAL_ODB)
 	$(call run_check_clock,6_final)
 
 # The project's own checks run first and all of them run to the end, then
-# the sign-off run, and then the read-back of the SDC views against that
-# run's figures. A failure anywhere fails the target, but stops none of the
-# others. The tests of the clock and floorplan checks read the stages before
-# routing, which only the release layout has.
+# the sign-off run of each grade, and then the read-back of each grade's SDC
+# views against its run's figures and the reports on each run. A failure
+# anywhere fails the target, but stops none of the others. The tests of the
+# clock and floorplan checks read the stages before routing, which only the
+# release layout has. The two runs go side by side only where the machine
+# has the memory for both.
 SIGNOFF_ARGS  ?=
 SIGNOFF_TESTS ?= test-clock-check test-floorplan-check
-SIGNOFF_OUT   := build/signoff/$(basename $(notdir $(SIGNOFF_CFG)))
+SIGNOFF_RUN_GB ?= 36
+signoff_out    = build/signoff/$(GRADE_NAME_$(1))
 SIGNOFF_CHECKS = views check-views test-views-check $(LAYOUT_PICTURE) check-clock-routed check-floorplan \
                  equivalence-routed check-project test-project-checks $(SIGNOFF_TESTS)
 
@@ -560,13 +598,27 @@ SIGNOFF_CHECKS = views check-views test-views-check $(LAYOUT_PICTURE) check-cloc
 SIGNOFF_REPORTS = report-closure report-power test-report-closure test-closure-reference test-closure-checks \
                   test-report-power
 
+signoff_run    = signoff run $(GRADE_CFG_$(1)) $(SIGNOFF_ARGS) > $(LOGS_DIR)/signoff_$(1).log 2>&1
+
 signoff-layout:
 	status=0; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || { status=1; echo "signoff-layout: a project check failed"; }; \
-	signoff run $(SIGNOFF_CFG) $(SIGNOFF_ARGS) > $(LOGS_DIR)/signoff.log 2>&1 || status=1; \
-	grep -v "^ *note:" $(LOGS_DIR)/signoff.log | tail -40; \
-	$(MAKE) --no-print-directory check-sdc-views test-sdc-views-check SDC_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory -k $(SIGNOFF_REPORTS) ANALYSIS_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
+	available=$$(awk '/^MemAvailable/ {print int($$2 / 1048576)}' /proc/meminfo); \
+	if [ "$$available" -ge $$((2 * $(SIGNOFF_RUN_GB))) ]; then \
+	    echo "sign-off of both grades side by side ($$available GB free)"; \
+	    ($(call signoff_run,850)) & first=$$!; \
+	    $(call signoff_run,1000) || status=1; \
+	    wait $$first || status=1; \
+	else \
+	    echo "sign-off of one grade at a time ($$available GB free)"; \
+	    $(call signoff_run,850) || status=1; \
+	    $(call signoff_run,1000) || status=1; \
+	fi; \
+	for grade in $(GRADES); do grep -v "^ *note:" $(LOGS_DIR)/signoff_$$grade.log | tail -40; done; \
+	$(MAKE) --no-print-directory check-sdc-views test-sdc-views-check \
+	    $(foreach grade,$(GRADES),SDC_SIGNOFF_$(grade)=$(call signoff_out,$(grade))) || status=1; \
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory -k $(SIGNOFF_REPORTS) \
+	    ANALYSIS_SIGNOFF=$(call signoff_out,$(grade)) ANALYSIS_DIR=build/analysis/$(grade) || status=1;) \
 	exit $$status
 
 signoff: signoff-layout

@@ -9,7 +9,7 @@
 # corner, which sign-off finds at each corner again.
 set mode   $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
-set sdc    $::env(VIEWS_DIR)/rayne_tbu_${mode}_$corner.sdc
+set sdc    $::env(VIEW_SDC_FILE)
 
 foreach lib $::env(VIEW_LIB_FILES) {
     read_liberty $lib

@@ -75,12 +75,41 @@ set_case_analysis 0 [get_ports scan_en]
 set scan_inputs [get_pins */SI]
 allow_hold_cells 1
 set_dont_use [get_lib_cells $routed_hold_barred]
+
+# A hold cell on a path near the setup target costs the clock rate. The func
+# and port rounds keep off the nets of every func path at SS whose slack lies
+# within the guard of the 100th worst endpoint's: a path outside it that
+# takes the most hold delay seen on one path still ends behind those
+# endpoints. The nets are taken again before each round, since the rounds
+# between may split them.
+proc setup_critical_nets {} {
+    set ranked [find_timing_paths -path_delay max -scenes slow -group_path_count $::guard_endpoints \
+                    -endpoint_path_count 1 -sort_by_slack]
+    set last  [expr {min($::guard_endpoints, [llength $ranked]) - 1}]
+    set bound [expr {[get_property [lindex $ranked $last] slack] + $::hold_guard}]
+    set nets {}
+    foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $bound \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+            set net [get_nets -quiet -of_objects [get_property $point pin]]
+            if {$net ne ""} {
+                dict set nets [get_full_name $net] $net
+            }
+        }
+    }
+    puts [format "setup guard: nets of paths under %.1f ps: %d" $bound [dict size $nets]]
+    return [dict values $nets]
+}
+
+set guarded_setup [setup_critical_nets]
 set_false_path -hold -to $scan_inputs
+set_dont_touch $guarded_setup
 repair_on_routed_wires \
     -rules        $rules \
     -setup_margin $eco_setup_margin \
     -hold_margin  $hold_margin \
     -seed         $route_seed
+unset_dont_touch $guarded_setup
 
 # Capture mode times the func paths at its own slow clocks, and its hold
 # repair would pad them. The nets of every func path within the guard of the
@@ -132,11 +161,14 @@ repair_on_routed_wires \
 # between them (run r20). Paths from the ports take a margin of their own.
 set_false_path -hold -from [all_registers]
 report_worst_slack -min -digits 1
+set guarded_setup [setup_critical_nets]
+set_dont_touch $guarded_setup
 repair_on_routed_wires \
     -rules        $rules \
     -setup_margin $eco_setup_margin \
     -hold_margin  $port_hold_margin \
     -seed         $route_seed
+unset_dont_touch $guarded_setup
 unset_path_exceptions -hold -from [all_registers]
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

@@ -70,20 +70,21 @@ set clock_layers      M4-M7
 # Clock tree
 # ============================================================================
 # The block-level gate is the root of the core tree. It and every other gate
-# and buffer of the tree are LVT.
+# and buffer of the tree are SLVT, which brings the latest sink of the 1.0 GHz
+# grade under 300 ps.
 set root_gate         u_wake.u_block_gate.u_icg
 # The root gate stands 1 um east of the die centre, midway between the
 # central M7 supply pair and the next reservation band, where the wide trunk
 # has room on M7.
 set root_gate_x       102.5
-set root_gate_cell    ICGx4_ASAP7_75t_L
-set clock_gate_cell   ICGx3_ASAP7_75t_L
-set root_trunk_gate_cell ICGx8DC_ASAP7_75t_L
+set root_gate_cell    ICGx4_ASAP7_75t_SL
+set clock_gate_cell   ICGx3_ASAP7_75t_SL
+set root_trunk_gate_cell ICGx8DC_ASAP7_75t_SL
 set wake_prefix       u_wake.
 # The tree takes no BUFx4. Levels of it carried a few fF each at about
 # 25 ps a level, so the balanced branches came out over 350 ps.
-set clock_buffers     {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers     {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_wire_layer  M5
 set clock_max_skew    40
 set trunk_layers      M6-M7
@@ -108,6 +109,11 @@ set hold_cells        {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASA
 # mend most misses with one cell (1,253 cells on the same routed database).
 set routed_hold_barred {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_* */BUFx4_ASAP7_75t_*}
 set plain_buffers     {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_* */BUFx4_ASAP7_75t_*}
+# The func and port rounds keep off the nets of paths within hold_guard (ps)
+# of the 100th worst func endpoint at SS. The most hold delay that the
+# routed repair put on one path was 86.3 ps at SS (run r22).
+set guard_endpoints   100
+set hold_guard        90
 set hold_margin       11
 set scan_hold_margin  12
 set port_hold_margin  20
@@ -125,10 +131,10 @@ set eco_setup_margin  10
 # Func setup slack (ps) under which the capture hold round leaves a path alone
 set capture_setup_guard 150
 set port_buffer_cell  BUFx4_ASAP7_75t_R
-# Each gap takes fill of the implant of its neighbours, so both flavours are
+# Each gap takes fill of the implant of its neighbours, so every flavour is
 # listed.
 set fill_cells        {}
-foreach flavour {L R} {
+foreach flavour {SL L R} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend fill_cells ${cell}_ASAP7_75t_$flavour
     }

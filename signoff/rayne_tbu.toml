@@ -45,10 +45,11 @@ committed = "views/rayne_tbu_shift_FF.lib"
 built     = "build/flow/views/rayne_tbu_shift_FF.lib"
 
 # ============================================================================
-# Goals of release 1.2
+# Goals of release 1.3 at 850 MHz
 # ============================================================================
-# The cell power is the full-load power without the macros, and must stay
-# below release 1.1's 7.1398 mW.
+# The cell power is the full-load power without the macros. The layout is
+# built for the 1.0 GHz grade, and at 850 MHz it may take at most 10% more
+# than release 1.2's 6.990 mW.
 [[goal]]
 figure = "synth_cells"
 max    = 47424
@@ -74,9 +75,13 @@ figure = "clock_skew_ns"
 max    = 0.080
 
 [[goal]]
+figure = "clock_latency_ns"
+max    = 0.350
+
+[[goal]]
 figure = "cell_power_mw"
 value  = "power_mw - macro_power_mw"
-max    = 7.139
+max    = 7.689
 
 # ============================================================================
 # Faults
