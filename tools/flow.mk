@@ -24,7 +24,7 @@ SOURCE_FILES   = $(addprefix $(SOURCE_DIR)/,$(RTL_FILES))
 define run_synthesis
 	@rm -rf $(SOURCE_DIR) && mkdir -p $(SOURCE_DIR)
 	@cp --parents $(RTL_FILES) $(SOURCE_DIR)
-	@SYNTH_LIBS="$(LIB_FILES)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(LAYOUT_THREADS) \
+	@SYNTH_LIBS="$(SYNTH_LIB_FILES)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(LAYOUT_THREADS) \
 	SYNTH_SDC=$(FUNC_SDC) SYNTH_BY_UNIT=0 RTL_FILES="$(SOURCE_FILES)" \
 	    gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
 	    > $(LOGS_DIR)/synth.log 2>&1 || { tail -20 $(LOGS_DIR)/synth.log; exit 1; }
@@ -32,7 +32,7 @@ define run_synthesis
 endef
 
 define run_count
-	@SYNTH_LIBS="$(LIB_FILES)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(LAYOUT_THREADS) \
+	@SYNTH_LIBS="$(SYNTH_LIB_FILES)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(LAYOUT_THREADS) \
 	SYNTH_SDC=$(FUNC_SDC) SYNTH_BY_UNIT=1 SYNTH_DIR=$(COUNT_DIR) SYNTH_NETLIST=$(COUNT_DIR)/$(DESIGN_TOP).v \
 	    gatesyn tools/synth.tcl > $(LOGS_DIR)/count.log 2>&1 || { tail -20 $(LOGS_DIR)/count.log; exit 1; }
 	@python3 scripts/count_cells.py --top $(DESIGN_TOP) --netlist $(COUNT_DIR)/$(DESIGN_TOP).v \
