@@ -57,8 +57,10 @@ if {$source eq "netlist"} {
 
     # The clocks are propagated so that the model's clock tree arcs give
     # the insertion delay inside the block.
+    # A period may be the grade's variable, which the period file sets.
+    source constraints/rayne_tbu_period.sdc
     foreach {line name period} [regexp -all -inline -line {^create_clock -name (\S+)\s+-period (\S+)} $text] {
-        create_clock -name $name -period $period [get_ports $name]
+        create_clock -name $name -period [subst $period] [get_ports $name]
     }
     set load [lindex [regexp -inline -line {^set_load (\S+) \[all_outputs\]} $text] 1]
     set_load $load [all_outputs]
