@@ -76,11 +76,13 @@ PLACED_DEF    := $(RESULTS_DIR)/3_3_place.def
 FLOORPLAN_DEF ?= $(PLACED_DEF)
 LAYOUT_PICTURE ?= doc/layout.png
 
-# Speed grade that synthesis and the layout are built against: clk_core's
-# period in ps (constraints/rayne_tbu_period.sdc). Release 1.3 builds one
-# layout for the 1.0 GHz grade and signs it off at that grade and at the
-# specification's 850 MHz (1176).
+# Speed grade that the layout is built against: clk_core's period in ps
+# (constraints/rayne_tbu_period.sdc). Release 1.3 builds one layout for the
+# 1.0 GHz grade and signs it off at that grade and at the specification's
+# 850 MHz (1176). Synthesis keeps the specification's period, so the netlist
+# stays release 1.2's and the grade's speed comes from the layout.
 CLK_CORE_PERIOD ?= 1000
+SYNTH_CLK_CORE_PERIOD ?= 1176
 export CLK_CORE_PERIOD
 
 # The two grades that sign off the layout: clk_core's period in ps, the
@@ -124,11 +126,13 @@ check-tools:
 # ============================================================================
 synth: $(SYNTH_NETLIST)
 
+$(SYNTH_NETLIST): export CLK_CORE_PERIOD = $(SYNTH_CLK_CORE_PERIOD)
 $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) | $(LOGS_DIR)
 	$(run_synthesis)
 
 count: $(COUNT_DIR)/units.rpt
 
+$(COUNT_DIR)/units.rpt: export CLK_CORE_PERIOD = $(SYNTH_CLK_CORE_PERIOD)
 $(COUNT_DIR)/units.rpt: $(RTL_FILES) $(SDC_FILES) $(COUNT_SCRIPT) | $(LOGS_DIR)
 	$(run_count)
 
