@@ -108,7 +108,7 @@ FLOW_COMMON   := flow/settings.tcl flow/setup.tcl $(SDC_FILES) $(CAPTURE_SDC)
 include tools/flow.mk
 -include tools/sim.mk
 
-.PHONY: all check-tools synth count floorplan pin-positions place timing check-layout check-floorplan signoff-layout \
+.PHONY: all check-tools synth count design-grade check-design-grade test-design-grade-check floorplan pin-positions place timing check-layout check-floorplan signoff-layout \
         test-floorplan-check equivalence early ci-flow model \
         cts check-clock test-clock-check route finish equivalence-routed views update-views \
         check-views test-views-check check-sdc-views test-sdc-views-check check-clock-routed signoff clean-flow
@@ -595,7 +595,8 @@ SIGNOFF_TESTS ?= test-clock-check test-floorplan-check
 SIGNOFF_RUN_GB ?= 36
 signoff_out    = build/signoff/$(GRADE_NAME_$(1))
 SIGNOFF_CHECKS = views check-views test-views-check $(LAYOUT_PICTURE) check-clock-routed check-floorplan \
-                 equivalence-routed check-project test-project-checks $(SIGNOFF_TESTS)
+                 equivalence-routed check-project test-project-checks check-design-grade test-design-grade-check \
+                 $(SIGNOFF_TESTS)
 
 # The closure and power reports read the sign-off run's parasitics and
 # power, and hold the bounds that sign-off does not compute.
@@ -626,6 +627,28 @@ signoff-layout:
 	exit $$status
 
 signoff: signoff-layout
+
+# ============================================================================
+# Design description of the 1.0 GHz grade
+# ============================================================================
+# design_1000.json is written from design.json with clk_core at 1.0 ns, so
+# that the grade's sign-off runs its bench and workload at the grade's clock.
+# The check fails where the two have drifted apart, and its test gives it the
+# description at 850 MHz.
+GRADE_DESIGN := design_1000.json
+
+design-grade:
+	python3 scripts/grade_design.py design.json --period-ns 1.0 > $(GRADE_DESIGN)
+
+check-design-grade:
+	python3 scripts/grade_design.py design.json --period-ns 1.0 --check $(GRADE_DESIGN)
+
+test-design-grade-check: | $(LOGS_DIR)
+	mkdir -p $(CASES_DIR)
+	python3 scripts/grade_design.py design.json --period-ns 1.176 > $(CASES_DIR)/design_850.json
+	! python3 scripts/grade_design.py design.json --period-ns 1.0 --check $(CASES_DIR)/design_850.json \
+	    > $(LOGS_DIR)/design_grade_bad.log 2>&1
+	grep "^FAIL .*design_850.json differs" $(LOGS_DIR)/design_grade_bad.log
 
 # ============================================================================
 # Models and housekeeping

@@ -7,7 +7,9 @@
 # stay the specification's.
 
 include = ["signoff/rayne_tbu.limits.toml", "signoff/rayne_tbu.common.toml"]
-design  = "design.json"
+# The grade's design description (make design-grade) states clk_core at
+# 1.0 ns, so that the bench and the power workload run the grade's clock.
+design  = "design_1000.json"
 name    = "rayne_tbu_1000"
 
 [vars]
