@@ -51,9 +51,9 @@ def main():
                 continue
             if fields[2] == 'setup':
                 kind = 'register'
-            elif fields[2:4] == ['output', 'setup']:
+            elif fields[2] == 'output setup':
                 kind = 'output'
-                fields = fields[:2] + ['setup'] + fields[4:]
+                fields = fields[:2] + ['setup'] + fields[3:]
             else:
                 continue
             seen += 1
