@@ -6,10 +6,11 @@
         test-report-power report-ir test-report-ir doc-pins analysis-inputs
 
 # A layout folder and the sign-off run made on it. Both may lie outside the
-# work tree, for a run kept elsewhere.
+# work tree, for a run kept elsewhere. Each sign-off run, and so each speed
+# grade, gets a report folder of its own.
 ANALYSIS_LAYOUT  ?= $(RESULTS_DIR)
 ANALYSIS_SIGNOFF ?= build/signoff/$(DESIGN_TOP)
-ANALYSIS_DIR     ?= build/analysis
+ANALYSIS_DIR     ?= build/analysis/$(notdir $(ANALYSIS_SIGNOFF))
 ANALYSIS_DEF     := $(ANALYSIS_LAYOUT)/6_final.def
 ANALYSIS_RUN      = commit $(shell git rev-parse --short HEAD), layout $(ANALYSIS_DEF) \
                     $(if $(wildcard $(ANALYSIS_DEF)),(md5 $(shell md5sum < $(ANALYSIS_DEF) | cut -c1-8)),(missing))
@@ -20,41 +21,78 @@ ANALYSIS_RUN      = commit $(shell git rev-parse --short HEAD), layout $(ANALYSI
 # One timing session for each mode and corner, on sign-off's parasitics and
 # its constraints as read.
 CLOSURE_SESSIONS := func_SS func_TT func_FF shift_SS shift_FF capture_SS capture_FF
-CLOSURE_ITEMS_func_SS    := setup stem hold latency tree hold_cells
-CLOSURE_ITEMS_func_TT    := hold latency
-CLOSURE_ITEMS_func_FF    := hold latency
+CLOSURE_ITEMS_func_SS    := setup stem hold latency tree hold_cells classes worst_endpoints gating
+CLOSURE_ITEMS_func_TT    := hold latency vt
+CLOSURE_ITEMS_func_FF    := hold latency gating
 CLOSURE_ITEMS_shift_SS   := setup_worst hold
 CLOSURE_ITEMS_shift_FF   := hold
 CLOSURE_ITEMS_capture_SS := hold
 CLOSURE_ITEMS_capture_FF := hold
-CLOSURE_LIBS_SS  := $(LIB_FILES)
-CLOSURE_LIBS_TT  := $(TYPICAL_LIBS)
-CLOSURE_LIBS_FF  := $(FAST_LIBS)
+
+# SLVT views and libraries are read whatever the flow uses, so that a layout
+# with SLVT cells is timed and counted rather than refused.
+CLOSURE_VTS      := $(VT_FLAVOURS) $(filter-out $(VT_FLAVOURS),SLVT)
+CLOSURE_LEFS     := $(LEF_FILES) $(filter-out $(LEF_FILES),$(SLVT_LEF))
+CLOSURE_LIBS_SS  := $(foreach vt,$(CLOSURE_VTS),$(call slow_libs,$(vt))) $(MACRO_LIBS)
+CLOSURE_LIBS_TT  := $(foreach vt,$(CLOSURE_VTS),$(call typical_libs,$(vt))) $(MACRO_LIBS)
+CLOSURE_LIBS_FF  := $(foreach vt,$(CLOSURE_VTS),$(call fast_libs,$(vt))) $(MACRO_LIBS)
 
 CLOSURE_FILES := $(foreach session,$(CLOSURE_SESSIONS),$(ANALYSIS_DIR)/closure_$(session).txt)
 
-# Closure bounds of release 1.2: hold and delay cells of every stage and
-# mode, the latest clk_core sink at SS, and hold cells on the worst func path.
-HOLD_CELL_LIMIT       := 690
+# Closure bounds of release 1.3: hold and delay cells of every stage and
+# mode at release 1.2's count, the latest clk_core sink at SS, hold cells on
+# the worst func path, the SLVT share of the specification, and no hold or
+# delay cell on the 100 worst func setup endpoints of the 1.0 GHz grade. A
+# bound written NAME=MAX@PERIOD holds only where sign-off's clk_core period
+# is PERIOD ns, and the figure is given at the other grade.
+HOLD_CELL_LIMIT       := 1253
 LATEST_SINK_LIMIT_PS  := 300
+SLVT_LIMIT_PERCENT    := 35
 CLOSURE_LIMITS         = --limit hold_cells=$(HOLD_CELL_LIMIT) --limit latest_clk_core_sink_ps=$(LATEST_SINK_LIMIT_PS) \
-                         --limit worst_path_hold_cells=0
+                         --limit worst_path_hold_cells=0 --limit slvt_cell_percent=$(SLVT_LIMIT_PERCENT) \
+                         --limit worst_endpoints_with_hold_cells=0@1.000
+CLOSURE_PENDING       ?= signoff/pending
 
 report-closure: $(CLOSURE_FILES)
 	python3 scripts/assemble_closure.py --signoff $(ANALYSIS_SIGNOFF) --run "$(ANALYSIS_RUN)" $(CLOSURE_LIMITS) \
-	    --pending signoff/pending --out $(ANALYSIS_DIR)/closure.rpt $(CLOSURE_FILES) \
+	    --pending $(CLOSURE_PENDING) --out $(ANALYSIS_DIR)/closure.rpt $(CLOSURE_FILES) \
 	    || { cat $(ANALYSIS_DIR)/closure.rpt 2>/dev/null; exit 1; }
 	cat $(ANALYSIS_DIR)/closure.rpt
 
 # Sign-off's setup slack is moved by 5 ps, and the report must fail on it.
+# Then every setup row of sign-off's func table at SS is moved by 5 ps, and
+# the report must fail on the worst slack of each class. Last, sign-off's
+# clk_core period is lengthened by 100 ps, and the sections must be refused
+# as timed at another grade.
+TABLE_CASE  := $(ANALYSIS_DIR)/cases/table
+PERIOD_CASE := $(ANALYSIS_DIR)/cases/period
+
 test-report-closure: $(CLOSURE_FILES)
 	mkdir -p $(ANALYSIS_DIR)/cases/signoff
 	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
 	    report["figures"]["setup_slack_func_SS_ns"] += 0.005; json.dump(report, open(sys.argv[2], "w"))' \
 	    $(ANALYSIS_SIGNOFF)/report.json $(ANALYSIS_DIR)/cases/signoff/report.json
+	ln -sfn $(abspath $(ANALYSIS_SIGNOFF))/timing $(ANALYSIS_DIR)/cases/signoff/timing
 	! python3 scripts/assemble_closure.py --signoff $(ANALYSIS_DIR)/cases/signoff --run "moved setup slack" \
 	    $(CLOSURE_LIMITS) --out $(ANALYSIS_DIR)/cases/closure.rpt $(CLOSURE_FILES)
 	grep "^setup_slack_func_SS .*DIFFERS" $(ANALYSIS_DIR)/cases/closure.rpt
+	rm -rf $(TABLE_CASE) && mkdir -p $(TABLE_CASE)/timing/func/SS
+	cp $(ANALYSIS_SIGNOFF)/report.json $(TABLE_CASE)/report.json
+	for corner in TT FF; do ln -sfn $(abspath $(ANALYSIS_SIGNOFF))/timing/func/$$corner $(TABLE_CASE)/timing/func/$$corner; done
+	awk -F'\t' -v OFS='\t' '$$1 == "slack" && $$3 == "setup" { $$5 = sprintf("%.6f", $$5 + 0.005) } 1' \
+	    $(ANALYSIS_SIGNOFF)/timing/func/SS/sta.tsv > $(TABLE_CASE)/timing/func/SS/sta.tsv
+	! python3 scripts/assemble_closure.py --signoff $(TABLE_CASE) --run "moved setup rows" \
+	    $(CLOSURE_LIMITS) --out $(TABLE_CASE)/closure.rpt $(CLOSURE_FILES)
+	grep "^worst_reg_reg_func_SS .*DIFFERS" $(TABLE_CASE)/closure.rpt
+	grep "^worst_macro_in_func_SS .*DIFFERS" $(TABLE_CASE)/closure.rpt
+	grep "^enable_setup_func_SS .*DIFFERS" $(TABLE_CASE)/closure.rpt
+	mkdir -p $(PERIOD_CASE)
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	    report["figures"]["period_clk_core_ns"] += 0.1; json.dump(report, open(sys.argv[2], "w"))' \
+	    $(ANALYSIS_SIGNOFF)/report.json $(PERIOD_CASE)/report.json
+	! python3 scripts/assemble_closure.py --signoff $(PERIOD_CASE) --run "another grade" \
+	    $(CLOSURE_LIMITS) --out $(PERIOD_CASE)/closure.rpt $(CLOSURE_FILES) 2> $(PERIOD_CASE)/assemble.log
+	grep "was timed with clk_core at" $(PERIOD_CASE)/assemble.log
 
 # The hold cells of each stage's database, named stage:database in flow
 # order. A layout made from another layout's stages names them all.
@@ -79,6 +117,7 @@ signoff_sdc = $(ANALYSIS_SIGNOFF)/timing/$(word 1,$(1))/$(word 2,$(1))/effective
 # test $(5) layout and $(6) parasitics
 define closure_session
 CLOSURE_DEF=$(or $(5),$(ANALYSIS_DEF)) CLOSURE_SPEF=$(or $(6),$(ANALYSIS_SIGNOFF)/parasitics/$(word 2,$(1)).spef) \
+	    CLOSURE_LEFS="$(CLOSURE_LEFS)" \
 	    CLOSURE_SDC=$(2) CLOSURE_LIBERTY_DIR=$(ANALYSIS_SIGNOFF)/liberty CLOSURE_LIBS="$(CLOSURE_LIBS_$(word 2,$(1)))" \
 	    CLOSURE_MODE=$(word 1,$(1)) CLOSURE_CORNER=$(word 2,$(1)) CLOSURE_ITEMS="$(3)" \
 	    CLOSURE_STAGE_HOLDS="$(foreach stage,$(STAGE_NAMES),$(stage) $(ANALYSIS_DIR)/holds_$(stage).txt)" \
@@ -105,34 +144,46 @@ test-closure-reference: scripts/report_closure.tcl analysis-inputs
 # The bounds of the hold cells and the latest sink drop to 0, and a cell of
 # the worst func path at SS is renamed as a hold cell in a copy of the layout
 # and of its parasitics. The report must fail on all three, and on an open
-# row whose check meets its bound.
+# row whose check meets its bound. The renamed cell must also fail the check
+# of the worst endpoints, at either grade, and every other standard cell
+# made SLVT in another copy must fail the SLVT share.
 CHECKS_CASE := $(ANALYSIS_DIR)/cases/checks
+ALL_BOUNDS   = --limit hold_cells=1000000 --limit latest_clk_core_sink_ps=1000 --limit worst_path_hold_cells=1000 \
+               --limit slvt_cell_percent=100 --limit worst_endpoints_with_hold_cells=1000
 
-test-closure-checks: $(CLOSURE_FILES) tests/cases/closure_bad/generate.py
+test-closure-checks: $(CLOSURE_FILES) tests/cases/closure_bad/generate.py tests/cases/closure_bad/slvt.py
 	mkdir -p $(CHECKS_CASE)
 	! python3 scripts/assemble_closure.py --signoff $(ANALYSIS_SIGNOFF) --run "bounds of 0" \
 	    --limit hold_cells=0 --limit latest_clk_core_sink_ps=0 --limit worst_path_hold_cells=0 \
+	    --limit slvt_cell_percent=100 --limit worst_endpoints_with_hold_cells=1000 \
 	    --out $(CHECKS_CASE)/bounds.rpt $(CLOSURE_FILES)
 	grep "^FAIL hold_cells " $(CHECKS_CASE)/bounds.rpt
 	grep "^FAIL latest_clk_core_sink_ps " $(CHECKS_CASE)/bounds.rpt
 	printf 'closure:hold_cells   listed with a bound that it meets\n' > $(CHECKS_CASE)/pending
 	! python3 scripts/assemble_closure.py --signoff $(ANALYSIS_SIGNOFF) --run "open row under a met bound" \
-	    --limit hold_cells=1000000 --limit latest_clk_core_sink_ps=1000 --limit worst_path_hold_cells=1000 \
-	    --pending $(CHECKS_CASE)/pending --out $(CHECKS_CASE)/pending.rpt $(CLOSURE_FILES)
+	    $(ALL_BOUNDS) --pending $(CHECKS_CASE)/pending --out $(CHECKS_CASE)/pending.rpt $(CLOSURE_FILES)
 	grep "^FAIL hold_cells .*remove the row" $(CHECKS_CASE)/pending.rpt
 	printf 'closure:setup_slack_func_SS   listed although it agrees with sign-off\n' > $(CHECKS_CASE)/pending_figure
 	! python3 scripts/assemble_closure.py --signoff $(ANALYSIS_SIGNOFF) --run "open row on an agreeing figure" \
-	    --limit hold_cells=1000000 --limit latest_clk_core_sink_ps=1000 --limit worst_path_hold_cells=1000 \
-	    --pending $(CHECKS_CASE)/pending_figure --out $(CHECKS_CASE)/pending_figure.rpt $(CLOSURE_FILES)
+	    $(ALL_BOUNDS) --pending $(CHECKS_CASE)/pending_figure --out $(CHECKS_CASE)/pending_figure.rpt $(CLOSURE_FILES)
 	grep "^setup_slack_func_SS .*agrees  (listed open, but met: remove the row)" $(CHECKS_CASE)/pending_figure.rpt
 	python3 tests/cases/closure_bad/generate.py --section $(ANALYSIS_DIR)/closure_func_SS.txt \
 	    --def $(ANALYSIS_DEF) --spef $(ANALYSIS_SIGNOFF)/parasitics/SS.spef --sdc $(call signoff_sdc,func SS) \
 	    --out $(CHECKS_CASE)
-	$(call closure_session,func SS,$(call signoff_sdc,func SS),setup_worst stem,$(CHECKS_CASE)/closure_func_SS.txt,$\
-	    $(CHECKS_CASE)/6_final.def,$(CHECKS_CASE)/SS.spef)
+	$(call closure_session,func SS,$(call signoff_sdc,func SS),setup_worst stem worst_endpoints,$\
+	    $(CHECKS_CASE)/closure_func_SS.txt,$(CHECKS_CASE)/6_final.def,$(CHECKS_CASE)/SS.spef)
 	! python3 scripts/assemble_closure.py --signoff $(ANALYSIS_SIGNOFF) --run "path cell renamed as a hold cell" \
-	    --limit worst_path_hold_cells=0 --out $(CHECKS_CASE)/stem.rpt $(CHECKS_CASE)/closure_func_SS.txt
+	    --limit worst_path_hold_cells=0 --limit worst_endpoints_with_hold_cells=0 \
+	    --out $(CHECKS_CASE)/stem.rpt $(CHECKS_CASE)/closure_func_SS.txt
 	grep "^FAIL worst_path_hold_cells " $(CHECKS_CASE)/stem.rpt
+	grep "^FAIL worst_endpoints_with_hold_cells " $(CHECKS_CASE)/stem.rpt
+	grep "^ *[-0-9.]*  .*: .*hold999999999 " $(CHECKS_CASE)/stem.rpt
+	python3 tests/cases/closure_bad/slvt.py --def $(ANALYSIS_DEF) --out $(CHECKS_CASE)/slvt.def
+	$(call closure_session,func TT,$(call signoff_sdc,func TT),hold vt,$(CHECKS_CASE)/closure_func_TT.txt,$\
+	    $(CHECKS_CASE)/slvt.def)
+	! python3 scripts/assemble_closure.py --signoff $(ANALYSIS_SIGNOFF) --run "every other cell made SLVT" \
+	    --limit slvt_cell_percent=$(SLVT_LIMIT_PERCENT) --out $(CHECKS_CASE)/slvt.rpt $(CHECKS_CASE)/closure_func_TT.txt
+	grep "^FAIL slvt_cell_percent " $(CHECKS_CASE)/slvt.rpt
 
 # ============================================================================
 # Power by part
