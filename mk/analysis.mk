@@ -177,7 +177,7 @@ test-closure-checks: $(CLOSURE_FILES) tests/cases/closure_bad/generate.py tests/
 	    --out $(CHECKS_CASE)/stem.rpt $(CHECKS_CASE)/closure_func_SS.txt
 	grep "^FAIL worst_path_hold_cells " $(CHECKS_CASE)/stem.rpt
 	grep "^FAIL worst_endpoints_with_hold_cells " $(CHECKS_CASE)/stem.rpt
-	grep "^ *[-0-9.]*  .*: .*hold999999999 " $(CHECKS_CASE)/stem.rpt
+	grep "^ *[-0-9.]* *[-0-9.]*  .*: .*hold999999999 " $(CHECKS_CASE)/stem.rpt
 	python3 tests/cases/closure_bad/slvt.py --def $(ANALYSIS_DEF) --out $(CHECKS_CASE)/slvt.def
 	$(call closure_session,func TT,$(call signoff_sdc,func TT),hold vt,$(CHECKS_CASE)/closure_func_TT.txt,$\
 	    $(CHECKS_CASE)/slvt.def)

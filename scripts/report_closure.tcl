@@ -478,19 +478,27 @@ if {"classes" in $items} {
 # delay cell on its worst path.
 set worst_endpoint_count 100
 
+# Returns the hold and delay cells of the path and their delay in ps.
 proc delay_cells_on {end} {
     set cells {}
-    foreach point [lrange [get_property $end points] 1 end] {
+    set delay 0.0
+    set points [get_property $end points]
+    set previous [get_property [lindex $points 0] arrival]
+    foreach point [lrange $points 1 end] {
         set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        set step [expr {$arrival - $previous}]
+        set previous $arrival
         if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
             continue
         }
         set instance [instance_of $pin]
         if {[is_hold_cell $instance] || [is_delay_cell $instance]} {
             lappend cells "$instance [[master_of $instance] getName]"
+            set delay [expr {$delay + $step}]
         }
     }
-    return $cells
+    list $cells $delay
 }
 
 if {"worst_endpoints" in $items} {
@@ -502,16 +510,23 @@ if {"worst_endpoints" in $items} {
     set register_last [lindex [register_ends] [expr {$worst_endpoint_count - 1}]]
     table_line rank $worst_endpoint_count [format %.2f [ps [$register_last slack]]]
     set carrying {}
+    set delays {}
     foreach end $ends {
-        set cells [delay_cells_on $end]
+        lassign [delay_cells_on $end] cells delay
         if {[llength $cells]} {
-            lappend carrying [format "%8.1f  %s -> %s: %s" [ps [$end slack]] [get_full_name [get_property $end startpoint]] \
-                [get_full_name [get_property $end endpoint]] [join $cells {, }]]
+            lappend delays $delay
+            lappend carrying [format "%8.1f %7.1f  %s -> %s: %s" [ps [$end slack]] $delay \
+                [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]] [join $cells {, }]]
         }
     }
     out ""
     out [format "The %d worst setup endpoints, %.1f to %.1f ps: %d carry a hold or delay cell on their worst path" \
         $worst_endpoint_count [ps [[lindex $ends 0] slack]] [ps [$last slack]] [llength $carrying]]
+    if {[llength $delays]} {
+        out [format "delay in those cells: %.1f ps at most, %.1f ps on average" [tcl::mathfunc::max {*}$delays] \
+            [mean $delays]]
+        out [format "%8s %7s" slack delay]
+    }
     foreach line $carrying {
         out $line
     }
