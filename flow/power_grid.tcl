@@ -22,9 +22,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ============================================================================
 # Standard cell grid
 # ============================================================================
-# Each VDD and VSS strap pair of M7, M8 and M9 is centred on a bump column or
+# Each VDD and VSS strap pair of M7 and M8 is centred on a bump column or
 # row, which lie on the bump pitch from the die origin, and more pairs follow
-# at the mesh pitch between them.
+# at the layer's pitch between them.
 proc pair_offset {pitch width spacing origin} {
     set pair   [expr {$width * 2 + $spacing}]
     set centre [expr {fmod($::bump_pitch / 2.0 - $origin, $pitch)}]
@@ -49,11 +49,14 @@ dict with m7_strap {
     add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $mesh_pitch \
         -offset [pair_offset $mesh_pitch $width $spacing $core_x]
 }
-dict with mesh_strap {
-    add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $mesh_pitch \
-        -offset [pair_offset $mesh_pitch $width $spacing $core_y]
+dict with m8_strap {
+    add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $pitch \
+        -offset [pair_offset $pitch $width $spacing $core_y]
+}
+# The offset places the centre of the first strap of a pair, VSS here.
+dict with m9_strap {
     add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $mesh_pitch \
-        -offset [pair_offset $mesh_pitch $width $spacing $core_x]
+        -offset [expr {fmod($bump_pitch / 2.0 + $feed - $core_x, $mesh_pitch)}]
 }
 
 # The default via arrays between M6 and M7 and between M8 and M9 break the

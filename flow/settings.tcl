@@ -48,14 +48,21 @@ set m7_band_share     0.3333
 # Power grid
 # ============================================================================
 set bump_pitch        50.0
-# The M7, M8 and M9 pairs repeat at a quarter of the bump pitch. On M7 each
-# pair then lies midway between two reservation bands.
+# The M7 and M9 pairs repeat at a quarter of the bump pitch. On M7 each pair
+# then lies midway between two reservation bands.
 set mesh_pitch        12.5
 set rail_width        0.018
 set m5_strap          {width 0.120 spacing 0.072 pitch 5.4 offset 0.300}
 set m6_strap          {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap          {width 0.544 spacing 0.544}
-set mesh_strap        {width 1.600 spacing 2.000}
+# Most of the static drop is taken laterally in the M8 and M9 mesh, between
+# the bumps and the macros and corners farthest from them. M8 carries no
+# feed point, so it takes pairs of the widest strap the kit allows at half
+# the mesh pitch. Each M9 strap is centred on the feed points of its bumps,
+# the VSS strap 2.6 um west of the bump column and the VDD strap 1.0 um east,
+# and is widened to the kit's largest width around them.
+set m8_strap          {width 2.000 spacing 1.100 pitch 6.25}
+set m9_strap          {width 2.000 spacing 1.600 feed -2.6}
 
 # ============================================================================
 # Placement
