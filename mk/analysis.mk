@@ -11,6 +11,11 @@ ANALYSIS_LAYOUT  ?= $(RESULTS_DIR)
 ANALYSIS_SIGNOFF ?= build/signoff/$(DESIGN_TOP)
 ANALYSIS_DIR     ?= build/analysis
 ANALYSIS_DEF     := $(ANALYSIS_LAYOUT)/6_final.def
+# Reports of a sign-off run of the 1.0 GHz configuration, by the name in its
+# report, take its suffix.
+ANALYSIS_NAME     = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["name"])' \
+                      $(ANALYSIS_SIGNOFF)/report.json 2>/dev/null)
+ANALYSIS_GRADE   ?= $(if $(filter rayne_tbu_1000,$(ANALYSIS_NAME)),_1000)
 ANALYSIS_RUN      = commit $(shell git rev-parse --short HEAD), layout $(ANALYSIS_DEF) \
                     $(if $(wildcard $(ANALYSIS_DEF)),(md5 $(shell md5sum < $(ANALYSIS_DEF) | cut -c1-8)),(missing))
 
@@ -138,35 +143,48 @@ test-closure-checks: $(CLOSURE_FILES) tests/cases/closure_bad/generate.py
 # Power by part
 # ============================================================================
 # Sign-off's own power of each cell, and the full-load activity that the
-# power check writes on the same layout. The power check runs first where
-# its activity is missing.
-BREAKDOWN_SAIF ?= $(POWER_DIR)/full_load.pins.saif
+# power check writes on the same layout, at the grade of the sign-off run.
+# The power check runs first where its activity is missing.
+BREAKDOWN_SAIF ?= $(if $(ANALYSIS_GRADE),$(POWER_1000_DIR),$(POWER_DIR))/full_load.pins.saif
 
 $(POWER_DIR)/full_load.pins.saif: $(POWER_DIR)/runs.txt scripts/check_power.tcl
 	$(MAKE) --no-print-directory check-power
 
+$(POWER_1000_DIR)/full_load.pins.saif: $(POWER_1000_DIR)/runs.txt scripts/check_power.tcl
+	$(MAKE) --no-print-directory check-power-1000
+
 report-power: $(BREAKDOWN_SAIF) scripts/power_breakdown.tcl analysis-inputs
 	mkdir -p $(ANALYSIS_DIR)
 	BREAKDOWN_NETLIST=$(ANALYSIS_LAYOUT)/6_final.v BREAKDOWN_SPEF=$(ANALYSIS_LAYOUT)/6_final.spef \
-	    BREAKDOWN_SAIF=$(BREAKDOWN_SAIF) BREAKDOWN_SIGNOFF=$(ANALYSIS_SIGNOFF) BREAKDOWN_REPORT=$(ANALYSIS_DIR)/power.rpt \
-	    BREAKDOWN_RUN="$(ANALYSIS_RUN)" $(call run_check_tcl,scripts/power_breakdown.tcl,$(ANALYSIS_DIR)/power.log) \
-	    || { grep -h "Error" $(ANALYSIS_DIR)/power.log | tail -5; exit 1; }
-	cat $(ANALYSIS_DIR)/power.rpt
+	    BREAKDOWN_SAIF=$(BREAKDOWN_SAIF) BREAKDOWN_SIGNOFF=$(ANALYSIS_SIGNOFF) \
+	    BREAKDOWN_REPORT=$(ANALYSIS_DIR)/power$(ANALYSIS_GRADE).rpt BREAKDOWN_RUN="$(ANALYSIS_RUN)" \
+	    $(call run_check_tcl,scripts/power_breakdown.tcl,$(ANALYSIS_DIR)/power$(ANALYSIS_GRADE).log) \
+	    || { grep -h "Error" $(ANALYSIS_DIR)/power$(ANALYSIS_GRADE).log | tail -5; exit 1; }
+	cat $(ANALYSIS_DIR)/power$(ANALYSIS_GRADE).rpt
 
 # Sign-off's power figure is raised by 0.1 mW in a copy of its report, and
-# the parts of its table must then fail to add up to the cell power.
+# the parts of its table must then fail to add up to the cell power. Its
+# leakage figure is then raised by 0.01 mW in another copy, and the leakage
+# of the table must fail to add up to it.
 POWER_CASE := $(ANALYSIS_DIR)/cases/power
 
-test-report-power: $(BREAKDOWN_SAIF) scripts/power_breakdown.tcl analysis-inputs
-	mkdir -p $(POWER_CASE)/signoff
-	ln -sfn $(abspath $(ANALYSIS_SIGNOFF))/power $(POWER_CASE)/signoff/power
+# $(1) case folder, $(2) figure, $(3) amount in mW
+define power_case
+	mkdir -p $(1)/signoff
+	ln -sfn $(abspath $(ANALYSIS_SIGNOFF))/power $(1)/signoff/power
 	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
-	    report["figures"]["power_mw"] += 0.1; json.dump(report, open(sys.argv[2], "w"))' \
-	    $(ANALYSIS_SIGNOFF)/report.json $(POWER_CASE)/signoff/report.json
+	    report["figures"]["$(2)"] += $(3); json.dump(report, open(sys.argv[2], "w"))' \
+	    $(ANALYSIS_SIGNOFF)/report.json $(1)/signoff/report.json
 	! BREAKDOWN_NETLIST=$(ANALYSIS_LAYOUT)/6_final.v BREAKDOWN_SPEF=$(ANALYSIS_LAYOUT)/6_final.spef \
-	    BREAKDOWN_SAIF=$(BREAKDOWN_SAIF) BREAKDOWN_SIGNOFF=$(POWER_CASE)/signoff BREAKDOWN_REPORT=$(POWER_CASE)/power.rpt \
-	    BREAKDOWN_RUN="raised power figure" $(call run_check_tcl,scripts/power_breakdown.tcl,$(POWER_CASE)/power.log)
+	    BREAKDOWN_SAIF=$(BREAKDOWN_SAIF) BREAKDOWN_SIGNOFF=$(1)/signoff BREAKDOWN_REPORT=$(1)/power.rpt \
+	    BREAKDOWN_RUN="raised $(2)" $(call run_check_tcl,scripts/power_breakdown.tcl,$(1)/power.log)
+endef
+
+test-report-power: $(BREAKDOWN_SAIF) scripts/power_breakdown.tcl analysis-inputs
+	$(call power_case,$(POWER_CASE),power_mw,0.1)
 	grep "the parts add up to .*, sign-off's cell power is" $(POWER_CASE)/power.log
+	$(call power_case,$(POWER_CASE)/leakage,leakage_power_mw,0.01)
+	grep "the leakage of the table adds up to .*, sign-off's leakage is" $(POWER_CASE)/leakage/power.log
 
 # ============================================================================
 # IR drop

@@ -4,9 +4,9 @@
 
 include tools/checks.mk
 
-.PHONY: check-project check-power check-clock-gating check-cells check-scan-shift check-scan-capture \
-        check-reset-outputs test-project-checks test-power-check test-clock-gating-check test-cells-check \
-        test-scan-trace test-scan-shift-check test-scan-capture-check test-reset-outputs-check
+.PHONY: check-project check-power check-power-1000 check-clock-gating check-cells check-scan-shift check-scan-capture \
+        check-reset-outputs test-project-checks test-power-check test-power-check-1000 test-clock-gating-check \
+        test-cells-check test-scan-trace test-scan-shift-check test-scan-capture-check test-reset-outputs-check
 
 CHECKS_DIR      := build/checks
 CHECK_CASES     := $(CHECKS_DIR)/cases
@@ -23,9 +23,10 @@ CHECK_RUN        = commit $(shell git rev-parse --short HEAD), layout $(CHECK_DE
 
 export CHECK_RUN TYPICAL_LIBS
 
-check-project: check-power check-clock-gating check-cells check-scan-shift check-scan-capture check-reset-outputs
+check-project: check-power check-power-1000 check-clock-gating check-cells check-scan-shift check-scan-capture \
+               check-reset-outputs
 
-test-project-checks: test-power-check test-clock-gating-check test-cells-check test-scan-trace \
+test-project-checks: test-power-check test-power-check-1000 test-clock-gating-check test-cells-check test-scan-trace \
                      test-scan-shift-check test-scan-capture-check test-reset-outputs-check
 
 # ============================================================================
@@ -55,42 +56,66 @@ NETLIST_BENCH    = tb/bench.f $(wildcard tb/*.sv tb/*.svh model/*.sv tests/cases
 # Activity is taken over the last 3,000 core cycles of each run, which lie in
 # the workload of full_load and load25 and in the quiet window of idle. A
 # first simulation of the whole run gives its length. A run without the
-# warm-up note, or a window that would start before it, fails.
+# warm-up note, or a window that would start before it, fails. The 1.0 GHz
+# grade runs the bench at its own period, into a folder of its own.
 POWER_DIR       := $(CHECKS_DIR)/power
+POWER_1000_DIR  := $(CHECKS_DIR)/power_1000
 POWER_RUNS      := idle load25 full_load
-POWER_WINDOW_PS := 3528000
+POWER_CYCLES    := 3000
+POWER_SAIFS     := $(foreach dir,$(POWER_DIR) $(POWER_1000_DIR),$(foreach run,$(POWER_RUNS),$(dir)/$(run).saif))
+
+$(filter $(POWER_DIR)/%,$(POWER_SAIFS)):      POWER_PERIOD_NS := $(BENCH_PERIOD_NS)
+$(filter $(POWER_1000_DIR)/%,$(POWER_SAIFS)): POWER_PERIOD_NS := 1.0
+
+# $(1) folder, $(2) clk_core period of the constraints in ps, $(3) bench
+# period in ns
+define check_power
+	POWER_NETLIST=$(CHECK_NETLIST) POWER_SPEF=$(CHECK_SPEF) POWER_RUNS=$(1)/runs.txt POWER_REPORT=$(1)/power.rpt \
+	    POWER_BENCH="+period_ns=$(3), the last $(POWER_CYCLES) core cycles of each run" \
+	    CLK_CORE_PERIOD=$(2) $(call run_check_tcl,scripts/check_power.tcl,$(1)/power.log) \
+	    || { grep -h "Error\|FAIL" $(1)/power.log | tail -5; cat $(1)/power.rpt 2>/dev/null; exit 1; }
+	cat $(1)/power.rpt
+endef
 
 check-power: $(POWER_DIR)/runs.txt scripts/check_power.tcl
-	POWER_NETLIST=$(CHECK_NETLIST) POWER_SPEF=$(CHECK_SPEF) POWER_RUNS=$< POWER_REPORT=$(POWER_DIR)/power.rpt \
-	    $(call run_check_tcl,scripts/check_power.tcl,$(POWER_DIR)/power.log) \
-	    || { grep -h "Error\|FAIL" $(POWER_DIR)/power.log | tail -5; cat $(POWER_DIR)/power.rpt 2>/dev/null; exit 1; }
-	cat $(POWER_DIR)/power.rpt
+	$(call check_power,$(POWER_DIR),$(CLK_CORE_PERIOD),$(BENCH_PERIOD_NS))
 
-$(POWER_DIR)/runs.txt: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).saif)
-	printf '%s\n' $(foreach run,$(POWER_RUNS),"$(run) $(POWER_DIR)/$(run).saif") > $@
+check-power-1000: $(POWER_1000_DIR)/runs.txt scripts/check_power.tcl
+	$(call check_power,$(POWER_1000_DIR),1000,1.0)
 
-$(POWER_DIR)/%.saif: $(CHECK_NETLIST) $(CHECK_CELLS) $(NETLIST_BENCH)
+$(POWER_DIR)/runs.txt $(POWER_1000_DIR)/runs.txt: %/runs.txt: $(foreach run,$(POWER_RUNS),%/$(run).saif)
+	printf '%s\n' $(foreach run,$(POWER_RUNS),"$(run) $(@D)/$(run).saif") > $@
+
+$(POWER_SAIFS): %.saif: $(CHECK_NETLIST) $(CHECK_CELLS) $(NETLIST_BENCH)
 	mkdir -p $(@D)
-	$(call run_check_sim,$(BENCH_TOP),$(NETLIST_SOURCES) -f tb/bench.f +test=$* +seed=1 +sram_hold_output \
-	    +period_ns=$(BENCH_PERIOD_NS) $(call activity_options,$(@D)/$*.whole.saif,0),$(@D)/$*.whole.log); \
-	    $(call check_verdict,$(@D)/$*.whole.log,BENCH PASS)
-	start=$$(awk '/^\(DURATION/ {print int($$2) - $(POWER_WINDOW_PS)}' $(@D)/$*.whole.saif); \
-	    warm=$$(awk '/warm-up done/ {print int($$1 * 1000)}' $(@D)/$*.whole.log); \
-	    test -n "$$warm" || { echo "$*: no warm-up note"; exit 1; }; \
-	    test "$$start" -gt "$$warm" || { echo "$*: power window starts before the workload"; exit 1; }; \
-	    $(call run_check_sim,$(BENCH_TOP),$(NETLIST_SOURCES) -f tb/bench.f +test=$* +seed=1 +sram_hold_output \
-	    +period_ns=$(BENCH_PERIOD_NS) $(call activity_options,$@,$$start),$(@D)/$*.log); \
-	    $(call check_verdict,$(@D)/$*.log,BENCH PASS)
+	$(call run_check_sim,$(BENCH_TOP),$(NETLIST_SOURCES) -f tb/bench.f +test=$(*F) +seed=1 +sram_hold_output \
+	    +period_ns=$(POWER_PERIOD_NS) $(call activity_options,$*.whole.saif,0),$*.whole.log); \
+	    $(call check_verdict,$*.whole.log,BENCH PASS)
+	start=$$(awk -v window=$$(awk 'BEGIN {printf "%d", $(POWER_CYCLES) * $(POWER_PERIOD_NS) * 1000 + 0.5}') \
+	    '/^\(DURATION/ {print int($$2) - window}' $*.whole.saif); \
+	    warm=$$(awk '/warm-up done/ {print int($$1 * 1000)}' $*.whole.log); \
+	    test -n "$$warm" || { echo "$(*F): no warm-up note"; exit 1; }; \
+	    test "$$start" -gt "$$warm" || { echo "$(*F): power window starts before the workload"; exit 1; }; \
+	    $(call run_check_sim,$(BENCH_TOP),$(NETLIST_SOURCES) -f tb/bench.f +test=$(*F) +seed=1 +sram_hold_output \
+	    +period_ns=$(POWER_PERIOD_NS) $(call activity_options,$@,$$start),$*.log); \
+	    $(call check_verdict,$*.log,BENCH PASS)
 
 # The idle run is given the activity of the full-load run, and the check must
-# fail on its idle ratio.
+# fail on its idle ratio: $(1) case folder, $(2) folder of the grade's runs,
+# $(3) clk_core period in ps.
+define test_power_check
+	mkdir -p $(1)
+	python3 $(CASE_GENERATOR) runs $(2)/runs.txt $(1)/runs.txt
+	! POWER_NETLIST=$(CHECK_NETLIST) POWER_SPEF=$(CHECK_SPEF) POWER_RUNS=$(1)/runs.txt POWER_REPORT=$(1)/power.rpt \
+	    CLK_CORE_PERIOD=$(3) $(call run_check_tcl,scripts/check_power.tcl,$(1)/power.log)
+	grep "^idle .*FAIL" $(1)/power.rpt
+endef
+
 test-power-check: $(POWER_DIR)/runs.txt
-	mkdir -p $(CHECK_CASES)/power
-	python3 $(CASE_GENERATOR) runs $< $(CHECK_CASES)/power/runs.txt
-	! POWER_NETLIST=$(CHECK_NETLIST) POWER_SPEF=$(CHECK_SPEF) POWER_RUNS=$(CHECK_CASES)/power/runs.txt \
-	    POWER_REPORT=$(CHECK_CASES)/power/power.rpt \
-	    $(call run_check_tcl,scripts/check_power.tcl,$(CHECK_CASES)/power/power.log)
-	grep "^idle .*FAIL" $(CHECK_CASES)/power/power.rpt
+	$(call test_power_check,$(CHECK_CASES)/power,$(POWER_DIR),$(CLK_CORE_PERIOD))
+
+test-power-check-1000: $(POWER_1000_DIR)/runs.txt
+	$(call test_power_check,$(CHECK_CASES)/power_1000,$(POWER_1000_DIR),1000)
 
 # ============================================================================
 # Clock gating

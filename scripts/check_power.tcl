@@ -361,6 +361,9 @@ set out [open $report w]
 set verdict PASS
 puts $out "Standard-cell power at the typical corner, routed netlist and extracted wires"
 puts $out "run: $run_label"
+if {[info exists ::env(POWER_BENCH)]} {
+    puts $out "bench: $::env(POWER_BENCH)"
+}
 puts $out ""
 
 puts $out "Power by group (mW)"

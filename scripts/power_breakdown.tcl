@@ -69,6 +69,12 @@ proc mw {watts} {
 set part_of [dict create]
 set inst_of [dict create]
 set counts  [dict create]
+
+# Threshold voltage by the master's suffix
+set vts       {LVT RVT SLVT}
+set vt_names  {L LVT R RVT SL SLVT}
+set vt_of     [dict create]
+set vt_counts [dict create LVT 0 RVT 0 SLVT 0]
 foreach inst [get_cells *] {
     set lib_cell [get_property $inst liberty_cell]
     set name [string map {\\ {}} [get_full_name $inst]]
@@ -88,6 +94,14 @@ foreach inst [get_cells *] {
     dict set part_of $name $part
     dict set inst_of $name $inst
     dict incr counts $part
+    if {$part ni {physical macros}} {
+        set master [get_property $lib_cell name]
+        if {![regexp {_ASAP7_75t_(SL|L|R)$} $master -> flavour]} {
+            error "$name is a $master of no known threshold voltage"
+        }
+        dict set vt_of $name [dict get $vt_names $flavour]
+        dict incr vt_counts [dict get $vt_names $flavour]
+    }
 }
 
 # Logic fed from the macro outputs, up to the next register, is the read
@@ -128,6 +142,11 @@ set signoff [dict create]
 foreach part [concat $parts macros physical] {
     dict set signoff $part 0.0
 }
+set signoff_vt [dict create]
+foreach vt $vts {
+    dict set signoff_vt $vt [dict create total 0.0 leakage 0.0]
+}
+set table_leakage 0.0
 set file [open $table_file]
 gets $file header
 if {$header ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
@@ -144,6 +163,12 @@ while {[gets $file line] >= 0} {
     }
     set part [dict get $part_of $name]
     dict set signoff $part [expr {[dict get $signoff $part] + $total}]
+    set table_leakage [expr {$table_leakage + $leakage}]
+    if {[dict exists $vt_of $name]} {
+        set vt [dict get $vt_of $name]
+        dict set signoff_vt $vt total [expr {[dict get $signoff_vt $vt total] + $total}]
+        dict set signoff_vt $vt leakage [expr {[dict get $signoff_vt $vt leakage] + $leakage}]
+    }
     incr rows
 }
 close $file
@@ -159,7 +184,7 @@ if {[dict get $signoff physical] != 0.0} {
 set file [open $json_file]
 set text [read $file]
 close $file
-foreach key {power_mw macro_power_mw clock_power_mw sequential_power_mw combinational_power_mw} {
+foreach key {power_mw macro_power_mw leakage_power_mw clock_power_mw sequential_power_mw combinational_power_mw} {
     if {![regexp "\"$key\":\\s*(\[-0-9.eE+\]+)" $text -> value]} {
         error "$json_file has no figure $key"
     }
@@ -177,6 +202,10 @@ set local [dict create]
 foreach part [concat $parts macros] {
     dict set local $part 0.0
 }
+set local_vt [dict create]
+foreach vt $vts {
+    dict set local_vt $vt 0.0
+}
 set corner [sta::cmd_corner]
 dict for {name inst} $inst_of {
     set part [dict get $part_of $name]
@@ -185,6 +214,10 @@ dict for {name inst} $inst_of {
     }
     set total [lindex [sta::instance_power $inst $corner] 3]
     dict set local $part [expr {[dict get $local $part] + $total}]
+    if {[dict exists $vt_of $name]} {
+        set vt [dict get $vt_of $name]
+        dict set local_vt $vt [expr {[dict get $local_vt $vt] + $total}]
+    }
 }
 
 # ============================================================================
@@ -209,6 +242,13 @@ foreach {source values} [list signoff $signoff local $local] {
 set cells_mw [expr {[dict get $sums signoff] * 1e3}]
 if {abs($cells_mw - $signoff_cells) > 1e-3 * $signoff_cells} {
     error [format "the parts add up to %.4f mW, sign-off's cell power is %.4f mW" $cells_mw $signoff_cells]
+}
+
+# The leakage of sign-off's table must be its leakage figure, macros included.
+set leakage_mw [expr {$table_leakage * 1e3}]
+if {abs($leakage_mw - [dict get $figures leakage_power_mw]) > 1e-3 * [dict get $figures leakage_power_mw]} {
+    error [format "the leakage of the table adds up to %.4f mW, sign-off's leakage is %.4f mW" \
+        $leakage_mw [dict get $figures leakage_power_mw]]
 }
 
 set out [open $report_file w]
@@ -236,6 +276,29 @@ puts $out [format "%-24s %7d %10s %7s %12s" "macros, aside" [dict get $counts ma
     [mw [dict get $signoff macros]] "" [mw [dict get $local macros]]]
 puts $out [format "%-24s %7d %10s" "fill and taps, aside" [dict get $counts physical] [mw 0.0]]
 puts $out ""
+puts $out "Power by threshold voltage"
+puts $out [format "%-24s %7s %11s %7s %11s %12s %7s" flavour cells "sign-off mW" share "leakage uW" \
+    "power check" share]
+set vt_total [dict create signoff 0.0 local 0.0 leakage 0.0]
+foreach vt $vts {
+    set total   [dict get $signoff_vt $vt total]
+    set leakage [dict get $signoff_vt $vt leakage]
+    dict set vt_total signoff [expr {[dict get $vt_total signoff] + $total}]
+    dict set vt_total local [expr {[dict get $vt_total local] + [dict get $local_vt $vt]}]
+    dict set vt_total leakage [expr {[dict get $vt_total leakage] + $leakage}]
+    puts $out [format "%-24s %7d %11s %6.1f%% %11.3f %12s %6.1f%%" $vt [dict get $vt_counts $vt] [mw $total] \
+        [expr {100.0 * $total / [dict get $sums signoff]}] [expr {$leakage * 1e6}] [mw [dict get $local_vt $vt]] \
+        [expr {100.0 * [dict get $local_vt $vt] / [dict get $sums local]}]]
+}
+if {[tcl::mathop::+ {*}[dict values $vt_counts]] != $count
+    || abs([dict get $vt_total signoff] - [dict get $sums signoff]) > 1e-6 * [dict get $sums signoff]} {
+    error "the threshold voltages do not cover the standard cells of the parts"
+}
+puts $out [format "%-24s %7d %11s %7s %11.3f %12s %7s" "standard cells" $count [mw [dict get $vt_total signoff]] \
+    100.0% [expr {[dict get $vt_total leakage] * 1e6}] [mw [dict get $vt_total local]] 100.0%]
+puts $out [format "%-24s %7s %11s %7s %11.3f" "macros, aside" "" "" "" \
+    [expr {($table_leakage - [dict get $vt_total leakage]) * 1e6}]]
+puts $out ""
 puts $out "Sign-off's figures against the parts of its own table (mW)"
 puts $out [format "%-26s %10s %10s  %s" figure sign-off parts parts]
 set groups [list \
@@ -251,6 +314,8 @@ foreach {figure value members} $groups {
     puts $out [format "%-26s %10.3f %10s  %s" $figure $value [mw $sum] \
         [join [lmap part $members {dict get $part_names $part}] ", "]]
 }
+puts $out [format "%-26s %10.3f %10s  %s" leakage_power_mw [dict get $figures leakage_power_mw] [mw $table_leakage] \
+    "every cell and macro"]
 puts $out ""
 puts $out "The sign-off column adds up sign-off's own power of each cell and must equal its cell power. The"
 puts $out "macro row holds the macros' Liberty power alone, to which sign-off's macro figure adds each macro's"
