@@ -623,7 +623,7 @@ signoff-layout:
 	$(MAKE) --no-print-directory check-sdc-views test-sdc-views-check \
 	    $(foreach grade,$(GRADES),SDC_SIGNOFF_$(grade)=$(call signoff_out,$(grade))) || status=1; \
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory -k $(SIGNOFF_REPORTS) \
-	    ANALYSIS_SIGNOFF=$(call signoff_out,$(grade)) ANALYSIS_DIR=build/analysis/$(grade) || status=1;) \
+	    ANALYSIS_SIGNOFF=$(call signoff_out,$(grade)) || status=1;) \
 	exit $$status
 
 signoff: signoff-layout
