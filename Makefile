@@ -598,10 +598,10 @@ SIGNOFF_CHECKS = views check-views test-views-check $(LAYOUT_PICTURE) check-cloc
                  equivalence-routed check-project test-project-checks check-design-grade test-design-grade-check \
                  $(SIGNOFF_TESTS)
 
-# The closure and power reports read the sign-off run's parasitics and
-# power, and hold the bounds that sign-off does not compute.
-SIGNOFF_REPORTS = report-closure report-power test-report-closure test-closure-reference test-closure-checks \
-                  test-report-power
+# The closure, power and IR reports read the sign-off run's parasitics,
+# power and drop, and hold the bounds that sign-off does not compute.
+SIGNOFF_REPORTS = report-closure report-power report-ir test-report-closure test-closure-reference \
+                  test-closure-checks test-report-power test-report-ir test-report-ir-grade
 
 signoff_run    = signoff run $(GRADE_CFG_$(1)) $(SIGNOFF_ARGS) > $(LOGS_DIR)/signoff_$(1).log 2>&1
 
