@@ -62,6 +62,8 @@ Clock             ``func`` period     Shift period  Setup uncertainty   Hold unc
 ``clk_fabric``    2.5 ns (400 MHz)    10 ns         75 ps               10 ps
 ================  ==================  ============  ==================  =================
 
+The 1.0 GHz grade of ``clk_core``, built on the same layout, is planned in section 19.
+
 3.2 Modes
 ---------
 
@@ -1022,3 +1024,231 @@ Fill data into the macro data pins               new synthesis       +48.3 ps in
 The write path into the macro data pins is synthesized anew. The SDC read-back (Integration notes, section 5.5)
 holds the layout tool's worst setup figure within 15 ps of sign-off's, so this path must meet the target on both
 extractions.
+
+19 Release 1.3 speed grade plan
+===============================
+
+Release 1.3 adds a 1.0 GHz grade of ``clk_core`` to release 1.2, with release 1.2's RTL, cycle counts, outline,
+macros, pins and M7 bands. One layout is built against ``clk_core`` at 1,000 ps, and its GDS is signed off by
+``signoff/rayne_tbu.toml`` at the specification's 1,176 ps and by ``signoff/rayne_tbu_1000.toml`` at 1,000 ps. Only
+the core period changes in ``func``, and the bound on crossings and asynchronous inputs follows it to one core
+period (1,000 ps). The external delays, the uncertainties, ``clk_fabric``, the shift and capture clocks, the
+corners, the 5% derates and the macros' 10% derate stay those of sections 2, 3 and 14. The constraints take the
+period from ``CLK_CORE_PERIOD`` (``constraints/rayne_tbu_period.sdc``), which synthesis and layout set to 1,000.
+
+The figures come from release 1.2's sign-off (r22) and release run (r23), from release 1.2's routed layout timed by
+sign-off at 1,000 ps, and from two layouts built from synthesis at 1,000 ps. Run b1 kept release 1.2's flow, with
+LVT and RVT cells alone. Run s1 (commit d816a81) adds the threshold-voltage plan and the hold guard of this section,
+and its slack, clocks and electrical checks at 1,000 ps passed in sign-off.
+
+19.1 Targets
+------------
+
+The targets of the grade are listed below against release 1.2, with the figures of s1 and the subsection that derives
+each. Slacks are sign-off's at SS in ``func`` unless the row says otherwise.
+
+=============================================  ===================  ===================  =====================  =======
+Figure                                         Release 1.2          Target               s1                     Section
+=============================================  ===================  ===================  =====================  =======
+Setup slack at 1,000 ps                        -107.9 ps            at least 0 ps        +26.6 ps               19.2
+Setup slack at 1,176 ps                        +68.1 ps             at least +50 ps      about +202 ps          19.2
+Hold slack at FF, every mode                   +13.5 ps             at least +5 ps       +13.8 ps               19.5
+Latest ``clk_core`` sink at SS, sign-off's     317.8 ps             at most 300 ps       [s1 closure report]    19.4
+parasitics (closure report)
+``clk_core`` skew (sign-off)                   50.1 ps              at most 80 ps        28.4 ps                19.4
+Port registers from the mean arrival, SS       28.7 ps              at most 50 ps        14.2 ps                19.4
+SLVT cells                                     none                 at most 35%          5.44%                  19.3
+Idle standard-cell power, share of full load   5.1%                 at most 15%          about 5.5%             19.3
+Hold and delay cells                           1,253                at most 690          1,205                  19.5
+Static IR drop at 1.25 times full load,        3.31% (scaled)       at most 3%           [grid change]          19.6
+1.0 GHz
+Synthesized cells                              44,613               at most 47,424       44,999                 19.7
+Utilization at the floorplan                   51.95%               51% to 52%           52.04%                 19.7
+=============================================  ===================  ===================  =====================  =======
+
+Release 1.2's setup at 1,000 ps is its routed layout timed at that period. The setup of s1 at 1,176 ps is its
+figure at 1,000 ps plus the 176 ps of section 19.2, and it stays to be measured with the cell power, whose goal at
+1,176 ps is 7.689 mW, a tenth above release 1.2's 6.990 mW [s1 sign-off at 1,176 ps].
+
+19.2 Setup budgets by class
+---------------------------
+
+Every ``clk_core`` path in ``func`` has 176 ps less at 1,000 ps than at 1,176 ps, because the external delays, the
+uncertainties and the derates are fixed in ps. The time left inside the block is 1,000 - 470 - 35 = 495 ps at the
+upstream ports and 1,000 - 590 - 35 = 375 ps at the downstream and link ports, inputs and outputs alike, and
+1,000 - 35 = 965 ps between registers, all before the setup time of the capturing cell and the derates. A RAM stage
+has 965 - 240 = 725 ps after the macro's derated clock to output. The AHB-Lite ports keep their 1,300 ps.
+
+Release 1.2's routed layout (r22, DEF md5 a79be5ff), timed by sign-off at 1,000 ps, failed setup at SS on 1,704
+endpoints. They are split by class below, with the worst slack of each class on that layout, in b1 and in s1, all
+from sign-off at 1,000 ps.
+
+===============================  ===========  =======  ===========  ==========  ==========
+Class                            Budget       Failing  Release 1.2  b1          s1
+===============================  ===========  =======  ===========  ==========  ==========
+Upstream inputs (``s_axi``)      495 ps       86       -68.0 ps     +41.9 ps    +31.2 ps
+Downstream inputs (``m_axi``)    375 ps       53       -107.9 ps    +18.3 ps    +43.6 ps
+Link inputs (``tcu``)            375 ps       90       -91.1 ps     +23.0 ps    +43.7 ps
+Outputs                          495, 375 ps  7        -64.7 ps     +72.9 ps    +61.9 ps
+Register to register             965 ps       1,186    -107.9 ps    +28.6 ps    +26.6 ps
+RAM stage                        725 ps       68       -93.3 ps     +32.8 ps    +35.1 ps
+Macro inputs                     965 ps       201      -79.3 ps     +59.5 ps    +64.6 ps
+Clock-gate enables               965 ps       13       -54.9 ps     +47.2 ps    +99.5 ps
+All endpoints                                 1,704    -107.9 ps    +18.3 ps    +26.6 ps
+===============================  ===========  =======  ===========  ==========  ==========
+
+The placement's repair alone does not close these. Release 1.2's netlist placed against 1,000 ps kept four failing
+endpoints after it, on estimated wires and ideal clocks, the worst a CD macro's read data through the ECC decode at
+-87.9 ps (trial placement of commit 9bfa019). In b1 and s1 the netlist was synthesized against 1,000 ps, which gave
+44,999 cells and missed the clock by 40 ps on synthesis's own estimate of wires, tree and port buffers, and the
+layout's repair at placement, after the tree and at global route sized, buffered and swapped threshold voltage. b1
+reached +18.3 ps by sign-off in this way, and s1 +26.6 ps, where the layout tool read +17.4 ps after routing. The
+classes closed as follows.
+
+* Register to register and downstream inputs. The worst paths of release 1.2 carried hold cells, 86.3 ps of
+  ``HB3xp67`` from ``u_aw_queue.state_q[6][2]`` into ``u_aw_output.data`` and 34 ps from ``m_axi_awready`` into
+  ``u_aw_output.drain`` (r22). The guard of section 19.5 keeps them off, which leaves 21.6 and 73.9 ps for synthesis
+  and repair to find.
+* RAM stage. The worst read path of release 1.2 needed 93.3 ps more than its 965 ps. The stage's estimate of 830 ps
+  (240 ps of macro, 110 ps of wiring and setup, 480 ps of decode) falls about 230 ps short of that routed path, and
+  its margin of 135 ps at 1,000 ps no longer covers it.
+  The placement's repair did not close the class on release 1.2's netlist (the trial placement above), and in b1
+  the decoders synthesized against 1,000 ps did.
+* Link inputs. Each ``tcu_rsp_data`` bit runs from the east slot to the four entries of the response buffer, a path
+  of wire and buffers that the layout's repair sizes.
+* Outputs, macro inputs and clock-gate enables. The seven outputs are ``tcu_req_valid`` and two ``tcu_req_data``
+  bits from the link's request register, and the handshake valids, ``tcu_rsp_credit`` and ``tcu_link_up`` from the
+  reset synchronizer ``u_port_reset`` that forces them low (section 3.4). These classes met with margin in b1.
+
+19.3 Threshold voltage
+----------------------
+
+Synthesis maps to LVT and RVT cells alone, and the netlist that the equivalence checker proves and the floorplan's
+area check contain no SLVT. The layout uses SLVT in two places, under the 35% bound of section 15.1.
+
+1. Every buffer and gate of the ``clk_core`` tree, which shortens the insertion delay (section 19.4). The fabric
+   delay stages stay BUFx4 in LVT, since they are there to add delay.
+2. Data cells that the repair at placement, after the tree and at global route swaps for setup slack at SS.
+
+SLVT data cells thus land on long paths, whose hold slack is large. Hold and delay cells, the hold buffers of
+the input ports among them, are RVT, and short paths keep the cells that synthesis gave them. In s1 no
+SLVT data cell lies on a path with less than 25 ps of hold slack at FF in ``func``, while 4,213 RVT and 193 LVT cells
+do (open timer on s1's routed netlist with the layout tool's parasitics).
+
+The cells of s1's routed layout, taps, fill and decaps aside, are split by threshold voltage below, with their leakage
+at TT. The leakage is the open timer's on s1's routed netlist with the typical libraries, every input at one half
+probability and no switching. The last column takes each SLVT cell as its LVT twin.
+
+=====================  =======  ======  ============  =================
+Threshold voltage      Cells    Share   Leakage, TT   Same cells in LVT
+=====================  =======  ======  ============  =================
+SLVT, clock tree       857      1.6%    25.8 uW       2.6 uW
+SLVT, data             2,019    3.8%    12.6 uW       1.2 uW
+LVT                    4,976    9.4%    4.1 uW        4.1 uW
+RVT                    44,976   85.1%   5.1 uW        5.1 uW
+Total                  52,828   100%    47.6 uW       13.0 uW
+=====================  =======  ======  ============  =================
+
+The SLVT cells add 34.7 uW at TT, 23.3 uW in the tree and 11.4 uW in data cells, about ten times what the same cells
+leak in LVT. Release 1.2's netlist gives 9.7 uW by the same method. Idle is the clock tree above the block-level gate
+and the leakage. Release 1.2 idled at 0.318 mW against 6.299 mW at full load, with 0.016 and
+0.015 mW of leakage (project power check of r23 over its own window, at 1,176 ps). With the switching power scaled
+by 1.176 and the SLVT leakage added, idle comes to (0.302 x 1.176 + 0.016 + 0.035) / (6.284 x 1.176 + 0.015 +
+0.035) = 0.406 / 7.440 mW, about 5.5% of full load against the 15% bound. The project's power check follows the
+simulated states and read 1.6 times this method's leakage on release 1.2. The SLVT cost may read up to about
+0.06 mW there, which keeps idle under 6%.
+
+19.4 Clock tree and port-register window
+----------------------------------------
+
+The tree keeps release 1.2's structure, with the block-level gate as its root at the die centre and up to three gate
+levels to a register, and every buffer and gate is SLVT. The limits of 350 ps of insertion and 80 ps of skew at SS
+stay, as does release 1.2's target of a latest sink at most 300 ps at SS on sign-off's parasitics, which its LVT
+tree missed at 317.8 ps with a mean arrival of 265.8 ps (r22). In s1 the tree builder put the ``clk_core``
+registers at 227.9 to 249.8 ps with 21.9 ps of skew. Sign-off's sink arrivals of s1 at SS have a mean of 218.9 ps,
+46.9 ps earlier than release 1.2's, and span 28.4 ps up to 233.4 ps, against 50.1 ps up to 294.5 ps for release 1.2
+on the same measure. The closure report's latest sink of s1 is [s1 closure report]. A path whose launch and capture
+clocks part near the root pays the 5% derate on both unshared branches, about a tenth of the insertion delay, and
+the earlier tree returns about 5 ps to such paths at SS.
+
+The BUFx4 stages at the ``clk_fabric`` root, which bring its mean arrival to that of ``clk_core``, are five in s1.
+On sign-off's parasitics the two means are 208.1 and 218.9 ps at SS, within the 12 ps that release 1.2 aimed at.
+
+The port budgets count from the mean arrival at the registers, so a port register clocked off the mean moves that
+much time between the port's setup and its hold. Sign-off's clocks check holds every register on a port path, at
+every corner, within 5% of the period or 30 ps of the mean arrival for ASAP7, and it applied the 5% at 1,176 ps
+(58.8 ps, r22). At 1,000 ps the window is 50 ps for ``clk_core``, and it stays 125 ps for ``clk_fabric``. Release
+1.2 kept its 2,953 core port registers within 28.7 ps of the mean at SS (r22). s1 keeps its 2,960 within 13.8 ps in
+``func`` and within 14.2 ps in every mode.
+
+19.5 Hold
+---------
+
+Hold is repaired as in release 1.2, once on the extracted routed layout in four rounds, ``func``, capture, scan
+inputs and input ports, to margins of 11, 11, 12 and 20 ps at FF, with ``HB3xp67`` and ``HB4xp67`` in RVT alone
+(r21). The grade adds a guard, because a hold cell on a path near the setup target costs clock rate. The ``func``
+and port rounds keep off the nets of every ``func`` path at SS whose slack lies within 90 ps of the 100th worst
+endpoint's (``guard_endpoints`` and ``hold_guard`` in ``flow/settings.tcl``). The most hold delay that the routed
+repair put on one path was 86.3 ps at SS (r22, two ``HB3xp67``), so a path outside the guard that takes as much
+still ends behind the 100 worst endpoints. The capture round keeps its own guard and leaves alone every path with
+less than 150 ps of ``func`` setup slack.
+
+In s1 the 100th worst endpoint lay at 63.7 ps on the layout tool's parasitics, and the guard held 6,837 nets of paths
+under 153.7 ps in the ``func`` round and 6,760 nets of paths under 146.2 ps in the port round. The hold and delay
+cells of each round are listed below.
+
+=============================  ======  ======
+Round                          b1      s1
+=============================  ======  ======
+``func``, scan inputs aside    859     644
+Capture                        51      111
+Scan inputs                    299     334
+Input ports                    80      116
+Total                          1,289   1,205
+=============================  ======  ======
+
+Release 1.2 holds 1,253 such cells, and the bound of 690 set for it stays open. The hold slack at FF of s1 is
++13.8 ps in every mode, against +13.9 ps in b1 and the 5 ps goal.
+
+19.6 Power and IR drop
+----------------------
+
+All of the full-load power but the leakage scales with the clock. Release 1.2 took 63.65 mW at full load, 1.17 mW of
+it leakage, and its static drop at full load was 2.26% on VDD and 2.06% on VSS (r22). At 1.0 GHz the same design
+with the SLVT leakage of section 19.3 takes (63.65 - 1.17) x 1.176 + 1.17 + 0.035 = 74.68 mW, 1.173 times as much,
+and the macro allowances of 4.0 and 3.5 mW become 4.70 mW for each active 256x128 and 4.12 mW for each 64x256.
+A static drop scales with current, which gives the figures below against the limit of 3% per rail at 1.25 times
+full load, or 2.4% at full load.
+
+=====  ===========================  ==================  ===================
+Rail   Full load, 1,176 ps (r22)    Full load, 1.0 GHz  1.25 times, 1.0 GHz
+=====  ===========================  ==================  ===================
+VDD    2.26%                        2.65%               3.31%
+VSS    2.06%                        2.42%               3.02%
+=====  ===========================  ==================  ===================
+
+Both rails exceed the limit at 1.0 GHz. At the same currents the grid must lower the worst drop by at least 9.5% on
+VDD (2.4% against 2.65%) and 0.7% on VSS. Both worst points lie where the nearest bump belongs to the other net, VDD
+on the STE cache macro in the south-east corner, 51 um from the nearest VDD bump, and VSS on stage-2 way 1 at the
+east edge, 41 um from the nearest VSS bump (section 15.2). A change of the grid must keep the following.
+
+1. M8 and M9 carry power alone, and signals route on M1 to M7.
+2. A third of the M7 tracks stays reserved for the SoC, in bands 4.17 um wide on a 12.5 um pitch, and M7 power
+   stays clear of them.
+3. The bumps are the SoC's, at 50 um pitch with VDD and VSS alternating.
+4. The outline, the macro places, the pins and the LEF abstract stay frozen, and one layout serves both grades.
+5. Straps added below M7 take signal tracks, so the setup and hold figures of sections 19.2 and 19.5 must be met
+   again on the changed layout.
+
+[grid change]
+
+19.7 Area
+---------
+
+The outline, the macros and the floorplan rules stay. Synthesis at 1,000 ps gave 44,999 cells with 11,340 registers
+(b1 and s1), 386 more than release 1.2's 44,613 and under the goal of 47,424. With each flop counted as its scan
+twin, its 44,990 standard cells take 7,903.4 um\ :sup:`2`, which with the macros is 52.04% of the core. That exceeds
+the floorplan's 52%, which leaves 7,888 um\ :sup:`2` beside the macros, by 15 um\ :sup:`2`, about 175 cells at 0.087
+um\ :sup:`2` each (project cells check on s1, cell size of r17). Release 1.2 took 51.95%. The netlist of the release
+must keep within the 52% [area]. After routing, s1 takes 54.26% of the core with 52,828 cells and 6,227 taps,
+against release 1.2's 54.24% with 51,342 cells.
