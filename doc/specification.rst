@@ -1062,14 +1062,7 @@ Port registers from the mean arrival, SS       28.7 ps              at most 50 p
 SLVT cells                                     none                 at most 35%          5.44%                  19.3
 Idle standard-cell power, share of full load   5.1%                 at most 15%          about 5.5%             19.3
 Hold and delay cells                           1,253                at most 1,253        1,205                  19.5
-Static IR drop at 1.25 times full load,        3.31% (scaled)       at most 3%           Most of the drop is taken laterally in the M8 and M9 mesh, between the bumps and the macros and corners farthest
-from them, so the change stays on those two layers. M8, which carries no feed point, takes pairs of 2.0 um straps
-every 6.25 um in place of 1.6 um pairs every 12.5 um, and each M9 strap is widened from 1.6 um to 2.0 um, centred on
-the feed points of its bumps (``m8_strap`` and ``m9_strap`` in ``flow/settings.tcl``). M7 and below, the placement,
-the tree and the signal routing are unchanged. The project's own static analysis, with sign-off's resistances,
-feed points and power of each cell, reproduces release 1.2's 15.81 and 14.39 mV on its layout, and with every power
-scaled to 1.0 GHz it gives 3.31% and 3.01% at 1.25 times on the old grid against 1.93% and 1.97% on the new one. The
-release's own figures come from sign-off's ir check of each grade and ``make report-ir``.          19.6
+Static IR drop at 1.25 times full load,        3.31% (scaled)       at most 3%           see 19.6               19.6
 1.0 GHz
 Synthesized cells                              44,613               at most 47,424       44,999 (*)             19.7
 Utilization at the floorplan                   51.95%               51% to 52%           52.04% (*)             19.7
