@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: classify report-closure test-report-closure test-closure-reference test-closure-checks report-power \
-        test-report-power report-ir test-report-ir doc-pins analysis-inputs
+        test-report-power report-ir test-report-ir test-report-ir-grade doc-pins analysis-inputs
 
 # A layout folder and the sign-off run made on it. Both may lie outside the
 # work tree, for a run kept elsewhere.
@@ -191,9 +191,16 @@ test-report-power: $(BREAKDOWN_SAIF) scripts/power_breakdown.tcl analysis-inputs
 # ============================================================================
 IR_ARGS = --def $(ANALYSIS_DEF) --lef $(LEF_FILES) --config $(SIGNOFF_CFG) --limits signoff/rayne_tbu.limits.toml
 
+# A sign-off run of the 1.0 GHz configuration also gives the drop with the
+# macros' active power scaled to that clock, which sign-off leaves at the
+# specification's. IR_GRADE_MHZ=1000 asks the same of a run at 850 MHz,
+# whose every current then scales with the clock.
+IR_GRADE_MHZ ?= $(if $(ANALYSIS_GRADE),1000)
+
 report-ir:
 	mkdir -p $(ANALYSIS_DIR)
-	python3 scripts/report_ir.py --signoff $(ANALYSIS_SIGNOFF) $(IR_ARGS) --out $(ANALYSIS_DIR)/ir.rpt
+	python3 scripts/report_ir.py --signoff $(ANALYSIS_SIGNOFF) $(IR_ARGS) $(if $(IR_GRADE_MHZ),--grade-mhz $(IR_GRADE_MHZ)) \
+	    --out $(ANALYSIS_DIR)/ir$(if $(IR_GRADE_MHZ),_$(IR_GRADE_MHZ)).rpt
 
 # The generated results put VDD at 3.6%, and the report must fail on them.
 test-report-ir:
@@ -202,6 +209,16 @@ test-report-ir:
 	! python3 scripts/report_ir.py --signoff $(ANALYSIS_DIR)/cases/ir_bad $(IR_ARGS) \
 	    --out $(ANALYSIS_DIR)/cases/ir_bad.rpt > /dev/null
 	grep "^FAIL VDD 3.57%" $(ANALYSIS_DIR)/cases/ir_bad.rpt
+
+# The generated 1.0 GHz run passes sign-off's limit with VDD at 2.35%, and
+# the report must fail on its bound at 1.25 times the grade's full load.
+test-report-ir-grade:
+	mkdir -p $(ANALYSIS_DIR)/cases
+	python3 tests/cases/ir_bad/generate.py --grade $(ANALYSIS_DIR)/cases/ir_grade
+	! python3 scripts/report_ir.py --signoff $(ANALYSIS_DIR)/cases/ir_grade $(IR_ARGS) --grade-mhz 1000 \
+	    --out $(ANALYSIS_DIR)/cases/ir_grade.rpt > /dev/null
+	grep "^PASS VDD 2.35% at full load" $(ANALYSIS_DIR)/cases/ir_grade.rpt
+	grep "^FAIL VDD 3.40% at 1.25x the 1000 MHz grade" $(ANALYSIS_DIR)/cases/ir_grade.rpt
 
 # ============================================================================
 # Pin tables of the integration notes

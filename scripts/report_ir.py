@@ -4,7 +4,8 @@
 # ============================================================================
 """Report the worst static drop of each supply net from the voltages that
 sign-off's IR analysis wrote, where it lies on the layout, and the drop at
-1.25 times full-load power, against the limit of the specification."""
+1.25 times full-load power, against the limit of the specification. For a
+faster grade, the drop is also bounded at the grade's own macro power."""
 
 import argparse
 import csv
@@ -18,6 +19,8 @@ NETS = ("VDD", "VSS")
 LOAD_FACTOR = 1.25
 BUMP_PAD_UM = 16.0
 TOLERANCE_MV = 0.05
+# The limits give each macro's active power at the specification's clock.
+SPEC_CLOCK_MHZ = 850.0
 
 
 def read_macros(def_path, lef_paths):
@@ -102,6 +105,39 @@ def worst_node(path, net):
     return worst, total / count
 
 
+def clock_period_ns(signoff, figures):
+    """clk_core's period in sign-off's run, from its figures or else its power constraints."""
+    if "period_clk_core_ns" in figures:
+        return figures["period_clk_core_ns"]
+    with open(f"{signoff}/power/mode.sdc") as file:
+        for line in file:
+            found = re.match(r"create_clock -name clk_core -period (\S+)", line)
+            if found:
+                return float(found.group(1))
+    sys.exit(f"{signoff}: no period of clk_core in report.json or power/mode.sdc")
+
+
+def grade_factors(signoff, macro_mw, clock_scale, macro_scale):
+    """Ratio of each instance's supply power at the grade to its power in sign-off's run.
+
+    Sign-off adds the limits' active power to each macro's Liberty power.
+    Cells and Liberty power follow the clock of sign-off's run, taken as
+    scaling with it in full, and the added macro power scales from the
+    specification's clock.
+    """
+    ratios = {}
+    with open(f"{signoff}/power/instances.tsv") as file:
+        for row in csv.DictReader(file, delimiter="\t"):
+            if row["cell"] not in macro_mw:
+                continue
+            liberty = float(row["total_w"]) * 1e3
+            added = macro_mw[row["cell"]]
+            ratios[row["instance"]] = (row["cell"], (liberty * clock_scale + added * macro_scale) / (liberty + added))
+    if not ratios:
+        sys.exit(f"{signoff}/power/instances.tsv holds no macro of {sorted(macro_mw)}")
+    return ratios
+
+
 def place_of(x, y, macros):
     for name, master, x1, y1, x2, y2 in macros:
         if x1 <= x <= x2 and y1 <= y <= y2:
@@ -122,6 +158,9 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--config", required=True, help="sign-off configuration with the bump feed points")
     parser.add_argument("--limits", required=True, help="sign-off limits with ir_drop_pct")
+    parser.add_argument("--grade-mhz", type=float,
+                        help="also bound the drop at this clock, from a sign-off run at it or at a slower clock,"
+                             " with the macros' active power scaled from the specification's clock")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -131,7 +170,8 @@ def main():
         sys.exit(f"{args.signoff}/report.json has no IR drop figures")
     supply_mv = figures["ir_drop_mv"] / figures["ir_drop_pct"] * 100.0
     with open(args.limits, "rb") as file:
-        limit_pct = tomllib.load(file)["limits"]["ir_drop_pct"]
+        limits = tomllib.load(file)
+    limit_pct = limits["limits"]["ir_drop_pct"]
 
     macros = read_macros(args.def_path, args.lef)
     bumps = read_bumps(args.config)
@@ -147,6 +187,7 @@ def main():
         f"  {'nearest feed of its net':>24}  place",
     ]
     worst_mv = 0.0
+    rail_pct = {}
     failed = False
     for net in NETS:
         (volts, x, y, instance), mean = worst_node(f"{args.signoff}/ir/{net}.voltage.csv", net)
@@ -154,6 +195,7 @@ def main():
         mean_mv = (supply_mv / 1000.0 - mean) * 1000.0 if net == "VDD" else mean * 1000.0
         drop_pct = drop_mv / supply_mv * 100.0
         worst_mv = max(worst_mv, drop_mv)
+        rail_pct[net] = drop_pct
         bump = min(bumps[net], key=lambda b: math.hypot(b[0] - x, b[1] - y))
         distance = math.hypot(bump[0] - x, bump[1] - y)
         verdict = "PASS" if drop_pct <= limit_pct else "FAIL"
@@ -164,6 +206,41 @@ def main():
         )
         lines.append(f"{verdict} {net} {drop_pct:.2f}% at full load, limit {limit_pct}%"
                      f" ({limit_pct * LOAD_FACTOR:.1f}% at 1.25x)")
+
+    if args.grade_mhz:
+        run_mhz = 1e3 / clock_period_ns(args.signoff, figures)
+        clock_scale = args.grade_mhz / run_mhz
+        macro_scale = args.grade_mhz / SPEC_CLOCK_MHZ
+        if clock_scale < 0.99:
+            sys.exit(f"{args.signoff} runs clk_core at {run_mhz:.0f} MHz, faster than the grade's {args.grade_mhz:.0f} MHz")
+        clock_scale = max(clock_scale, 1.0)
+        macro_mw = limits.get("power", {}).get("macro_mw", {})
+        ratios = grade_factors(args.signoff, macro_mw, clock_scale, macro_scale)
+        factor = max([clock_scale] + [ratio for _, ratio in ratios.values()])
+        added_mw = sum(macro_mw[cell] * (macro_scale - 1.0) for cell, _ in ratios.values())
+        lines += [
+            "",
+            f"Drop at the {args.grade_mhz:.0f} MHz grade, at {LOAD_FACTOR} times its full-load power",
+            f"Sign-off's run above holds the workload at clk_core {run_mhz:.0f} MHz, and adds the limits' active power to"
+            f" each macro ({', '.join(f'{cell} {mw} mW' for cell, mw in sorted(macro_mw.items()))}).",
+            f"At the grade that power scales by {args.grade_mhz:.0f}/{SPEC_CLOCK_MHZ:.0f} to "
+            f"{', '.join(f'{cell} {mw * macro_scale:.2f} mW' for cell, mw in sorted(macro_mw.items()))}"
+            f" for each of the {len(ratios)} macros, all active at full load ({added_mw:.2f} mW more),"
+            f" and the cells and the macros' Liberty power scale by {clock_scale:.4f} from sign-off's run.",
+            "The static drop of a node is a sum of positive shares of every supply current, so no drop grows by more"
+            f" than the largest ratio of an instance's power at the grade to its power in sign-off's run: {factor:.4f}."
+            " The figures below are that bound.",
+            "",
+            f"{'rail':<5} {'sign-off %':>11} {'factor':>7} {'grade %':>8} {'at 1.25x %':>11}",
+        ]
+        for net in NETS:
+            drop_pct = rail_pct[net]
+            grade_pct = drop_pct * factor
+            verdict = "PASS" if grade_pct * LOAD_FACTOR <= limit_pct * LOAD_FACTOR else "FAIL"
+            failed |= verdict == "FAIL"
+            lines.append(f"{net:<5} {drop_pct:11.2f} {factor:7.4f} {grade_pct:8.2f} {grade_pct * LOAD_FACTOR:11.2f}")
+            lines.append(f"{verdict} {net} {grade_pct * LOAD_FACTOR:.2f}% at {LOAD_FACTOR}x the {args.grade_mhz:.0f} MHz"
+                         f" grade's full-load power, limit {limit_pct * LOAD_FACTOR:.1f}%")
 
     if abs(worst_mv - figures["ir_drop_mv"]) > TOLERANCE_MV:
         lines.append(f"FAIL worst drop {worst_mv:.3f} mV differs from sign-off's {figures['ir_drop_mv']:.3f} mV")
