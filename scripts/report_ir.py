@@ -159,8 +159,8 @@ def main():
     parser.add_argument("--config", required=True, help="sign-off configuration with the bump feed points")
     parser.add_argument("--limits", required=True, help="sign-off limits with ir_drop_pct")
     parser.add_argument("--grade-mhz", type=float,
-                        help="also state the drop at this clock, from a sign-off run timed at it, with the macros'"
-                             " active power scaled from the specification's clock")
+                        help="also bound the drop at this clock, from a sign-off run at it or at a slower clock,"
+                             " with the macros' active power scaled from the specification's clock")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
