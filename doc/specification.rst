@@ -1046,32 +1046,34 @@ and its slack, clocks and electrical checks at 1,000 ps passed in sign-off.
 19.1 Targets
 ------------
 
-The targets of the grade are listed below against release 1.2, with the figures of s1 and the subsection that derives
-each. Slacks are sign-off's at SS in ``func`` unless the row says otherwise.
+The targets of the grade are listed below against release 1.2, with the figures of the trial layout s1, those of
+the release (run r25, both sign-off runs of the layout of commit 8ac91b7) and the subsection that derives each.
+Slacks are sign-off's at SS in ``func`` unless the row says otherwise.
 
-=============================================  ===================  ===================  =====================  =======
-Figure                                         Release 1.2          Target               s1                     Section
-=============================================  ===================  ===================  =====================  =======
-Setup slack at 1,000 ps                        -107.9 ps            at least 0 ps        +26.6 ps               19.2
-Setup slack at 1,176 ps                        +68.1 ps             at least +50 ps      about +202 ps          19.2
-Hold slack at FF, every mode                   +13.5 ps             at least +5 ps       +13.8 ps               19.5
-Latest ``clk_core`` sink at SS, sign-off's     317.8 ps             at most 300 ps       [s1 closure report]    19.4
-parasitics (closure report)
-``clk_core`` skew (sign-off)                   50.1 ps              at most 80 ps        28.4 ps                19.4
-Port registers from the mean arrival, SS       28.7 ps              at most 50 ps        14.2 ps                19.4
-SLVT cells                                     none                 at most 35%          5.44%                  19.3
-Idle standard-cell power, share of full load   5.1%                 at most 15%          about 5.5%             19.3
-Hold and delay cells                           1,253                at most 1,253        1,205                  19.5
-Static IR drop at 1.25 times full load,        3.31% (scaled)       at most 3%           see 19.6               19.6
-1.0 GHz
-Synthesized cells                              44,613               at most 47,424       44,999 (*)             19.7
-Utilization at the floorplan                   51.95%               51% to 52%           52.04% (*)             19.7
-=============================================  ===================  ===================  =====================  =======
+=============================================  ============  ===============  ============  ============  =======
+Figure                                         Release 1.2   Target           s1            Release 1.3   Section
+=============================================  ============  ===============  ============  ============  =======
+Setup slack at 1,000 ps                        -107.9 ps     at least 0 ps    +26.6 ps      +24.3 ps      19.2
+Setup slack at 1,176 ps                        +68.1 ps      at least +50 ps  not run       +200.3 ps     19.2
+Hold slack at FF, every mode                   +13.5 ps      at least +5 ps   +13.8 ps      +13.7 ps      19.5
+Latest ``clk_core`` sink at SS (closure)       317.8 ps      at most 300 ps   not run       272.1 ps      19.4
+``clk_core`` skew (sign-off)                   50.1 ps       at most 80 ps    28.4 ps       45.5 ps       19.4
+Port registers from the mean arrival, SS       28.7 ps       at most 50 ps    14.2 ps       26.4 ps       19.4
+SLVT cells                                     none          at most 35%      5.44%         4.42%         19.3
+Idle cell power at 1.0 GHz, of full load       5.1% (850)    at most 15%      not run       7.4%          19.3
+Cell power at full load, 1,176 ps              6.990 mW      at most 7.689    not run       7.230 mW      19.1
+Hold and delay cells                           1,253         at most 1,253    1,205         1,112         19.5
+Worst 100 ends with hold cells, 1,000 ps       95 (b1)       none             not run       44            19.5
+Static IR drop at 1.25x, 1.0 GHz               3.31%         at most 3%       not run       2.03%         19.6
+Synthesized cells                              44,613        at most 47,424   44,999 (*)    44,613        19.7
+Utilization at the floorplan                   51.95%        51% to 52%       52.04% (*)    51.95%        19.7
+=============================================  ============  ===============  ============  ============  =======
 
 (*) s1 was synthesized at 1,000 ps. The release is synthesized at 1,176 ps, which gives release 1.2's netlist
-(section 19.7). Release 1.2's setup at 1,000 ps is its routed layout timed at that period. The setup of s1 at 1,176 ps is its
-figure at 1,000 ps plus the 176 ps of section 19.2, and it stays to be measured with the cell power, whose goal at
-1,176 ps is 7.689 mW, a tenth above release 1.2's 6.990 mW [s1 sign-off at 1,176 ps].
+(section 19.7). Release 1.2's setup at 1,000 ps is its routed layout timed at that period, its IR figure is scaled
+from r22 in section 19.6, and its 95 worst ends are those of the trial b1, which kept release 1.2's flow. The
+cell power at 1,176 ps is sign-off's at full load, against the goal of 7.689 mW, a tenth above release 1.2's.
+The release misses one target: 44 of the 100 worst ends at 1,000 ps carry hold or delay cells (section 19.5).
 
 19.2 Setup budgets by class
 ---------------------------
@@ -1170,7 +1172,7 @@ stay, as does release 1.2's target of a latest sink at most 300 ps at SS on sign
 tree missed at 317.8 ps with a mean arrival of 265.8 ps (r22). In s1 the tree builder put the ``clk_core``
 registers at 227.9 to 249.8 ps with 21.9 ps of skew. Sign-off's sink arrivals of s1 at SS have a mean of 218.9 ps,
 46.9 ps earlier than release 1.2's, and span 28.4 ps up to 233.4 ps, against 50.1 ps up to 294.5 ps for release 1.2
-on the same measure. The closure report's latest sink of s1 is [s1 closure report]. A path whose launch and capture
+on the same measure. The closure report's latest sink of the release is 272.1 ps (r25). A path whose launch and capture
 clocks part near the root pays the 5% derate on both unshared branches, about a tenth of the insertion delay, and
 the earlier tree returns about 5 ps to such paths at SS.
 
@@ -1200,19 +1202,27 @@ In s1 the 100th worst endpoint lay at 63.7 ps on the layout tool's parasitics, a
 under 153.7 ps in the ``func`` round and 6,760 nets of paths under 146.2 ps in the port round. The hold and delay
 cells of each round are listed below.
 
-=============================  ======  ======
-Round                          b1      s1
-=============================  ======  ======
-``func``, scan inputs aside    859     644
-Capture                        51      111
-Scan inputs                    299     334
-Input ports                    80      116
-Total                          1,289   1,205
-=============================  ======  ======
+=============================  ======  ======  ===========
+Round                          b1      s1      Release 1.3
+=============================  ======  ======  ===========
+``func``, scan inputs aside    859     644     843
+Capture                        51      111     17
+Scan inputs                    299     334     221
+Input ports                    80      116     31
+Total                          1,289   1,205   1,112
+=============================  ======  ======  ===========
 
 Release 1.2 holds 1,253 such cells, which the grade keeps as its bound, and none of the 100 worst ``func``
-endpoints at SS at 1,000 ps may carry one on its path (closure report). The hold slack at FF of s1 is
-+13.8 ps in every mode, against +13.9 ps in b1 and the 5 ps goal.
+endpoints at SS at 1,000 ps may carry one on its path (closure report). The hold slack at FF is +13.8 ps in s1
+and +13.7 ps in the release, in every mode, against +13.9 ps in b1 and the 5 ps goal.
+
+The guard does not meet the second bound. In the release 44 of the 100 worst endpoints carry hold or delay cells,
+28 to 262 ps of them (r25), against 95 in b1. Most are input-port paths (``tcu_rsp_data``, ``s_axi_awuser``,
+``tcu_req_credit``) whose zero minimum input delay needs delay at FF on the path itself, which costs about 2.6 times
+as much at SS, so a guard cannot keep it off them. They lay outside the guard before the repair, and took more hold
+delay than the 86.3 ps that the guard assumes, because the ``HB3xp67`` steps leave their hold at FF 20 to 45 ps above
+the target. A trial with ``HB2xp67`` allowed in the routed rounds, which steps finer, gave 25 of the 100 on the
+layout tool's parasitics with 1,176 cells (run r24).
 
 19.6 Power and IR drop
 ----------------------
