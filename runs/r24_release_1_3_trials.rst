@@ -82,10 +82,11 @@ the floorplan, which fails the project's cells check (51% to 52%).
 2.3 Synthesis
 -------------
 
-With its goal set to area, synthesis at 1,000 ps gave 44,910 cells and 19,888.4 um\ :sup:`2`, against 44,999
-cells and 19,885.3 um\ :sup:`2` by default, so no area was won. Synthesis at the specification's 1,176 ps gives release 1.2's netlist, 44,613 cells
-and 19,848.8 um\ :sup:`2`, 51.95% at the floorplan. Laid out against 1,000 ps with s1's flow (trial t2), it read
-+22.0 ps of setup after routing on the layout tool's extraction, and the routed repair added 1,120 hold cells:
+With its goal set to area, synthesis at 1,000 ps gave 44,910 cells and 19,888.4 um\ :sup:`2`, against 44,999 cells
+and 19,885.3 um\ :sup:`2` by default, so no area was won. Synthesis at the specification's 1,176 ps gives release
+1.2's netlist, 44,613 cells and 19,848.8 um\ :sup:`2`, 51.95% at the floorplan. Laid out against 1,000 ps with s1's
+flow (trial t2), it read +22.0 ps of setup after routing on the layout tool's extraction, and the routed repair
+added 1,120 hold cells:
 
 .. code-block:: text
 
@@ -124,14 +125,14 @@ Figure                                      Release 1.2    b1          s1       
 Synthesis period                            1,176 ps       1,000 ps    1,000 ps    1,176 ps    1,176 ps
 Synthesized cells                           44,613         44,999      44,999      44,613      44,613
 Utilization at the floorplan (project)      51.95%         52.04%      52.04%      51.95%      51.95%
-Setup at 1,000 ps, sign-off                 -107.9 ps      +18.3 ps    +26.6 ps    --          r25
+Setup at 1,000 ps, sign-off                 -107.9 ps      +18.3 ps    +26.6 ps    --          +24.3 ps (r25)
 Setup at 1,000 ps, layout tool              --             --          +17.4 ps    +22.0 ps    +16.8 ps
-Hold at FF, every mode                      +13.5 ps       +13.9 ps    +13.8 ps    --          r25
+Hold at FF, every mode                      +13.5 ps       +13.9 ps    +13.8 ps    --          +13.7 ps (r25)
 Hold at FF, layout tool                     --             --          --          +14.6 ps    +14.5 ps
 Hold and delay cells                        1,253          1,289       1,205       1,120       1,112
-SLVT share of cells                         none           none        5.44%       --          r25
-Mean ``clk_core`` arrival, SS               265.8 ps       --          218.9 ps    --          r25
-``clk_core`` skew (sign-off)                50.1 ps        --          28.4 ps     --          r25
+SLVT share of cells                         none           none        5.44%       --          4.42% (r25)
+Mean ``clk_core`` arrival, SS               265.8 ps       --          218.9 ps    --          225.3 ps (r25)
+``clk_core`` skew (sign-off)                50.1 ps        --          28.4 ps     --          45.5 ps (r25)
 Latest ``clk_core`` sink, SS (closure)      317.8 ps       325.0 ps    --          --          r25
 Worst endpoints with hold cells (closure)   --             95 of 100   --          --          r25
 ==========================================  =============  ==========  ==========  ==========  ==============
