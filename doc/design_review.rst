@@ -453,3 +453,150 @@ the release 1.2 layout.
      - Note
      - Plan: the figures are corrected and name their run.
      - Specification, section 18.
+
+6 Plan review of release 1.3
+============================
+
+The plan of the 1.0 GHz grade (Specification, section 19) had a review that read only the requirements and that
+section, and worked its figures through. Its findings are listed below with the fix taken and the run that covers
+each. Run r24 holds the trials of the grade and the release layout (commit 8ac91b7, DEF md5 e91d4172), and run r25
+the whole sign-off run of that layout at both grades, from a fresh clone. A finding that no run covers is marked
+open, with the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The netlist that ships, synthesized at 1,176 ps, had been run at 1,000 ps only as a placement, which left
+       four endpoints failing, the worst a CD macro's read data through the ECC decode at -87.9 ps. Every figure of
+       the plan came from b1 and s1, whose netlists were synthesized at 1,000 ps and will not ship, so the claim
+       that the grade closes in the layout alone had no support.
+     - High
+     - The release netlist was laid out against 1,000 ps with s1's flow (trial t2), and then with the new grid as
+       the release layout, which the layout tool read at +16.8 ps of setup at SS and +14.5 ps of hold at FF, with
+       1,112 hold cells. The s1 column of section 19.1 was not replaced, and the release's own figures stand in r24
+       and r25.
+     - r24 (t2 and the release layout). r25 sign-off of the release layout: setup at SS in ``func`` +200.3 ps at
+       850 MHz and +24.3 ps at 1.0 GHz, hold at FF +13.7 ps in every mode, and ``SIGNOFF PASS`` at both grades.
+   * - R2
+     - s1 takes 52.04% at the floorplan and fails the 52% of the frozen outline, while the release netlist was
+       unproven on timing, so no configuration of the plan met both 1,000 ps and the area.
+     - High
+     - Synthesis stays at 1,176 ps (commit 5ee1c47), which gives release 1.2's 44,613 cells and 51.95%. The layout
+       closes the grade on that netlist, so no path group or tighter clock on the failing classes was needed, and
+       none was tried.
+     - r25: the project's cells check, 51.95% at the floorplan, and sign-off's slack at 1,000 ps (R1).
+   * - R3
+     - The RAM stage's margin at 1,000 ps rests on the macros' typical-only timing views and their 10% derate. The
+       stage fails if the real access time at SS exceeds the typical figure by about 26%, and the plan left the
+       230 ps between its stage estimate and release 1.2's routed path unexplained.
+     - High
+     - The integration notes give the RAM-stage and macro-input margins of both grades as estimates, with the slower
+       access that the stage absorbs (section 10.4). No SS bound for the macros was obtained, and no margin was
+       held back for one.
+     - r25 sign-off's timing tables: RAM stage +24.3 ps at 1.0 GHz, which allows a macro access about 21% above
+       its typical figure, and macro inputs +64.3 ps. Open: the macros' SS access time, which only the SoC's own
+       SRAM views can give, and the routed split of the worst RAM-stage path.
+   * - R4
+     - The block-level gate sits near the root, so an enable launched at the mean arrival has about 735 ps rather
+       than the 965 ps of the budget table, and about 276 ps if it comes from an input port. The plan did not say
+       which enables come from ports.
+     - Medium
+     - Sign-off times every clock-gate enable with propagated clocks, so the gate's own early clock is counted. Of
+       the 143 enables, 46 are reached from input ports (``tcu_req_credit``, ``tcu_rsp_valid``, ``m_axi_a[rw]ready``,
+       ``s_axi_a[rw]valid`` and ``ahb_hsel``). The budget table of section 19.2 was not split by gate level.
+     - r25 sign-off's timing tables: the worst enable is the unit gate ``u_link.u_control_gate`` from
+       ``tcu_req_credit``, +57.9 ps at 1.0 GHz and +233.9 ps at 850 MHz, and the worst from a register +77.2 ps
+       at 1.0 GHz. Open: the budget by gate level, and a list of every enable with its source in the closure
+       report.
+   * - R5
+     - An SoC that keeps release 1.2's clock balancing sees every port launch and capture about 47 ps earlier at
+       SS, and its capture registers can lose hold at FF. The plan gave no FF insertion and did not say that the
+       timing model changes.
+     - Medium
+     - The integration notes give the insertion of both clocks at SS, TT and FF, the port timing of both grades,
+       the new timing models with the arcs that moved and their causes, and state that release 1.3 is not a timing
+       drop-in for release 1.2 (sections 9.2, 10.1 and 10.2). Output hold is timed at FF with the specification's
+       minimum output delay of 0 ps.
+     - r25: output hold at FF +44.3 ps or more on every interface. The views check failed on one arc, the setup of
+       ``tcu_req_credit`` at SS, 11.5 ps optimistic in the models, which the integration notes give (section 10.1).
+   * - R6
+     - The 1.93% and 1.97% drop of the new grid came from the project's own static analysis alone, and the plan did
+       not say which macro power sign-off's IR check takes at 1.0 GHz. The full-load split into cells, macros and
+       leakage did not add up against the macro allowances.
+     - Medium
+     - Sign-off's power and ir checks ran on the release layout in both configurations, with the locked workload
+       and macro powers. Sign-off's macro power is each macro's Liberty power with the locked allowance of 4.0 or
+       3.5 mW added, the same at both grades, so release 1.2's 63.65 mW held 6.99 mW of cells, about 22.2 mW of the
+       macros' Liberty power and 34.5 mW of allowances. The integration notes give the split of each grade (section
+       10.3).
+     - r25 ``power`` and ``ir`` at 850 MHz: 63.89 mW, of it 7.23 mW in the cells and 56.66 mW in the macros (34.5 mW
+       of allowances), and 1.34% on VDD and 1.32% on VSS at full load. At 1.0 GHz: 68.84 mW, 8.48 and 60.36 mW, and
+       1.47% and 1.44%. Open: allowances scaled to 1.0 GHz, which the locked limits do not allow.
+   * - R7
+     - Wider M9 straps change the LEF that the plan called frozen, the denser M8 was not checked for spacing,
+       density or vias, and the layout was not verified again after the grid change.
+     - Medium
+     - The new abstract was committed with the views (8ac91b7). Its signal pins equal release 1.2's, and only the
+       M9 straps of VDD and VSS are wider (integration notes, section 9.2). The layout with the new grid was signed
+       off whole. A reading of r25's DEF for this review found its 32 M7 straps and 1,024 M7-to-M8 vias all
+       outside the 16 reserved bands.
+     - r25: ``routing`` (0 router violations, opens or shorts), ``lvs`` 7 of 7, ``grid`` 7 of 7, ``rebuilt`` (the
+       committed views equal the rebuilt ones), the views check (779 pins, 32 supply shapes, 16 bands open) and
+       ``drc`` with 0 judged violations. The ASAP7 deck has no density rule, it ran on 89 of the die's 441 windows,
+       and 85,000 markers in 15 rules that stock blocks also break were not judged, 37,475 of them V7 against M8.
+       Open: density, and a DRC of the whole die.
+   * - R8
+     - The 25%-load ratio had no figure, idle used TT leakage alone, and two full-load powers were quoted.
+     - Medium
+     - The project's power check runs idle, 25% load and full load on the release layout at each grade, at the
+       typical corner, and its full load is the one denominator of both ratios.
+     - r25 power check: idle 8.6% and 25% load 38.2% of 6.515 mW at 850 MHz, and 7.4% and 37.4% of 7.565 mW at
+       1.0 GHz, against 15% and 45%. Open: leakage at SS and 100 C, which no check computes.
+   * - R9
+     - Hold at FF across gated branches and between the two trees was shown for s1 only, with no insertion or skew
+       at FF, and the SLVT hold screen ran only in ``func`` on the layout tool's parasitics.
+     - Medium
+     - Sign-off times hold at SS, TT and FF in ``func``, ``shift`` and capture on its own extraction of the release
+       layout, and the integration notes give the insertion and skew of both clocks at FF (section 10.2).
+     - r25 sign-off ``slack`` and ``clocks``: hold at FF +13.7 ps in every mode at both grades, ``clk_core`` skew
+       41.0 ps at FF. Open: the SLVT screen in shift and capture, and a stated fallback where a hold miss could be
+       fixed only on guarded nets.
+   * - R10
+     - Placeholders stood in the targets table and the power note, the setup at 1,176 ps was derived rather than
+       measured, the IR row broke the table, and the plan did not say which measure the 350 ps insertion limit is
+       judged on.
+     - Low
+     - The IR row was mended (b51f39a). Setup at 1,176 ps is measured on the release layout.
+     - r25 sign-off at 850 MHz: +200.3 ps. Open: the placeholders of s1's latest sink and power at 1,176 ps, and
+       the measure of the insertion limit, in section 19.
+   * - R11
+     - Section 19.2 says that each ``tcu_rsp_data`` bit runs from the east slot, while the link must sit on the
+       north edge.
+     - Low
+     - None needed: the east slot is the eastern of the two slots between the north macro pairs (sections 12.2 and
+       12.4), and the response and level pins stand in it on the north edge.
+     - r25 floorplan check (777 signal pins, none on a wrong side) and views check (the abstract's 779 pins equal
+       the DEF's).
+   * - R12
+     - Synchronizer resolution time falls by 176 ps with no MTBF figure, and no class covers recovery and removal
+       at the outputs of the reset synchronizers.
+     - Low
+     - The bound on crossings and asynchronous inputs follows the core period, and sign-off times recovery and
+       removal with the setup and hold of every mode.
+     - r25 sign-off ``crossings`` and ``slack`` at both grades. Open: the MTBF at 1.0 GHz, and a recovery row in
+       the class table of section 19.2.
+   * - R13
+     - s1 passed only slack, clocks and electrical checks, and the plan did not say which period the handed-off SDC
+       carries, nor whether each grade has its own.
+     - Low
+     - The release layout was signed off whole at both grades. Each grade has SDC views of its own, at 850 MHz and
+       1.0 GHz, and the SDC read-back checks both (integration notes, section 10.5).
+     - r25: ``SIGNOFF PASS`` at both grades, with routing, DRC, LVS and IR, and the read-back of the 850 MHz SDC
+       views (0 faults). Open: the read-back of the 1.0 GHz views, which r25 had not finished.
