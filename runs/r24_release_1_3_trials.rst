@@ -133,12 +133,12 @@ Hold and delay cells                        1,253          1,289       1,205    
 SLVT share of cells                         none           none        5.44%       --          4.42% (r25)
 Mean ``clk_core`` arrival, SS               265.8 ps       --          218.9 ps    --          225.3 ps (r25)
 ``clk_core`` skew (sign-off)                50.1 ps        --          28.4 ps     --          45.5 ps (r25)
-Latest ``clk_core`` sink, SS (closure)      317.8 ps       325.0 ps    --          --          r25
-Worst endpoints with hold cells (closure)   --             95 of 100   --          --          r25
+Latest ``clk_core`` sink, SS (closure)      317.8 ps       325.0 ps    --          --          --
+Worst endpoints with hold cells (closure)   --             95 of 100   --          --          --
 ==========================================  =============  ==========  ==========  ==========  ==============
 
 Release 1.2's hold figure is that of r22 at 1,176 ps. The grid change was judged on release 1.2's layout alone, as
-given in section 2.4.
+given in section 2.4. The release layout's closure report comes with r25 and is not recorded here.
 
 4 What was not run
 ==================
