@@ -480,8 +480,7 @@ open, with the reason.
      - High
      - The release netlist was laid out against 1,000 ps with s1's flow (trial t2), and then with the new grid as
        the release layout, which the layout tool read at +16.8 ps of setup at SS and +14.5 ps of hold at FF, with
-       1,112 hold cells. The s1 column of section 19.1 was not replaced, and the release's own figures stand in r24
-       and r25.
+       1,112 hold cells. Section 19.1 gives the release's figures of r25 beside those of s1.
      - r24 (t2 and the release layout). r25 sign-off of the release layout: setup at SS in ``func`` +200.3 ps at
        850 MHz and +24.3 ps at 1.0 GHz, hold at FF +13.7 ps in every mode, and ``SIGNOFF PASS`` at both grades.
    * - R2
@@ -502,7 +501,8 @@ open, with the reason.
        held back for one.
      - r25 sign-off's timing tables: RAM stage +24.3 ps at 1.0 GHz, which allows a macro access about 21% above
        its typical figure, and macro inputs +64.3 ps. Open: the macros' SS access time, which only the SoC's own
-       SRAM views can give, and the routed split of the worst RAM-stage path.
+       SRAM views can give. The closure report on r25 splits the worst RAM-stage path at 1.0 GHz into 239.8 ps of
+       derated clock to output, 647.2 ps of ECC decode and 6.5 ps of wire.
    * - R4
      - The block-level gate sits near the root, so an enable launched at the mean arrival has about 735 ps rather
        than the 965 ps of the budget table, and about 276 ps if it comes from an input port. The plan did not say
@@ -599,4 +599,4 @@ open, with the reason.
      - The release layout was signed off whole at both grades. Each grade has SDC views of its own, at 850 MHz and
        1.0 GHz, and the SDC read-back checks both (integration notes, section 10.5).
      - r25: ``SIGNOFF PASS`` at both grades, with routing, DRC, LVS and IR, and the read-back of the 850 MHz SDC
-       views (0 faults). Open: the read-back of the 1.0 GHz views, which r25 had not finished.
+       views (0 faults), and of the 1.0 GHz views (0 faults).

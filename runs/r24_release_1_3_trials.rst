@@ -112,6 +112,30 @@ repair added 1,112 hold cells, 843 in the ``func`` round, 17 in capture, 221 on 
 ports. Its abstract keeps release 1.2's signal pins, and only the M9 straps of the supply pins changed
 (``views/rayne_tbu.lef`` between e7918e1 and 8ac91b7).
 
+2.6 Routed repair trials
+------------------------
+
+The release layout's closure report (run r25) found 44 of the 100 worst ``func`` endpoints at 1,000 ps with hold or
+delay cells on their paths, mostly input-port paths from ``tcu_rsp_data``, ``s_axi_awuser`` and ``tcu_req_credit``
+with 78 to 262 ps of ``HB3xp67`` each. Their hold at FF ended 20 to 45 ps above the target (sign-off's slack run of
+the release layout). Three changes of the routed repair stage were tried on the release layout's routed database,
+each from ``5_2_route.odb``, and counted by the closure report's section of ``func`` at SS on the layout tool's own
+parasitics, where the release layout gives 51.
+
+=====  ==================================================================  ==========  ============  ===========
+Trial  Change                                                              Hold cells  Worst 100     Setup, tool
+=====  ==================================================================  ==========  ============  ===========
+e1     ``func`` and port rounds mend only the ends that miss their margin  1,153       60            +16.3 ps
+e2     capture round's guard taken over ten times as many paths            1,112       unchanged     +16.8 ps
+e3     ``HB2xp67`` allowed in the routed rounds                            1,176       25            +15.5 ps
+=====  ==================================================================  ==========  ============  ===========
+
+In e1 the ``func`` round added only 140 cells, and the capture round then padded 711 ends in capture mode and broke
+``func`` setup to -75.0 ps, which the scan round repaired. e2 changed nothing, because the capture guard had not
+reached its path limit. e3 steps the hold delay more finely and halves the count, but came after the release's
+sign-off run had started, so the release keeps the stage of 8ac91b7 and the item stays open
+(``signoff/pending``).
+
 3 Before and after
 ==================
 
@@ -133,12 +157,13 @@ Hold and delay cells                        1,253          1,289       1,205    
 SLVT share of cells                         none           none        5.44%       --          4.42% (r25)
 Mean ``clk_core`` arrival, SS               265.8 ps       --          218.9 ps    --          225.3 ps (r25)
 ``clk_core`` skew (sign-off)                50.1 ps        --          28.4 ps     --          45.5 ps (r25)
-Latest ``clk_core`` sink, SS (closure)      317.8 ps       325.0 ps    --          --          --
-Worst endpoints with hold cells (closure)   --             95 of 100   --          --          --
+Latest ``clk_core`` sink, SS (closure)      317.8 ps       325.0 ps    --          --          272.1 ps (r25)
+Worst endpoints with hold cells (closure)   --             95 of 100   --          --          44 (r25)
 ==========================================  =============  ==========  ==========  ==========  ==============
 
 Release 1.2's hold figure is that of r22 at 1,176 ps. The grid change was judged on release 1.2's layout alone, as
-given in section 2.4. The release layout's closure report comes with r25 and is not recorded here.
+given in section 2.4. The release layout's closure figures are those of the closure report on r25's sign-off run
+at 1,000 ps.
 
 4 What was not run
 ==================
