@@ -24,3 +24,4 @@ r22,e8b7a24,16,6_final make signoff --record (release 1.2),44604,51342,200.88,54
 r23,e7918e1,16,fresh clone make signoff --release (release 1.2),44604,51342,200.88,54.2,68.1,0,13.5,0,0,8611.0,r23_release_1_2_release_run.rst
 r24,9bfa019,16,trial placement and layouts b1 s1 t2 f2 and routed repair trials at 1000 ps,44613,52155,200.88,54.1,24.3,0,13.7,0,,8570.5,r24_release_1_3_trials.rst
 r25,8ac91b7,16,fresh clone make signoff --record of both grades (release 1.3),44604,52155,200.88,54.1,24.3,0,13.7,0,0,8570.5,r25_release_1_3_signoff.rst
+r26,8ac91b7,16,signoff run --release of both grades in r25's clone (release 1.3),44604,52155,200.88,54.1,24.3,0,13.7,0,0,8570.5,r26_release_1_3_release_run.rst
