@@ -521,11 +521,48 @@ Field values                         Outcome of the next fill into macro ``MACRO
                                      ``ERR_INJECT`` is written again
 ===================================  ==================================================================================
 
-``CODEWORD`` reads back as written, all four values included. A write to ``ERR_INJECT`` in the cycle of the fill that
-uses the injection arms it again with the written fields. MBIST writes bypass the injection. A fill issued before
+``CODEWORD`` reads back as written, all four values included. MBIST writes bypass the injection. A fill issued before
 ``BIST_CTRL.START`` completes before MBIST begins and can use the injection, which March C- then overwrites, so
 software arms an injection only while ``BIST_BUSY`` is low and no fill for that macro is outstanding. An injection that
 is still armed when MBIST begins waits for the first fill after it.
+
+6.2.1 Injection at the edges of a fill, a reset and a global invalidate
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The outcomes below follow from the rules above and from sections 3.1 and 3.2. Where the order of two events is
+decided by the cycle in which a write crosses into the core domain, both orders are allowed, and each gives the
+outcome stated for it; nothing else may be seen.
+
+* **A write in the cycle of the consuming fill.** A write to ``ERR_INJECT`` that takes effect in the ``clk_core``
+  cycle in which a fill into the armed ``MACRO`` is written does not change that fill: the fill uses the injection
+  that was armed before the write, with its fields, and the write's fields are armed afterwards, exactly as
+  written. The consumption does not clear the arm that the write sets, so with ``SINGLE`` or ``DOUBLE`` written as 1
+  the next fill into the written ``MACRO`` uses the written injection. A write that takes effect in an earlier cycle
+  replaces the armed fields before the fill, which then uses the written injection; a write in a later cycle arms
+  the next fill. Software that cannot place its write against the fill therefore sees one of two outcomes: the fill
+  carries the old injection and the written one waits for the next fill, or the fill carries the written
+  injection. It never sees both injections lost, a fill with fields mixed from the two, or ``SINGLE`` and
+  ``DOUBLE`` reading 0 while the written injection has not been used.
+* **A core reset during a write.** A core reset alone clears ``ERR_INJECT`` (section 3.1), whether the write in
+  flight took effect before the reset or not. After the reset ``ERR_INJECT`` reads 0 and no fill carries an
+  injection until software writes the register again. The write itself completes with OKAY if it took effect
+  before the reset and with ERROR otherwise; either answer is allowed for a write whose data phase overlaps the
+  reset. During the reset no ``s_axi`` request is accepted, no ``m_axi`` or TCU request is offered, and no AHB
+  access has an effect.
+* **A fabric reset during a write.** A fabric reset alone abandons the AHB transfer in progress, and its write takes
+  effect fully or not at all (section 3.2). After the reset ``ERR_INJECT`` reads either the value it held before the
+  write or the written value, every field of the one or the other, and the next fill into the macro that the read
+  value names carries the injection that the read value describes. Translation continues through the reset, and the
+  AHB slave takes no transfer while it is in reset.
+* **A fill discarded after a global invalidate.** A fill of a miss entry that a global invalidate marked stale is
+  discarded and writes no macro (Specification, section 7.4), so it does not use the armed injection: the injection
+  stays armed, ``SINGLE`` and ``DOUBLE`` read back unchanged, and the first fill that is written into ``MACRO``
+  afterwards carries it. The discarded translation is never hit: the request that waited on it is translated again
+  from the tables as they are after the global invalidate, and a later lookup of that page misses until that new
+  translation is filled.
+
+In each reset case, a request or access made in the first cycle after the reset ends is served as section 3.1 or
+3.2 states for that cycle.
 
 ``CODEWORD`` was added in release 1.1. On release 1.0 bits 13:12 read as zero and the injection always reaches
 codeword 0, so software recognizes a release 1.0 part by writing ``CODEWORD`` = 1 with ``SINGLE`` and ``DOUBLE``
