@@ -46,6 +46,7 @@ module rayne_link (
   logic                    link_up_q;
   logic                    peer_lost_q;
   logic [CREDIT_WIDTH-1:0] credits_q;
+  logic                    credit_q;
   logic [2:0]              owed_q;
   logic                    rsp_credit_q;
   logic                    req_valid_q;
@@ -82,17 +83,29 @@ module rayne_link (
   // Requests
   // ==========================================================================
 
-  logic credit_in;
-  logic send_inv_done;
-  logic send_translate;
-  logic send;
+  logic                    credit_in;
+  logic [CREDIT_WIDTH-1:0] credits;
+  logic                    send_inv_done;
+  logic                    send_translate;
+  logic                    send;
 
-  assign credit_in      = tcu_req_credit & link_up_q;
-  assign inv_done_ready = link_ready & (credits_q != '0);
+  assign credit_in = tcu_req_credit & link_up_q;
+
+  // The credit pulse is registered at the port, on the free clock, and the
+  // count is the counter plus that register. The block therefore sends in
+  // the same cycles as with the pulse added straight into the counter, and
+  // the input reaches one flop through one gate. A pulse that the counter
+  // would have dropped (peer level low, or reset) is not registered.
+  always_ff @(posedge clk) begin
+    credit_q <= credit_in & tcu_peer_up & ~rst;
+  end
+
+  assign credits        = credits_q + CREDIT_WIDTH'(credit_q);
+  assign inv_done_ready = link_ready & (credits != '0);
   assign send_inv_done  = inv_done_valid & inv_done_ready;
 
   // One credit stays in reserve for INV_DONE
-  assign translate_ready = link_ready & (credits_q > CREDIT_WIDTH'(1)) & ~inv_done_valid;
+  assign translate_ready = link_ready & (credits > CREDIT_WIDTH'(1)) & ~inv_done_valid;
   assign send_translate  = translate_valid & translate_ready;
   assign send            = send_inv_done | send_translate;
 
@@ -148,7 +161,7 @@ module rayne_link (
   logic control_enable;
   logic control_clk;
 
-  assign control_enable = rst | tcu_req_credit | tcu_rsp_valid | response_pop | send
+  assign control_enable = rst | credit_q | tcu_rsp_valid | response_pop | send
                         | req_valid_q | (peer_q ^ tcu_peer_up) | ~link_up_q
                         | peer_lost_q | rsp_credit_q | send_credit;
 
@@ -186,7 +199,7 @@ module rayne_link (
       if (~tcu_peer_up)
         credits_q <= '0;
       else
-        credits_q <= credits_q + CREDIT_WIDTH'(credit_in) - CREDIT_WIDTH'(send);
+        credits_q <= credits - CREDIT_WIDTH'(send);
 
       if (~both_up)
         owed_q <= 3'(ENTRIES) - count_next;
@@ -229,7 +242,7 @@ module rayne_link (
   assign tcu_link_up    = link_up_q & rst_n_async;
 
   assign peer_lost   = peer_lost_q;
-  assign credit_wake = credit_in;
+  assign credit_wake = credit_q;
 
   // ==========================================================================
   // Assertions
@@ -240,7 +253,7 @@ module rayne_link (
   ) else $error("response arrived with the buffer full");
 
   a_credit_overflow : assert property (
-    @(posedge clk) disable iff (rst) credit_in |-> (credits_q != '1) || send
+    @(posedge clk) disable iff (rst) credit_in |-> (credits != '1) || send
   ) else $error("request credit count overflowed");
 
 endmodule
