@@ -429,7 +429,10 @@ update-views: $(VIEW_FILES)
 # ============================================================================
 # The LEF pins must equal the DEF pins, and each model must give the port
 # timing of the netlist view on the SPEF view at its corner and mode. Both
-# are timed by the open timer, one session a model and source.
+# are timed by the open timer, one session a model and source. The netlist
+# session also lists every port whose slack moves when the arcs between two
+# outputs of a cell are left out, as the model writer leaves them out, and
+# the check fails on any such port.
 VIEWS_CHECK   := $(FLOW_DIR)/views_check
 VIEW_NETLIST  := $(VIEWS_DIR)/$(DESIGN_TOP).v
 VIEW_SPEF     := $(VIEWS_DIR)/$(DESIGN_TOP).spef
@@ -469,7 +472,8 @@ $(VIEWS_CHECK)/model_shift_%.txt: $(VIEWS_DIR)/$(DESIGN_TOP)_shift_%.lib $(VIEWS
 # $(1) view, $(2) constraints, $(3) cell libraries or model
 define netlist_port_timing
 mkdir -p $(VIEWS_CHECK)
-PORT_SOURCE=netlist PORT_TIMING=$(VIEWS_CHECK)/netlist_$(1).txt PORT_SDC=$(2) VIEW_LIB_FILES="$(3)" \
+PORT_SOURCE=netlist PORT_TIMING=$(VIEWS_CHECK)/netlist_$(1).txt PORT_ARCS=$(VIEWS_CHECK)/arcs_$(1).txt \
+	    PORT_SDC=$(2) VIEW_LIB_FILES="$(3)" \
 	    PORT_NETLIST=$(VIEW_NETLIST) PORT_SPEF=$(VIEW_SPEF) sta -no_splash -threads $(LAYOUT_THREADS) -exit \
 	    scripts/port_timing.tcl > $(VIEWS_CHECK)/netlist_$(1).log 2>&1 || { tail -20 $(VIEWS_CHECK)/netlist_$(1).log; exit 1; }
 endef

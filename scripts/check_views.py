@@ -155,6 +155,28 @@ def read_timing(path):
     return figures
 
 
+def check_arcs(path, prefix, corner):
+    """Faults and notes of the ports whose slack moves without the arcs from output pins."""
+    lines = open(path).read().splitlines()
+    if not lines or not lines[0].startswith("timed "):
+        raise SystemExit(f"FAIL {path} has no summary line")
+    faults = []
+    notes = [f"{prefix}{corner} arcs from output pins: {lines[0]}"]
+    for line in lines[1:]:
+        fields = line.split()
+        if len(fields) != 3:
+            raise SystemExit(f"FAIL unparsed line in {path}: {line}")
+        port, with_arcs, without_arcs = fields[0], float(fields[1]), float(fields[2])
+        moved = without_arcs - with_arcs
+        text = (f"{prefix}{corner} {port}: slack {with_arcs:.2f} ps with the arcs between outputs, "
+                f"{without_arcs:.2f} ps without, so a model misses {moved:+.2f} ps")
+        if abs(moved) > TOLERANCE_PS:
+            faults.append(text)
+        else:
+            notes.append(text)
+    return faults, notes
+
+
 def interface_of(port):
     return port.split("_")[0] if not port.startswith(("s_axi", "m_axi")) else port[:5]
 
@@ -278,6 +300,7 @@ def main():
     same_lines, same_faults = same_files(args.same)
     faults += same_faults
     tables = []
+    arc_notes = []
     if args.timing:
         for title, prefix, corners in (("Functional models", "", args.corners),
                                        ("Shift models", "shift_", args.shift_corners)):
@@ -285,6 +308,10 @@ def main():
                 timing_faults, rows = check_timing(args.timing, corners, prefix)
                 faults += timing_faults
                 tables.append((f"{title} against the netlist view (ps)", rows))
+            for corner in corners:
+                arc_faults, notes = check_arcs(f"{args.timing}/arcs_{prefix}{corner}.txt", prefix, corner)
+                faults += arc_faults
+                arc_notes += notes
 
     with open(args.report, "w") as report:
         if args.run:
@@ -295,6 +322,8 @@ def main():
             report.write(f"{line}\n")
         for title, rows in tables:
             write_table(report, title, rows)
+        for note in arc_notes:
+            report.write(f"{note}\n")
         for fault in faults:
             report.write(f"FAIL {fault}\n")
         report.write(f"{len(faults)} faults, tolerance {TOLERANCE_PS} ps\n")

@@ -135,3 +135,52 @@ foreach port $outputs {
 }
 close $file
 puts "port timing of the $source written to $out_file"
+
+# ============================================================================
+# Arcs from output pins
+# ============================================================================
+# The layout tool's model writer leaves out a cell's arcs from one output to
+# another (the full adder's CON to SN), which the timer follows. Every port
+# is timed with and without those arcs, and a port whose worst slack moves
+# is listed, since its model figure would miss that path.
+if {$source eq "netlist" && [info exists ::env(PORT_ARCS)]} {
+    set ports [concat [all_inputs] [all_outputs]]
+    set before [dict create]
+    foreach port $ports {
+        dict set before [get_full_name $port] [get_property $port slack_max]
+    }
+
+    set masters {}
+    foreach cell [get_lib_cells */*] {
+        foreach arc_set [$cell timing_arc_sets] {
+            set from [$arc_set from]
+            if {$from ne "NULL" && [sta::liberty_port_direction $from] eq "output"} {
+                dict lappend masters [get_name $cell] [list [get_name $from] [get_name [$arc_set to]]]
+            }
+        }
+    }
+    set disabled 0
+    dict for {master arcs} $masters {
+        foreach inst [get_cells -hierarchical -quiet -filter "ref_name == $master"] {
+            foreach arc [lsort -unique $arcs] {
+                set_disable_timing -from [lindex $arc 0] -to [lindex $arc 1] $inst
+            }
+            incr disabled
+        }
+    }
+
+    set file [open $::env(PORT_ARCS) w]
+    puts $file [format "timed %d ports, %d cells with arcs from an output pin" [llength $ports] $disabled]
+    foreach port $ports {
+        set name  [get_full_name $port]
+        set with  [dict get $before $name]
+        set without [get_property $port slack_max]
+        if {![string is double -strict $with] || ![string is double -strict $without]} continue
+        if {abs($with) > 1e20 || abs($without) > 1e20} continue
+        if {abs($without - $with) >= 0.05} {
+            puts $file [format "%-24s %.2f %.2f" $name $with $without]
+        }
+    }
+    close $file
+    puts "ports moved by arcs from output pins written to $::env(PORT_ARCS)"
+}
