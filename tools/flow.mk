@@ -114,3 +114,23 @@ define run_check_tools
 	done
 	@echo "installed: $(TOOL_COMMANDS) $(1)"
 endef
+
+# ============================================================================
+# Model writer case
+# ============================================================================
+# One full adder between ports and registers, timed on the netlist and on
+# the layout tool's timing model of it. The model leaves out the adder's
+# arc from CON to SN, which the timer follows on the netlist.
+MODEL_CASE_DIR := $(FLOW_DIR)/model_writer_case
+
+.PHONY: model-writer-case
+
+model-writer-case:
+	mkdir -p $(MODEL_CASE_DIR)
+	CASE_DIR=$(MODEL_CASE_DIR) laypnr -exit tools/cases/model_writer/write_model.tcl > $(MODEL_CASE_DIR)/model.log 2>&1 \
+	    || { tail -20 $(MODEL_CASE_DIR)/model.log; exit 1; }
+	for source in netlist model; do \
+	    CASE_DIR=$(MODEL_CASE_DIR) CASE_SOURCE=$$source sta -no_splash -exit tools/cases/model_writer/time_case.tcl \
+	        > $(MODEL_CASE_DIR)/$$source.log 2>&1 || { tail -20 $(MODEL_CASE_DIR)/$$source.log; exit 1; }; \
+	done
+	grep -h "setup" $(MODEL_CASE_DIR)/netlist.log $(MODEL_CASE_DIR)/model.log | grep -v "library setup"
