@@ -112,11 +112,9 @@ set port_setup_guard  150
 set hold_cells        {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}
 # Routed hold repair takes the cell with the most delay for its area, which
 # is the weakest delay cell or a plain BUFx2 at about 10 ps a cell at FF, and
-# strung 1,986 of them (run r21). Barred there, the larger delay cells mend
-# most misses with one cell. HB2xp67 stays allowed, so that the delay comes
-# in finer steps: it halved the hold cells among the 100 worst func
-# endpoints at 1,000 ps on one routed database (run r24, trial e3).
-set routed_hold_barred {*/HB1xp67_ASAP7_75t_R */BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_* */BUFx4_ASAP7_75t_*}
+# strung 1,986 of them (run r21). Barred there, the two largest delay cells
+# mend most misses with one cell (1,253 cells on the same routed database).
+set routed_hold_barred {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_* */BUFx4_ASAP7_75t_*}
 set plain_buffers     {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_* */BUFx4_ASAP7_75t_*}
 # The func and port rounds keep off the nets of paths within hold_guard (ps)
 # of the 100th worst func endpoint at SS. The most hold delay that the
