@@ -172,6 +172,59 @@ unset_dont_touch $guarded_setup
 unset_path_exceptions -hold -from [all_registers]
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# ============================================================================
+# Hold cell recovery
+# ============================================================================
+# The rounds leave most repaired paths 30 to 60 ps above their margin at FF,
+# often with a second hold cell where one would do (run r28). A hold cell
+# goes again where the worst hold path through it keeps the port margin, the
+# largest of the rounds, without the cell's own delay. Cells are taken from
+# the most spare down, and the timing is updated after each.
+extract_for_timing $rules
+proc hold_spare {name} {
+    set output [get_pins $name/Y]
+    set slack  [get_property $output slack_min]
+    set after  [get_property $output arrival_min_rise]
+    set before [get_property [get_pins $name/A] arrival_min_rise]
+    foreach value [list $slack $after $before] {
+        if {![string is double -strict $value] || abs($value) > 1e6} {
+            return -1e9
+        }
+    }
+    return [expr {$slack - ($after - $before)}]
+}
+
+set ranked {}
+foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} {
+        lappend ranked [list [$inst getName] [hold_spare [$inst getName]]]
+    }
+}
+report_worst_slack -min -digits 1
+global_route -start_incremental
+set recovered 0
+foreach entry [lsort -real -decreasing -index 1 $ranked] {
+    set name [lindex $entry 0]
+    if {[hold_spare $name] < $port_hold_margin} continue
+    remove_buffers [get_cells $name]
+    if {[$block findInst $name] eq "NULL"} {
+        incr recovered
+    }
+}
+global_route -end_incremental
+puts "hold cells recovered: $recovered of [llength $ranked]"
+
+# The cells were judged in func alone, so capture must keep its margin too.
+foreach sdc [list $::env(CAPTURE_SDC) $::env(FLOW_SDC)] {
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    set worst_hold [worst_slack -min]
+    puts [format "hold after recovery, %s: %.1f" [file tail $sdc] $worst_hold]
+    if {$worst_hold < $hold_margin} {
+        error "hold recovery leaves hold at $worst_hold ps under $sdc, below the margin"
+    }
+}
 allow_hold_cells 0
 unset_dont_use [get_lib_cells $plain_buffers]
 filler_placement $fill_cells
