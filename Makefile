@@ -20,8 +20,17 @@ CASES_DIR     := $(FLOW_DIR)/cases
 # ============================================================================
 # Platform
 # ============================================================================
+# Flow scripts, and the Python that holds the layout viewer's module, where
+# the environment does not name them. A run from an empty environment also
+# gets a home folder of its own.
+FLOW_HOME     ?= /opt/orfs/flow
+PYTHON_EXE    ?= /opt/eda/bin/python3
+ifeq ($(HOME),)
+HOME          := $(shell mktemp -d)
+endif
+export FLOW_HOME PYTHON_EXE HOME
+
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
-PYTHON_EXE    ?= python3
 LIB_DIR       := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR       := $(PLATFORM_DIR)/lef
 
