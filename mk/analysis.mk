@@ -65,12 +65,26 @@ report-closure: $(CLOSURE_FILES)
 	cat $(ANALYSIS_DIR)/closure.rpt
 
 # Sign-off's setup slack is moved by 5 ps, and the report must fail on it.
-# Then every setup row of sign-off's func table at SS is moved by 5 ps, and
-# the report must fail on the worst slack of each class. Last, sign-off's
-# clk_core period is lengthened by 100 ps, and the sections must be refused
-# as timed at another grade.
+# Then every register setup row of sign-off's func table at SS is moved by
+# 5 ps, and the report must fail on the worst slack of each class. The
+# output rows alone are moved next, and the report must fail on the worst
+# slack of each output class while the register classes still agree. Last,
+# sign-off's clk_core period is lengthened by 100 ps, and the sections must
+# be refused as timed at another grade.
 TABLE_CASE  := $(ANALYSIS_DIR)/cases/table
+OUTPUT_CASE := $(ANALYSIS_DIR)/cases/output
 PERIOD_CASE := $(ANALYSIS_DIR)/cases/period
+
+# $(1) case folder, $(2) check column of the rows to move by 5 ps
+define moved_rows
+	rm -rf $(1) && mkdir -p $(1)/timing/func/SS
+	cp $(ANALYSIS_SIGNOFF)/report.json $(1)/report.json
+	for corner in TT FF; do ln -sfn $(abspath $(ANALYSIS_SIGNOFF))/timing/func/$$corner $(1)/timing/func/$$corner; done
+	awk -F'\t' -v OFS='\t' '$$1 == "slack" && $$3 == "$(2)" { $$5 = sprintf("%.6f", $$5 + 0.005) } 1' \
+	    $(ANALYSIS_SIGNOFF)/timing/func/SS/sta.tsv > $(1)/timing/func/SS/sta.tsv
+	! python3 scripts/assemble_closure.py --signoff $(1) --run "moved $(2) rows" \
+	    $(CLOSURE_LIMITS) --out $(1)/closure.rpt $(CLOSURE_FILES)
+endef
 
 test-report-closure: $(CLOSURE_FILES)
 	mkdir -p $(ANALYSIS_DIR)/cases/signoff
@@ -81,16 +95,14 @@ test-report-closure: $(CLOSURE_FILES)
 	! python3 scripts/assemble_closure.py --signoff $(ANALYSIS_DIR)/cases/signoff --run "moved setup slack" \
 	    $(CLOSURE_LIMITS) --out $(ANALYSIS_DIR)/cases/closure.rpt $(CLOSURE_FILES)
 	grep "^setup_slack_func_SS .*DIFFERS" $(ANALYSIS_DIR)/cases/closure.rpt
-	rm -rf $(TABLE_CASE) && mkdir -p $(TABLE_CASE)/timing/func/SS
-	cp $(ANALYSIS_SIGNOFF)/report.json $(TABLE_CASE)/report.json
-	for corner in TT FF; do ln -sfn $(abspath $(ANALYSIS_SIGNOFF))/timing/func/$$corner $(TABLE_CASE)/timing/func/$$corner; done
-	awk -F'\t' -v OFS='\t' '$$1 == "slack" && $$3 == "setup" { $$5 = sprintf("%.6f", $$5 + 0.005) } 1' \
-	    $(ANALYSIS_SIGNOFF)/timing/func/SS/sta.tsv > $(TABLE_CASE)/timing/func/SS/sta.tsv
-	! python3 scripts/assemble_closure.py --signoff $(TABLE_CASE) --run "moved setup rows" \
-	    $(CLOSURE_LIMITS) --out $(TABLE_CASE)/closure.rpt $(CLOSURE_FILES)
+	$(call moved_rows,$(TABLE_CASE),setup)
 	grep "^worst_reg_reg_func_SS .*DIFFERS" $(TABLE_CASE)/closure.rpt
 	grep "^worst_macro_in_func_SS .*DIFFERS" $(TABLE_CASE)/closure.rpt
 	grep "^enable_setup_func_SS .*DIFFERS" $(TABLE_CASE)/closure.rpt
+	$(call moved_rows,$(OUTPUT_CASE),output setup)
+	grep "^worst_out:[a-z_]*_func_SS .*DIFFERS" $(OUTPUT_CASE)/closure.rpt
+	! grep "^worst_out:.*agrees" $(OUTPUT_CASE)/closure.rpt
+	grep "^worst_reg_reg_func_SS .*agrees" $(OUTPUT_CASE)/closure.rpt
 	mkdir -p $(PERIOD_CASE)
 	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
 	    report["figures"]["period_clk_core_ns"] += 0.1; json.dump(report, open(sys.argv[2], "w"))' \

@@ -50,9 +50,8 @@ def timing_table(signoff, mode, corner):
 
 def table_value(rows, quantity, argument):
     """The quantity that a closure section gives, from sign-off's rows, with
-    the number of rows close enough to 0 ps to tip a count either way.
-    Output rows stay out, as in the sections' lines."""
-    setup = [row for row in rows if row[0] == "setup" and not row[2].startswith("out:")]
+    the number of rows close enough to 0 ps to tip a count either way."""
+    setup = [row for row in rows if row[0] == "setup"]
     if quantity == "count":
         return len(setup), 0
     if quantity == "failing":
@@ -262,7 +261,7 @@ def main():
     if tabled:
         head += [
             f"Setup endpoints against sign-off's timing tables (slack within {TABLE_TOLERANCE_PS} ps, counts within",
-            "the endpoints that lie that close to 0 ps), by class of each endpoint's worst path, outputs aside",
+            "the endpoints that lie that close to 0 ps), by class of each endpoint's worst path",
             f"{'figure':<36} {'here':>9} {'sign-off':>9}",
             *tabled,
             "",

@@ -56,22 +56,120 @@ foreach lib $::env(CLOSURE_LIBS) {
 read_def $def_file
 read_spef $spef_file
 
+# ============================================================================
+# Constraints
+# ============================================================================
 # The constraints are the ones that sign-off wrote out as it read them, in
 # ns. The port budgets then hang on the same reference registers as there,
 # where a session of its own could pick a neighbour a few ps apart.
-set_cmd_units -time ns
-read_sdc $sdc_file
-set_cmd_units -time ps
-out [format "period %s %.1f" $mode [get_property [get_clocks clk_core] period]]
-
 set file [open $sdc_file]
+set sdc_text [string map [list "\\\n" " "] [read $file]]
+close $file
+
 set references {}
 foreach {line clock pin} [regexp -all -inline \
         {set_input_delay [^\n]*-clock \[get_clocks \{(\S+)\}\][^\n]* -reference_pin \[get_pins \{([^\}]+)\}\]} \
-        [read $file]] {
+        $sdc_text] {
     dict set references $clock $pin 1
 }
+
+# Sign-off's timer times an output budget on a reference register from that
+# register's clock arrival on the side of the check (late for setup, early
+# for hold), with no CRPR. The layout tool takes the other side and a CRPR
+# credit, which cost the outputs 36 to 41 ps of setup slack. Each such budget
+# is therefore set again without its reference pin, less sign-off's arrival
+# at the register, which the layout tool times from the ideal edge as well.
+proc parse_output_delay {args} {
+    set record [dict create flags {} sides {}]
+    while {[llength $args]} {
+        set args [lassign $args word]
+        switch -- $word {
+            -clock         { set args [lassign $args clock]; dict set record clock $clock }
+            -reference_pin { set args [lassign $args pin]; dict set record reference $pin }
+            -max - -min    { dict lappend record sides [string range $word 1 end] }
+            -rise - -fall - -clock_fall - -add_delay - -source_latency_included - -network_latency_included {
+                dict lappend record flags $word
+            }
+            default {
+                if {![dict exists $record value]} {
+                    dict set record value $word
+                } else {
+                    dict set record objects $word
+                }
+            }
+        }
+    }
+    foreach key {clock reference value objects} {
+        if {![dict exists $record $key]} {
+            error "output budget without $key: set_output_delay $args"
+        }
+    }
+    lappend ::output_budgets $record
+}
+
+# The parser returns each object query as a list (command, pattern).
+proc object_names {query} {
+    if {[lindex $query 0] eq "list"} {
+        return [concat {*}[lmap item [lrange $query 1 end] { object_names $item }]]
+    }
+    if {[lindex $query 0] ni {get_pins get_ports get_clocks}} {
+        error "unparsed object in an output budget: $query"
+    }
+    lindex $query end
+}
+
+interp create -safe sdc_parser
+sdc_parser alias set_output_delay parse_output_delay
+foreach command {get_pins get_ports get_clocks list} {
+    sdc_parser alias $command list $command
+}
+
+set output_budgets {}
+set kept {}
+foreach line [split $sdc_text \n] {
+    if {[regexp {^\s*set_output_delay\s.*-reference_pin} $line]} {
+        sdc_parser eval $line
+    } else {
+        lappend kept $line
+    }
+}
+interp delete sdc_parser
+
+set read_sdc_file [file rootname $report_file].sdc
+set file [open $read_sdc_file w]
+puts $file [join $kept \n]
 close $file
+
+set_cmd_units -time ns
+read_sdc $read_sdc_file
+
+set output_shift {}
+foreach record $output_budgets {
+    set reference [get_pins [object_names [dict get $record reference]]]
+    set ports [get_ports [object_names [dict get $record objects]]]
+    set clock [object_names [dict get $record clock]]
+    set sides [dict get $record sides]
+    if {![llength $sides]} {
+        set sides {max min}
+    }
+    foreach side $sides {
+        set arrival [get_property $reference arrival_${side}_rise]
+        if {$arrival eq "" || [string match *INF $arrival]} {
+            error "no clock arrival at the output budgets' reference [get_full_name $reference]"
+        }
+        set flags [lsearch -all -inline -not -exact [dict get $record flags] -add_delay]
+        set_output_delay [expr {[dict get $record value] - $arrival}] -clock [get_clocks $clock] {*}$flags \
+            -$side -add_delay $ports
+        foreach port $ports {
+            dict set output_shift [get_full_name $port] $side [expr {$arrival * 1000.0}]
+        }
+    }
+}
+set_cmd_units -time ps
+out "read: $read_sdc_file"
+out [format "output budgets on a reference register, set again from the ideal edge: %d ports" \
+    [dict size $output_shift]]
+out [format "period %s %.1f" $mode [get_property [get_clocks clk_core] period]]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -221,6 +319,12 @@ proc path_parts {end delay} {
     dict set parts edge    [expr {$setup ? $period : 0.0}]
     dict set parts capture [ps [$end target_clk_delay]]
     dict set parts check   [ps [$end margin]]
+    set pin [get_full_name [get_property $end endpoint]]
+    if {[dict exists $::output_shift $pin $delay]} {
+        set shift [dict get $::output_shift $pin $delay]
+        dict set parts capture [expr {[dict get $parts capture] + $shift}]
+        dict set parts check   [expr {[dict get $parts check] + ($setup ? $shift : -$shift)}]
+    }
     set required [ps [$end data_required_time]]
     if {$bound} {
         dict set parts edge   [expr {$required - [dict get $parts capture] + ($setup ? 1 : -1) * [dict get $parts check]}]
@@ -394,32 +498,6 @@ proc setup_ends {} {
     return $::setup_ends
 }
 
-# Sign-off's table gives its output rows slacks 36 to 41 ps above those of
-# the paths timed here (tcu_req_valid of release 1.2, tcu_req_data[11] of the
-# 1.0 GHz baseline), so the lines held to it leave the output ports out.
-proc register_ends {} {
-    lmap end [setup_ends] {
-        if {[get_property [get_property $end endpoint] is_port]} {
-            continue
-        }
-        set end
-    }
-}
-
-proc register_count {} {
-    llength [register_ends]
-}
-
-proc output_failing {failing} {
-    set count 0
-    dict for {class value} $failing {
-        if {[string match out:* $class]} {
-            incr count $value
-        }
-    }
-    return $count
-}
-
 # A line that the assembly holds to sign-off's own timing table of the mode
 # and corner: quantity, argument (class, rank or -) and value.
 proc table_line {quantity argument value} {
@@ -447,8 +525,8 @@ if {"classes" in $items} {
             incr all_failing
         }
     }
-    table_line count - [register_count]
-    table_line failing - [expr {$all_failing - [output_failing $failing]}]
+    table_line count - [llength [setup_ends]]
+    table_line failing - $all_failing
 
     out ""
     out "Setup endpoints by class of their worst path: [llength [setup_ends]] endpoints\
@@ -462,10 +540,8 @@ if {"classes" in $items} {
     }
     foreach class [lsort [dict keys $counts]] {
         set end [dict get $worst $class]
-        if {![string match out:* $class]} {
-            table_line worst $class [format %.2f [ps [$end slack]]]
-            table_line failing $class [dict get $failing $class]
-        }
+        table_line worst $class [format %.2f [ps [$end slack]]]
+        table_line failing $class [dict get $failing $class]
         split_line class_$class max $end
         path_table "Worst path of class $class (ps)" max [list $end]
     }
@@ -507,8 +583,7 @@ if {"worst_endpoints" in $items} {
         error "only [llength $ends] setup endpoints, fewer than $worst_endpoint_count"
     }
     set last [lindex $ends end]
-    set register_last [lindex [register_ends] [expr {$worst_endpoint_count - 1}]]
-    table_line rank $worst_endpoint_count [format %.2f [ps [$register_last slack]]]
+    table_line rank $worst_endpoint_count [format %.2f [ps [$last slack]]]
     set carrying {}
     set delays {}
     foreach end $ends {
