@@ -66,11 +66,12 @@ report-closure: $(CLOSURE_FILES)
 
 # Sign-off's setup slack is moved by 5 ps, and the report must fail on it.
 # Then every register setup row of sign-off's func table at SS is moved by
-# 5 ps, and the report must fail on the worst slack of each class. The
-# output rows alone are moved next, and the report must fail on the worst
-# slack of each output class while the register classes still agree. Last,
-# sign-off's clk_core period is lengthened by 100 ps, and the sections must
-# be refused as timed at another grade.
+# 5 ps, and the report must fail on the worst slack of each class and of
+# each level of clock gates. The output rows alone are moved next, and the
+# report must fail on the worst slack of each output class while the
+# register classes still agree. Last, sign-off's clk_core period is
+# lengthened by 100 ps, and the sections must be refused as timed at
+# another grade.
 TABLE_CASE  := $(ANALYSIS_DIR)/cases/table
 OUTPUT_CASE := $(ANALYSIS_DIR)/cases/output
 PERIOD_CASE := $(ANALYSIS_DIR)/cases/period
@@ -99,6 +100,7 @@ test-report-closure: $(CLOSURE_FILES)
 	grep "^worst_reg_reg_func_SS .*DIFFERS" $(TABLE_CASE)/closure.rpt
 	grep "^worst_macro_in_func_SS .*DIFFERS" $(TABLE_CASE)/closure.rpt
 	grep "^enable_setup_func_SS .*DIFFERS" $(TABLE_CASE)/closure.rpt
+	for level in block unit entry; do grep "^enable_setup_$${level}_func_SS .*DIFFERS" $(TABLE_CASE)/closure.rpt; done
 	$(call moved_rows,$(OUTPUT_CASE),output setup)
 	grep "^worst_out:[a-z_]*_func_SS .*DIFFERS" $(OUTPUT_CASE)/closure.rpt
 	! grep "^worst_out:.*agrees" $(OUTPUT_CASE)/closure.rpt

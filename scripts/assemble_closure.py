@@ -48,9 +48,10 @@ def timing_table(signoff, mode, corner):
     return rows
 
 
-def table_value(rows, quantity, argument):
+def table_value(rows, quantity, argument, gate_levels):
     """The quantity that a closure section gives, from sign-off's rows, with
-    the number of rows close enough to 0 ps to tip a count either way."""
+    the number of rows close enough to 0 ps to tip a count either way. The
+    enables of one level of clock gates are those that the sections list."""
     setup = [row for row in rows if row[0] == "setup"]
     if quantity == "count":
         return len(setup), 0
@@ -67,7 +68,8 @@ def table_value(rows, quantity, argument):
         return (slacks[rank - 1] if len(slacks) >= rank else None), 0
     if quantity in ("enable_setup", "enable_hold"):
         check = quantity.split("_")[1]
-        slacks = [row[1] for row in rows if row[0] == check and row[3].endswith("/ENA")]
+        slacks = [row[1] for row in rows if row[0] == check and row[3].endswith("/ENA")
+                  and (argument == "-" or gate_levels.get(row[3][:-len("/ENA")].replace("\\", "")) == argument)]
         return (min(slacks) if slacks else None), 0
     raise ValueError(f"unknown table quantity {quantity}")
 
@@ -141,6 +143,8 @@ def main():
     flavours = {}
     aside = {}
     tables = {}
+    gate_levels = {}
+    level_lines = set()
     failed = 0
     for path in args.sections:
         with open(path) as file:
@@ -169,8 +173,16 @@ def main():
                 kind, name, count, leakage = line.split()
                 (flavours if kind == "vt" else aside)[name] = (int(count), float(leakage))
                 continue
+            if line.startswith("gate_level "):
+                fields = line.split()
+                if len(fields) != 3 or fields[2] not in ("block", "unit", "entry") or fields[1] in gate_levels:
+                    sys.exit(f"{path}: unparsed or repeated gate level: {line}")
+                gate_levels[fields[1]] = fields[2]
+                continue
             if line.startswith("table "):
                 _, quantity, mode, corner, argument, value = line.split()
+                if quantity == "enable_setup" and argument != "-":
+                    level_lines.add(argument)
                 if (mode, corner) not in tables:
                     tables[(mode, corner)] = timing_table(args.signoff, mode, corner)
                 rows = tables[(mode, corner)]
@@ -181,7 +193,7 @@ def main():
                                   f"{mode} at {corner} is missing)")
                     failed += 1
                     continue
-                theirs, near = table_value(rows, quantity, argument)
+                theirs, near = table_value(rows, quantity, argument, gate_levels)
                 if theirs is None:
                     tabled.append(f"{name:<36} {float(value):9g} {'':>9}  NOT COMPARED  (not in sign-off's table)")
                     failed += 1
@@ -219,6 +231,9 @@ def main():
 
     if not compared:
         sys.exit("no figure to compare with sign-off")
+    if gate_levels and level_lines != set(gate_levels.values()):
+        sys.exit(f"the sections list clock gates at the levels {sorted(set(gate_levels.values()))}, "
+                 f"but give the worst enable of {sorted(level_lines)}")
     unbounded = sorted(set(checks) - set(limits))
     unmeasured = sorted(set(limits) - set(checks))
     if unbounded or unmeasured:

@@ -880,6 +880,161 @@ if {"tree" in $items} {
 }
 
 # ============================================================================
+# Clock gates by level
+# ============================================================================
+# Each gate is put at the level that section 10.1 of the specification gives
+# it. The block-level gate is the flow's root gate. A gate is entry-level
+# where it serves one entry or group of an RTL generate loop (g_entry,
+# g_group), the RAM stage register of a way slice, a register group below a
+# unit gate, or a unit that runs ahead of the block-level gate on clk_core.
+# Every other gate, behind the block-level gate or on clk_fabric, serves a
+# unit or a part of one. The registers behind each gate are counted on the
+# clock tree as built.
+proc gates_on {path} {
+    set gates {}
+    foreach pin $path {
+        if {![get_property $pin is_port] && [get_property $pin lib_pin_name] eq "GCLK"} {
+            lappend gates [string map {\\ {}} [instance_of $pin]]
+        }
+    }
+    return $gates
+}
+
+proc gate_level {name above clock} {
+    if {$name eq $::root_gate} {
+        return {block "root of clk_core"}
+    }
+    if {[regexp {\.g_(entry|group)\[\d+\]\.} $name -> loop]} {
+        return [list entry "one $loop of a generate loop"]
+    }
+    if {[string match *.u_store.u_stage_gate.* $name]} {
+        return {entry "RAM stage register of a slice"}
+    }
+    if {$clock eq "clk_core" && $::root_gate ni $above} {
+        return {entry "ahead of the block-level gate"}
+    }
+    if {[llength [lsearch -all -inline -not -exact $above $::root_gate]]} {
+        return {entry "below a unit gate"}
+    }
+    return {unit "a unit or a part of one"}
+}
+
+proc source_kind {pin} {
+    if {[get_property $pin is_port]} {
+        return "input port"
+    }
+    set instance [instance_of $pin]
+    if {[dict exists $::macro_names $instance]} {
+        return "macro"
+    }
+    return "register"
+}
+
+if {"gating" in $items && $corner eq "SS"} {
+    set gates {}
+    foreach inst [get_cells *] {
+        if {[string match ICG* [get_property $inst ref_name]]} {
+            set name [string map {\\ {}} [get_full_name $inst]]
+            set path [clock_path [get_pins [get_full_name $inst]/CLK]]
+            dict set gates $name inst $inst
+            dict set gates $name clock [get_full_name [lindex $path 0]]
+            dict set gates $name above [gates_on $path]
+            dict set gates $name direct 0
+            dict set gates $name behind 0
+        }
+    }
+    if {![dict exists $gates $::root_gate]} {
+        error "the root gate $::root_gate is not in $def_file"
+    }
+
+    foreach clock {clk_core clk_fabric} {
+        foreach sink [clock_sinks $clock] {
+            if {[string match ICG* [get_property [get_cells -of_objects $sink] ref_name]]} {
+                continue
+            }
+            set on_path [gates_on [clock_path $sink]]
+            if {[llength $on_path]} {
+                set name [lindex $on_path end]
+                dict set gates $name direct [expr {[dict get $gates $name direct] + 1}]
+            }
+            foreach name $on_path {
+                dict set gates $name behind [expr {[dict get $gates $name behind] + 1}]
+            }
+        }
+    }
+
+    set enables [lmap name [dict keys $gates] { get_pins [get_full_name [dict get $gates $name inst]]/ENA }]
+    set worst {}
+    foreach end [find_timing_paths -path_delay max -to $enables -group_path_count 100000 -endpoint_path_count 1] {
+        dict set worst [string map {\\ {}} [instance_of [get_property $end endpoint]]] $end
+    }
+
+    set rows {}
+    set level_worst {}
+    set level_count {}
+    dict for {name gate} $gates {
+        if {![dict exists $worst $name]} {
+            error "no setup path to the enable of $name"
+        }
+        lassign [gate_level $name [dict get $gate above] [dict get $gate clock]] level basis
+        set end [dict get $worst $name]
+        set slack [ps [$end slack]]
+        set start [get_property $end startpoint]
+        set registers 0
+        set ports 0
+        foreach pin [get_fanin -to [get_pins [get_full_name [dict get $gate inst]]/ENA] -startpoints_only -flat] {
+            if {[get_property $pin is_port]} {
+                incr ports
+            } else {
+                incr registers
+            }
+        }
+        dict incr level_count $level
+        if {![dict exists $level_worst $level] || $slack < [lindex [dict get $level_worst $level] 0]} {
+            dict set level_worst $level [list $slack $end]
+        }
+        lappend rows [list $level $name [dict get $gate clock] [dict get $gate direct] [dict get $gate behind] \
+            $slack [string map {\\ {}} [get_full_name $start]] [source_kind $start] $registers $ports $basis]
+        out "gate_level $name $level"
+    }
+    if {[dict get $level_count block] != 1} {
+        error "[dict get $level_count block] block-level gates"
+    }
+    set block_behind [dict get $gates $::root_gate behind]
+    dict for {name gate} $gates {
+        if {[dict get $gate behind] > $block_behind} {
+            error "$name gates [dict get $gate behind] registers, more than the block-level gate's $block_behind"
+        }
+    }
+
+    out ""
+    out "Clock gates by level at $corner: worst setup slack at the enable (ps)"
+    out [format "%-6s %6s %9s  %s" level gates "worst ps" "worst path"]
+    foreach level {block unit entry} {
+        if {![dict exists $level_worst $level]} {
+            error "no $level-level gate in $def_file"
+        }
+        lassign [dict get $level_worst $level] slack end
+        table_line enable_setup $level [format %.2f $slack]
+        out [format "%-6s %6d %9.1f  %s -> %s" $level [dict get $level_count $level] $slack \
+            [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+
+    out ""
+    out "Clock gates: sinks behind each (its own, and with the gates below it), the worst setup slack at its"
+    out "enable, the registers and input ports in the enable's fanin, the basis of its level, and the source"
+    out "of the worst path to the enable"
+    out [format "%-6s %-58s %-10s %5s %6s %8s %5s %5s  %-30s %s" level gate clock own behind slack regs ports \
+        basis source]
+    foreach row [lsort -index 1 [lsort -index 0 -command {apply {{a b} {
+            expr {[lsearch {block unit entry} $a] - [lsearch {block unit entry} $b]}}}} $rows]] {
+        lassign $row level name clock own behind slack start kind registers ports basis
+        out [format "%-6s %-58s %-10s %5d %6d %8.1f %5d %5d  %-30s %s (%s)" $level $name $clock $own $behind \
+            $slack $registers $ports $basis $start $kind]
+    }
+}
+
+# ============================================================================
 # Hold and delay cells
 # ============================================================================
 # Each hold cell is counted once: by the loads at the end of its chain of
