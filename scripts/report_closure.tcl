@@ -1035,6 +1035,85 @@ if {"gating" in $items && $corner eq "SS"} {
 }
 
 # ============================================================================
+# Hold cells on the s_axi inputs
+# ============================================================================
+# The s_axi input path with the most delay in hold and delay cells, worst
+# hold path of each endpoint, and the figures that set its hold: the input's
+# min budget on its reference register, the capturing register's clock
+# arrival against the mean of the clk_core sinks, and the library hold time
+# with the uncertainty.
+if {"s_axi_hold" in $items} {
+    set most {}
+    foreach end [find_timing_paths -path_delay min -from [get_ports -filter "direction == input" s_axi_*] \
+                     -group_path_count 1000000 -endpoint_path_count 1] {
+        lassign [delay_cells_on $end] cells held
+        if {$most eq "" || $held > [lindex $most 0] + 0.05
+            || ($held > [lindex $most 0] - 0.05 && [$end slack] < [[lindex $most 1] slack])} {
+            set most [list $held $end $cells]
+        }
+    }
+    if {$most eq ""} {
+        error "no hold path from an s_axi input"
+    }
+    lassign $most held end cells
+    set parts [path_parts $end min]
+
+    set register [instance_of [get_property $end endpoint]]
+    set capture_pin [clock_pin_of $register]
+    set capture [late_arrival $capture_pin]
+    set sink_mean [mean [lmap pin [clock_sinks clk_core] { late_arrival $pin }]]
+    if {![dict exists $references clk_core] || [dict size [dict get $references clk_core]] != 1} {
+        error "the port budgets of clk_core hang on no single register in $sdc_file"
+    }
+    set reference [get_pins [dict keys [dict get $references clk_core]]]
+    set reference_early [get_property $reference arrival_min_rise]
+    set port [get_full_name [get_property $end startpoint]]
+    set budget ""
+    foreach line [split $sdc_text \n] {
+        if {[string match "set_input_delay * -min *" $line] && [string first "\[get_ports \{$port\}\]" $line] >= 0} {
+            regexp {^set_input_delay (\S+) } $line -> budget
+        }
+    }
+    if {$budget eq ""} {
+        error "no min budget of $port in $sdc_file"
+    }
+    set budget [expr {$budget * 1000.0}]
+    set launch [dict get $parts launch]
+    set arrival [ps [$end data_arrival_time]]
+    set unheld [expr {$arrival - $held}]
+    set required [ps [$end data_required_time]]
+    set slack [ps [$end slack]]
+    if {abs($required - ($capture + [dict get $parts check] + [dict get $parts margin])) > 0.5} {
+        error "hold requirement of [get_full_name [get_property $end endpoint]] does not add up from its parts"
+    }
+
+    out ""
+    out [format "s_axi input hold path with the most hold and delay cell delay, of %s at %s (ps)" $mode $corner]
+    out [format "  %-52s %8s  %s" "input port" "" $port]
+    out [format "  %-52s %8s  %s" "capturing register" "" [get_full_name [get_property $end endpoint]]]
+    out [format "  %-52s %8.1f  %s" "reference register's early clock arrival" $reference_early \
+        [get_full_name $reference]]
+    out [format "  %-52s %8.1f" "min budget of the input" $budget]
+    out [format "  %-52s %8.1f" "driving cell of the input" [expr {$launch - $reference_early - $budget}]]
+    out [format "  %-52s %8.1f" "arrival at the port" $launch]
+    out [format "  %-52s %8.1f" "data arrival without hold and delay cells" $unheld]
+    out [format "  %-52s %8.1f" "capturing register's late clock arrival" $capture]
+    out [format "  %-52s %8.1f" "mean late clock arrival of the clk_core sinks" $sink_mean]
+    out [format "  %-52s %8.1f" "capturing register above the mean" [expr {$capture - $sink_mean}]]
+    out [format "  %-52s %8.1f" "library hold time" [dict get $parts check]]
+    out [format "  %-52s %8.1f" "uncertainty and CRPR" [dict get $parts margin]]
+    out [format "  %-52s %8.1f" "hold requirement (clock arrival, hold, uncertainty)" $required]
+    out [format "  %-52s %8.1f" "hold and delay cells on the path" $held]
+    out [format "  %-52s %8.1f" "slack" $slack]
+    out [format "  The cells make up the %.1f ps by which the requirement lies above the arrival without them,\
+        plus the slack: %.1f - %.1f + %.1f = %.1f ps." [expr {$required - $unheld}] $required $unheld $slack \
+        [expr {$required - $unheld + $slack}]]
+    out "  Hold and delay cells: [join $cells {, }]"
+    split_line s_axi_hold_cells_${mode}_$corner min $end
+    path_table "s_axi input path with the most hold and delay cell delay (ps)" min [list $end]
+}
+
+# ============================================================================
 # Hold and delay cells
 # ============================================================================
 # Each hold cell is counted once: by the loads at the end of its chain of
