@@ -56,22 +56,120 @@ foreach lib $::env(CLOSURE_LIBS) {
 read_def $def_file
 read_spef $spef_file
 
+# ============================================================================
+# Constraints
+# ============================================================================
 # The constraints are the ones that sign-off wrote out as it read them, in
 # ns. The port budgets then hang on the same reference registers as there,
 # where a session of its own could pick a neighbour a few ps apart.
-set_cmd_units -time ns
-read_sdc $sdc_file
-set_cmd_units -time ps
-out [format "period %s %.1f" $mode [get_property [get_clocks clk_core] period]]
-
 set file [open $sdc_file]
+set sdc_text [string map [list "\\\n" " "] [read $file]]
+close $file
+
 set references {}
 foreach {line clock pin} [regexp -all -inline \
         {set_input_delay [^\n]*-clock \[get_clocks \{(\S+)\}\][^\n]* -reference_pin \[get_pins \{([^\}]+)\}\]} \
-        [read $file]] {
+        $sdc_text] {
     dict set references $clock $pin 1
 }
+
+# Sign-off's timer times an output budget on a reference register from that
+# register's clock arrival on the side of the check (late for setup, early
+# for hold), with no CRPR. The layout tool takes the other side and a CRPR
+# credit, which cost the outputs 36 to 41 ps of setup slack. Each such budget
+# is therefore set again without its reference pin, less sign-off's arrival
+# at the register, which the layout tool times from the ideal edge as well.
+proc parse_output_delay {args} {
+    set record [dict create flags {} sides {}]
+    while {[llength $args]} {
+        set args [lassign $args word]
+        switch -- $word {
+            -clock         { set args [lassign $args clock]; dict set record clock $clock }
+            -reference_pin { set args [lassign $args pin]; dict set record reference $pin }
+            -max - -min    { dict lappend record sides [string range $word 1 end] }
+            -rise - -fall - -clock_fall - -add_delay - -source_latency_included - -network_latency_included {
+                dict lappend record flags $word
+            }
+            default {
+                if {![dict exists $record value]} {
+                    dict set record value $word
+                } else {
+                    dict set record objects $word
+                }
+            }
+        }
+    }
+    foreach key {clock reference value objects} {
+        if {![dict exists $record $key]} {
+            error "output budget without $key: set_output_delay $args"
+        }
+    }
+    lappend ::output_budgets $record
+}
+
+# The parser returns each object query as a list (command, pattern).
+proc object_names {query} {
+    if {[lindex $query 0] eq "list"} {
+        return [concat {*}[lmap item [lrange $query 1 end] { object_names $item }]]
+    }
+    if {[lindex $query 0] ni {get_pins get_ports get_clocks}} {
+        error "unparsed object in an output budget: $query"
+    }
+    lindex $query end
+}
+
+interp create -safe sdc_parser
+sdc_parser alias set_output_delay parse_output_delay
+foreach command {get_pins get_ports get_clocks list} {
+    sdc_parser alias $command list $command
+}
+
+set output_budgets {}
+set kept {}
+foreach line [split $sdc_text \n] {
+    if {[regexp {^\s*set_output_delay\s.*-reference_pin} $line]} {
+        sdc_parser eval $line
+    } else {
+        lappend kept $line
+    }
+}
+interp delete sdc_parser
+
+set read_sdc_file [file rootname $report_file].sdc
+set file [open $read_sdc_file w]
+puts $file [join $kept \n]
 close $file
+
+set_cmd_units -time ns
+read_sdc $read_sdc_file
+
+set output_shift {}
+foreach record $output_budgets {
+    set reference [get_pins [object_names [dict get $record reference]]]
+    set ports [get_ports [object_names [dict get $record objects]]]
+    set clock [object_names [dict get $record clock]]
+    set sides [dict get $record sides]
+    if {![llength $sides]} {
+        set sides {max min}
+    }
+    foreach side $sides {
+        set arrival [get_property $reference arrival_${side}_rise]
+        if {$arrival eq "" || [string match *INF $arrival]} {
+            error "no clock arrival at the output budgets' reference [get_full_name $reference]"
+        }
+        set flags [lsearch -all -inline -not -exact [dict get $record flags] -add_delay]
+        set_output_delay [expr {[dict get $record value] - $arrival}] -clock [get_clocks $clock] {*}$flags \
+            -$side -add_delay $ports
+        foreach port $ports {
+            dict set output_shift [get_full_name $port] $side [expr {$arrival * 1000.0}]
+        }
+    }
+}
+set_cmd_units -time ps
+out "read: $read_sdc_file"
+out [format "output budgets on a reference register, set again from the ideal edge: %d ports" \
+    [dict size $output_shift]]
+out [format "period %s %.1f" $mode [get_property [get_clocks clk_core] period]]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -221,6 +319,12 @@ proc path_parts {end delay} {
     dict set parts edge    [expr {$setup ? $period : 0.0}]
     dict set parts capture [ps [$end target_clk_delay]]
     dict set parts check   [ps [$end margin]]
+    set pin [get_full_name [get_property $end endpoint]]
+    if {[dict exists $::output_shift $pin $delay]} {
+        set shift [dict get $::output_shift $pin $delay]
+        dict set parts capture [expr {[dict get $parts capture] + $shift}]
+        dict set parts check   [expr {[dict get $parts check] + ($setup ? $shift : -$shift)}]
+    }
     set required [ps [$end data_required_time]]
     if {$bound} {
         dict set parts edge   [expr {$required - [dict get $parts capture] + ($setup ? 1 : -1) * [dict get $parts check]}]
@@ -394,32 +498,6 @@ proc setup_ends {} {
     return $::setup_ends
 }
 
-# Sign-off's table gives its output rows slacks 36 to 41 ps above those of
-# the paths timed here (tcu_req_valid of release 1.2, tcu_req_data[11] of the
-# 1.0 GHz baseline), so the lines held to it leave the output ports out.
-proc register_ends {} {
-    lmap end [setup_ends] {
-        if {[get_property [get_property $end endpoint] is_port]} {
-            continue
-        }
-        set end
-    }
-}
-
-proc register_count {} {
-    llength [register_ends]
-}
-
-proc output_failing {failing} {
-    set count 0
-    dict for {class value} $failing {
-        if {[string match out:* $class]} {
-            incr count $value
-        }
-    }
-    return $count
-}
-
 # A line that the assembly holds to sign-off's own timing table of the mode
 # and corner: quantity, argument (class, rank or -) and value.
 proc table_line {quantity argument value} {
@@ -447,8 +525,8 @@ if {"classes" in $items} {
             incr all_failing
         }
     }
-    table_line count - [register_count]
-    table_line failing - [expr {$all_failing - [output_failing $failing]}]
+    table_line count - [llength [setup_ends]]
+    table_line failing - $all_failing
 
     out ""
     out "Setup endpoints by class of their worst path: [llength [setup_ends]] endpoints\
@@ -462,10 +540,8 @@ if {"classes" in $items} {
     }
     foreach class [lsort [dict keys $counts]] {
         set end [dict get $worst $class]
-        if {![string match out:* $class]} {
-            table_line worst $class [format %.2f [ps [$end slack]]]
-            table_line failing $class [dict get $failing $class]
-        }
+        table_line worst $class [format %.2f [ps [$end slack]]]
+        table_line failing $class [dict get $failing $class]
         split_line class_$class max $end
         path_table "Worst path of class $class (ps)" max [list $end]
     }
@@ -507,8 +583,7 @@ if {"worst_endpoints" in $items} {
         error "only [llength $ends] setup endpoints, fewer than $worst_endpoint_count"
     }
     set last [lindex $ends end]
-    set register_last [lindex [register_ends] [expr {$worst_endpoint_count - 1}]]
-    table_line rank $worst_endpoint_count [format %.2f [ps [$register_last slack]]]
+    table_line rank $worst_endpoint_count [format %.2f [ps [$last slack]]]
     set carrying {}
     set delays {}
     foreach end $ends {
@@ -802,6 +877,240 @@ if {"tree" in $items} {
 
     show_clock_path "Latest sink" [lindex $latest 1]
     show_clock_path "Latest macro clock pin" [lindex $latest_macro 1]
+}
+
+# ============================================================================
+# Clock gates by level
+# ============================================================================
+# Each gate is put at the level that section 10.1 of the specification gives
+# it. The block-level gate is the flow's root gate. A gate is entry-level
+# where it serves one entry or group of an RTL generate loop (g_entry,
+# g_group), the RAM stage register of a way slice, a register group below a
+# unit gate, or a unit that runs ahead of the block-level gate on clk_core.
+# Every other gate, behind the block-level gate or on clk_fabric, serves a
+# unit or a part of one. The registers behind each gate are counted on the
+# clock tree as built.
+proc gates_on {path} {
+    set gates {}
+    foreach pin $path {
+        if {![get_property $pin is_port] && [get_property $pin lib_pin_name] eq "GCLK"} {
+            lappend gates [string map {\\ {}} [instance_of $pin]]
+        }
+    }
+    return $gates
+}
+
+proc gate_level {name above clock} {
+    if {$name eq $::root_gate} {
+        return {block "root of clk_core"}
+    }
+    if {[regexp {\.g_(entry|group)\[\d+\]\.} $name -> loop]} {
+        return [list entry "one $loop of a generate loop"]
+    }
+    if {[string match *.u_store.u_stage_gate.* $name]} {
+        return {entry "RAM stage register of a slice"}
+    }
+    if {$clock eq "clk_core" && $::root_gate ni $above} {
+        return {entry "ahead of the block-level gate"}
+    }
+    if {[llength [lsearch -all -inline -not -exact $above $::root_gate]]} {
+        return {entry "below a unit gate"}
+    }
+    return {unit "a unit or a part of one"}
+}
+
+proc source_kind {pin} {
+    if {[get_property $pin is_port]} {
+        return "input port"
+    }
+    set instance [instance_of $pin]
+    if {[dict exists $::macro_names $instance]} {
+        return "macro"
+    }
+    return "register"
+}
+
+if {"gating" in $items && $corner eq "SS"} {
+    set gates {}
+    foreach inst [get_cells *] {
+        if {[string match ICG* [get_property $inst ref_name]]} {
+            set name [string map {\\ {}} [get_full_name $inst]]
+            set path [clock_path [get_pins [get_full_name $inst]/CLK]]
+            dict set gates $name inst $inst
+            dict set gates $name clock [get_full_name [lindex $path 0]]
+            dict set gates $name above [gates_on $path]
+            dict set gates $name direct 0
+            dict set gates $name behind 0
+        }
+    }
+    if {![dict exists $gates $::root_gate]} {
+        error "the root gate $::root_gate is not in $def_file"
+    }
+
+    foreach clock {clk_core clk_fabric} {
+        foreach sink [clock_sinks $clock] {
+            if {[string match ICG* [get_property [get_cells -of_objects $sink] ref_name]]} {
+                continue
+            }
+            set on_path [gates_on [clock_path $sink]]
+            if {[llength $on_path]} {
+                set name [lindex $on_path end]
+                dict set gates $name direct [expr {[dict get $gates $name direct] + 1}]
+            }
+            foreach name $on_path {
+                dict set gates $name behind [expr {[dict get $gates $name behind] + 1}]
+            }
+        }
+    }
+
+    set enables [lmap name [dict keys $gates] { get_pins [get_full_name [dict get $gates $name inst]]/ENA }]
+    set worst {}
+    foreach end [find_timing_paths -path_delay max -to $enables -group_path_count 100000 -endpoint_path_count 1] {
+        dict set worst [string map {\\ {}} [instance_of [get_property $end endpoint]]] $end
+    }
+
+    set rows {}
+    set level_worst {}
+    set level_count {}
+    dict for {name gate} $gates {
+        if {![dict exists $worst $name]} {
+            error "no setup path to the enable of $name"
+        }
+        lassign [gate_level $name [dict get $gate above] [dict get $gate clock]] level basis
+        set end [dict get $worst $name]
+        set slack [ps [$end slack]]
+        set start [get_property $end startpoint]
+        set registers 0
+        set ports 0
+        foreach pin [get_fanin -to [get_pins [get_full_name [dict get $gate inst]]/ENA] -startpoints_only -flat] {
+            if {[get_property $pin is_port]} {
+                incr ports
+            } else {
+                incr registers
+            }
+        }
+        dict incr level_count $level
+        if {![dict exists $level_worst $level] || $slack < [lindex [dict get $level_worst $level] 0]} {
+            dict set level_worst $level [list $slack $end]
+        }
+        lappend rows [list $level $name [dict get $gate clock] [dict get $gate direct] [dict get $gate behind] \
+            $slack [string map {\\ {}} [get_full_name $start]] [source_kind $start] $registers $ports $basis]
+        out "gate_level $name $level"
+    }
+    if {[dict get $level_count block] != 1} {
+        error "[dict get $level_count block] block-level gates"
+    }
+    set block_behind [dict get $gates $::root_gate behind]
+    dict for {name gate} $gates {
+        if {[dict get $gate behind] > $block_behind} {
+            error "$name gates [dict get $gate behind] registers, more than the block-level gate's $block_behind"
+        }
+    }
+
+    out ""
+    out "Clock gates by level at $corner: worst setup slack at the enable (ps)"
+    out [format "%-6s %6s %9s  %s" level gates "worst ps" "worst path"]
+    foreach level {block unit entry} {
+        if {![dict exists $level_worst $level]} {
+            error "no $level-level gate in $def_file"
+        }
+        lassign [dict get $level_worst $level] slack end
+        table_line enable_setup $level [format %.2f $slack]
+        out [format "%-6s %6d %9.1f  %s -> %s" $level [dict get $level_count $level] $slack \
+            [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+
+    out ""
+    out "Clock gates: sinks behind each (its own, and with the gates below it), the worst setup slack at its"
+    out "enable, the registers and input ports in the enable's fanin, the basis of its level, and the source"
+    out "of the worst path to the enable"
+    out [format "%-6s %-58s %-10s %5s %6s %8s %5s %5s  %-30s %s" level gate clock own behind slack regs ports \
+        basis source]
+    foreach row [lsort -index 1 [lsort -index 0 -command {apply {{a b} {
+            expr {[lsearch {block unit entry} $a] - [lsearch {block unit entry} $b]}}}} $rows]] {
+        lassign $row level name clock own behind slack start kind registers ports basis
+        out [format "%-6s %-58s %-10s %5d %6d %8.1f %5d %5d  %-30s %s (%s)" $level $name $clock $own $behind \
+            $slack $registers $ports $basis $start $kind]
+    }
+}
+
+# ============================================================================
+# Hold cells on the s_axi inputs
+# ============================================================================
+# The s_axi input path with the most delay in hold and delay cells, worst
+# hold path of each endpoint, and the figures that set its hold: the input's
+# min budget on its reference register, the capturing register's clock
+# arrival against the mean of the clk_core sinks, and the library hold time
+# with the uncertainty.
+if {"s_axi_hold" in $items} {
+    set most {}
+    foreach end [find_timing_paths -path_delay min -from [get_ports -filter "direction == input" s_axi_*] \
+                     -group_path_count 1000000 -endpoint_path_count 1] {
+        lassign [delay_cells_on $end] cells held
+        if {$most eq "" || $held > [lindex $most 0] + 0.05
+            || ($held > [lindex $most 0] - 0.05 && [$end slack] < [[lindex $most 1] slack])} {
+            set most [list $held $end $cells]
+        }
+    }
+    if {$most eq ""} {
+        error "no hold path from an s_axi input"
+    }
+    lassign $most held end cells
+    set parts [path_parts $end min]
+
+    set register [instance_of [get_property $end endpoint]]
+    set capture_pin [clock_pin_of $register]
+    set capture [late_arrival $capture_pin]
+    set sink_mean [mean [lmap pin [clock_sinks clk_core] { late_arrival $pin }]]
+    if {![dict exists $references clk_core] || [dict size [dict get $references clk_core]] != 1} {
+        error "the port budgets of clk_core hang on no single register in $sdc_file"
+    }
+    set reference [get_pins [dict keys [dict get $references clk_core]]]
+    set reference_early [get_property $reference arrival_min_rise]
+    set port [get_full_name [get_property $end startpoint]]
+    set budget ""
+    foreach line [split $sdc_text \n] {
+        if {[string match "set_input_delay * -min *" $line] && [string first "\[get_ports \{$port\}\]" $line] >= 0} {
+            regexp {^set_input_delay (\S+) } $line -> budget
+        }
+    }
+    if {$budget eq ""} {
+        error "no min budget of $port in $sdc_file"
+    }
+    set budget [expr {$budget * 1000.0}]
+    set launch [dict get $parts launch]
+    set arrival [ps [$end data_arrival_time]]
+    set unheld [expr {$arrival - $held}]
+    set required [ps [$end data_required_time]]
+    set slack [ps [$end slack]]
+    if {abs($required - ($capture + [dict get $parts check] + [dict get $parts margin])) > 0.5} {
+        error "hold requirement of [get_full_name [get_property $end endpoint]] does not add up from its parts"
+    }
+
+    out ""
+    out [format "s_axi input hold path with the most hold and delay cell delay, of %s at %s (ps)" $mode $corner]
+    out [format "  %-52s %8s  %s" "input port" "" $port]
+    out [format "  %-52s %8s  %s" "capturing register" "" [get_full_name [get_property $end endpoint]]]
+    out [format "  %-52s %8.1f  %s" "reference register's early clock arrival" $reference_early \
+        [get_full_name $reference]]
+    out [format "  %-52s %8.1f" "min budget of the input" $budget]
+    out [format "  %-52s %8.1f" "driving cell of the input" [expr {$launch - $reference_early - $budget}]]
+    out [format "  %-52s %8.1f" "arrival at the port" $launch]
+    out [format "  %-52s %8.1f" "data arrival without hold and delay cells" $unheld]
+    out [format "  %-52s %8.1f" "capturing register's late clock arrival" $capture]
+    out [format "  %-52s %8.1f" "mean late clock arrival of the clk_core sinks" $sink_mean]
+    out [format "  %-52s %8.1f" "capturing register above the mean" [expr {$capture - $sink_mean}]]
+    out [format "  %-52s %8.1f" "library hold time" [dict get $parts check]]
+    out [format "  %-52s %8.1f" "uncertainty and CRPR" [dict get $parts margin]]
+    out [format "  %-52s %8.1f" "hold requirement (clock arrival, hold, uncertainty)" $required]
+    out [format "  %-52s %8.1f" "hold and delay cells on the path" $held]
+    out [format "  %-52s %8.1f" "slack" $slack]
+    out [format "  The cells make up the %.1f ps by which the requirement lies above the arrival without them,\
+        plus the slack: %.1f - %.1f + %.1f = %.1f ps." [expr {$required - $unheld}] $required $unheld $slack \
+        [expr {$required - $unheld + $slack}]]
+    out "  Hold and delay cells: [join $cells {, }]"
+    split_line s_axi_hold_cells_${mode}_$corner min $end
+    path_table "s_axi input path with the most hold and delay cell delay (ps)" min [list $end]
 }
 
 # ============================================================================
