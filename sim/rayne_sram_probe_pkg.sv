@@ -12,6 +12,7 @@ package rayne_sram_probe_pkg;
 
   int         instances [MACROS] = '{default: 0};
   longint     enables   [MACROS] = '{default: 0};
+  longint     writes    [MACROS] = '{default: 0};
 
   // A macro is known by the generate block around it, which keeps its name
   // in the RTL and in the flat netlist
@@ -48,6 +49,10 @@ package rayne_sram_probe_pkg;
 
   function automatic longint enable_count(int macro);
     return enables[macro];
+  endfunction
+
+  function automatic longint write_count(int macro);
+    return writes[macro];
   endfunction
 
   // ==========================================================================
@@ -104,7 +109,10 @@ package rayne_sram_probe_pkg;
   endfunction
 
   function automatic void written(int macro, int address);
-    if (macro >= 0 && upsets[macro].exists(address))
+    if (macro < 0)
+      return;
+    writes[macro]++;
+    if (upsets[macro].exists(address))
       upsets[macro].delete(address);
   endfunction
 

@@ -932,6 +932,221 @@ task automatic ecc_decoder(int macro, int codeword);
   reg_write(REG_ERR_STATUS, 32'h7);
 endtask
 
+// Fills into macro 0 counted by the SRAM probes, sampled on the falling edge
+// so that a write on the rising edge before is already counted
+longint fill_seen_cycle = 0;
+longint fill_writes     = 0;
+
+always @(negedge clk_core)
+  if (rayne_sram_probe_pkg::write_count(0) != fill_writes) begin
+    fill_writes     = rayne_sram_probe_pkg::write_count(0);
+    fill_seen_cycle = cycle;
+  end
+
+// Core cycles after which both clocks return to the same phase, 0 where
+// they never do within a thousand cycles
+function automatic int phase_period();
+  longint core_ps   = longint'(period_ns * 1000.0 + 0.5);
+  longint fabric_ps = longint'(FABRIC_PERIOD_NS * 1000.0 + 0.5);
+  for (int n = 1; n <= 1000; n++)
+    if ((n * core_ps) % fabric_ps == 0)
+      return n;
+  return 0;
+endfunction
+
+task automatic wait_phase(int period);
+  if (period == 0)
+    return;
+  while ((cycle + 1) % period != 0)
+    @(negedge clk_core);
+  @(posedge clk_core);
+endtask
+
+// Which of two injections the first lookup of a fresh entry finds in its
+// word: 1 for `first`, 2 for `second`, 0 for no error, -1 for anything else
+task automatic injection_found(bit [35:0] page, bit [31:0] first, bit [31:0] second, string what,
+                               output int found, output bit [31:0] info);
+  bit [31:0] expected[2];
+  reg_write(REG_ERR_STATUS, 32'h7);
+  reg_write(REG_ERR_COUNT, 32'h0);
+  request_and_wait(1, 8'h0B, SID_MAIN, 0, 20'h0, page, what);
+  reg_read(REG_ERR_INFO, info);
+  expected[0] = first;
+  expected[1] = second;
+  found = -1;
+  if (info[31] == 1'b0)
+    found = 0;
+  foreach (expected[i])
+    if (info[31] && (info & 32'h80FF_007F) ==
+        ({1'b1, 7'h0, inject_syndrome(expected[i]), 8'h0, 1'b0, expected[i][13:12], expected[i][1], expected[i][11:8]}
+         & 32'h80FF_007F))
+      found = i + 1;
+  reg_write(REG_ERR_STATUS, 32'h7);
+endtask
+
+// An ERR_INJECT write raced against the fill that consumes the armed
+// injection. Every trial starts at the same phase of the two clocks, so the
+// write takes effect a fixed number of core cycles after the start, and the
+// walk is released one cycle later in each trial to move the fill across
+// that cycle.
+task automatic ecc_write_at_fill();
+  bit [31:0] armed   = inject_value(0, 0, 0, 19);
+  bit [31:0] written = inject_value(0, 1, 1, 42);
+  bit [31:0] readback;
+  bit [31:0] info;
+  bit [31:0] rdata;
+  bit        error;
+  bit [35:0] page;
+  longint    start;
+  longint    done;
+  longint    walks;
+  int        period = phase_period();
+  int        offsets[$];
+  int        outcomes[$];
+  int        found;
+  int        last_old = -1000;
+  int        first_new = 1000;
+  int        landed[3] = '{0, 0, 0};
+  string     what;
+
+  global_invalidate("write at a fill");
+  request_and_wait(0, 8'h01, SID_MAIN, 0, 20'h0, page_of(28'h0005D00, 8'hFF), "write at a fill warm-up");
+
+  for (int trial = 0; trial < 14; trial++) begin
+    what = $sformatf("ERR_INJECT write with the walk released %0d cycles after the start", trial);
+    page = page_of(28'h0005D10 + 28'(trial), 8'hC0 + 8'(trial));
+    reg_write(REG_ERR_INJECT, armed);
+    walks = u_tcu.translate_count;
+    u_tcu.hold_walks = 1;
+    send_to(0, 8'h0A, SID_MAIN, 0, 20'h0, page);
+    wait_translate_count(walks + 1, 200, what);
+    u_tcu.hold_walks = 0;
+
+    wait_phase(period);
+    start = cycle;
+    fork
+      begin
+        wait_cycles(6);
+        reg_access(1, REG_ERR_INJECT, written, 3'b010, rdata, error);
+        done = cycle;
+        if (error)
+          fail($sformatf("%s: write got ERROR", what));
+      end
+      begin
+        wait_cycles(trial);
+        @(negedge clk_core);
+        u_tcu.release_walks();
+      end
+    join
+    wait_quiet(3000, what);
+    offsets.push_back(int'(fill_seen_cycle - start));
+
+    reg_read(REG_ERR_INJECT, readback);
+    readback &= ERR_INJECT_FIELDS;
+    injection_found(page, armed, written, what, found, info);
+    note($sformatf("%s: fill %0d cycles after the start, write done after %0d, ERR_INJECT 0x%08h, ERR_INFO 0x%08h",
+                   what, offsets[$], done - start, readback, info));
+
+    if (readback == (written & ERR_INJECT_FIELDS) && found == 1) begin
+      // The written injection must wait for the next fill into macro 0
+      outcomes.push_back(0);
+      page = page_of(28'h0005D30 + 28'(trial), 8'hD0 + 8'(trial));
+      request_and_wait(0, 8'h0C, SID_MAIN, 0, 20'h0, page, what);
+      reg_expect(REG_ERR_INJECT, inject_after_fill(written), ERR_INJECT_FIELDS,
+                 $sformatf("%s: written injection used by the next fill", what));
+      injection_found(page, armed, written, what, found, info);
+      if (found != 2)
+        fail($sformatf("%s: the next fill did not carry the written injection, ERR_INFO 0x%08h", what, info));
+    end else if (readback == inject_after_fill(written) && found == 2) begin
+      outcomes.push_back(1);
+    end else begin
+      outcomes.push_back(-1);
+      if (found == 1)
+        fail($sformatf("%s: fill used the old injection and ERR_INJECT reads 0x%08h", what, readback));
+      else if (found == 2)
+        fail($sformatf("%s: fill used the written injection and ERR_INJECT reads 0x%08h", what, readback));
+      else if (found == 0)
+        fail($sformatf("%s: fill carried no injection and ERR_INJECT reads 0x%08h", what, readback));
+      else
+        fail($sformatf("%s: fill carried fields of neither injection, ERR_INFO 0x%08h", what, info));
+    end
+  end
+  reg_write(REG_ERR_INJECT, 32'h0);
+
+  // The last trial whose fill kept the old injection is the one in which
+  // the write took effect in the fill's own cycle
+  foreach (outcomes[i]) begin
+    if (outcomes[i] == 0 && offsets[i] > last_old)
+      last_old = offsets[i];
+    if (outcomes[i] == 1 && offsets[i] < first_new)
+      first_new = offsets[i];
+  end
+  if (last_old == -1000 || first_new == 1000)
+    fail($sformatf("write at a fill: the sweep never crossed the fill, %0d trials kept the old injection",
+                   outcomes.size() - (first_new == 1000 ? 0 : 1)));
+  else if (last_old >= first_new)
+    fail($sformatf("write at a fill: outcome not ordered by the fill cycle, old up to %0d, written from %0d",
+                   last_old, first_new));
+  foreach (outcomes[i])
+    if (outcomes[i] >= 0)
+      landed[(offsets[i] == last_old) ? 1 : (offsets[i] > last_old ? 0 : 2)]++;
+  note($sformatf("write at a fill: %0d trials took effect the cycle before the fill or earlier, %0d in its cycle, %0d after it",
+                 landed[0], landed[1], landed[2]));
+endtask
+
+// A global invalidate marks the miss entry stale while its walk is held.
+// The old answer is discarded without writing any macro, the armed
+// injection waits, and the TRANSLATE sent again is held until the checks
+// are done, so a second lookup of the page must wait on the miss entry.
+task automatic ecc_stale_fill();
+  bit [35:0] page   = page_of(28'h0005D80, 8'hE1);
+  bit [31:0] armed  = inject_value(0, 1, 0, 33);
+  bit [31:0] info;
+  longint    writes[MACROS];
+  longint    walks;
+  int        found;
+  string     what = "fill discarded after a global invalidate";
+
+  global_invalidate(what);
+  reg_write(REG_ERR_STATUS, 32'h7);
+  reg_write(REG_ERR_COUNT, 32'h0);
+  reg_write(REG_ERR_INJECT, armed);
+
+  walks = u_tcu.translate_count;
+  u_tcu.hold_walks   = 1;
+  u_tcu.freeze_walks = 1;
+  send_to(0, 8'h01, SID_MAIN, 0, 20'h0, page);
+  wait_translate_count(walks + 1, 200, what);
+  remap(ASID_MAIN, VMID_MAIN, page, 36'h0_D1D0_00E1, 0);
+  global_invalidate(what);
+
+  for (int m = 0; m < MACROS; m++)
+    writes[m] = rayne_sram_probe_pkg::write_count(m);
+  u_tcu.release_walks();
+  wait_translate_count(walks + 2, 400, $sformatf("%s: TRANSLATE sent again", what));
+  send_to(1, 8'h02, SID_MAIN, 0, 20'h0, page);
+  wait_cycles(60);
+  for (int m = 0; m < MACROS; m++)
+    if (rayne_sram_probe_pkg::write_count(m) != writes[m])
+      fail($sformatf("%s: macro %0d written %0d times", what, m, rayne_sram_probe_pkg::write_count(m) - writes[m]));
+  if (u_scoreboard.outstanding_all() != 2)
+    fail($sformatf("%s: %0d requests left before the new translation was filled", what,
+                   2 - u_scoreboard.outstanding_all()));
+  reg_expect(REG_ERR_INJECT, armed, ERR_INJECT_FIELDS, $sformatf("%s: injection still armed", what));
+
+  u_tcu.freeze_walks = 0;
+  u_tcu.hold_walks   = 0;
+  u_tcu.release_walks();
+  wait_quiet(3000, what);
+  expect_translations(SID_MAIN, 0, 20'h0, page, 2, what);
+  reg_expect(REG_ERR_INJECT, inject_after_fill(armed), ERR_INJECT_FIELDS,
+             $sformatf("%s: injection used by the new fill", what));
+  injection_found(page, armed, 32'h0, what, found, info);
+  if (found != 1)
+    fail($sformatf("%s: the new fill did not carry the armed injection, ERR_INFO 0x%08h", what, info));
+  reg_write(REG_ERR_INJECT, 32'h0);
+endtask
+
 task automatic run_ecc();
   start_block(3, 1);
   set_control(1, 0, 1);
@@ -959,6 +1174,11 @@ task automatic run_ecc();
 
   note("ERR_INJECT codeword select");
   ecc_inject_cases();
+
+  note("ERR_INJECT write at the consuming fill");
+  ecc_write_at_fill();
+  note("armed injection across a discarded stale fill");
+  ecc_stale_fill();
 
   set_control(1, 0, 0);
   ecc_step(0, 0, 9, 0);
@@ -1160,6 +1380,168 @@ task automatic resets_scan_bypass();
   wait_cycles(4);
 endtask
 
+// Ports held quiet through a core reset: no s_axi handshake, no m_axi or
+// TCU request offered
+bit quiet_watch_on = 0;
+
+always @(posedge clk_core)
+  if (quiet_watch_on && rst_core_n !== 1'b1) begin
+    if ((s_axi_arvalid === 1'b1 && s_axi_arready !== 1'b0) || (s_axi_awvalid === 1'b1 && s_axi_awready !== 1'b0))
+      fail("s_axi request accepted during a core reset");
+    if (m_axi_arvalid !== 1'b0 || m_axi_awvalid !== 1'b0 || tcu_req_valid !== 1'b0)
+      fail("m_axi or TCU request offered during a core reset");
+  end
+
+// A fill of a fresh entry, whose first lookup must find no error, or
+// exactly `expected`
+task automatic injection_expect(bit [35:0] page, bit [31:0] expected, string what);
+  bit [31:0] info;
+  int        found;
+  request_and_wait(0, 8'h0D, SID_MAIN, 0, 20'h0, page, what);
+  injection_found(page, expected, 32'h0, what, found, info);
+  if (expected[1:0] == 2'b00 && found != 0)
+    fail($sformatf("%s: fill carried an injection, ERR_INFO 0x%08h", what, info));
+  else if (expected[1:0] != 2'b00 && found != 1)
+    fail($sformatf("%s: fill did not carry ERR_INJECT 0x%08h, ERR_INFO 0x%08h", what, expected, info));
+endtask
+
+// A core reset while an ERR_INJECT write crosses into the core domain,
+// asserted a few fabric edges after its address phase. The write's answer
+// may be either, ERR_INJECT must read 0 afterwards, and a request and an
+// AHB access made in the first cycle after the release are served.
+task automatic resets_core_inject_write(int delay);
+  bit [31:0] armed   = inject_value(0, 0, 0, 7);
+  bit [31:0] written = inject_value(0, 1, 1, 50);
+  bit [31:0] first   = 32'h0012_2300;
+  bit [31:0] rdata;
+  bit [31:0] readback;
+  bit        write_error;
+  bit        first_error;
+  bit        error;
+  longint    accepted;
+  longint    released;
+  string     what = $sformatf("core reset %0d fabric edges into an ERR_INJECT write", delay);
+
+  set_control(1, 0, 0);
+  reg_write(REG_ERR_INJECT, armed);
+  fork
+    reg_access(1, REG_ERR_INJECT, written, 3'b010, rdata, write_error);
+    begin
+      repeat (delay) @(posedge clk_fabric);
+      quiet_watch_on = 1;
+      assert_core_reset(what);
+    end
+  join
+  send_to(0, 8'h01, SID_MAIN, 0, 20'h0, page_of(28'h0006200 + 28'(delay), 8'h40 + 8'(delay)));
+  reg_access(1, REG_ERR_INJECT, armed, 3'b010, rdata, error);
+  if (!error)
+    fail($sformatf("%s: ERR_INJECT write during the reset completed without ERROR", what));
+  wait_cycles(6);
+
+  accepted = u_scoreboard.accepted_count[0];
+  fork
+    begin
+      release_core_reset(what, 0);
+      quiet_watch_on = 0;
+    end
+    begin
+      #(period_ns * 0.2 + 0.01);
+      released = cycle;
+      while (u_scoreboard.accepted_count[0] == accepted && cycle - released < 8)
+        @(negedge clk_core);
+      if (u_scoreboard.accepted_count[0] == accepted || cycle - released > 4)
+        fail($sformatf("%s: request offered at the release accepted %0d edges later, not by the fourth", what,
+                       cycle - released));
+    end
+    reg_access(1, REG_ERR_INJECT, first, 3'b010, rdata, first_error);
+  join
+  note($sformatf("%s: write answered %s, first-cycle write answered %s", what, write_error ? "ERROR" : "OKAY",
+                 first_error ? "ERROR" : "OKAY"));
+
+  reg_read(REG_ERR_INJECT, readback);
+  if (readback != (first_error ? 32'h0 : first & ERR_INJECT_FIELDS))
+    fail($sformatf("%s: ERR_INJECT reads 0x%08h after a first-cycle write answered %s", what, readback,
+                   first_error ? "ERROR" : "OKAY"));
+  wait_link_up(400, what);
+  wait_quiet(3000, what);
+  set_control(1, 0, 0);
+  injection_expect(page_of(28'h0006210 + 28'(delay), 8'h48 + 8'(delay)), 32'h0, $sformatf("%s: no injection armed", what));
+  reg_write(REG_ERR_INJECT, armed);
+  injection_expect(page_of(28'h0006220 + 28'(delay), 8'h50 + 8'(delay)), armed, $sformatf("%s: written again", what));
+  reg_write(REG_ERR_INJECT, 32'h0);
+  set_control(1, 1, 0);
+endtask
+
+// A fabric reset while an ERR_INJECT write is in progress. A transfer that
+// the bench drives during the reset must be ignored, ERR_INJECT must read
+// one of the two values in full on the first cycle after the release, and
+// the next fill must carry what it reads.
+task automatic resets_fabric_inject_write(int delay, output bit kept);
+  bit [31:0] armed   = inject_value(0, 0, 0, 11);
+  bit [31:0] written = inject_value(0, 1, 1, 38);
+  bit [31:0] ignored = inject_value(0, 1, 0, 3);
+  bit [31:0] rdata;
+  bit [31:0] readback;
+  bit        error;
+  string     what = $sformatf("fabric reset %0d fabric edges into an ERR_INJECT write", delay);
+
+  set_control(1, 0, 0);
+  reg_write(REG_ERR_INJECT, armed);
+  fork
+    reg_access(1, REG_ERR_INJECT, written, 3'b010, rdata, error);
+    begin
+      repeat (delay) @(posedge clk_fabric);
+      #(0.7);
+      rst_fabric_n     = 1'b0;
+      fabric_checks_on = 0;
+    end
+  join
+
+  // A write driven by hand while the slave is in reset
+  repeat (2) @(negedge clk_fabric);
+  u_ahb.hsel   <= #(DRIVE_DELAY) 1'b1;
+  u_ahb.htrans <= #(DRIVE_DELAY) 2'b10;
+  u_ahb.haddr  <= #(DRIVE_DELAY) REG_ERR_INJECT;
+  u_ahb.hwrite <= #(DRIVE_DELAY) 1'b1;
+  u_ahb.hsize  <= #(DRIVE_DELAY) 3'b010;
+  @(negedge clk_fabric);
+  u_ahb.hwdata <= #(DRIVE_DELAY) ignored;
+  repeat (2) @(negedge clk_fabric);
+  u_ahb.hsel   <= #(DRIVE_DELAY) 1'b0;
+  u_ahb.htrans <= #(DRIVE_DELAY) 2'b00;
+  repeat (2) @(posedge clk_fabric);
+
+  #(0.4);
+  rst_fabric_n = 1'b1;
+  reg_access(0, REG_ERR_INJECT, 32'h0, 3'b010, readback, error);
+  if (error)
+    fail($sformatf("%s: first-cycle read got ERROR", what));
+  repeat (4) @(posedge clk_fabric);
+  fabric_checks_on = 1;
+
+  readback &= ERR_INJECT_FIELDS;
+  kept = (readback == (armed & ERR_INJECT_FIELDS));
+  if (!kept && readback != (written & ERR_INJECT_FIELDS))
+    fail($sformatf("%s: ERR_INJECT reads 0x%08h, neither 0x%08h nor 0x%08h", what, readback, armed, written));
+  else
+    injection_expect(page_of(28'h0006300 + 28'(delay), 8'h58 + 8'(delay)), readback,
+                     $sformatf("%s: next fill", what));
+  reg_write(REG_ERR_INJECT, 32'h0);
+  set_control(1, 1, 0);
+endtask
+
+task automatic resets_inject_writes();
+  bit kept;
+  int kept_count = 0;
+  for (int delay = 1; delay <= 7; delay += 2)
+    resets_core_inject_write(delay);
+  for (int delay = 1; delay <= 8; delay++) begin
+    resets_fabric_inject_write(delay, kept);
+    kept_count += kept;
+  end
+  note($sformatf("fabric reset in an ERR_INJECT write: old value kept %0d of 8 times", kept_count));
+endtask
+
 task automatic run_resets();
   start_block(3, 1);
   warm_load_pages(32);
@@ -1173,6 +1555,8 @@ task automatic run_resets();
   resets_walk_outstanding();
   note("reset synchronizers bypassed");
   resets_scan_bypass();
+  note("resets during an ERR_INJECT write");
+  resets_inject_writes();
   note("both resets together");
   rst_fabric_n     = 1'b0;
   fabric_checks_on = 0;
