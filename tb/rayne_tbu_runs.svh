@@ -1380,14 +1380,14 @@ task automatic resets_scan_bypass();
   wait_cycles(4);
 endtask
 
-// Ports held quiet through a core reset: no s_axi handshake, no m_axi or
-// TCU request offered
+// Ports held quiet through a core reset: s_axi ready low, no m_axi or TCU
+// request offered
 bit quiet_watch_on = 0;
 
 always @(posedge clk_core)
   if (quiet_watch_on && rst_core_n !== 1'b1) begin
-    if ((s_axi_arvalid === 1'b1 && s_axi_arready !== 1'b0) || (s_axi_awvalid === 1'b1 && s_axi_awready !== 1'b0))
-      fail("s_axi request accepted during a core reset");
+    if (s_axi_arready !== 1'b0 || s_axi_awready !== 1'b0)
+      fail("s_axi ready high during a core reset");
     if (m_axi_arvalid !== 1'b0 || m_axi_awvalid !== 1'b0 || tcu_req_valid !== 1'b0)
       fail("m_axi or TCU request offered during a core reset");
   end
