@@ -55,3 +55,14 @@ bench-poppy-%: $(BENCH_SOURCES)
 	@echo "$*: BENCH PASS"
 
 bench-poppy: $(addprefix bench-poppy-,$(BENCH_RUNS))
+
+# ============================================================================
+# Runs that must fail on mutated RTL
+# ============================================================================
+CASE_SIM_CMD = poppy sim --threads $(BENCH_THREADS) --cache build/bench/cases/cache --top $(BENCH_TOP) \
+               --seed $(BENCH_SEED) -f $$(1) +test=$$(2) +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS)
+
+.PHONY: test-bench-cases
+
+test-bench-cases:
+	$(MAKE) -C tests/bench_cases SIM_CMD='$(CASE_SIM_CMD)' CELLS='$(BENCH_CELLS)' all
