@@ -765,10 +765,14 @@ Run                   Content
                       cycle, SubstreamID-valid alternating on one page, every fault cause, and replay after the
                       cache entry was evicted.
 ``ecc``               Single and double errors injected into every macro and found by lookups and by sweep steps,
-                      with the log, counters and interrupt checked. A refill of a used way.
+                      with the log, counters and interrupt checked. A refill of a used way. An ``ERR_INJECT``
+                      write swept across the cycle of the fill that uses the armed injection. An injection that
+                      stays armed while the fill of a miss made stale by a global invalidate is discarded.
 ``resets``            Each reset alone in mid-traffic, and an access in the first cycle after each reset ends. A
                       core reset on an idle block followed by lookups that must miss. A core reset with a walk
-                      outstanding. AHB accesses during a core reset.
+                      outstanding. AHB accesses during a core reset. Each reset alone during an ``ERR_INJECT``
+                      write, with the injection left armed checked by a fill, and a request and an access in the
+                      first cycle after the reset.
 ``ahb_mbist``         Every register and the access errors. MBIST on every macro, started on an idle block and
                       under traffic, after which every lookup that misses the micro-TLB must also miss the caches.
 ``link``              The TCU level rising several cycles after the block's, an ``INVALIDATE`` reaching an idle
