@@ -20,7 +20,8 @@ SHELL       := /bin/bash
 # ============================================================================
 # A case on tb/rayne_tbu_runs.svh is a wrong expectation: its copy comes first
 # on the include path.
-CASES := inject_write_lost stale_fill_written inject_kept_in_reset quiet_ports_after_release late_first_request
+CASES := inject_write_lost stale_fill_written inject_kept_in_reset fabric_reset_old_only \
+         quiet_ports_after_release late_first_request
 
 inject_write_lost_file    := rtl/rayne_regs.sv
 inject_write_lost_sed     := s/end else if (write_err_inject) begin/end else if (write_err_inject \& ~inject_used) begin/
@@ -36,6 +37,11 @@ inject_kept_in_reset_file := rtl/rayne_regs.sv
 inject_kept_in_reset_sed  := s/(write_err_inject | inject_used | rst)/(write_err_inject | inject_used)/
 inject_kept_in_reset_run  := resets
 inject_kept_in_reset_text := into an ERR_INJECT write: ERR_INJECT reads
+
+fabric_reset_old_only_file := tb/rayne_tbu_runs.svh
+fabric_reset_old_only_sed  := s/if (!kept \&\& readback != (written \& ERR_INJECT_FIELDS))/if (!kept)/
+fabric_reset_old_only_run  := resets
+fabric_reset_old_only_text := ERR_INJECT reads 0x[0-9a-f]*, neither
 
 quiet_ports_after_release_file := tb/rayne_tbu_runs.svh
 quiet_ports_after_release_sed  := s/if (quiet_watch_on \&\& rst_core_n !== 1.b1) begin/if (quiet_watch_on) begin/
