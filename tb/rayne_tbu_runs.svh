@@ -623,6 +623,27 @@ task automatic misses_refill_race();
   u_tcu.walk_max = 24;
 endtask
 
+// A VA invalidation of one page clears its way in its own set alone, so an
+// entry in the same way of another set of its valid-bit group still hits.
+// The micro-TLB is off so that the lookups read the main TLB.
+task automatic misses_neighbour_set();
+  bit [35:0] kept    = page_of(28'h0004D00, 8'hC1);
+  bit [35:0] cleared = page_of(28'h0004D01, 8'hC8);
+  set_control(1, 0, 0);
+  global_invalidate("neighbour set");
+  for (int i = 0; i < 2; i++) begin
+    request_and_wait(i, 8'h01, SID_MAIN, 0, 20'h0, kept, "neighbour set warm-up");
+    request_and_wait(i, 8'h01, SID_MAIN, 0, 20'h0, cleared, "neighbour set warm-up");
+  end
+  remap(ASID_MAIN, VMID_MAIN, cleared, 36'h0_C8C0_00C8, 0);
+  invalidate_and_wait(va_scope(ASID_MAIN, VMID_MAIN, cleared, 6'd0), "neighbour set invalidation");
+  request_and_wait(0, 8'h02, SID_MAIN, 0, 20'h0, kept, "lookup beside the invalidated set");
+  request_and_wait(1, 8'h02, SID_MAIN, 0, 20'h0, cleared, "lookup of the invalidated page");
+  expect_translations(SID_MAIN, 0, 20'h0, kept, 1, "entry beside the invalidated set");
+  expect_translations(SID_MAIN, 0, 20'h0, cleared, 2, "invalidated page");
+  set_control(1, 1, 0);
+endtask
+
 task automatic run_misses();
   start_block(3, 1);
   note("merges");
@@ -653,6 +674,8 @@ task automatic run_misses();
   misses_utlb_duplicates();
   note("refill race");
   misses_refill_race();
+  note("invalidation beside a valid set");
+  misses_neighbour_set();
 
   note("unknown response opcodes");
   u_tcu.send_raw(128'h0);

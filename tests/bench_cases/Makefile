@@ -21,7 +21,7 @@ SHELL       := /bin/bash
 # A case on tb/rayne_tbu_runs.svh is a wrong expectation: its copy comes first
 # on the include path.
 CASES := inject_write_lost stale_fill_written inject_kept_in_reset fabric_reset_old_only \
-         quiet_ports_after_release late_first_request
+         quiet_ports_after_release late_first_request clear_other_sets
 
 inject_write_lost_file    := rtl/rayne_regs.sv
 inject_write_lost_sed     := s/end else if (write_err_inject) begin/end else if (write_err_inject \& ~inject_used) begin/
@@ -52,6 +52,11 @@ late_first_request_file   := tb/rayne_tbu_runs.svh
 late_first_request_sed    := s/cycle - released > 4)/cycle - released > 2)/
 late_first_request_run    := resets
 late_first_request_text   := request offered at the release accepted
+
+clear_other_sets_file     := rtl/rayne_valid_bits.sv
+clear_other_sets_sed      := s/assign clear_mask = (clear_enable \& (clear_set == SET_W.(s))) ? clear_ways : .0;/assign clear_mask = clear_ways;/
+clear_other_sets_run      := misses
+clear_other_sets_text     := entry beside the invalidated set
 
 .PHONY: all $(CASES)
 
