@@ -763,7 +763,7 @@ Run                   Content
                       alternation of AR and AW.
 ``misses``            Merging, all eight miss entries in use under a stream of hits that must keep one translation a
                       cycle, SubstreamID-valid alternating on one page, every fault cause, and replay after the
-                      cache entry was evicted.
+                      cache entry was evicted. A VA invalidation beside a valid entry of the same valid-bit group.
 ``ecc``               Single and double errors injected into every macro and found by lookups and by sweep steps,
                       with the log, counters and interrupt checked. A refill of a used way. An ``ERR_INJECT``
                       write swept across the cycle of the fill that uses the armed injection. An injection that
