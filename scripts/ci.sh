@@ -33,6 +33,9 @@ step signoff-function signoff run signoff/rayne_tbu.toml --only lock,design,benc
 # Leaf unit benches
 step unit-benches make unit
 
+# Bench runs that must fail on mutated RTL or a wrong expectation
+step bench-cases make test-bench-cases
+
 # Flow through placement, its checks, equivalence and early sign-off
 step flow-through-placement make ci-flow
 
