@@ -600,3 +600,81 @@ open, with the reason.
        1.0 GHz, and the SDC read-back checks both (integration notes, section 10.5).
      - r25: ``SIGNOFF PASS`` at both grades, with routing, DRC, LVS and IR, and the read-back of the 850 MHz SDC
        views (0 faults), and of the 1.0 GHz views (0 faults).
+
+7 Release 1.4
+=============
+
+Release 1.4 closes the faults that the integration of release 1.3 found in its views and notes, and the open
+points of the earlier reviews listed below. Each row gives the failing case, the fix and the run that covers it.
+Run r27 holds the model-writer case and the hold trials, run r28 the whole sign-off run of the release layout at
+both grades from a fresh clone (DEF md5 479d5f01), and run r29 the release run of the release commit. No new
+testbench case failed on the RTL, so no RTL change was made for a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The timing models gave ``tcu_req_credit`` 105.0 ps of setup at SS against 116.5 ps on the routed netlist of
+       release 1.3 (r25), 11.5 ps optimistic, and the cause was not found.
+     - High
+     - The model writer leaves out arcs from one output of a cell to another, and the input's worst path ran A to
+       CON and CON to SN through a full adder (r27, ``make model-writer-case``). The pulse is registered at the
+       port, with the count taken as counter plus register, so the send cycles are unchanged (specification,
+       section 20.1). The views check now also lists every port whose slack moves without such arcs.
+     - Lockstep unit bench against release 1.3's link, 200,000 cycles with no difference, and its failing case.
+       r28 views check: 0 faults in 270 figures, ``tcu_req_credit`` setup at SS -25.1 ps in the netlist and
+       -25.2 ps in the model, and no port moved by the arcs between outputs.
+   * - M2
+     - Release 1.1's R7 left three ``ERR_INJECT`` cases untested: a write in the cycle of the consuming fill, a reset
+       of either domain during a write, and a fill discarded after a global invalidate.
+     - Medium
+     - The outcomes were specified first (interface, section 6.2.1), and the cases were then written from that
+       text into ``ecc``, ``resets`` and ``misses``, each with an access in the first cycle after a reset. No
+       existing case or expectation changed. ``make test-bench-cases`` shows each new check failing on mutated
+       RTL or a wrong expectation, and a new ``misses`` case catches the one mutant that survived before.
+     - r28 ``bench`` (all twelve runs pass), ``coverage`` (lines 99.307%, branches 97.877%, as before) and
+       ``mutants`` (30 of 30, from 29 of 30). Open: a probe mutant that keeps the core half of the register
+       crossing out of a fabric reset survives, and the reset watch of ``m_axi`` and TCU requests has no failing
+       case (README, section 1.2).
+   * - M3
+     - The closure report left the output ports out of its comparison with sign-off's tables, which gave them 36
+       to 41 ps more slack than the report's paths on the same reference register.
+     - Medium
+     - The layout tool takes the other side of the reference register's clock for an output budget with a
+       reference pin, early for setup and late for hold, and adds a reconvergence credit, where sign-off's timer
+       takes the check's own side without one. The report now sets each such budget from the ideal edge less
+       sign-off's arrival at the reference register, and the outputs are compared again.
+     - r28 closure reports: every output class agrees within 1.0 ps at both grades, and the test case that moves
+       only the output rows fails on each of them.
+   * - M4
+     - Release 1.3's R4 left the budget of clock-gate enables by gate level, and a list of every enable with its
+       source, open.
+     - Medium
+     - The closure report lists all 143 gates with their level (one block, 27 unit and 115 entry gates), the
+       registers and ports in each enable's fan-in, and the worst enable setup at SS of each level, compared with
+       sign-off's table.
+     - r28 closure reports: worst enable at SS at 1.0 GHz and 850 MHz of 408.9 and 584.9 ps (block), 76.1 and
+       252.1 ps (unit) and 43.8 and 219.8 ps (entry). Open: the block gate differs from sign-off's figure by
+       2.7 ps on a slew (``signoff/pending``).
+   * - M5
+     - On release 1.4's RTL the routed repair left 1,351 hold and delay cells, over release 1.3's bound of 1,253,
+       and 44 of the 100 worst endpoints at 1.0 GHz carried one; allowing ``HB2xp67`` made both worse (r27).
+     - Medium
+     - A recovery step ends the routed repair and removes each hold cell whose worst hold path keeps the port margin
+       without it (specification, section 20.2).
+     - r28: 773 cells and none on the worst path at 1.0 GHz, hold at FF +9.8 ps in every mode. Open: 35 of the 100
+       worst endpoints still carry one (``signoff/pending``).
+   * - M6
+     - ``make signoff`` from a fresh clone of release 1.3 did not exit 0, and its release runs were sign-off runs
+       alone from a commit that was not the release.
+     - Medium
+     - The Makefile finds the flow scripts and the Python of the layout viewer without the environment, the views
+       check passes, and ``signoff/pending`` holds the open rows of this layout alone. ``make signoff
+       SIGNOFF_ARGS=--release`` runs in a fresh clone of the release commit with an empty environment.
+     - r28 and r29 (run records).

@@ -143,16 +143,17 @@ and stage-2 caches, ECC errors, MBIST, sweeps of more than one set, and more tha
 =========
 
 The checks were run with ``make -C model/murphi`` on Sun Dec 20 19:06:42 UTC 2026, with Rumur version
-v2025.02.02-1 on four threads. Every check passed.
+v2025.02.02-1 on four threads, and again for release 1.4 with ``make model`` on Tue Dec 22 17:46:22 UTC 2026 on the
+same version. Every check passed both times, with the same state counts. The times below are those of the first run.
 
-===================  ======  ==========  ========
-Run                  Result  States      Time (s)
-===================  ======  ==========  ========
-``link``             pass    1,930,514   64
-``pipeline_sweep``   pass    1,433,724   127
-``pipeline_global``  pass    818,486     75
-``pipeline_both``    pass    398,230     35
-===================  ======  ==========  ========
+===================  ======  ==========  ========  ===============
+Run                  Result  States      Time (s)  Release 1.4 (s)
+===================  ======  ==========  ========  ===============
+``link``             pass    1,930,514   64        43
+``pipeline_sweep``   pass    1,433,724   127       77
+``pipeline_global``  pass    818,486     75        43
+``pipeline_both``    pass    398,230     35        22
+===================  ======  ==========  ========  ===============
 
 The link model takes 64 s and the pipeline model 237 s in all. ``make -C model/murphi counterexamples``, run on
 Sun Dec 20 19:13:06 UTC 2026, showed every case of section 5 again with its rule turned off.

@@ -1278,3 +1278,50 @@ the floorplan's 52%, which leaves 7,888 um\ :sup:`2` beside the macros, by 15 um
 um\ :sup:`2` each (project cells check on s1, cell size of r17). Release 1.2 took 51.95%. The release therefore synthesizes at the specification's 1,176 ps, which gives release
 1.2's netlist of 44,613 cells and 51.95%, and closes the grade in the layout alone. After routing, s1 takes 54.26% of the core with 52,828 cells and 6,227 taps,
 against release 1.2's 54.24% with 51,342 cells.
+
+20 Release 1.4 maintenance
+==========================
+
+Release 1.4 keeps release 1.3's outline, macros, pins, M7 bands, limits and both speed grades. It changes the
+capture of ``tcu_req_credit``, adds a recovery step to the routed hold repair, and adds testbench cases for the
+injection edges of Interface and register map, section 6.2.1.
+
+20.1 Request credit input
+-------------------------
+
+On release 1.3 the timing models gave ``tcu_req_credit`` 105.0 ps of setup at SS, against 116.5 ps on the routed
+netlist (run r25). The netlist's worst path from the pin passed a full adder of the credit counter from A to CON
+(33.8 ps) and from CON to SN (26.5 ps), then a hold cell (79.1 ps) into ``credits_q[1]``. The model writer leaves
+out arcs from one output of a cell to another, and took the adder's direct A-to-SN arc (43.9 ps) instead. Timed
+with every CON-to-SN arc disabled, the netlist gives 105.03 ps, the model's figure. A one-adder case in ``tools/``
+shows the same shortfall, 6.3 to 8.2 ps at input slews of 0 to 80 ps (run r27).
+
+The pulse is therefore registered at the port. ``credit_q`` takes ``tcu_req_credit`` through one AND gate with the
+link level, the peer level and reset, on the free clock, and the count seen by the send logic is ``credits_q +
+credit_q``. The counter takes that sum less the message sent. A pulse sampled at edge N was added to ``credits_q``
+at edge N in release 1.3 and could be spent from that cycle on, and it now sits in ``credit_q`` from edge N and is
+counted in the same cycle. The credit loop's round trip, from a ``tcu_req_valid`` to the cycle in which its returned
+credit can be spent, therefore keeps release 1.3's cycle count, and so does the request rate. A unit bench
+(``tests/unit/tb_link_lockstep.sv``) drives release 1.3's link and the new one with the same random stimulus for
+200,000 cycles and finds no output apart, and it fails on every cycle when the register is left out of the count.
+The views check lists every port whose slack moves when the arcs between two outputs of a cell are left out, and
+fails on any such port.
+
+20.2 Hold cell recovery
+-----------------------
+
+The routed repair stage runs four hold rounds (section 18.6). On release 1.4's RTL they added 1,351 hold and delay
+cells, where release 1.3 had 1,112, and left most repaired paths 30 to 60 ps above their margin at FF, often with a
+second ``HB3xp67`` where one would do. The first round alone put 1,020 cells on 690 endpoints whose worst miss was
+11.1 ps. Each such cell costs about 2.6 times its FF delay at SS, on a path whose setup the guard of section 19.5 did
+not protect.
+
+After the last round the stage extracts the wires again and ranks every hold cell by its spare, the worst hold
+slack at its output less its own delay. From the most spare down, a cell is removed where the spare is at least the
+port margin of 20 ps, the largest margin of the rounds, and the timing is updated after each removal. The stage
+fails if the worst hold in ``func`` or capture then lies under the 11 ps margin. On release 1.4's layout the step
+removed 578 cells and left 773, none on the worst ``func`` path at 1.0 GHz, and the worst hold at FF fell from 14.2 to
+9.8 ps in sign-off, on an ``s_axi_aruser`` input (run r28). Release 1.3's bound of 1,253 cells is met with room.
+
+Allowing ``HB2xp67`` in the routed rounds, which helped on release 1.3's database (run r24), gave 1,594 cells on the
+new RTL and 58 of the 100 worst endpoints with hold cells, so the routed rounds keep it barred (run r27).

@@ -182,10 +182,10 @@ test-closure-checks: $(CLOSURE_FILES) tests/cases/closure_bad/generate.py tests/
 	! python3 scripts/assemble_closure.py --signoff $(ANALYSIS_SIGNOFF) --run "open row under a met bound" \
 	    $(ALL_BOUNDS) --pending $(CHECKS_CASE)/pending --out $(CHECKS_CASE)/pending.rpt $(CLOSURE_FILES)
 	grep "^FAIL hold_cells .*remove the row" $(CHECKS_CASE)/pending.rpt
-	printf 'closure:setup_slack_func_SS   listed although it agrees with sign-off\n' > $(CHECKS_CASE)/pending_figure
+	printf 'closure:hold_slack_func_SS   listed although it agrees with sign-off\n' > $(CHECKS_CASE)/pending_figure
 	! python3 scripts/assemble_closure.py --signoff $(ANALYSIS_SIGNOFF) --run "open row on an agreeing figure" \
 	    $(ALL_BOUNDS) --pending $(CHECKS_CASE)/pending_figure --out $(CHECKS_CASE)/pending_figure.rpt $(CLOSURE_FILES)
-	grep "^setup_slack_func_SS .*agrees  (listed open, but met: remove the row)" $(CHECKS_CASE)/pending_figure.rpt
+	grep "^hold_slack_func_SS .*agrees  (listed open, but met: remove the row)" $(CHECKS_CASE)/pending_figure.rpt
 	python3 tests/cases/closure_bad/generate.py --section $(ANALYSIS_DIR)/closure_func_SS.txt \
 	    --def $(ANALYSIS_DEF) --spef $(ANALYSIS_SIGNOFF)/parasitics/SS.spef --sdc $(call signoff_sdc,func SS) \
 	    --out $(CHECKS_CASE)
