@@ -28,7 +28,12 @@ PYTHON_EXE    ?= /opt/eda/bin/python3
 ifeq ($(HOME),)
 HOME          := $(shell mktemp -d)
 endif
-export FLOW_HOME PYTHON_EXE HOME
+# Without PATH the sign-off command's checks find only /bin and /usr/bin,
+# and the installed tools stand in /usr/local/bin.
+ifeq ($(PATH),)
+PATH          := /usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin
+endif
+export FLOW_HOME PYTHON_EXE HOME PATH
 
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
 LIB_DIR       := $(PLATFORM_DIR)/lib/NLDM
