@@ -27,3 +27,4 @@ r25,8ac91b7,16,fresh clone make signoff --record of both grades (release 1.3),44
 r26,8ac91b7,16,signoff run --release of both grades in r25's clone (release 1.3),44604,52155,200.88,54.1,24.3,0,13.7,0,0,8570.5,r26_release_1_3_release_run.rst
 r27,8c4d70f,16,credit register layouts and routed hold trials A to D at 1000 ps,44500,,200.88,,12.5,0,14.2,0,,,r27_release_1_4_trials.rst
 r28,5d1cb9a,16,fresh clone make signoff --record of both grades (release 1.4),44491,51404,200.88,54.0,14.6,0,9.8,0,0,8514.7,r28_release_1_4_signoff.rst
+r29,2f1f39a,16,fresh clone empty environment make signoff --release of both grades (release 1.4),44491,51404,200.88,54.0,14.6,0,9.8,0,0,8514.7,r29_release_1_4_release_run.rst
