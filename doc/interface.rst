@@ -181,14 +181,17 @@ settled by the protocol models (Protocol models, sections 5 and 6).
 2. The TCU keeps answering ``TRANSLATE`` requests while it waits for ``INV_DONE``.
 3. A fill sent after an ``INVALIDATE`` reflects the translation tables as they are after that invalidation.
 4. After its own restart the TCU raises ``tcu_peer_up`` for a port only after discarding that port's walks and
-   responses. It treats that port's pending ``INVALIDATE`` as acknowledged only at that rise.
+   responses. It treats that port's pending ``INVALIDATE`` as acknowledged only at that rise. A TCU that restarts
+   after ``tcu_link_up`` rose and before it raised ``tcu_peer_up`` raises ``tcu_peer_up`` once it has discarded them,
+   within the time of rule 9, without waiting for ``tcu_link_up`` to fall. The block keeps ``tcu_link_up`` high and
+   waits in that case, and a TCU that waits for a fall of ``tcu_link_up`` never brings the link back.
 5. Every fill and ``FAULT`` carries the tag of the ``TRANSLATE`` it answers, and each ``TRANSLATE`` is answered by zero
    or more fills followed by exactly one final message (a fill with ``last`` set, or a ``FAULT``).
 6. When the TCU sees ``tcu_link_up`` fall, it discards the port's walks, responses and response credits.
 7. When the TCU sees ``tcu_link_up`` fall while ``tcu_peer_up`` is high, it lowers ``tcu_peer_up``, as for its own
    restart.
-8. After ``tcu_peer_up`` falls, for either reason, the TCU takes no request and raises ``tcu_peer_up`` only after it
-   has seen ``tcu_link_up`` low and then high.
+8. After ``tcu_peer_up`` has been high at the block's pins and falls, for either reason, the TCU takes no request
+   and raises ``tcu_peer_up`` only after it has seen ``tcu_link_up`` low and then high.
 9. The TCU answers a change of ``tcu_link_up`` with the matching change of ``tcu_peer_up`` within five ``clk_core``
    cycles at the block's pins.
 
@@ -211,7 +214,9 @@ TRANSLATE     2      Stage 1 or nested: main TLB entry tagged by VA page, ASID (
 STAGE2        3      Stage 2 only: stage-2 TLB entry tagged by IPA page (= VA page) and VMID
 ============  =====  ========================================================================
 
-With ``CTRL.TRANS_EN`` low every request passes with PA = VA and ``m_axi_*user`` zero, and no cache is read.
+With ``CTRL.TRANS_EN`` low every request passes with PA = VA and ``m_axi_*user`` zero, and no cache is read. A
+request is passed or translated by ``CTRL.TRANS_EN`` as it stands at the request's last lookup, and a replay keeps
+the result of its miss entry.
 
 4.2 Caches
 ----------
@@ -229,10 +234,10 @@ STE cache         64      1     StreamID bits 5:0                        StreamI
 CD cache          64      2     StreamID bits 5:0 XOR SubstreamID 5:0    StreamID, SubstreamID-valid, SubstreamID
 ================  ======  ====  =======================================  ==========================================
 
-A fill goes to the lowest-numbered invalid way of its set, or, when every way is valid, to the way named by the
-cache's round-robin counter, which then advances. Where two ways of one set match a lookup (possible while a sweep
-runs), the lowest-numbered matching way is used. A micro-TLB fill is dropped when an entry with the same key exists or
-was filled in the two cycles before.
+A fill goes to the lowest-numbered invalid way of its set, or, when every way is valid, to the way named by the cache's
+round-robin counter, which then advances. Each counter resets to way 0. Where two ways of one set match a lookup
+(possible while a sweep runs), the lowest-numbered matching way is used. A micro-TLB fill is dropped when an entry with
+the same key exists or was filled in the two cycles before.
 
 4.3 Lookup and hit latency
 --------------------------
@@ -328,8 +333,11 @@ operations have left the pipeline and every output register loaded before that p
 operations, has made its downstream handshake. ``INV_DONE`` therefore never waits for a walk.
 
 From the ``INVALIDATE`` entering the block to ``INV_DONE`` on ``tcu_req_valid``, a full sweep of 256 sets takes at
-most 1,100 ``clk_core`` cycles while lookups take every other issue slot, provided ``m_axi_*ready`` stays high and
-no MBIST runs.
+most 1,100 ``clk_core`` cycles while lookups take every other issue slot, provided ``m_axi_*ready`` stays high, no
+MBIST runs and the TCU sends at most 570 fills and final messages while the sweep runs. Fills go first in the issue
+order, so each of them costs the sweep one cycle of the 588 that Specification, section 7.3 leaves beside the 512
+cycles of sweep steps. The other 18 cycles are three for the entry and take of the ``INVALIDATE``, four for the
+fills that can stand ahead of it, and eleven for the drain and ``INV_DONE`` after the last sweep step.
 
 A global invalidate (register ``GINV``) clears every valid bit of the four caches and the micro-TLB in one cycle, marks
 every outstanding miss entry (its fills and final message are discarded and its ``TRANSLATE`` sent again), marks
@@ -351,7 +359,7 @@ VMID            VMID equal to the message's
 ASID            VMID and ASID equal to the message's
 VA              VMID and ASID equal, and VA page in the aligned block of 2\ :sup:`n` pages that holds the base
                 page or, when the base page is not a multiple of 2\ :sup:`n`, in the aligned block after it
-                (n is the range, taken as 36 when larger)
+                (n as in section 5.2)
 IPA             VMID equal, whatever the page
 STE             StreamID equal
 CD              StreamID, SubstreamID-valid and SubstreamID equal (SubstreamID zero when SubstreamID-valid
@@ -432,7 +440,8 @@ mode TRANSLATE or STAGE2, or a ``FILL_CD``, marked ``last`` gives a fault with c
 included, is also written into its cache.
 
 The invalidation types and the caches they clear are listed below. A range covers pages from the base page to the
-base page plus 2\ :sup:`n` - 1.
+base page plus 2\ :sup:`n` - 1, and a range that passes the top page ends there. Range values above 36 are taken as
+36 in every cache.
 
 ======  =====  ====================================================  ==================================================
 Type    Code   Cleared entries                                       Sets swept
@@ -455,13 +464,17 @@ CD      6      CD and micro-TLB entries of StreamID,                 64
 Registers are 32 bits wide at word-aligned byte addresses and live in the core domain, behind a handshake crossing
 from the AHB slave. An access takes several ``clk_fabric`` wait states. Only word transfers are accepted. An access to
 an address not listed, of another size, or made while the core domain is in reset completes with an ERROR response
-and has no effect. Bits not listed read as zero and ignore writes.
+and has no effect. Reads of the WO registers ``GINV`` and ``BIST_CTRL`` return zero, and writes to the RO registers
+``STATUS``, ``ERR_INFO`` and ``BIST_STATUS`` are ignored. Both complete with OKAY. Bits not listed read as zero and
+ignore writes.
 
 =======  ===============  ======  ====================================================================
 Offset   Name             Access  Fields
 =======  ===============  ======  ====================================================================
 0x000    ``CTRL``         RW      0 ``TRANS_EN`` (reset 0), 1 ``UTLB_EN`` (reset 1), 2 ``IRQ_EN`` (reset 0)
-0x004    ``STATUS``       RO      0 ``GINV_BUSY``, 1 ``BIST_BUSY``, 2 ``LINK_UP``, 3 ``PEER_UP``, 4 ``INV_BUSY``
+0x004    ``STATUS``       RO      0 ``GINV_BUSY``, 1 ``BIST_BUSY``, 2 ``LINK_UP``, 3 ``PEER_UP``,
+                                  4 ``INV_BUSY``, high from the take of a TCU ``INVALIDATE`` until its
+                                  ``INV_DONE`` is sent, or until its drain ends where no ``INV_DONE`` is sent
 0x008    ``GINV``         WO      0 ``START``: writing 1 starts a global invalidate (ignored while ``GINV_BUSY``)
 0x010    ``ERR_STATUS``   RW1C    0 ``CE`` corrected error seen, 1 ``UE`` uncorrectable error seen,
                                   2 ``OVF`` an error of a kind already recorded
@@ -481,11 +494,13 @@ Macros are numbered 0 to 3 for main TLB ways 0 to 3, 4 and 5 for stage-2 ways 0 
 -------------
 
 Each lookup or sweep step that finds a corrected codeword counts one corrected event, and each that finds an
-uncorrectable one counts one uncorrectable event. ``ERR_INFO`` records the first event after ``ERR_STATUS`` was last
-cleared. Where several codewords are in error in that cycle, it records the lowest-numbered macro in error and, within
-it, the lowest codeword in error, and bit 4 and the syndrome belong to that codeword: bit 4 is set only when that
-codeword is uncorrectable, whatever the other codewords hold. Its ``valid`` bit falls when ``ERR_STATUS`` is cleared
-to zero. ``ahb_irq`` is high while ``IRQ_EN`` is set and ``CE`` or ``UE`` is set; it follows a change within
+uncorrectable one counts one uncorrectable event. Only the words of valid ways are checked, so an error in an invalid
+way is neither corrected nor logged. ``ERR_INFO`` records the first event after ``ERR_STATUS`` was last cleared to zero,
+so a partial clear, or a clear that leaves ``OVF`` set, keeps the recorded event. ``OVF`` sets on an event whose ``CE``
+or ``UE`` bit is already set. Where several codewords are in error in that cycle, it records the lowest-numbered macro
+in error and, within it, the lowest codeword in error, and bit 4 and the syndrome belong to that codeword: bit 4 is set
+only when that codeword is uncorrectable, whatever the other codewords hold. Its ``valid`` bit falls when ``ERR_STATUS``
+is cleared to zero. ``ahb_irq`` is high while ``IRQ_EN`` is set and ``CE`` or ``UE`` is set; it follows a change within
 four ``clk_fabric`` cycles.
 
 6.2 Error injection
@@ -571,12 +586,14 @@ clear and reading back zero.
 6.3 MBIST
 ---------
 
-Writing ``BIST_CTRL.START`` stops the issue of lookups, fills, replays and sweep steps, waits for the pipeline to
-empty, clears every valid bit of the four caches (the micro-TLB is kept), and runs March C- on all nine macros at
-``clk_core``, bypassing ECC: {⇕(w0); ⇑(r0,w1); ⇑(r1,w0); ⇓(r0,w1); ⇓(r1,w0); ⇕(r0)}, with whole words of zeros and
-ones (Automotive SoC reliability test techniques, section 6). ``BUSY`` is high from the write until the test ends;
-``DONE`` then sets and issue resumes. ``FAIL_MASK`` has a bit for each macro that read a wrong value. Requests and
-responses wait meanwhile. Every cache entry is invalid after the test.
+Writing ``BIST_CTRL.START`` stops the issue of lookups, fills, replays and sweep steps, waits for the pipeline to empty,
+clears every valid bit of the four caches (the micro-TLB is kept), and runs March C- on all nine macros at ``clk_core``,
+bypassing ECC: {⇕(w0); ⇑(r0,w1); ⇑(r1,w0); ⇓(r0,w1); ⇓(r1,w0); ⇕(r0)}, with whole words of zeros and ones (Automotive
+SoC reliability test techniques, section 6). ``BUSY`` is high from the write until the test ends; ``DONE`` then sets and
+issue resumes. ``DONE`` clears when a run starts. ``FAIL_MASK`` has a bit for each macro that read a wrong value.
+Requests and responses wait meanwhile. Every cache entry is invalid after the test. A global invalidate written while
+MBIST runs takes effect at once, unless it waits for a TCU invalidation (section 4.6), and ``GINV_BUSY`` can fall while
+``BIST_BUSY`` is still high.
 
 7 Power management
 ==================
