@@ -14,7 +14,7 @@ sends invalidations. The server SoC carries twelve instances and the automotive 
 The block is one flat hardened level, ``rayne_tbu``, in ASAP7 at 850 MHz. It contains nine SRAM macros and about
 50,000 standard cells. A flat level suits a sign-off run of this size, and it keeps the 1,536 bits of macro read
 data inside one placement. The ports, link messages and registers are specified in Interface and register map.
-Setup is closed at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF, in both modes of section 3.2.
+Setup is closed at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF, in the three modes of section 3.2.
 
 2 Interfaces
 ============
@@ -67,14 +67,16 @@ The 1.0 GHz grade of ``clk_core``, built on the same layout, is planned in secti
 3.2 Modes
 ---------
 
-The block has two modes, set by the test pins as below. Both are timed at every corner of section 1.
+The block has three modes, set by the test pins as below. All three are timed at every corner of section 1.
 
-==========  =============  ===========  ==============================================================
-Mode        ``scan_mode``  ``scan_en``  Use
-==========  =============  ===========  ==============================================================
-``func``    0              0            Normal operation at the functional periods
-``shift``   1              1            Scan shift at 100 MHz, with clock gates open and reset pins direct
-==========  =============  ===========  ==============================================================
+===========  =============  ===========  ==============================================================
+Mode         ``scan_mode``  ``scan_en``  Use
+===========  =============  ===========  ==============================================================
+``func``     0              0            Normal operation at the functional periods
+``shift``    1              1            Scan shift at 100 MHz, with clock gates open and reset pins direct
+``capture``  1              0            Scan capture at 100 MHz, with clock gates on their functional
+                                         enables and reset pins direct
+===========  =============  ===========  ==============================================================
 
 3.3 Resets
 ----------
@@ -827,7 +829,7 @@ the utilization, keep-outs, pin sides, macro orientations, scan chains and routi
 ===========
 
 The sign-off configuration is ``signoff/rayne_tbu.toml``, which includes the specification's limits in
-``signoff/rayne_tbu.limits.toml``. Sign-off covers function, equivalence, crossings, timing in both modes at the
+``signoff/rayne_tbu.limits.toml``. Sign-off covers function, equivalence, crossings, timing in the three modes at the
 slow and fast corners with extracted parasitics, layout, the power grid, static IR drop, and DRC and LVS. No limit
 is relaxed, and every timing exception has a written reason.
 
