@@ -497,11 +497,11 @@ Each lookup or sweep step that finds a corrected codeword counts one corrected e
 uncorrectable one counts one uncorrectable event. Only the words of valid ways are checked, so an error in an invalid
 way is neither corrected nor logged. ``ERR_INFO`` records the first event after ``ERR_STATUS`` was last cleared to zero,
 so a partial clear, or a clear that leaves ``OVF`` set, keeps the recorded event. ``OVF`` sets on an event whose ``CE``
-or ``UE`` bit is already set. Where several codewords are in error in that cycle, it records the lowest-numbered macro
-in error and, within it, the lowest codeword in error, and bit 4 and the syndrome belong to that codeword: bit 4 is set
-only when that codeword is uncorrectable, whatever the other codewords hold. Its ``valid`` bit falls when ``ERR_STATUS``
-is cleared to zero. ``ahb_irq`` is high while ``IRQ_EN`` is set and ``CE`` or ``UE`` is set; it follows a change within
-four ``clk_fabric`` cycles.
+or ``UE`` bit is already set. Where several codewords are in error in that cycle, ``ERR_INFO`` records the
+lowest-numbered macro in error and, within it, the lowest codeword in error, and bit 4 and the syndrome belong to that
+codeword: bit 4 is set only when that codeword is uncorrectable, whatever the other codewords hold. Its ``valid`` bit
+falls when ``ERR_STATUS`` is cleared to zero. ``ahb_irq`` is high while ``IRQ_EN`` is set and ``CE`` or ``UE`` is set;
+it follows a change within four ``clk_fabric`` cycles.
 
 6.2 Error injection
 -------------------
