@@ -331,9 +331,12 @@ module rayne_ingress_queue
 
   // An entry becomes free only by leaving from the output register. The
   // next ready therefore needs neither the pipeline nor the miss queue.
+  // Ready is low in reset and rises on the first edge after it, so the port
+  // takes no request while the queue is in reset, whichever of the core and
+  // port reset synchronizers releases first.
   always_ff @(posedge control_clk) begin
     if (rst)
-      ready_q <= 1'b1;
+      ready_q <= 1'b0;
     else
       ready_q <= |(is_free & ~alloc) | (|is_sent & handshake);
   end

@@ -191,7 +191,7 @@ module rayne_miss_queue
                       | ({M{peer_lost}} & allocated_q & ~final_q))
                      & ~final_write & ~release_entries;
       stale_q     <= ((stale_q & ~resend & ~sent)
-                      | ({M{global_stale}} & allocated_q & ~final_q & (~send_q | sent)))
+                      | ({M{global_stale}} & allocated_q & ~final_q))
                      & ~alloc;
     end
   end

@@ -57,11 +57,15 @@ module rayne_reg_crossing (
   // Held reply
   // ==========================================================================
 
+  // Both resets of the reply registers open the gate. The asynchronously
+  // asserted core reset can reach the acknowledge flop before an edge and
+  // the gate's latch after it, and the reply is then written with ERROR on
+  // the next edge of the reset, before the fabric side samples it.
   logic reply_clk;
 
   rayne_clock_gate u_reply_gate (
     .clk         (clk),
-    .enable      (capture | rst),
+    .enable      (capture | rst | core_rst),
     .test_enable (scan_en),
     .gated_clk   (reply_clk)
   );
