@@ -165,7 +165,8 @@ sees the other's level high, and counts the pulses it receives only while its ow
 * When both levels become high, the block sends one ``tcu_rsp_credit`` pulse for each free response buffer entry (four
   after a reset), and then one for each response message it consumes.
 * The TCU returns request credits as one-cycle pulses on ``tcu_req_credit`` once both levels are high, and then one
-  for each request it consumes. It must grant at least two.
+  for each request it consumes. It must grant at least two, and may grant any larger number. The block counts up to
+  63 credits, and a pulse that finds the count at 63 leaves that credit unused.
 * The block keeps one request credit for ``INV_DONE``: a ``TRANSLATE`` is sent only while two or more credits remain.
 * When ``tcu_peer_up`` falls, the block clears its request credits and drops ``tcu_link_up``. An ``INVALIDATE`` already
   buffered or running is carried out in full, and its ``INV_DONE`` is not sent. Misses still outstanding are sent

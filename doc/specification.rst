@@ -85,12 +85,13 @@ Both resets are active low. Each is asserted asynchronously and released through
 clock domain that uses it. The synchronizer flops are the only flops with an asynchronous reset, because ASAP7 has
 no scan flop with one. Every other flop resets synchronously from a synchronizer output, or has no reset where a
 valid bit qualifies it. With ``scan_mode`` high each synchronizer passes its pin straight through, so the tester
-controls reset directly. The block has the four synchronizers listed below.
+controls reset directly. The block has the five synchronizers listed below.
 
 ================  ================  ===========================================================================
 Reset pin         Synchronized to   Use
 ================  ================  ===========================================================================
-``rst_core_n``    ``clk_core``      Resets the core domain. Its output also forces the handshake outputs low.
+``rst_core_n``    ``clk_core``      Resets the core domain (``u_core_reset``)
+``rst_core_n``    ``clk_core``      Forces the handshake outputs low (``u_port_reset``, a copy with a light load)
 ``rst_core_n``    ``clk_fabric``    Tells the AHB slave that the core domain is in reset
 ``rst_fabric_n``  ``clk_fabric``    Resets the AHB slave and the fabric half of the register crossing
 ``rst_fabric_n``  ``clk_core``      Resets the core half of the register crossing
@@ -99,6 +100,12 @@ Reset pin         Synchronized to   Use
 A flop behind a closed clock gate never sees a synchronous reset, so the synchronized reset of each domain is ORed
 into the enable of every clock gate in that domain. Each reset must be held low for at least four cycles of its
 clock. The release timing at the ports is given in Interface and register map, section 3.1.
+
+The two ``clk_core`` synchronizers of ``rst_core_n`` can release on different edges, because nothing bounds a first
+stage that resolves late or a different arrival of the pin. Each output that ``u_port_reset`` gates therefore comes
+from a flop that the core reset holds low and that rises no earlier than the first edge after the core release, so
+no port takes or offers a transfer while the logic behind it is in reset, whichever synchronizer releases first.
+The ingress queues' ready flops reset to 0 for this reason.
 
 3.4 Core reset alone
 --------------------
@@ -1300,7 +1307,7 @@ shows the same shortfall, 6.3 to 8.2 ps at input slews of 0 to 80 ps (run r27).
 
 The pulse is therefore registered at the port. ``credit_q`` takes ``tcu_req_credit`` through one AND gate with the
 link level, the peer level and reset, on the free clock, and the count seen by the send logic is ``credits_q +
-credit_q``. The counter takes that sum less the message sent. A pulse sampled at edge N was added to ``credits_q``
+credit_q``, held at 63 while ``credits_q`` is full. The counter takes that count less the message sent. A pulse sampled at edge N was added to ``credits_q``
 at edge N in release 1.3 and could be spent from that cycle on, and it now sits in ``credit_q`` from edge N and is
 counted in the same cycle. The credit loop's round trip, from a ``tcu_req_valid`` to the cycle in which its returned
 credit can be spent, therefore keeps release 1.3's cycle count, and so does the request rate. A unit bench
