@@ -2002,6 +2002,51 @@ task automatic link_peer_held_through_reset();
   request_and_wait(1, 8'h02, SID_MAIN, 0, 20'h0, page, "hit after the held reset");
 endtask
 
+// A TCU that grants more request credits than the count holds. The grant is
+// taken in full before any miss, then 24 misses go out on both channels.
+task automatic link_large_grant(int grant);
+  string     what = $sformatf("grant of %0d request credits", grant);
+  bit [35:0] pages[24];
+  int        walk_min = u_tcu.walk_min;
+  int        walk_max = u_tcu.walk_max;
+  longint    start;
+  longint    walks;
+
+  foreach (pages[n])
+    pages[n] = page_of(28'h0008D00 + 28'(grant), 8'(n * 11));
+
+  // Restart with the grant
+  u_tcu.request_depth = grant;
+  u_tcu.restart(10);
+  start = cycle;
+  while (tcu_peer_up === 1'b1 && cycle - start < 20)
+    @(posedge clk_core);
+  wait_link_up(400, what);
+  start = cycle;
+  while (u_tcu.credits_to_send > 0 && cycle - start < grant)
+    @(posedge clk_core);
+  wait_cycles(2);
+
+  // Misses, with short walks to keep the case brief
+  u_tcu.walk_min = 2;
+  u_tcu.walk_max = 8;
+  walks = u_tcu.translate_count;
+  foreach (pages[n])
+    send_to(n % 2, 8'(n % 4), SID_MAIN, 0, 20'h0, pages[n]);
+  start = cycle;
+  while (u_tcu.translate_count == walks && cycle - start < 100)
+    @(posedge clk_core);
+  if (u_tcu.translate_count == walks) begin
+    fail($sformatf("%s: no TRANSLATE in 100 cycles with 24 misses waiting", what));
+  end else begin
+    wait_quiet(3000, what);
+    foreach (pages[n])
+      expect_translations(SID_MAIN, 0, 20'h0, pages[n], 1, what);
+  end
+  u_tcu.walk_min = walk_min;
+  u_tcu.walk_max = walk_max;
+endtask
+
 // A TCU that grants eight request credits: INV_DONE goes out with all eight
 // free, and with one taken by a walk
 task automatic link_eight_credits();
@@ -2053,6 +2098,10 @@ task automatic run_link();
   link_pm5_fill_at_ginv();
   note("tcu_peer_up held through a core reset");
   link_peer_held_through_reset();
+  note("grants of 64 and more request credits");
+  link_large_grant(64);
+  link_large_grant(100);
+  link_large_grant(255);
   note("eight request credits");
   link_eight_credits();
   note("credit-limited link");
