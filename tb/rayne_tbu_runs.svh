@@ -1720,6 +1720,78 @@ task automatic ginv_held_results();
   wait_quiet(3000, "GINV with held results");
 endtask
 
+// Physical page of the last AR and AW handshakes
+bit [35:0] left_page[2];
+
+always @(posedge clk_core) begin
+  if (m_axi_arvalid === 1'b1 && m_axi_arready === 1'b1)
+    left_page[0] = ar_result.addr[47:12];
+  if (m_axi_awvalid === 1'b1 && m_axi_awready === 1'b1)
+    left_page[1] = aw_result.addr[47:12];
+end
+
+// The old walk's answer waits in the response buffer behind MBIST when the
+// TCU restarts, and a global invalidate follows while MBIST still runs. The
+// miss set to be sent again must be marked stale too, so that the read and
+// every later lookup take the new mapping. Without final_buffered only a
+// non-final FILL_TLB of the old walk waits, and the TCU drops the rest at
+// its restart.
+task automatic ginv_after_restart(bit final_buffered);
+  bit [35:0]  page     = page_of(28'h0007400 + 28'(final_buffered), 8'h57);
+  bit [35:0]  new_page = 36'h0_ABC0_0057 + 36'(final_buffered) * 36'h100;
+  string      what     = $sformatf("GINV after a TCU restart with %s buffered",
+                                    final_buffered ? "the old answer" : "a non-final old fill");
+  bit [127:0] message;
+  bit [31:0]  status;
+  longint     walks = u_tcu.translate_count;
+  longint     answered;
+  longint     start;
+
+  // Read that misses
+  u_tcu.hold_walks = 1;
+  send_to(0, 8'h03, SID_MAIN, 0, 20'h0, page);
+  wait_translate_count(walks + 1, 200, what);
+
+  // Old answer held by MBIST
+  reg_write(REG_BIST_CTRL, 32'h1);
+  wait_cycles(40);
+  answered = u_tcu.messages_sent + (final_buffered ? 3 : 1);
+  if (final_buffered) begin
+    u_tcu.release_walks();
+  end else begin
+    message    = fill_tlb(u_tcu.last_translate_tag, page, ASID_MAIN, VMID_MAIN,
+                          find_page(ASID_MAIN, VMID_MAIN, page, current_epoch()));
+    message[4] = 1'b0;
+    u_tcu.send_raw(message);
+  end
+  start = cycle;
+  while (u_tcu.messages_sent < answered && cycle - start < 40)
+    @(posedge clk_core);
+
+  // Restart, new mapping and global invalidate
+  wait_cycles(4);
+  u_tcu.restart(10);
+  u_tcu.hold_walks = 0;
+  wait_cycles(3);
+  remap(ASID_MAIN, VMID_MAIN, page, new_page, 0);
+  global_invalidate(what);
+  poll_register(REG_BIST_STATUS, 0, 1'b0, 4000, what, status);
+  wait_quiet(3000, what);
+  if (left_page[0] != new_page)
+    fail($sformatf("%s: read left with PA page 0x%09h, not the new 0x%09h", what, left_page[0], new_page));
+
+  // Later lookups reach the main TLB
+  set_control(1, 0, 0);
+  for (int write = 0; write < 2; write++) begin
+    request_and_wait(write, 8'h04, SID_MAIN, 0, 20'h0, page, what);
+    if (left_page[write] != new_page)
+      fail($sformatf("%s: later lookup on %s hit PA page 0x%09h, not the new 0x%09h", what, write ? "AW" : "AR",
+                     left_page[write], new_page));
+  end
+  set_control(1, 1, 0);
+  expect_translations(SID_MAIN, 0, 20'h0, page, 2, what);
+endtask
+
 task automatic run_ahb_mbist();
   u_tcu.request_depth = 2;
   start_block(3, 0);
@@ -1746,6 +1818,9 @@ task automatic run_ahb_mbist();
   ginv_walk_in_flight();
   note("global invalidate with held results");
   ginv_held_results();
+  note("global invalidate after a TCU restart during MBIST");
+  ginv_after_restart(1);
+  ginv_after_restart(0);
 
   // R1: credits returned while the block sleeps must still be counted
   note("invalidations on an idle block");
