@@ -58,6 +58,21 @@ clear_other_sets_sed      := s/assign clear_mask = (clear_enable \& (clear_set =
 clear_other_sets_run      := misses
 clear_other_sets_text     := entry beside the invalidated set
 
+# ============================================================================
+# Cases: request credit count and stale marks after a TCU restart
+# ============================================================================
+CASES += credit_count_wrap ginv_after_restart
+
+credit_count_wrap_file    := rtl/rayne_link.sv
+credit_count_wrap_sed     := s/(\&credits_q) ? credits_q : //
+credit_count_wrap_run     := link
+credit_count_wrap_text    := grant of 64 request credits: no TRANSLATE
+
+ginv_after_restart_file   := rtl/rayne_miss_queue.sv
+ginv_after_restart_sed    := s/{M{global_stale}} \& allocated_q \& ~final_q)/{M{global_stale}} \& allocated_q \& ~final_q \& (~send_q | sent))/
+ginv_after_restart_run    := ahb_mbist
+ginv_after_restart_text   := the old answer buffered: read left with PA page
+
 .PHONY: all $(CASES)
 
 all: $(CASES)
