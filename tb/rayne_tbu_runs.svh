@@ -1470,8 +1470,13 @@ task automatic resets_core_inject_write(int delay);
     begin
       #(period_ns * 0.2 + 0.01);
       released = cycle;
-      while (u_scoreboard.accepted_count[0] == accepted && cycle - released < 8)
+
+      // The scoreboard counts a handshake at the falling edge after it, so
+      // the count is read a little later than that edge
+      while (u_scoreboard.accepted_count[0] == accepted && cycle - released < 8) begin
         @(negedge clk_core);
+        #(period_ns * 0.1);
+      end
       if (u_scoreboard.accepted_count[0] == accepted || cycle - released > 4)
         fail($sformatf("%s: request offered at the release accepted %0d edges later, not by the fourth", what,
                        cycle - released));
