@@ -593,6 +593,30 @@ module tb_ahb_bridge;
     fabric_cycles(4);
     read_expect(12'h000, 32'h0000_0002);
 
+    // A core reset that meets a read held in the core half of the crossing.
+    // It reaches the acknowledge flop before an edge and the reply gate's
+    // latch only after it, so the gated clock is held low over that edge.
+    write_ok(12'h000, 32'h0000_0007);
+    read_expect(12'h000, 32'h0000_0007);
+    fork
+      transfer(1'b0, 12'h018, 3'b010, '0);
+      begin
+        do
+          @(negedge clk_core);
+        while (u_bridge.u_crossing.reg_request_q !== 1'b1);
+        rst_core_n = 1'b0;
+        force u_bridge.u_crossing.u_reply_gate.gated_clk = 1'b0;
+        @(posedge clk_core);
+        @(negedge clk_core);
+        release u_bridge.u_crossing.u_reply_gate.gated_clk;
+      end
+    join
+    expect_true(last_error, $sformatf("ERR_COUNT read held in the crossing at a core reset answered OKAY with %08h",
+                                      last_rdata));
+    rst_core_n = 1'b1;
+    fabric_cycles(4);
+    read_expect(12'h000, 32'h0000_0002);
+
     $display("tb_ahb_bridge: %0d checks, %0d failures", checks, failures);
     $display("%0d passed, %0d failed", checks - failures, failures);
     $finish;
