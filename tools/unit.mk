@@ -8,4 +8,4 @@ UNIT_SIM_CMD = poppy sim --threads 4 --cache build/unit/cache -f $$(1) --top $$(
 .PHONY: unit
 
 unit:
-	$(MAKE) -C tests/unit SIM_CMD='$(UNIT_SIM_CMD)' all test-link-lockstep
+	$(MAKE) -C tests/unit SIM_CMD='$(UNIT_SIM_CMD)' all test-cases
