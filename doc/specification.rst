@@ -784,10 +784,21 @@ Run                   Content
                       first cycle after the reset.
 ``ahb_mbist``         Every register and the access errors. MBIST on every macro, started on an idle block and
                       under traffic, after which every lookup that misses the micro-TLB must also miss the caches.
+                      A global invalidate after a TCU restart while MBIST holds the old walk's answer, with the
+                      final message or only a non-final ``FILL_TLB`` buffered, after which the read and later
+                      lookups must take the new mapping.
 ``link``              The TCU level rising several cycles after the block's, an ``INVALIDATE`` reaching an idle
                       block, many invalidations on an idle block followed by misses, the credit kept for
-                      ``INV_DONE``, and a TCU restart with misses and an ``INVALIDATE`` pending.
+                      ``INV_DONE``, and a TCU restart with misses and an ``INVALIDATE`` pending. Grants of 64,
+                      100 and 255 request credits, each followed by 24 misses on both channels.
 ====================  ===========================================================================================
+
+The testbench drives the block at its ports alone. Cases that need an internal event, such as one reset
+synchronizer resolving an edge late or a clock gate's latch closing before a late enable, are unit benches in
+``tests/unit``, which force that node: ``tb_core_release`` releases the core reset with either ``rst_core_n``
+synchronizer an edge late and checks that the request offered at the release is taken once, after the core has left
+reset, and ``tb_ahb_bridge`` asserts a core reset at a held register read with the reply gate closed over that edge
+and checks the ERROR response.
 
 16.3 Figures
 ------------
