@@ -28,3 +28,4 @@ r26,8ac91b7,16,signoff run --release of both grades in r25's clone (release 1.3)
 r27,8c4d70f,16,credit register layouts and routed hold trials A to D at 1000 ps,44500,,200.88,,12.5,0,14.2,0,,,r27_release_1_4_trials.rst
 r28,5d1cb9a,16,fresh clone make signoff --record of both grades (release 1.4),44491,51404,200.88,54.0,14.6,0,9.8,0,0,8514.7,r28_release_1_4_signoff.rst
 r29,2f1f39a,16,fresh clone empty environment make signoff --release of both grades (release 1.4),44491,51404,200.88,54.0,14.6,0,9.8,0,0,8514.7,r29_release_1_4_release_run.rst
+r30,61e0d03,16,layout of the four RTL mends with slack-only sign-off at both grades,44573,,200.88,,27.5,0,9.4,0,,,r30_rtl_mends_layout.rst
