@@ -33,14 +33,21 @@ proc extract_for_timing {rules} {
 # Routed repair
 # ============================================================================
 # Repairs setup, hold and limits on extracted wires, routes the changes,
-# extracts again and undoes a round that does not gain.
+# extracts again and undoes a round that does not gain. A hold setup margin,
+# where given, is the setup slack that the hold repair leaves on every path
+# through a cell that it adds.
 proc repair_on_routed_wires {args} {
-    set options [dict merge {-setup_margin 0 -hold_margin 0 -seed 1} $args]
+    set options [dict merge {-setup_margin 0 -hold_margin 0 -hold_setup_margin "" -seed 1} $args]
+    set hold_args {}
+    if {[dict get $options -hold_setup_margin] ne ""} {
+        set hold_args [list -hold_args [list -setup_margin [dict get $options -hold_setup_margin]]]
+    }
     repair_routed_timing \
         -setup_margin [dict get $options -setup_margin] \
         -hold_margin  [dict get $options -hold_margin] \
         -extract_args [list -ext_model_file [dict get $options -rules]] \
-        -route_args   [list -or_seed [dict get $options -seed]]
+        -route_args   [list -or_seed [dict get $options -seed]] \
+        {*}$hold_args
 }
 
 # ============================================================================
