@@ -76,55 +76,58 @@ set scan_inputs [get_pins */SI]
 allow_hold_cells 1
 set_dont_use [get_lib_cells $routed_hold_barred]
 
-# A hold cell on a path near the setup target costs the clock rate. The func
-# and port rounds keep off the nets of every func path at SS whose slack lies
-# within the guard of the 100th worst endpoint's: a path outside it that
-# takes the most hold delay seen on one path still ends behind those
-# endpoints. The nets are taken again before each round, since the rounds
-# between may split them.
-proc setup_critical_nets {} {
-    set ranked [find_timing_paths -path_delay max -scenes slow -group_path_count $::guard_endpoints \
-                    -endpoint_path_count 1 -sort_by_slack]
-    set last  [expr {min($::guard_endpoints, [llength $ranked]) - 1}]
-    set bound [expr {[get_property [lindex $ranked $last] slack] + $::hold_guard}]
-    set nets {}
-    foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $bound \
-                      -group_path_count 100000 -endpoint_path_count 1] {
-        foreach point [get_property $path points] {
-            set net [get_nets -quiet -of_objects [get_property $point pin]]
-            if {$net ne ""} {
-                dict set nets [get_full_name $net] $net
-            }
-        }
+# A hold cell on a path near the setup target costs the clock rate. The
+# func, scan and port rounds give the hold repair a setup margin of its own:
+# a hold cell may go only where every path through it keeps the slack of the
+# 100th worst func endpoint at SS and the guard. The repair then splits the
+# loads of a net, and delays the branch that misses hold alone. The bound is
+# taken again before each round, since the rounds between move it.
+proc hold_setup_bound {} {
+    set slacks {}
+    foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count $::guard_endpoints \
+                      -endpoint_path_count 1 -sort_by_slack] {
+        if {[$path check_role] in {recovery removal}} continue
+        lappend slacks [get_property $path slack]
     }
-    puts [format "setup guard: nets of paths under %.1f ps: %d" $bound [dict size $nets]]
-    return [dict values $nets]
+    set slacks [lsort -real $slacks]
+    set last  [expr {min($::guard_endpoints, [llength $slacks]) - 1}]
+    set bound [expr {[lindex $slacks $last] + $::hold_setup_guard}]
+    puts [format "hold repair setup bound: %.1f ps" $bound]
+    return $bound
 }
 
-set guarded_setup [setup_critical_nets]
 set_false_path -hold -to $scan_inputs
-set_dont_touch $guarded_setup
 repair_on_routed_wires \
-    -rules        $rules \
-    -setup_margin $eco_setup_margin \
-    -hold_margin  $hold_margin \
-    -seed         $route_seed
-unset_dont_touch $guarded_setup
+    -rules              $rules \
+    -setup_margin       $eco_setup_margin \
+    -hold_margin        $hold_margin \
+    -hold_setup_margin  [hold_setup_bound] \
+    -seed               $route_seed
 
 # Capture mode times the func paths at its own slow clocks, and its hold
-# repair would pad them. The nets of every func path within the guard of the
-# setup target are kept from change in that round.
-set guarded {}
-foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $capture_setup_guard \
-                  -group_path_count 10000 -endpoint_path_count 1] {
-    foreach point [get_property $path points] {
-        set net [get_nets -quiet -of_objects [get_property $point pin]]
-        if {$net ne ""} {
-            dict set guarded [get_full_name $net] $net
+# repair would pad them. Every net that a func path within the guard of the
+# setup target runs through, by the worst slack at its driver, is kept from
+# change in that round.
+set guarded_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [sta::db_to_sta_pin $iterm]
+            break
         }
     }
+    if {$driver eq ""} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms] == 0} continue
+        set driver [sta::db_to_sta_pin [lindex $bterms 0]]
+    }
+    set slack [get_property $driver slack_max]
+    if {[string is double -strict $slack] && $slack < $capture_setup_guard} {
+        lappend guarded_nets [sta::db_net_to_sta $net]
+    }
 }
-set guarded_nets [dict values $guarded]
 puts "func nets kept from the capture round: [llength $guarded_nets]"
 
 read_sdc $::env(CAPTURE_SDC)
@@ -151,27 +154,37 @@ set_propagated_clock [all_clocks]
 unset_path_exceptions -hold -to $scan_inputs
 report_worst_slack -min -digits 1
 repair_on_routed_wires \
-    -rules        $rules \
-    -setup_margin $eco_setup_margin \
-    -hold_margin  $scan_hold_margin \
-    -seed         $route_seed
+    -rules              $rules \
+    -setup_margin       $eco_setup_margin \
+    -hold_margin        $scan_hold_margin \
+    -hold_setup_margin  [hold_setup_bound] \
+    -seed               $route_seed
 
 # The layout tool and sign-off hang the input budgets on different
 # reference registers, which moved the hold of port paths by up to 8 ps
 # between them (run r20). Paths from the ports take a margin of their own.
 set_false_path -hold -from [all_registers]
 report_worst_slack -min -digits 1
-set guarded_setup [setup_critical_nets]
-set_dont_touch $guarded_setup
 repair_on_routed_wires \
-    -rules        $rules \
-    -setup_margin $eco_setup_margin \
-    -hold_margin  $port_hold_margin \
-    -seed         $route_seed
-unset_dont_touch $guarded_setup
+    -rules              $rules \
+    -setup_margin       $eco_setup_margin \
+    -hold_margin        $port_hold_margin \
+    -hold_setup_margin  [hold_setup_bound] \
+    -seed               $route_seed
 unset_path_exceptions -hold -from [all_registers]
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# A miss that the setup bound left unrepaired is repaired last with the
+# plain setup margin, so that hold is met before the recovery.
+report_worst_slack -min -digits 1
+if {[worst_slack -min] < $hold_margin} {
+    repair_on_routed_wires \
+        -rules        $rules \
+        -setup_margin $eco_setup_margin \
+        -hold_margin  $hold_margin \
+        -seed         $route_seed
+}
 
 # ============================================================================
 # Hold cell recovery

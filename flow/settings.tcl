@@ -116,11 +116,13 @@ set hold_cells        {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASA
 # mend most misses with one cell (1,253 cells on the same routed database).
 set routed_hold_barred {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_* */BUFx4_ASAP7_75t_*}
 set plain_buffers     {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_* */BUFx4_ASAP7_75t_*}
-# The func and port rounds keep off the nets of paths within hold_guard (ps)
-# of the 100th worst func endpoint at SS. The most hold delay that the
-# routed repair put on one path was 86.3 ps at SS (run r22).
+# The func, scan and port rounds leave every path through a new hold cell
+# hold_setup_guard (ps) above the 100th worst func endpoint at SS. The guard
+# covers the port paths, whose budgets the layout tool and sign-off hang on
+# different registers: sign-off read the worst port path at 1,000 ps 15.9 ps
+# higher than the layout tool (run r30).
 set guard_endpoints   100
-set hold_guard        90
+set hold_setup_guard  20
 set hold_margin       11
 set scan_hold_margin  12
 set port_hold_margin  20
