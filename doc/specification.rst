@@ -969,7 +969,8 @@ setup-critical port such as ``s_axi_arid``. In capture the same sizing applies t
 
 Hold is repaired once, on the extracted routed layout, in four rounds: ``func`` with the scan inputs set aside, to
 11 ps at FF, capture with the crossings and the fabric reset, to 11 ps, the scan inputs in ``func``, to 12 ps, and
-the paths from the input ports alone, to 20 ps. Sign-off's extraction read the worst register path 6 ps below the
+the paths from the input ports alone, to 20 ps. A fifth round in ``func``, to 11 ps, runs only where a miss is left
+(section 19.5). Sign-off's extraction read the worst register path 6 ps below the
 layout tool's (r20), and a chain head 4.6 ps below it, since the two hang the input budgets on different registers
 at the mean arrival (r21). The margins therefore leave at least +5 ps at sign-off. Each round's exceptions are
 lifted when it ends, because reading the constraints again keeps them.
@@ -1215,38 +1216,37 @@ every corner, within 5% of the period or 30 ps of the mean arrival for ASAP7, an
 
 Hold is repaired as in release 1.2, once on the extracted routed layout in four rounds, ``func``, capture, scan
 inputs and input ports, to margins of 11, 11, 12 and 20 ps at FF, with ``HB3xp67`` and ``HB4xp67`` in RVT alone
-(r21). The grade adds a guard, because a hold cell on a path near the setup target costs clock rate. The ``func``
-and port rounds keep off the nets of every ``func`` path at SS whose slack lies within 90 ps of the 100th worst
-endpoint's (``guard_endpoints`` and ``hold_guard`` in ``flow/settings.tcl``). The most hold delay that the routed
-repair put on one path was 86.3 ps at SS (r22, two ``HB3xp67``), so a path outside the guard that takes as much
-still ends behind the 100 worst endpoints. The capture round keeps its own guard and leaves alone every path with
-less than 150 ps of ``func`` setup slack.
+(r21). A hold cell on a path near the setup target costs clock rate, so the ``func``, scan and port rounds give the
+hold repair a setup margin of its own: every path through a cell that it adds must keep the slack of the 100th worst
+``func`` endpoint at SS plus 20 ps (``guard_endpoints`` and ``hold_setup_guard`` in ``flow/settings.tcl``), taken
+again before each round. The 20 ps cover the port paths, whose budgets the layout tool and sign-off hang on different
+registers; sign-off read the worst port path at 1,000 ps 15.9 ps above the layout tool (r30). Under that margin the
+repair splits the loads of a net and delays only the branch that misses hold, such as the queue entries behind an
+input bit that also feeds the order-ID compare. The capture round, whose clocks are slower, keeps every net whose
+worst ``func`` setup slack at its driver lies under 150 ps from change. A fifth round with the plain setup margin of
+10 ps repairs whatever miss the bound left, and the recovery of section 20.2 then removes the cells in excess.
 
-In s1 the 100th worst endpoint lay at 63.7 ps on the layout tool's parasitics, and the guard held 6,837 nets of paths
-under 153.7 ps in the ``func`` round and 6,760 nets of paths under 146.2 ps in the port round. The hold and delay
-cells of each round are listed below.
+A guard that kept the nets of each endpoint's worst path from change left the other inputs of a compare unguarded:
+on the layout of r30 the capture round put an ``HB3xp67`` on ``s_axi_arid[0]`` ahead of the compare, and 71 of the
+100 worst endpoints at 1,000 ps carried hold or delay cells. The hold and delay cells of each round of the present
+repair on the layout of commit 4a68214 are listed below (r32, the layout tool's log).
 
-=============================  ======  ======  ===========
-Round                          b1      s1      Release 1.3
-=============================  ======  ======  ===========
-``func``, scan inputs aside    859     644     843
-Capture                        51      111     17
-Scan inputs                    299     334     221
-Input ports                    80      116     31
-Total                          1,289   1,205   1,112
-=============================  ======  ======  ===========
+==================================  ======
+Round                               Cells
+==================================  ======
+``func``, scan inputs aside         627
+Capture                             47
+Scan inputs                         212
+Input ports                         118
+Fifth ``func`` round                5
+Removed by the recovery             -439
+Left                                570
+==================================  ======
 
 Release 1.2 holds 1,253 such cells, which the grade keeps as its bound, and none of the 100 worst ``func``
-endpoints at SS at 1,000 ps may carry one on its path (closure report). The hold slack at FF is +13.8 ps in s1
-and +13.7 ps in the release, in every mode, against +13.9 ps in b1 and the 5 ps goal.
-
-The guard does not meet the second bound. In the release 44 of the 100 worst endpoints carry hold or delay cells,
-28 to 262 ps of them (r25), against 95 in b1. Most are input-port paths (``tcu_rsp_data``, ``s_axi_awuser``,
-``tcu_req_credit``) whose zero minimum input delay needs delay at FF on the path itself, which costs about 2.6 times
-as much at SS, so a guard cannot keep it off them. They lay outside the guard before the repair, and took more hold
-delay than the 86.3 ps that the guard assumes, because the ``HB3xp67`` steps leave their hold at FF 20 to 45 ps above
-the target. A trial with ``HB2xp67`` allowed in the routed rounds, which steps finer, gave 25 of the 100 on the
-layout tool's parasitics with 1,176 cells (run r24).
+endpoints at SS at 1,000 ps may carry one on its path (closure report). On that layout no hold or delay cell lies on
+the 100 worst endpoints, which reach from 38.7 to 90.8 ps, nor on the worst path at either grade, and the hold slack
+at FF is +9.2 ps in every mode (sign-off, r32).
 
 19.6 Power and IR drop
 ----------------------

@@ -30,3 +30,4 @@ r28,5d1cb9a,16,fresh clone make signoff --record of both grades (release 1.4),44
 r29,2f1f39a,16,fresh clone empty environment make signoff --release of both grades (release 1.4),44491,51404,200.88,54.0,14.6,0,9.8,0,0,8514.7,r29_release_1_4_release_run.rst
 r30,61e0d03,16,layout of the four RTL mends with slack-only sign-off at both grades,44573,,200.88,,27.5,0,9.4,0,,,r30_rtl_mends_layout.rst
 r31,52b6d5e,16,fresh clone make signoff --record of both grades (four RTL mends),44564,,200.88,,27.5,0,9.4,0,0,8495.4,r31_rtl_mends_signoff.rst
+r32,346af8d,16,routed hold repair with a setup bound: layout with slack-only sign-off at both grades,,,200.88,,38.8,0,9.2,0,,,r32_hold_setup_bound.rst
