@@ -1229,7 +1229,7 @@ worst ``func`` setup slack at its driver lies under 150 ps from change. A fifth 
 A guard that kept the nets of each endpoint's worst path from change left the other inputs of a compare unguarded:
 on the layout of r30 the capture round put an ``HB3xp67`` on ``s_axi_arid[0]`` ahead of the compare, and 71 of the
 100 worst endpoints at 1,000 ps carried hold or delay cells. The hold and delay cells of each round of the present
-repair on the layout of commit 4a68214 are listed below (r32, the layout tool's log).
+repair on the layout of commit 346af8d (DEF md5 dca9749a) are listed below (r32, the layout tool's log).
 
 ==================================  ======
 Round                               Cells

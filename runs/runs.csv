@@ -31,3 +31,5 @@ r29,2f1f39a,16,fresh clone empty environment make signoff --release of both grad
 r30,61e0d03,16,layout of the four RTL mends with slack-only sign-off at both grades,44573,,200.88,,27.5,0,9.4,0,,,r30_rtl_mends_layout.rst
 r31,52b6d5e,16,fresh clone make signoff --record of both grades (four RTL mends),44564,,200.88,,27.5,0,9.4,0,0,8495.4,r31_rtl_mends_signoff.rst
 r32,346af8d,16,routed hold repair with a setup bound: layout with slack-only sign-off at both grades,,,200.88,,38.8,0,9.2,0,,,r32_hold_setup_bound.rst
+r33,4a68214,16,fresh clone make signoff --record of both grades (setup-bounded hold repair); 850 MHz failed rebuilt on views committed later,44564,51570,200.88,51.94,38.8,0,9.2,0,0,8504.8,r34_hold_bound_signoff.rst
+r34,d7cd422,16,fresh clone make signoff --record of both grades (setup-bounded hold repair),44564,51570,200.88,51.94,38.8,0,9.2,0,0,8504.8,r34_hold_bound_signoff.rst
