@@ -1065,8 +1065,9 @@ keeps the specification's 1,176 ps, so the netlist is release 1.2's and the grad
 
 The figures come from release 1.2's sign-off (r22) and release run (r23), from release 1.2's routed layout timed by
 sign-off at 1,000 ps, and from two layouts built from synthesis at 1,000 ps. Run b1 kept release 1.2's flow, with
-LVT and RVT cells alone. Run s1 (commit d816a81) adds the threshold-voltage plan and the hold guard of this section,
-and its slack, clocks and electrical checks at 1,000 ps passed in sign-off.
+LVT and RVT cells alone. Run s1 (commit d816a81) adds the threshold-voltage plan and a guard that kept the hold
+repair off setup-critical nets, in place of which the present flow has the setup bound of section 19.5, and its
+slack, clocks and electrical checks at 1,000 ps passed in sign-off.
 
 19.1 Targets
 ------------
@@ -1137,8 +1138,8 @@ classes closed as follows.
 
 * Register to register and downstream inputs. The worst paths of release 1.2 carried hold cells, 86.3 ps of
   ``HB3xp67`` from ``u_aw_queue.state_q[6][2]`` into ``u_aw_output.data`` and 34 ps from ``m_axi_awready`` into
-  ``u_aw_output.drain`` (r22). The guard of section 19.5 keeps them off, which leaves 21.6 and 73.9 ps for synthesis
-  and repair to find.
+  ``u_aw_output.drain`` (r22). The setup bound of the hold repair (section 19.5) keeps hold cells off such paths,
+  which leaves 21.6 and 73.9 ps for synthesis and repair to find.
 * RAM stage. The worst read path of release 1.2 needed 93.3 ps more than its 965 ps. The stage's estimate of 830 ps
   (240 ps of macro, 110 ps of wiring and setup, 480 ps of decode) falls about 230 ps short of that routed path, and
   its margin of 135 ps at 1,000 ps no longer covers it.
@@ -1330,18 +1331,19 @@ fails on any such port.
 20.2 Hold cell recovery
 -----------------------
 
-The routed repair stage runs four hold rounds (section 18.6). On release 1.4's RTL they added 1,351 hold and delay
-cells, where release 1.3 had 1,112, and left most repaired paths 30 to 60 ps above their margin at FF, often with a
-second ``HB3xp67`` where one would do. The first round alone put 1,020 cells on 690 endpoints whose worst miss was
-11.1 ps. Each such cell costs about 2.6 times its FF delay at SS, on a path whose setup the guard of section 19.5 did
-not protect.
+The routed repair stage runs four hold rounds, and a fifth where a miss is left (section 18.6). On release 1.4's RTL
+the four rounds added 1,351 hold and delay cells, where release 1.3 had 1,112, and left most repaired paths 30 to
+60 ps above their margin at FF, often with a second ``HB3xp67`` where one would do. The first round alone put 1,020
+cells on 690 endpoints whose worst miss was 11.1 ps. Each such cell costs about 2.6 times its FF delay at SS on the
+setup of its path, and the setup bound of section 19.5 admits it only on a path with that setup to spare.
 
 After the last round the stage extracts the wires again and ranks every hold cell by its spare, the worst hold
 slack at its output less its own delay. From the most spare down, a cell is removed where the spare is at least the
 port margin of 20 ps, the largest margin of the rounds, and the timing is updated after each removal. The stage
-fails if the worst hold in ``func`` or capture then lies under the 11 ps margin. On release 1.4's layout the step
-removed 578 cells and left 773, none on the worst ``func`` path at 1.0 GHz, and the worst hold at FF fell from 14.2 to
-9.8 ps in sign-off, on an ``s_axi_aruser`` input (run r28). Release 1.3's bound of 1,253 cells is met with room.
+fails if the worst hold in ``func`` or capture then lies under the 11 ps margin. On the layout of commit d7cd422
+the step removed 439 cells and left 570 (section 19.5), none on the worst ``func`` path at either grade or on the 100
+worst endpoints at 1.0 GHz, and the worst hold at FF is +9.2 ps in sign-off, on ``tcu_rsp_data[119]`` (run r34).
+Release 1.3's bound of 1,253 cells is met with room.
 
 Allowing ``HB2xp67`` in the routed rounds, which helped on release 1.3's database (run r24), gave 1,594 cells on the
 new RTL and 58 of the 100 worst endpoints with hold cells, so the routed rounds keep it barred (run r27).

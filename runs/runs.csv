@@ -33,3 +33,5 @@ r31,52b6d5e,16,fresh clone make signoff --record of both grades (four RTL mends)
 r32,346af8d,16,routed hold repair with a setup bound: layout with slack-only sign-off at both grades,,,200.88,,38.8,0,9.2,0,,,r32_hold_setup_bound.rst
 r33,4a68214,16,fresh clone make signoff --record of both grades (setup-bounded hold repair); 850 MHz failed rebuilt on views committed later,44564,51570,200.88,51.94,38.8,0,9.2,0,0,8504.8,r34_hold_bound_signoff.rst
 r34,d7cd422,16,fresh clone make signoff --record of both grades (setup-bounded hold repair),44564,51570,200.88,51.94,38.8,0,9.2,0,0,8504.8,r34_hold_bound_signoff.rst
+r35,0aab5b1,16,slack-only sign-off of the committed layout (DEF md5 dca9749a) at both grades for the integration notes,,,200.88,,38.8,0,9.2,,,,r35_handoff_figures.rst
+r36,2f1f39a,16,make views in a fresh clone of release 1.4 (DEF md5 479d5f01) for the model comparison,44491,,200.88,,,,,,,,r35_handoff_figures.rst
